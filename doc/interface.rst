@@ -1,0 +1,352 @@
+=====================================
+polar_tx interface
+=====================================
+
+This document gives what is seen at the ports and registers of polar_tx,
+fully enough to verify the block from outside. The function and arithmetic
+behind it are in the specification (*polar_tx specification*).
+
+Ports
+=====
+
+Budgets count from the mean clock arrival at the block's registers. Every
+port is driven by BUFx2_ASAP7_75t_R and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - budget
+     - function
+   * - ``clk_tx``
+     - in
+     - 1
+     - 
+     - south
+     - 
+     - 1105.92 MHz from the transmit PLL divider
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - clk_tx
+     - south
+     - input 0.45 ns max, 60 ps min
+     - transmit reset, active low, synchronous to clk_tx
+   * - ``fe_data``
+     - in
+     - 64
+     - clk_qtr phase
+     - west
+     - input 1.6 ns max, 60 ps min
+     - two I/Q samples, {Q1, I1, Q0, I0}
+   * - ``fe_valid``
+     - in
+     - 1
+     - clk_qtr phase
+     - west
+     - as ``fe_data``
+     - word valid
+   * - ``pa_code``
+     - out
+     - 12
+     - clk_tx
+     - east
+     - output 360 ps
+     - two 6-bit codes, earlier in [5:0]
+   * - ``pa_valid``
+     - out
+     - 1
+     - clk_tx
+     - east
+     - output 360 ps
+     - codes valid
+   * - ``dco_fword``
+     - out
+     - 24
+     - clk_half
+     - east
+     - output 0.9 ns
+     - frequency word, 2^-24 turn per sample per LSB
+   * - ``dco_valid``
+     - out
+     - 1
+     - clk_half
+     - east
+     - output 0.9 ns
+     - frequency word valid
+   * - ``aclk``
+     - in
+     - 1
+     - 
+     - north
+     - 
+     - 552.96 MHz bus clock, asynchronous to clk_tx
+   * - ``aresetn``
+     - in
+     - 1
+     - aclk
+     - north
+     - asynchronous
+     - bus reset, active low
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 12
+     - aclk
+     - north
+     - input 0.9 ns
+     - byte address
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_arvalid``, ``s_axi_rready``
+     - in
+     - 1
+     - aclk
+     - north
+     - input 0.9 ns
+     - handshakes
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - aclk
+     - north
+     - input 0.9 ns
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - aclk
+     - north
+     - input 0.9 ns
+     - byte strobes
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+     - out
+     - 1
+     - aclk
+     - north
+     - output 0.9 ns
+     - handshakes
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2
+     - aclk
+     - north
+     - output 0.9 ns
+     - 0 OKAY, 2 SLVERR
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - aclk
+     - north
+     - output 0.9 ns
+     - read data
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - south
+     - 
+     - 100 MHz shift clock
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - south
+     - 
+     - 0 in function, 1 in shift
+   * - ``scan_in``
+     - in
+     - 8
+     - scan_clk
+     - south
+     - 
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan_clk
+     - south
+     - 
+     - chain outputs, 0 in the RTL
+
+The front end launches ``fe_*`` on every fourth clk_tx edge, in phase with
+clk_qtr, and holds it for four clk_tx cycles. The serializer captures
+``pa_*`` on every clk_tx edge. The DCO interface captures ``dco_*`` on every
+second clk_tx edge, in phase with clk_half.
+
+Registers
+=========
+
+AXI4-Lite, 32-bit data, byte addresses. Addresses are word aligned (the two
+low bits are ignored). ``WSTRB`` selects the bytes written. The slave serves
+one transfer at a time. When a write (address and data both valid) and a
+read are both waiting in the same cycle, the write is served first, so the
+read returns the written value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x50540001
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] TX_EN
+   * - 0x008
+     - AMP_DELAY
+     - RW
+     - 0
+     - [6:0] amplitude delay in samples
+   * - 0x00C
+     - PHASE_DELAY
+     - RW
+     - 0
+     - [6:0] phase delay in samples
+   * - 0x010
+     - ENV_GAIN
+     - RW
+     - 0x7A00
+     - [15:0] envelope gain, x = b * ENV_GAIN / 2^14
+   * - 0x014
+     - PHASE_GAIN
+     - RW
+     - 0x4000
+     - [15:0] phase gain, 0x4000 is unity
+   * - 0x018
+     - STATUS
+     - RO, W1C
+     - 0
+     - [0] SYNC_BUSY, [1] TX_ACTIVE, [2] CAP_BUSY, [3] CAP_DONE,
+       [4] OVERFLOW, [5] UNDERFLOW, [6] TX_IN_RESET
+   * - 0x020
+     - CAP_CTRL
+     - WO
+     - 
+     - [0] START
+   * - 0x024
+     - CAP_INDEX
+     - RW
+     - 0
+     - [9:0] pair index for firmware reads
+   * - 0x028
+     - CAP_AMP
+     - RO
+     - 
+     - [16:0] amplitude of pair CAP_INDEX
+   * - 0x02C
+     - CAP_PHASE
+     - RO
+     - 
+     - [15:0] phase of the pair fetched by the last CAP_AMP read
+
+Unused bits read as 0. Writes to read-only fields are ignored, except as
+below.
+
+Fields
+------
+
+* SYNC_BUSY is 1 while a settings transfer is in flight or waiting,
+  including the full transfer after either reset. Settings written take
+  effect when it falls.
+* TX_ACTIVE is the transmit enable in use on the clk_half side.
+* CAP_BUSY is 1 from the start of a capture until its last pair is
+  written. CAP_DONE is 1 once a capture has completed, until the next start.
+* OVERFLOW and UNDERFLOW are sticky flags of the input store. Writing 1 to
+  them in STATUS clears them through the settings transfer.
+* TX_IN_RESET is 1 while the clk_tx group is in reset.
+
+Capture read-back
+-----------------
+
+A read of CAP_AMP fetches pair CAP_INDEX from the capture memory, returns its
+amplitude, and keeps its phase for CAP_PHASE. A read of CAP_PHASE returns
+that phase and then increments CAP_INDEX modulo 1024. Reading CAP_AMP then
+CAP_PHASE 1,024 times from index 0 reads the whole capture in order.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - response
+   * - read or write of a listed register
+     - OKAY
+   * - read or write of any other address
+     - SLVERR, read data 0
+   * - write of ID, CAP_AMP or CAP_PHASE
+     - SLVERR, nothing changes
+   * - read of CAP_AMP while a capture runs or starts
+     - SLVERR, read data 0, CAP_INDEX and the kept phase unchanged
+   * - read of CAP_CTRL
+     - OKAY, data 0
+
+Where requests meet
+===================
+
+* Input store: the writer and the reader never use one entry in the same
+  cycle. A word written to a full store is dropped (OVERFLOW), a read slot
+  without a word takes zeros (UNDERFLOW).
+* Delay lines: a delay of 1 to 127 reads an entry other than the one being
+  written, and a delay of 0 bypasses the memory.
+* Capture memories: written only while a capture runs. A firmware read that
+  meets a capture ends with SLVERR.
+* Settings: a write while a transfer is in flight is sent in a second
+  transfer, so the clk_half side ends with the latest value of every
+  register.
+* Two AXI accesses to one register: served in the order they are accepted,
+  a write first when both arrive together.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``tx_rst_n`` low
+     - 8 clk_tx cycles
+     - every flop of clk_tx, clk_half and clk_qtr, the clk_half end of both
+       aclk handshakes and the settings shadows
+   * - ``aresetn`` low
+     - 8 aclk cycles
+     - every aclk flop (register file, AXI slave, aclk end of both
+       handshakes)
+
+Either reset may be applied alone, in any cycle, with the other clock
+running.
+
+``tx_rst_n`` alone: ``pa_*`` and ``dco_*`` are idle from the third clk_tx
+edge after ``tx_rst_n`` is first sampled low, and ``fe_*`` words are dropped.
+Let R be the first clk_tx edge at which ``tx_rst_n`` is sampled high again.
+Both divided clocks pulse first on R+1, then clk_qtr on R+5, R+9 and so on
+and clk_half on every second edge from R+1. Every functional flop leaves
+reset on R+17, a clk_qtr pulse. The register file keeps its values, and
+after the reset the whole file is sent to the clk_half side again, so
+transmission resumes with the registered settings once SYNC_BUSY falls. A
+capture read or settings transfer in flight completes on the aclk side, the
+read with SLVERR.
+
+``aresetn`` alone: the register file returns to its reset values and the
+AXI slave drops any transfer. The clk_half side sees the bus reset through a
+synchronizer and returns its shadows to their reset values, so transmission
+stops and the datapath is cleared. When the reset ends, the register file is
+sent to the clk_half side again.
+
+Latencies
+=========
+
+Given by the implementation and checked by the testbench. [filled in below]

@@ -1,0 +1,380 @@
+=====================================
+polar_tx specification
+=====================================
+
+polar_tx is the digital polar transmit modulator of one transmit chain of a 5G
+handset transceiver. It takes I/Q words from the digital front end at
+245.76 MS/s, resamples them by 9/4 to 552.96 MS/s, converts every sample to
+amplitude and phase with a vectoring CORDIC, and aligns the two paths in
+delay lines. The phase path drives a 24-bit DCO frequency word once per
+clk_half cycle. The envelope path interpolates the amplitude by four and
+drives two 6-bit switched-PA codes per clk_tx cycle from a second-order
+delta-sigma modulator. Firmware configures the block and reads back a
+1,024-pair capture over AXI4-Lite.
+
+The block is built flat in ASAP7 as one level, ``polar_tx``. The transceiver
+holds two of them, one per transmit chain.
+
+The ports, registers, latencies and reset behaviour seen from outside are in
+the interface document (*polar_tx interface*). This document gives the
+function, the arithmetic, the clocking and the physical plan.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ps)
+     - setup uncertainty (ps)
+     - sinks
+   * - clk_tx
+     - pin ``clk_tx``
+     - 904.2
+     - 27.1
+     - u_dsm, clock and reset generation
+   * - clk_half
+     - root gate, every second clk_tx pulse
+     - 1808.4
+     - 54.3
+     - u_cordic, u_align, u_phase, u_interp, u_cap, settings shadows
+   * - clk_qtr
+     - root gate, every fourth clk_tx pulse
+     - 3616.8
+     - 108.5
+     - u_in, u_rsmp
+   * - aclk
+     - pin ``aclk``, asynchronous
+     - 1808.4
+     - 54.3
+     - u_regs
+   * - scan_clk
+     - pin ``scan_clk``
+     - 10000
+     - 300
+     - every flop, shift mode only
+
+The clk_tx period is 1/1105.92 MHz = 904.224 ps, rounded down to 904.2 ps.
+The setup uncertainty is 3% of each period and the hold uncertainty is 8 ps on
+every clock. Timing is closed at SS (0.63 V, 100 C, maximum RC) with 5% OCV
+for setup and hold, and at FF for hold. The SRAM macros have only a typical
+view, so they carry a 10% derate and their figures are estimates.
+
+There are two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, the test clock muxes select ``scan_clk`` for the clk_tx
+root and the aclk root, the test pin of every clock gate holds it open, and
+only scan_clk is defined.
+
+Clock generation
+----------------
+
+The divided clocks are made by clock gates, so no flop sits in a clock path.
+``clk_tx`` passes through the test clock mux to the root net. Three root gates
+(ICG cells) hang off the root side by side in u_clkrst, one for each of clk_tx,
+clk_half and clk_qtr, so the three trees share one head of port buffer, mux
+and gate. In STA the divided clocks are generated clocks on the gate outputs
+with ``-edges {1 2 5}`` and ``-edges {1 2 9}`` of clk_tx. Their high phase is
+452.1 ps.
+
+A two-bit division counter ``div_count`` is clocked by the root net, ahead of
+the gates, and drives only the gate enables. The flop that captures
+``tx_rst_n`` (``rst_capture``) is an ordinary sink of the clk_tx tree. The
+enables are::
+
+    div_count   <= rst_capture ? div_count + 1 : 0
+    half_enable  = !rst_capture | (div_count[0] == 0)
+    qtr_enable   = !rst_capture | (div_count == 0)
+
+The clk_tx root gate is open in functional mode. Its enable comes from a root
+register that is set on every edge rather than from a tie cell, because the
+timer passes no edge through an ICG whose enable is a constant 1.
+
+While ``rst_capture`` is 0, both divided gates pass every clk_tx pulse. Every
+flop of every domain therefore sees edges during reset, and ``dco_*`` and
+``pa_*`` go idle within three clk_tx edges. The short divided period during
+reset carries no data, because every flop then holds its reset value.
+
+Let R be the first clk_tx edge at which ``tx_rst_n`` is sampled high. Then
+``div_count`` is 0 after R, both divided clocks pulse on edge R+1, and from
+then on clk_qtr pulses on R+1, R+5, R+9 and so on, each together with a
+clk_half and a clk_tx pulse, and clk_half also pulses on R+3, R+7 and R+11.
+This fixed phase is what the front end, the serializer and the DCO interface
+rely on, and the reset simulation checks it.
+
+Reset sequencing
+----------------
+
+``tx_rst_n`` is synchronous to clk_tx at the pin and is timed as a clk_tx
+input (0.45 ns maximum, 60 ps minimum input delay). ``aresetn`` is
+asynchronous and passes through a two-flop synchronizer clocked by aclk. Every
+flop has a synchronous reset or none, because ASAP7's scan flops have no
+asynchronous reset.
+
+The clk_tx group leaves reset by a 4-bit sequence counter in u_clkrst. It
+counts clk_tx cycles from R and sets ``release`` on edge R+16. Three domain
+reset registers, one on each of clk_tx, clk_half and clk_qtr, load the
+inverse of ``release``. All three see it first on edge R+17, which is a
+clk_qtr pulse, so every functional flop of the three domains leaves reset on
+the same clk_tx edge. The first functional captures are on R+18 (clk_tx),
+R+19 (clk_half) and R+21 (clk_qtr). Only ``rst_capture``, the root counter and
+the sequence counter use the short reset.
+
+When ``tx_rst_n`` is sampled low on edge A, ``release`` clears on A+1, the
+domain reset registers assert on A+2 and every functional flop is cleared on
+A+3. The minimum length of each reset is in the interface document.
+
+Each side's reset state is synchronized into the other. Both ends of every
+aclk handshake clear while either side is in reset, and a transfer in flight
+at that moment ends with a defined outcome. When either reset ends, u_regs
+sends its whole register file to the clk_half shadows. Until that transfer
+arrives the shadows hold their reset values, so transmission stays off. The
+registers therefore describe the settings in use after either reset alone.
+
+Transmit on and off
+-------------------
+
+``CTRL.TX_EN`` reaches the clk_half shadow through the settings handshake.
+u_clkrst samples the shadow on clk_qtr pulses and drives a datapath clear into
+each of the three domains, built like the domain resets, so the clear also
+asserts and releases on one clk_qtr edge. While transmission is off the clear
+is held, so every datapath flop (input store pointers, resampler history,
+CORDIC pipeline, delay-line fill counts, phase and interpolator state,
+modulator state and the output registers) holds its reset value, ``pa_*`` and
+``dco_*`` are idle and ``fe_*`` words are dropped. Samples in flight when
+transmission is turned off are discarded. After the clear has been applied for
+eight clk_tx cycles, the datapath clock gates close. When transmission is
+turned on, the gates open, the clear is released on a clk_qtr edge, and the
+path starts exactly as after reset.
+
+Data flow and rates
+===================
+
+The front end delivers one 64-bit word of two samples every 9 clk_tx cycles,
+which is 4 words in every 9 clk_qtr cycles. Each sample is a pair of 16-bit
+two's-complement values, I in the low half. The earlier sample is in bits
+[31:0] of the word::
+
+    fe_data = {Q1, I1, Q0, I0}
+
+The resampler takes 8 samples and produces 18 in every 9 clk_qtr cycles, two
+per clk_qtr cycle. u_cordic takes one per clk_half cycle. The delay lines,
+the phase path and u_interp handle one sample per clk_half cycle, and u_interp
+makes four envelope samples of each, which u_dsm consumes two per clk_tx
+cycle. So the throughput is two input samples per 9 clk_tx cycles and two
+envelope codes per clk_tx cycle, whatever the tap count.
+
+The wide buses between ratios cross by a 2:1 select in the faster domain,
+driven by a phase flag that the fixed divider phase makes exact. The 64-bit
+resampler pair is launched on clk_qtr and u_cordic takes its first sample on
+the first clk_half edge after the launch and its second on the next. The
+72-bit interpolator bundle is launched on clk_half and u_dsm takes its first
+two samples on the first clk_tx edge after the launch and its last two on the
+next. Both are timed as single-cycle paths in the capture clock, which is
+stricter than needed for the second half of each bundle. Each unit derives
+its phase flag from a toggle register that is 0 in the first cycle after the
+datapath leaves reset, and that cycle starts on a clk_qtr edge.
+
+Arithmetic
+==========
+
+Every unit is bit-exact to the reference model. ``>>>`` is an arithmetic
+shift (floor), ``sat_N`` clamps to the N-bit two's-complement range and
+``wrap_N`` takes the value modulo 2^N.
+
+Input store and schedule (u_in)
+-------------------------------
+
+Words sampled with ``fe_valid`` high are written into the 64-word store in
+order. A word that finds the store full (64 words written and not read) is
+dropped and sets the sticky ``OVERFLOW`` flag.
+
+A frame counter f counts clk_qtr cycles 0 to 8 from the first cycle after the
+datapath leaves reset or clear. The resampler takes one new word in each of
+the frame slots f = 0, 2, 4 and 7, which brings in the samples 8j, 8j+2, 8j+4
+and 8j+6 of frame j. A new sample enters the resampler history in every slot
+but f = 5, so the window advances 8 times in 9 cycles.
+
+The reader starts stopped. A stopped reader starts in a slot with f = 0 if at
+least two words are stored, and takes the oldest one. A running reader takes
+the oldest stored word in each of its slots. If no word is stored, the slot
+takes a word of zeros, sets the sticky ``UNDERFLOW`` flag and stops the
+reader, which then waits for two words and a frame start again. A word counts
+as stored for a slot from a fixed number of clk_qtr edges after it is sampled
+at the port, which the interface document gives. The reader never reads an
+entry in the cycle it is written.
+
+Resampler (u_rsmp)
+------------------
+
+The prototype filter h has 9 x TAPS coefficients of 16 bits (Q1.15), written
+by the coefficient generator (``model/coeffs.py``) into
+``rtl/rsmp_coeffs.vh``. TAPS is 3, 4 or 5. Output n uses phase
+p = (4n) mod 9 and the window ending at sample k = floor(4n/9), counted from
+the first sample after the reader starts. For I and Q alike::
+
+    acc  = sum over t = 0 .. TAPS-1 of h[p + 9t] * x[k - t]
+    y[n] = sat_16((acc + 2^14) >>> 15)
+
+Samples before the first one are 0. Outputs 2m and 2m+1 are produced in the
+same clk_qtr cycle m as one 64-bit pair {Q[2m+1], I[2m+1], Q[2m], I[2m]}, and
+are valid from the first frame after the reader starts. The valid flag then
+stays high until the next datapath clear, through any underflow.
+
+CORDIC (u_cordic)
+-----------------
+
+The vectoring CORDIC turns each valid (I, Q) into a 17-bit unsigned amplitude
+A and a 16-bit phase P in units of 2^-16 turn. x and y are 21-bit signed
+values with three guard bits, and z is a 20-bit phase modulo 2^20::
+
+    if I < 0:  x0 = -8I, y0 = -8Q, z0 = 2^19
+    else:      x0 =  8I, y0 =  8Q, z0 = 0
+    for i in 0 .. 15:
+        if y_i >= 0:  x = x + (y >>> i),  y = y - (x >>> i),  z = wrap_20(z + T_i)
+        else:         x = x - (y >>> i),  y = y + (x >>> i),  z = wrap_20(z - T_i)
+    A = (x_16 * 19898 + 2^17) >>> 18
+    P = wrap_16((z_16 + 8) >>> 4)
+
+Each iteration uses x_i and y_i from before it. T_i = round(2^20 atan(2^-i) /
+(2 pi)), so T_0 = 131072. The constant 19898 is 2^15 times the inverse CORDIC
+gain, rounded. A zero input gives A = 0 and the phase of the iteration with
+y = 0 throughout, which the model reproduces.
+
+Delay lines (u_align)
+---------------------
+
+Each line delays its stream by its own setting d (``AMP_DELAY`` or
+``PHASE_DELAY``, 0 to 127). Counting valid input samples n from the last
+clear of the line, output n is valid when n >= d and then carries input
+n - d, otherwise it is invalid and carries 0. A line is cleared by reset, by
+the datapath clear and by any change of its own delay setting. A delay of 0
+takes a register bypass of the same latency as the memory path, and a delay
+from 1 to 127 always reads an address other than the one being written, so
+the latency is exactly d samples plus a fixed count of clk_half cycles.
+
+Phase path (u_phase)
+--------------------
+
+For each output sample of the phase line, with phi = 0 for an invalid
+sample, and phi_prev the phi of the line's previous output sample (0 after
+reset and after the datapath clear)::
+
+    delta = wrap_16(phi - phi_prev)              (signed)
+    fword = sat_24((delta * PHASE_GAIN + 32) >>> 6)
+    dco_fword = valid ? fword : 0,  dco_valid = valid
+
+PHASE_GAIN is unsigned, with 0x4000 for unity, which makes one LSB of the
+frequency word 2^-24 turn per sample. The latency from the phase line's
+registered read data to ``dco_fword`` is exactly 5 clk_half cycles:
+difference, two multiply stages, round and saturate, output register.
+
+Interpolator (u_interp)
+-----------------------
+
+Each amplitude sample a[n] of the amplitude line (0 when invalid, and
+a[n-1] the line's previous output sample, 0 after reset and after the
+datapath clear) becomes four envelope samples,
+r = 0 to 3, by linear interpolation, and is scaled to the modulator's input
+in code steps with 12 fraction bits (Q6.12)::
+
+    b[4n+r] = (4 - r) * a[n-1] + r * a[n]
+    x[4n+r] = min((b[4n+r] * ENV_GAIN) >>> 14, 62 * 4096 - 1)
+
+The four 18-bit values of one sample form the 72-bit bundle {x3, x2, x1, x0}
+with the valid flag of a[n]. The clamp below 62.0 steps keeps every code
+within 0 to 63.
+
+Delta-sigma modulator (u_dsm)
+-----------------------------
+
+Second order, error feedback, truncating quantizer, two samples per clk_tx
+cycle in the order x0, x1 in the first cycle of a bundle and x2, x3 in the
+second. The error state e1, e2 holds 12 fraction bits and the deficit D is a
+count of 0 to 7. For each sample::
+
+    if not valid:  c = 0,  e1 = e2 = 0,  D = 0
+    else:
+        v  = x + 2 e1 - e2                       (units of 2^-12 step)
+        r  = v >>> 12                            (-1 to 63)
+        e2 = e1,  e1 = v - 4096 r                (0 to 4095)
+        t  = r - D
+        if t < 0:  c = 0,  D = min(-t, 7)
+        else:      c = t,  D = 0
+
+The loop carries only the 12 fraction bits, modulo 2^12, in carry-save form,
+and the carry-propagate add and the code come off the loop. Zero amplitude
+gives code 0, and a code that would be negative is 0, with the missing step
+taken from the following codes outside the error loop, so the mean code
+follows the amplitude down to 0. ``pa_code`` carries the earlier code of a
+cycle in bits [5:0] and the later one in [11:6]; ``pa_valid`` is the valid
+flag of the pair.
+
+Capture (u_cap)
+---------------
+
+A write of 1 to ``CAP_CTRL.START`` starts a capture. From the next clk_half
+cycle in which both aligned samples are valid, u_cap writes 1,024 such pairs
+in order: pair i goes to capture memory i[9:8] at address i[7:0], as the
+64-bit word {31'b0, A, P}. Cycles in which either sample is invalid are
+skipped. A start while a capture runs is ignored. Firmware reads pairs only
+when no capture runs, through ``CAP_INDEX``, ``CAP_AMP`` and ``CAP_PHASE``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - words x bits
+     - ports and clock
+     - use
+   * - fakeregfile_64x64
+     - u_in
+     - 64 x 64
+     - 1R1W, clk_qtr
+     - input store
+   * - fakeregfile_128x64
+     - u_align (2)
+     - 128 x 64
+     - 1R1W, clk_half
+     - amplitude (17 bits) and phase (16 bits) delay lines
+   * - fakeram_256x64
+     - u_cap (4)
+     - 256 x 64
+     - single port, clk_half
+     - 1,024 {amplitude, phase} pairs
+
+Every macro sits behind a wrapper of its own, with a behavioural model whose
+ports match the kit's LEF and Liberty. Read data is valid after the clock
+edge that takes the read (218 ps at the typical corner) and is registered at
+once. Unused write data bits are tied to 0 and their read bits are left open.
+The write mask of the register files is tied to all ones.
+
+Crossings
+=========
+
+All paths among clk_tx, clk_half and clk_qtr are timed, with no false path
+among them. aclk is asynchronous to that group and crosses only at u_regs:
+
+* Settings: one toggle handshake carries the whole register set (enable,
+  delays, gains, capture start toggle and flag-clear toggles) from aclk into
+  the clk_half shadows. The data are held from the request toggle until the
+  acknowledge returns. A write while a transfer is in flight marks the set
+  dirty, and a new transfer follows the current one, so the shadows always
+  end with the latest values.
+* Capture reads: a request and acknowledge toggle handshake with the index
+  held by aclk and the read data and error flag held by clk_half. The request
+  synchronizer in u_cap runs on the ungated clk_half.
+* Status: the transmit state, capture state, sticky flags and each side's
+  reset state return through two-flop synchronizers.
+
+Physical plan
+=============
+
+The floorplan, power grid and clock tree are in the implementation notes of
+the flow (*polar_tx implementation*), which derive the outline from the first
+synthesis.
