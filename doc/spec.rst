@@ -372,9 +372,33 @@ among them. aclk is asynchronous to that group and crosses only at u_regs:
 * Status: the transmit state, capture state, sticky flags and each side's
   reset state return through two-flop synchronizers.
 
+Clock tree
+==========
+
+Insertion delay is measured from the ``clk_tx`` pin (from ``scan_clk`` in
+shift), at SS and FF in both modes. It is at most 350 ps at clk_tx sinks and
+420 ps at divided sinks, because the front end, the serializer and the DCO
+interface sit on the same PLL branch at balanced latency. The three trees
+share one head (port buffer, test mux, root gate) of about 100 to 130 ps at
+SS, and we aim at 280 to 330 ps for clk_tx sinks and 300 to 380 ps for
+divided sinks.
+
+Skew is judged on flop pairs. Within a domain it is at most 80 ps. Between
+groups of different ratios that exchange data (the resampler pair into the
+CORDIC select, the interpolator bundle into the modulator select, the
+clk_half shadows and their clk_qtr and clk_tx readers, the divided reset and
+clear release), the arrival difference of every launching and capturing pair
+is held to 80 ps in absolute value, with a target of 60 ps. Limiting only the
+latest launch less the earliest capture would pass a late capture tree, which
+is the hold direction at FF. Delay for balancing is added below the earlier
+tree's gate, never on the shared root. The root counter flops drive only the
+gate enables and are measured apart. In shift mode scan_clk enters only at
+the root, and skew is judged within each functional tree, because every scan
+chain stays inside one.
+
 Physical plan
 =============
 
-The floorplan, power grid and clock tree are in the implementation notes of
-the flow (*polar_tx implementation*), which derive the outline from the first
+The floorplan and power grid are in the implementation notes of the flow
+(*polar_tx implementation*), which derive the outline from the first
 synthesis.

@@ -1,0 +1,175 @@
+=====================================
+polar_tx design review
+=====================================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases was raised later against the plan and the requirements. Every
+finding below is fixed in the specification, and the last column names the
+testbench run (``+test=NAME``) or flow result that covers it. A cover marked
+*open* does not exist yet and is listed as a miss in the sign-off pending
+list.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR1
+     - clk_qtr toggled whenever clk_half was high, so it rose on clk_half's
+       falling edges (edges 2, 6, 10) while STA assumed 1, 5, 9, and
+       qtr-to-half paths and the ``fe_*`` capture lost half their time
+     - serious
+     - division by root clock gates from a two-bit counter whose start state
+       passes the first pulse to both clocks
+     - ``divider_phase``, ``reset_tx``
+   * - DR2
+     - ``tx_rst_n`` through a two-flop synchronizer could resolve one edge
+       late, so the divided phase was unknown to the DCO interface and the
+       front end
+     - serious
+     - ``tx_rst_n`` is synchronous to clk_tx and timed as an input (0.45 ns
+       max, 60 ps min), and the interface gives the edge count from release
+       to the first divided pulse
+     - ``divider_phase``; the ``tx_rst_n`` input budget in the sign-off
+       timing
+   * - DR3
+     - a flop divider in the clock path left about 135 ps for the divided
+       trees under the 420 ps cap
+     - serious
+     - root gates with ``-edges {1 2 5}`` and ``{1 2 9}``, one test mux at the
+       root, one shared head
+     - insertion report at SS and FF in both modes (*open*, clock tree not
+       built yet)
+   * - DR4
+     - skew judged on means passed a worst pair of about 105 ps, and delay
+       added at the shared root moved all trees
+     - serious
+     - skew judged on flop pairs, balancing below the earlier tree's gate,
+       scan_clk only at the root
+     - skew report on the routed design (*open*)
+   * - DR5
+     - divider and reset flops at the root exchanged data with leaf flops
+       250 ps later
+     - serious
+     - only the division counter sits at the root and drives only gate
+       enables; the ``tx_rst_n`` capture flop is a leaf sink
+     - hold on the counter's input in the placed timing; skew report lists
+       the root group apart (*open*)
+   * - DR6
+     - the truncating quantizer's code wrapped outside 0 to 63 at envelope
+       nulls and full-scale peaks
+     - serious
+     - the modulator input is clamped below 62.0 steps, and a negative code is
+       held at 0 with the deficit repaid later
+     - ``envelope`` (codes checked within 0 to 63 against the model)
+   * - DR7
+     - with scan flops the modulator loop had about 685 ps, not 770, and two
+       resolved 12-bit adds need about 760
+     - serious
+     - the fraction stays in carry-save form modulo 2^12 on the loop
+     - u_dsm slack at SS in the placed run
+   * - DR8
+     - u_dsm on the short reset sampled the interpolator bundle before any
+       clk_half edge
+     - serious
+     - every functional flop of the three domains leaves reset on R+17, a
+       clk_qtr pulse
+     - ``reset_tx``, ``reset_both``
+   * - DR9
+     - clock gates closed during reset kept synchronously reset flops from
+       seeing an edge
+     - serious
+     - every gate's enable is forced on while its domain is in reset
+     - ``reset_both`` (from the power-up state), four-state reset simulation
+   * - DR10
+     - the capture gate was off exactly when firmware reads are legal
+     - serious
+     - the capture gate is open while a capture runs or a read is pending, and
+       the request synchronizer stays on the ungated clk_half
+     - ``capture``
+   * - DR11
+     - 1,024 pairs of 33 bits need 8 KB against a 4 KB window
+     - serious
+     - indirect access through CAP_INDEX with auto-increment
+     - ``capture``
+   * - DR12
+     - channels of 7 um between capture macros held no taps and no hold
+       buffers
+     - serious
+     - channels of at least 15 um, the capture row about 100 um long
+     - floorplan check in CI, taps in the early sign-off run
+   * - DR13
+     - at a delay of 127 the first reads returned unwritten words
+     - minor
+     - the output is invalid until d + 1 samples have been written after a
+       clear
+     - ``delays`` (delay 127)
+   * - DR14
+     - a testbench assertion cannot watch a multicycle's held data
+     - minor
+     - multicycle assertions live in the RTL. The design needs no multicycle,
+       because both wide crossings are timed single-cycle
+     - none needed
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - a reset of one side alone left the register file and the clk_half
+       shadows in disagreement, and nothing was sent again
+     - serious
+     - when either reset ends, the whole register file is sent again, and the
+       shadows hold their reset values (transmission off) until it arrives
+     - ``reset_tx``, ``reset_axi``
+   * - R2
+     - with the divided gates closed during reset, ``dco_*`` held its last
+       word for the whole reset and into the first pulse after it
+     - serious
+     - while ``tx_rst_n`` is captured low, both divided gates pass every
+       clk_tx pulse, so every flop clears within three edges
+     - ``reset_tx``
+   * - R3
+     - turning transmission off froze the last PA code and kept old samples
+       in the pipeline
+     - serious
+     - the datapath is cleared while transmission is off and its gates close
+       after the clear has acted, so outputs are idle and a restart begins
+       from an empty path
+     - ``tx_toggle``
+   * - R4
+     - the input store kept the last two words of every burst and had no rule
+       for a gap
+     - serious
+     - the two-word lead applies only to the start, the reader then reads
+       until empty, and a slot without a word takes zeros and stops the reader
+     - ``workload`` (the last words of the stream), ``store_flow``
+   * - R5
+     - the clamp to 1.0 steps kept one PA cell on at zero amplitude
+     - serious
+     - zero amplitude maps to 0, and a negative code is held at 0 with the
+       missing steps taken from the following codes, outside the error loop
+     - ``envelope``
+   * - R6
+     - limiting only the latest launch less the earliest capture missed a late
+       capture tree (a 100 ps pair passed as -75 ps)
+     - serious
+     - every exchanging pair is held to an absolute difference of 80 ps, in
+       the balancing step and in the skew report
+     - skew report on the routed design (*open*)
