@@ -291,8 +291,8 @@ Delta-sigma modulator (u_dsm)
 
 Second order, error feedback, truncating quantizer, two samples per clk_tx
 cycle in the order x0, x1 in the first cycle of a bundle and x2, x3 in the
-second. The error state e1, e2 holds 12 fraction bits and the deficit D is a
-count of 0 to 7. For each sample::
+second. The error state e1, e2 holds 12 fraction bits and the deficit D is
+one bit. For each sample::
 
     if not valid:  c = 0,  e1 = e2 = 0,  D = 0
     else:
@@ -300,16 +300,18 @@ count of 0 to 7. For each sample::
         r  = v >>> 12                            (-1 to 63)
         e2 = e1,  e1 = v - 4096 r                (0 to 4095)
         t  = r - D
-        if t < 0:  c = 0,  D = min(-t, 7)
+        if t < 0:  c = 0,  D = 1
         else:      c = t,  D = 0
 
 The loop carries only the 12 fraction bits, modulo 2^12, in carry-save form,
-and the carry-propagate add and the code come off the loop. Zero amplitude
-gives code 0, and a code that would be negative is 0, with the missing step
-taken from the following codes outside the error loop, so the mean code
-follows the amplitude down to 0. ``pa_code`` carries the earlier code of a
-cycle in bits [5:0] and the later one in [11:6]; ``pa_valid`` is the valid
-flag of the pair.
+and the carry-propagate add and the code come off the loop. A code that would
+be negative is 0, with the missing step taken from the following codes outside
+the error loop, so the mean code follows the amplitude down to 0. Here t is
+never below -1: for x >= 0 the raw codes of any run of valid samples sum to at
+least -1, because the error terms telescope, so one bit of deficit is enough.
+As a null begins, the error state can still give one code of 1, and the codes
+are 0 from then on. ``pa_code`` carries the earlier code of a cycle in bits
+[5:0] and the later one in [11:6]; ``pa_valid`` is the valid flag of the pair.
 
 Capture (u_cap)
 ---------------

@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases from the reference model."""
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import polar_tx_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FULL_SCALE = 32767
+
+
+def clip(value):
+    return max(-FULL_SCALE - 1, min(FULL_SCALE, int(round(value))))
+
+
+# Test signals
+
+def multitone(rng, count, rms, bandwidth=0.2, tones=32):
+    """Sum of equal tones at random frequencies within +-bandwidth of the input rate."""
+    magnitude = rms / math.sqrt(tones)
+    frequencies = [rng.uniform(-bandwidth, bandwidth) for _ in range(tones)]
+    offsets = [rng.uniform(0, 2 * math.pi) for _ in range(tones)]
+    samples = []
+    for n in range(count):
+        i = q = 0.0
+        for frequency, offset in zip(frequencies, offsets):
+            angle = 2 * math.pi * frequency * n + offset
+            i += magnitude * math.cos(angle)
+            q += magnitude * math.sin(angle)
+        samples.append((clip(i), clip(q)))
+    return samples
+
+
+def tone(count, amplitude, start, end=None, real=False):
+    """Tone sweeping linearly from start to end cycles per input sample."""
+    end = start if end is None else end
+    samples = []
+    phase = 0.0
+    for n in range(count):
+        frequency = start + (end - start) * n / max(count - 1, 1)
+        i = amplitude * math.cos(2 * math.pi * phase)
+        q = 0.0 if real else amplitude * math.sin(2 * math.pi * phase)
+        samples.append((clip(i), clip(q)))
+        phase += frequency
+    return samples
+
+
+def envelope_signal(rng):
+    samples = multitone(rng, 96, 6000)
+    samples += [(0, 0)] * 24
+
+    # Full-scale corners and axes
+    for i, q in ((32767, 32767), (-32768, -32768), (32767, -32768), (-32768, 32767),
+                 (32767, 0), (-32768, 0), (0, 32767), (0, -32768)):
+        samples += [(i, q)] * 16
+        samples += [(0, 0)] * 16
+
+    # Swell through the clamp
+    for n in range(160):
+        radius = 46000 * math.sin(math.pi * n / 159)
+        angle = 2 * math.pi * 0.01 * n
+        samples.append((clip(radius * math.cos(angle)), clip(radius * math.sin(angle))))
+    samples += [(0, 0)] * 16
+
+    # Smallest vectors
+    for i, q in ((1, 0), (-1, 0), (0, 1), (0, -1), (1, -1), (-1, -1), (3, 2)):
+        samples += [(i, q)] * 8
+    samples += [(0, 0)] * 24
+
+    # Bursts between nulls
+    burst = multitone(rng, 208, 9000)
+    for start in range(0, len(burst), 52):
+        samples += burst[start:start + 40] + [(0, 0)] * 12
+    return samples
+
+
+def phase_wrap_signal():
+    samples = tone(200, 20000, -0.45, 0.45)
+    samples += tone(100, 20000, 0.3)
+    samples += tone(100, 20000, -0.3)
+    samples += tone(100, 24000, 0.42)
+    samples += tone(100, 20000, 0.1, real=True)
+    samples += tone(200, 20000, 0.45, -0.45)
+    return samples
+
+
+# Cases
+
+def cases():
+    return {
+        "workload": dict(samples=lambda: multitone(random.Random(1), 4000, 7000),
+                         amp_delay=5, phase_delay=3),
+        "delay_0": dict(samples=lambda: multitone(random.Random(2), 800, 7000),
+                        amp_delay=0, phase_delay=0),
+        "delay_1": dict(samples=lambda: multitone(random.Random(3), 800, 7000),
+                        amp_delay=1, phase_delay=1),
+        "delay_127": dict(samples=lambda: multitone(random.Random(4), 800, 7000),
+                          amp_delay=127, phase_delay=127),
+        "envelope": dict(samples=lambda: envelope_signal(random.Random(5)),
+                         amp_delay=2, phase_delay=2, env_gain=0x6000),
+        "phase_wrap": dict(samples=phase_wrap_signal,
+                           amp_delay=4, phase_delay=1, phase_gain=0xFFFF),
+        "capture": dict(samples=lambda: multitone(random.Random(6), 2600, 7000),
+                        amp_delay=2, phase_delay=9),
+    }
+
+
+def write_lines(path, lines):
+    with open(path, "w", newline="\n") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def write_case(folder, name, settings, taps):
+    words = model.samples_to_words(settings["samples"]())
+    registers = {
+        "AMP_DELAY": settings["amp_delay"],
+        "PHASE_DELAY": settings["phase_delay"],
+        "ENV_GAIN": settings.get("env_gain", model.ENV_GAIN_RESET),
+        "PHASE_GAIN": settings.get("phase_gain", model.PHASE_GAIN_RESET),
+    }
+    result = model.run(words, registers["AMP_DELAY"], registers["PHASE_DELAY"],
+                       registers["ENV_GAIN"], registers["PHASE_GAIN"], taps)
+    dco = result.valid_dco()
+    pa = result.valid_pa()
+    aligned = result.aligned()
+
+    assert all(code >> 6 < 64 and code & 63 < 64 for code in pa)
+    assert all(amplitude < 1 << 17 for amplitude, _ in aligned)
+
+    path = os.path.join(folder, name)
+    os.makedirs(path, exist_ok=True)
+    write_lines(os.path.join(path, "README"), [
+        f"Generated by model/make_vectors.py with TAPS {taps}. "
+        f"Rebuild with 'python3 model/make_vectors.py --taps {taps}' from the repository root."])
+    write_lines(os.path.join(path, "settings.txt"),
+                [f"{key} 0x{value:X}" for key, value in registers.items()])
+    write_lines(os.path.join(path, "settings.hex"),
+                [f"{value:08x}" for value in registers.values()])
+    write_lines(os.path.join(path, "fe_words.hex"), [f"{word:016x}" for word in words])
+    write_lines(os.path.join(path, "dco.hex"), [f"{model.wrap(fword, 24):06x}" for fword in dco])
+    write_lines(os.path.join(path, "pa.hex"), [f"{code:03x}" for code in pa])
+    write_lines(os.path.join(path, "aligned.hex"),
+                [f"{amplitude << 16 | phase:09x}" for amplitude, phase in aligned])
+
+    counts = [("words", len(words)), ("dco", len(dco)), ("pa", len(pa)), ("aligned", len(aligned))]
+    write_lines(os.path.join(path, "counts.txt"), [f"{key} {value}" for key, value in counts])
+    write_lines(os.path.join(path, "counts.hex"), [f"{value:08x}" for _, value in counts])
+    return result, counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--taps", type=int, choices=(3, 4, 5), default=4)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    arguments = parser.parse_args()
+
+    table = cases()
+    for name in arguments.names or table:
+        _, counts = write_case(arguments.out, name, table[name], arguments.taps)
+        print(name, " ".join(f"{key} {value}" for key, value in counts))
+
+
+if __name__ == "__main__":
+    main()
