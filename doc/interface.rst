@@ -262,7 +262,9 @@ Fields
 * CAP_BUSY is 1 from the start of a capture until its last pair is
   written. CAP_DONE is 1 once a capture has completed, until the next start.
 * OVERFLOW and UNDERFLOW are sticky flags of the input store. Writing 1 to
-  them in STATUS clears them through the settings transfer.
+  either in STATUS clears that flag through the settings transfer. A flag
+  set in the cycle of its clear stays set. Both flags are also cleared while
+  transmission is off, because they belong to the datapath.
 * TX_IN_RESET is 1 while the clk_tx group is in reset.
 
 Capture read-back
@@ -271,7 +273,9 @@ Capture read-back
 A read of CAP_AMP fetches pair CAP_INDEX from the capture memory, returns its
 amplitude, and keeps its phase for CAP_PHASE. A read of CAP_PHASE returns
 that phase and then increments CAP_INDEX modulo 1024. Reading CAP_AMP then
-CAP_PHASE 1,024 times from index 0 reads the whole capture in order.
+CAP_PHASE 1,024 times from index 0 reads the whole capture in order. A pair
+that no capture has written since power-up reads as undefined data with an
+OKAY response.
 
 Responses
 ---------
@@ -299,7 +303,9 @@ Where requests meet
   cycle. A word written to a full store is dropped (OVERFLOW), a read slot
   without a word takes zeros (UNDERFLOW).
 * Delay lines: a delay of 1 to 127 reads an entry other than the one being
-  written, and a delay of 0 bypasses the memory.
+  written, and a delay of 0 bypasses the memory. When a new delay reaches a
+  line, the sample of that clk_half cycle still uses the old delay, and the
+  fill count restarts with the next sample.
 * Capture memories: written only while a capture runs. A firmware read that
   meets a capture ends with SLVERR.
 * Settings: a write while a transfer is in flight is sent in a second
@@ -341,7 +347,10 @@ capture read or settings transfer in flight completes on the aclk side, the
 read with SLVERR.
 
 ``aresetn`` alone: the register file returns to its reset values and the
-AXI slave drops any transfer. The clk_half side sees the bus reset through a
+AXI slave drops any transfer. The slave's outputs go to 0 on the third aclk
+edge after ``aresetn`` is first low, because the reset passes through the
+two-flop synchronizer, and no transfer is accepted until 15 aclk cycles after
+the synchronized reset is released. The clk_half side sees the bus reset through a
 synchronizer and returns its shadows to their reset values, so transmission
 stops and the datapath is cleared. When the reset ends, the register file is
 sent to the clk_half side again.

@@ -200,10 +200,14 @@ The reader starts stopped. A stopped reader starts in a slot with f = 0 if at
 least two words are stored, and takes the oldest one. A running reader takes
 the oldest stored word in each of its slots. If no word is stored, the slot
 takes a word of zeros, sets the sticky ``UNDERFLOW`` flag and stops the
-reader, which then waits for two words and a frame start again. A word counts
-as stored for a slot from a fixed number of clk_qtr edges after it is sampled
-at the port, which the interface document gives. The reader never reads an
-entry in the cycle it is written.
+reader, which then waits for two words and a frame start again. A word
+sampled at the port on clk_qtr edge E is written on edge E+1 and counts as
+stored for a slot that starts on edge E+1 or later. The slot's read happens
+one edge after the slot starts, so the reader never reads an entry in the
+cycle it is written. The resampler history is not cleared by an underflow:
+the zero words enter it like data, and after a restart its outputs mix the
+earlier samples, the zeros and the new words until the window has moved past
+them.
 
 Resampler (u_rsmp)
 ------------------

@@ -48,9 +48,7 @@ module polar_tx #(
 );
 
   // clocks and resets
-  wire clk_tx_root;
   wire clk_half;
-  wire clk_qtr;
   wire clk_tx_dp;
   wire clk_half_dp;
   wire clk_qtr_dp;
@@ -68,7 +66,7 @@ module polar_tx #(
   wire [15:0] cfg_env_gain;
   wire [15:0] cfg_phase_gain;
   wire        cfg_cap_start_toggle;
-  wire        cfg_flag_clear_toggle;
+  wire [1:0]  cfg_flag_clear_toggle;
 
   // input store status (clk_qtr)
   wire in_overflow;
@@ -110,9 +108,9 @@ module polar_tx #(
     .scan_en      (scan_en),
     .tx_rst_n     (tx_rst_n),
     .cfg_tx_en    (cfg_tx_en),
-    .clk_tx_root  (clk_tx_root),
+    .clk_tx_root  (),
     .clk_half     (clk_half),
-    .clk_qtr      (clk_qtr),
+    .clk_qtr      (),
     .clk_tx_dp    (clk_tx_dp),
     .clk_half_dp  (clk_half_dp),
     .clk_qtr_dp   (clk_qtr_dp),
