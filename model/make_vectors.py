@@ -155,7 +155,7 @@ def write_case(folder, name, settings, taps):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--taps", type=int, choices=(3, 4, 5), default=4)
+    parser.add_argument("--taps", type=int, choices=(3, 4, 5), default=5)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     arguments = parser.parse_args()

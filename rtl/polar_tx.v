@@ -1,6 +1,6 @@
 // polar_tx: digital polar transmit modulator, one transmit chain
 module polar_tx #(
-  parameter TAPS = 4
+  parameter TAPS = 5
 ) (
   // clock and reset
   input         clk_tx,
