@@ -61,9 +61,6 @@
     "files": [
       "tb/polar_tx_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
     "data": [
       "tests/cases"
     ],
