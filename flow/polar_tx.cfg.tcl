@@ -1,0 +1,68 @@
+# polar_tx block settings
+
+set top polar_tx
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {![info exists build_dir]} {
+    set build_dir build/polar_tx
+}
+if {![info exists threads]} {
+    set threads 8
+}
+
+# libraries
+# The first flavour gives the flops, clock gates and clock buffers.
+set vt_flavours {LVT RVT SLVT}
+set corner SS
+set macro_cells {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64}
+set port_driver BUFx2_ASAP7_75t_R
+
+# cells barred in every stage
+# Flops without a scan twin are barred so that every register can be swapped
+# to SDFH after the floorplan. The platform bars its *xp* and *x1p* sizes to
+# ease pin access in the 7.5-track rows, and we follow it.
+set dont_use_cells {
+    DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+    *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# synthesis
+# Scan flops come in by the swap after the floorplan, never from synthesis.
+set synth_dont_use_cells {SDF*}
+
+# floorplan
+set core_utilization 0.54
+set aspect_ratio 1.5
+set core_margin 4.32
+set row_height 0.27
+set site_width 0.054
+set core_height_step 2.16
+set macro_halo 2.0
+set min_row_length 14.0
+set capture_channel 15.0
+set pin_channel_depth 6.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set rail_width 0.018
+set mesh_pitch 5.4
+set strap_pitch 10.8
+
+# scan
+set scan_chain_count 8
+set scan_flop_pairs {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M5-M7
+
+# placement
+set place_density 0.64

@@ -1,0 +1,492 @@
+# Floorplan and scan targets of polar_tx, held against a DEF of the flow
+
+source flow/polar_tx.cfg.tcl
+set def_file $::env(CHECK_DEF)
+# The stage tells what the DEF holds: floorplan, global (cells placed
+# globally, chains stitched) or placed (cells legal).
+set stage $::env(CHECK_STAGE)
+set flavour_tags [string map {SLVT SL LVT L RVT R} $vt_flavours]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach tag $flavour_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro $macro_cells {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+
+set failures 0
+proc rule {name ok detail} {
+    if {$ok} {
+        puts "PASS $name"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+proc um {dbu} {
+    return [$::block dbuToMicrons $dbu]
+}
+
+proc box_um {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlaps {a b} {
+    lassign $a allx ally aurx aury
+    lassign $b bllx blly burx bury
+    expr {$allx < $burx - 1e-3 && $bllx < $aurx - 1e-3 && $ally < $bury - 1e-3 && $blly < $aury - 1e-3}
+}
+
+lassign [box_um [$block getDieArea]] die_llx die_lly die_urx die_ury
+lassign [box_um [$block getCoreArea]] core_llx core_lly core_urx core_ury
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set die_width [expr {$die_urx - $die_llx}]
+set die_height [expr {$die_ury - $die_lly}]
+
+# outline
+# The core height moves in 2.16 um steps, which allows the ratio 2.5%.
+rule outline [expr {abs($core_width / $core_height - $aspect_ratio) <= 0.025 * $aspect_ratio
+    && abs($die_width / $die_height - $aspect_ratio) <= 0.025 * $aspect_ratio}] \
+    [format "core %.2f x %.2f, die %.2f x %.2f, not %.2f:1" $core_width $core_height $die_width $die_height $aspect_ratio]
+
+# instances by kind
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set cell_boxes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+        set cell_area [expr {$cell_area + $area}]
+        if {[$inst isPlaced]} {
+            lappend cell_boxes [list [$inst getName] [box_um [$inst getBBox]]]
+        }
+    }
+}
+
+# utilization
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$stage eq "floorplan"} {
+    rule starting_utilization [expr {abs($utilization - 100.0 * $core_utilization) <= 1.0}] \
+        [format "%.2f%%, not %.0f%% within a point" $utilization [expr {100.0 * $core_utilization}]]
+} else {
+    puts [format "NOTE utilization after placement %.2f%% without taps" $utilization]
+}
+
+# macro places and the way their pins face
+# Every pin of these macros lies on the left edge of the master, so the
+# orientation alone tells where the pins face.
+proc pin_face {inst} {
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[$geometry xMin] > 100} {
+                    return unknown
+                }
+            }
+        }
+    }
+    return [dict get {R0 west MX west R180 east MY east} [$inst getOrient]]
+}
+
+set store {}
+set lines {}
+set captures {}
+foreach inst $macros {
+    switch [[$inst getMaster] getName] {
+        fakeregfile_64x64 { lappend store $inst }
+        fakeregfile_128x64 { lappend lines $inst }
+        fakeram_256x64 { lappend captures $inst }
+    }
+}
+rule macro_count [expr {[llength $store] == 1 && [llength $lines] == 2 && [llength $captures] == 4}] \
+    "[llength $store] input store, [llength $lines] delay lines, [llength $captures] capture memories"
+
+set legal 1
+set seen {}
+foreach inst $macros {
+    set box [box_um [$inst getBBox]]
+    lassign $box llx lly urx ury
+    if {$llx < $core_llx - 1e-3 || $lly < $core_lly - 1e-3 || $urx > $core_urx + 1e-3 || $ury > $core_ury + 1e-3} {
+        rule macro_legal 0 "[$inst getName] lies outside the core"
+        set legal 0
+    }
+    foreach other $seen {
+        if {[overlaps $box [lindex $other 1]]} {
+            rule macro_legal 0 "[$inst getName] overlaps [lindex $other 0]"
+            set legal 0
+        }
+    }
+    if {![$inst isFixed]} {
+        rule macro_legal 0 "[$inst getName] is not fixed"
+        set legal 0
+    }
+    lappend seen [list [$inst getName] $box]
+}
+if {$legal} {
+    rule macro_legal 1 ""
+}
+
+foreach inst $store {
+    lassign [box_um [$inst getBBox]] llx lly urx ury
+    rule store_place [expr {abs($llx - $core_llx) < 1e-3 && [pin_face $inst] eq "east"}] \
+        "[$inst getName] at x $llx facing [pin_face $inst], not at the west edge facing east"
+}
+
+set line_boxes [lmap inst $lines { box_um [$inst getBBox] }]
+set line_faces [lmap inst $lines { pin_face $inst }]
+set line_middle [expr {([lindex $line_boxes 0 0] + [lindex $line_boxes end 2]) / 2}]
+rule delay_line_place [expr {[lsort -unique $line_faces] eq "west"
+    && abs([lindex $line_boxes 0 1] - [lindex $line_boxes end 1]) < 1e-3
+    && $line_middle >= $core_llx + 2.0 * $core_width / 3}] \
+    "faces $line_faces, lower edges [lindex $line_boxes 0 1] and [lindex $line_boxes end 1], middle at x $line_middle"
+
+set captures [lsort -real -index 1 [lmap inst $captures { list $inst {*}[box_um [$inst getBBox]] }]]
+set faces [lmap entry $captures { pin_face [lindex $entry 0] }]
+set flush 1
+foreach entry $captures {
+    if {abs([lindex $entry 4] - $core_ury) > 1e-3} {
+        set flush 0
+    }
+}
+set row_end [lindex $captures end 3]
+rule capture_place [expr {$flush && $faces eq {east west east west} && $core_urx - $row_end < 1.0}] \
+    "faces $faces, flush with the north edge $flush, row ends at x $row_end"
+foreach pair {0 2} {
+    set gap [expr {[lindex $captures [expr {$pair + 1}] 1] - [lindex $captures $pair 3]}]
+    rule capture_channel_$pair [expr {$gap >= $capture_channel - 1e-3}] \
+        [format "%.2f um between the pins of a facing pair, under %.1f" $gap $capture_channel]
+}
+
+# keep-outs
+# No row and no cell within the halo of a macro, and a soft blockage in front
+# of every pin face.
+set halo_boxes {}
+foreach inst $macros {
+    lassign [box_um [$inst getBBox]] llx lly urx ury
+    set shrink 0.01
+    lappend halo_boxes [list [$inst getName] \
+        [list [expr {$llx - $macro_halo + $shrink}] [expr {$lly - $macro_halo + $shrink}] \
+              [expr {$urx + $macro_halo - $shrink}] [expr {$ury + $macro_halo - $shrink}]]]
+}
+set intruders {}
+foreach row [$block getRows] {
+    set row_box [box_um [$row getBBox]]
+    foreach halo $halo_boxes {
+        if {[overlaps $row_box [lindex $halo 1]]} {
+            lappend intruders "row [$row getName] in the halo of [lindex $halo 0]"
+        }
+    }
+}
+if {$stage ne "placed"} {
+    set cell_boxes {}
+}
+foreach cell $cell_boxes {
+    foreach halo $halo_boxes {
+        if {[overlaps [lindex $cell 1] [lindex $halo 1]]} {
+            lappend intruders "cell [lindex $cell 0] in the halo of [lindex $halo 0]"
+        }
+    }
+}
+rule macro_halo [expr {![llength $intruders]}] "[llength $intruders] intruders, such as [lindex $intruders 0]"
+
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        lappend soft [box_um [$blockage getBBox]]
+    }
+}
+set bare {}
+foreach inst $macros {
+    lassign [box_um [$inst getBBox]] llx lly urx ury
+    set probe [expr {[pin_face $inst] eq "east" ? $urx + 1.0 : $llx - 1.0}]
+    set probe_box [list [expr {$probe - 0.1}] [expr {($lly + $ury) / 2 - 0.1}] [expr {$probe + 0.1}] [expr {($lly + $ury) / 2 + 0.1}]]
+    set covered 0
+    foreach box $soft {
+        if {[overlaps $probe_box $box]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        lappend bare [$inst getName]
+    }
+}
+rule pin_channel_blockage [expr {![llength $bare]}] "no soft blockage in front of $bare"
+
+# pins by interface
+proc pin_side {bterm} {
+    set box [box_um [$bterm getBBox]]
+    lassign $box llx lly urx ury
+    if {$llx <= $::die_llx + 1e-3} { return west }
+    if {$urx >= $::die_urx - 1e-3} { return east }
+    if {$lly <= $::die_lly + 1e-3} { return south }
+    if {$ury >= $::die_ury - 1e-3} { return north }
+    return inside
+}
+
+proc pin_centre {bterm} {
+    lassign [box_um [$bterm getBBox]] llx lly urx ury
+    return [list [expr {($llx + $urx) / 2}] [expr {($lly + $ury) / 2}]]
+}
+
+set sides {
+    fe_* west
+    dco_* east
+    pa_* east
+    s_axi_* north
+    aclk north
+    aresetn north
+    clk_tx south
+    tx_rst_n south
+    scan_* south
+}
+set wrong {}
+set spans {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set expected ""
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            set expected $side
+            set group $pattern
+            break
+        }
+    }
+    set side [pin_side $bterm]
+    if {$expected eq "" || $side ne $expected} {
+        lappend wrong "$name on $side"
+        continue
+    }
+    lassign [pin_centre $bterm] x y
+    dict lappend spans $group [expr {$side in {west east} ? $y : $x}]
+}
+rule pin_sides [expr {![llength $wrong]}] "[llength $wrong] pins off their side, such as [lindex $wrong 0]"
+
+proc span {values} {
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+if {![llength $wrong]} {
+    lassign [span [dict get $spans dco_*]] dco_low dco_high
+    lassign [span [dict get $spans pa_*]] pa_low pa_high
+    rule pins_east [expr {$dco_low >= $die_height / 3 && $dco_high <= 2 * $die_height / 3 && $pa_high < $dco_low}] \
+        "dco_* from y $dco_low to $dco_high, pa_* from $pa_low to $pa_high"
+    if {[llength $store]} {
+        lassign [box_um [[lindex $store 0] getBBox]] llx lly urx ury
+        lassign [span [dict get $spans fe_*]] fe_low fe_high
+        rule pins_west [expr {$fe_low >= $lly - 40.0 && $fe_high <= $ury + 40.0}] \
+            "fe_* from y $fe_low to $fe_high, the input store from $lly to $ury"
+    }
+    set clock_x [lindex [dict get $spans clk_tx] 0]
+    rule pins_south [expr {abs($clock_x - $die_width / 2) <= 0.1 * $die_width}] "clk_tx at x $clock_x"
+}
+
+# routing layers
+# Signals use M1 to M7 only, and the supply pins are the M7 straps.
+set layer_number {M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7 M8 8 M9 9 Pad 10}
+set top_layers {}
+foreach range [list $signal_layers $clock_layers] {
+    lassign [split $range -] low high
+    lappend top_layers $high
+}
+foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
+    lappend top_layers $layer
+}
+set high_shapes {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            set layer [$wire getTechLayer]
+            if {$layer ne "NULL" && [dict exists $layer_number [$layer getName]] && [dict get $layer_number [$layer getName]] > 7} {
+                lappend high_shapes "[$net getName] on [$layer getName]"
+            }
+        }
+    }
+}
+set supply_pin_layers {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                lappend supply_pin_layers $layer
+            } else {
+                lappend top_layers $layer
+            }
+        }
+    }
+}
+set too_high [lsearch -all -inline -not [lmap layer $top_layers {
+    expr {[dict get $layer_number $layer] <= 7 ? "" : $layer}
+}] ""]
+rule routing_layers [expr {![llength $too_high] && ![llength $high_shapes]
+    && [lsort -unique $supply_pin_layers] eq "M7"}] \
+    "layers above M7: [lsort -unique $too_high] [lrange $high_shapes 0 2], supply pins on [lsort -unique $supply_pin_layers]"
+
+# scan chains
+if {$stage ne "floorplan"} {
+    set lib_dir $platform_dir/lib/NLDM
+    foreach flavour $vt_flavours {
+        foreach file [list SEQ_${flavour}_${corner}_nldm_220123.lib INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+                SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz AO_${flavour}_${corner}_nldm_211120.lib.gz \
+                OA_${flavour}_${corner}_nldm_211120.lib.gz] {
+            read_liberty $lib_dir/asap7sc7p5t_$file
+        }
+    }
+    foreach macro $macro_cells {
+        read_liberty $lib_dir/$macro.lib
+    }
+    read_sdc constraints/polar_tx_func.sdc
+
+    proc passes_through {inst} {
+        regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    }
+
+    # The scan pins and output port reached from a net, through buffers.
+    proc chain_loads {net} {
+        set found {}
+        set nets [list $net]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    lappend found [$bterm getName]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found $inst
+                } elseif {[passes_through $inst]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        return $found
+    }
+
+    proc clock_of {inst} {
+        set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+        return [lsort [lmap clock $clocks { get_name $clock }]]
+    }
+
+    set scan_flops {}
+    set plain_flops {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[string match SDFH* $name]} {
+            dict set scan_flops [$inst getName] 0
+        } elseif {[string match DFF* $name] || [string match SDFL* $name]} {
+            lappend plain_flops [$inst getName]
+        }
+    }
+    rule all_flops_scan [expr {![llength $plain_flops]}] "[llength $plain_flops] flops without scan, such as [lindex $plain_flops 0]"
+
+    set chain_count 0
+    set problems {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        incr chain_count
+        set domains {}
+        set last ""
+        set length 0
+        while 1 {
+            set loads [chain_loads $net]
+            set flops [lsearch -all -inline -not -glob $loads scan_out*]
+            set outputs [lsearch -all -inline -glob $loads scan_out*]
+            if {[llength $flops] + [llength $outputs] != 1} {
+                lappend problems "chain $index branches or stops after [llength $domains] flops"
+                break
+            }
+            if {[llength $outputs]} {
+                if {[lindex $outputs 0] ne "scan_out\[$index\]"} {
+                    lappend problems "chain $index ends on [lindex $outputs 0]"
+                }
+                break
+            }
+            set inst [lindex $flops 0]
+            if {[dict get $scan_flops [$inst getName]]} {
+                lappend problems "[$inst getName] is in two chains"
+                break
+            }
+            dict set scan_flops [$inst getName] 1
+            lappend domains {*}[clock_of $inst]
+            set last [$inst getName]
+            incr length
+            set net [[$inst findITerm QN] getNet]
+        }
+        set domains [lsort -unique $domains]
+        if {[llength $domains] != 1} {
+            lappend problems "chain $index spans the clocks $domains"
+        }
+        if {[string match *.first_stage* $last]} {
+            lappend problems "chain $index ends on the synchronizer stage $last"
+        }
+        puts "NOTE chain $index: $length flops on $domains"
+    }
+    set missing [dict keys [dict filter $scan_flops value 0]]
+    rule scan_chains [expr {$chain_count == $scan_chain_count && ![llength $problems] && ![llength $missing]}] \
+        "$chain_count chains, [llength $missing] flops in none, [lindex $problems 0]"
+
+    # scan_en reaches every SE upright, through buffers and inverter pairs
+    set enable_net [[$block findBTerm scan_en] getNet]
+    set nets [list [list $enable_net 0]]
+    set enabled {}
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net inverted
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SE" && !$inverted} {
+                dict set enabled [$inst getName] 1
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                set flip [string match INV* $master]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [list [$output getNet] [expr {$inverted ^ $flip}]]
+                    }
+                }
+            }
+        }
+    }
+    set unenabled [lmap name [dict keys $scan_flops] { expr {[dict exists $enabled $name] ? [continue] : $name} }]
+    rule scan_enable [expr {![llength $unenabled]}] "[llength $unenabled] scan flops without scan_en, such as [lindex $unenabled 0]"
+}
+
+if {$failures} {
+    puts "floorplan check: $failures rules fail on $def_file"
+    exit 1
+}
+puts "floorplan check: every rule holds on $def_file"
