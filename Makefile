@@ -108,7 +108,7 @@ check-floorplan-fails: $(BUILD)/3_global_place.def
 
 # bench and sources
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TOP)_bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(TOP)_bench
 
 # layout picture
 picture: $(BUILD)/4_place.def
