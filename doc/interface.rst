@@ -358,4 +358,36 @@ sent to the clk_half side again.
 Latencies
 =========
 
-Given by the implementation and checked by the testbench. [filled in below]
+Every latency is fixed. The port-to-port latency of a sample also depends on
+where its word falls in the resampler's 9-cycle frame, so it is given here
+stage by stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - latency
+   * - ``fe_*`` sampled on clk_qtr edge E
+     - word counts as stored
+     - for a read slot starting on edge E+1 or later
+   * - start of a read slot
+     - resampler pair
+     - 4 clk_qtr edges
+   * - resampler pair launched on a clk_qtr edge
+     - CORDIC output
+     - 7 clk_half cycles for the first sample, 8 for the second
+   * - CORDIC output
+     - registered read data of a delay line
+     - d samples plus 2 clk_half cycles
+   * - registered read data of the phase line
+     - ``dco_fword``
+     - 5 clk_half cycles
+   * - registered read data of the amplitude line
+     - ``pa_code``
+     - 8 clk_tx cycles for the first two codes of a sample, 9 for the last two
+
+With equal delay settings, the first PA codes of a sample therefore leave
+the block 2 clk_tx cycles before its frequency word. AMP_DELAY and
+PHASE_DELAY move the two paths against each other in whole samples of
+1808.4 ps.
