@@ -56,3 +56,6 @@ $(EQ_DIR)/pass: $(BUILD)/3_global_place.odb $(BUILD)/1_synth.v tools/eq_netlist.
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -5 run.log; exit $$status
 	touch $@
+
+# options of the layout tool's own, read by flow/tool_options.tcl
+export FLOW_TOOL_OPTIONS := tools/layout_options.tcl
