@@ -22,7 +22,8 @@ STAMP := scripts/stamp.sh
 FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sdc tools/tools.mk
 
 .PHONY: all synth floorplan global-place place ci-flow eqcheck early check-floorplan \
-	check-placed check-floorplan-fails bench picture ci clean FORCE
+	check-placed check-floorplan-fails bench picture ci clean FORCE \
+	cts route eco finish handoff signoff slack own-checks
 
 all: place
 
@@ -77,6 +78,111 @@ $(BUILD)/4_place.def: $(BUILD)/4_place.odb ;
 
 place: $(BUILD)/4_place.odb
 
+# clock tree, balancing and repair at both corners and modes
+LATE_COMMON := flow/scenes.tcl flow/report.tcl flow/tool_options.tcl constraints/polar_tx_shift.sdc \
+	$(FLOW_TOOL_OPTIONS)
+
+$(BUILD)/5_cts.sum: $(BUILD)/4_place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl flow/balance.tcl flow/clock_nets.tcl $(LATE_COMMON) $(FLOW_COMMON)
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.sum
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/logs/5_cts.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/5_cts.log; exit 1; }
+	@grep "^balance:" $(BUILD)/logs/5_cts.log
+	@head -6 $(BUILD)/reports/5_cts_timing.txt
+
+cts: $(BUILD)/5_cts.odb
+
+# global and detailed routing
+$(BUILD)/7_route.sum: $(BUILD)/5_cts.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(LATE_COMMON) $(FLOW_COMMON)
+
+$(BUILD)/7_route.odb: $(BUILD)/7_route.sum
+	$(LAYOUT) flow/route.tcl > $(BUILD)/logs/7_route.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/7_route.log; exit 1; }
+	@head -6 $(BUILD)/reports/7_route_timing.txt
+
+route: $(BUILD)/7_route.odb
+
+# ECO on the routed layout, which writes final.odb and final.def
+$(BUILD)/8_eco.sum: $(BUILD)/7_route.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl $(LATE_COMMON) $(FLOW_COMMON)
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.sum
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/logs/8_eco.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/8_eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/logs/8_eco.log
+	@head -6 $(BUILD)/reports/8_eco_timing.txt
+
+$(BUILD)/final.def: $(BUILD)/8_eco.odb ;
+
+eco: $(BUILD)/8_eco.odb
+
+# GDS and picture
+# The fakeram and fakeregfile macros have no layout in the kit and stay as
+# their LEF abstracts.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+VT_TAGS := $(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(VT_FLAVOURS))))
+LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,$(VT_TAGS),$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(BUILD)/final.gds: $(BUILD)/8_eco.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $(BUILD)/final.def $@ --lyt $(PLATFORM)/KLayout/asap7.lyt \
+		--lef $(LAYOUT_LEFS) --cells $(CELL_GDS) --empty 'fakeram*' 'fakeregfile*' \
+		> $(BUILD)/logs/9_gds.log 2>&1 || { tail -20 $(BUILD)/logs/9_gds.log; exit 1; }
+	@grep "^gds_merge:" $(BUILD)/logs/9_gds.log
+
+$(BUILD)/reports/final.png: $(BUILD)/8_eco.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/logs/9_picture.log 2>&1
+
+finish: $(BUILD)/final.gds $(BUILD)/reports/final.png
+
+# hand-off views: abstract, netlist and constraints, then a timing model and
+# parasitics for each corner, each in a session of its own
+HANDOFF_CORNERS := SS TT FF
+HANDOFF := $(BUILD)/handoff
+
+$(HANDOFF)/$(TOP).lef: $(BUILD)/8_eco.odb flow/finish.tcl
+	$(LAYOUT) flow/finish.tcl > $(BUILD)/logs/9_views.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/9_views.log; exit 1; }
+
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/8_eco.odb flow/finish.tcl
+	FINISH_CORNER=$* $(LAYOUT) flow/finish.tcl > $(BUILD)/logs/9_views_$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/9_views_$*.log; exit 1; }
+
+handoff: finish $(HANDOFF)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+	@ls $(HANDOFF)
+
+# sign-off
+# The project's own measurements run after the sign-off command. Each entry
+# of OWN_CHECKS is a make target.
+OWN_CHECKS :=
+
+own-checks:
+	@if [ -z "$(strip $(OWN_CHECKS))" ]; then echo "own-checks: none listed"; exit 1; fi
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+# Every level is built again from nothing, through the ECO to GDS and the
+# hand-off views, before the whole sign-off run.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory handoff
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+slack: $(BUILD)/final.def
+	signoff run signoff/$(TOP).toml --only slack,electrical --out $(SIGNOFF_OUT)/$(TOP)_slack
+
 # The flow of CI ends after global placement. Its stages stop on a query in
 # the constraints that finds nothing, a gap in the constraints, a macro out of
 # place and a supply pin off the grid.
@@ -128,4 +234,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench
+	rm -rf $(BUILD) $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
+		$(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(TOP)_slack

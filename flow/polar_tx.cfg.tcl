@@ -66,3 +66,48 @@ set clock_layers M5-M7
 
 # placement
 set place_density 0.64
+
+# modes and corners from the clock tree on
+set fast_corner FF
+set mode_constraints {
+    func constraints/polar_tx_func.sdc
+    shift constraints/polar_tx_shift.sdc
+}
+
+# clock tree
+# Clock buffers come from the first flavour. Wires of the tree are estimated
+# on M5, where the trunks are routed, in place of the platform's figure for
+# lower layers.
+set clock_ports {clk_tx aclk scan_clk}
+set clock_port_buffer BUFx4_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set macro_clock_pins {clk wclk rclk}
+set clock_rule_layers M5:M7
+
+# balancing of exchanging groups
+set balance_target 60.0
+set balance_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set balance_rounds 6
+
+# repair after the tree
+set setup_margin 10.0
+set hold_margin 12.0
+
+# routing
+# Signals stay on M1 to M7, so the transceiver top owns M8 and M9.
+set route_bottom_layer M2
+set route_top_layer M7
+set route_adjustment 0.25
+set pin_column_reach 0.1
+# Every flavour needs its own fillers, since each implant layer must be
+# closed along the row.
+set fill_cells {}
+foreach tag [string map {SLVT SL LVT L RVT R} $vt_flavours] {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}

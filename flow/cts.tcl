@@ -1,0 +1,130 @@
+# Clock tree, balancing of the exchanging groups, repair at both corners and
+# modes
+
+set stage_input 4_place.odb
+source flow/setup.tcl
+source flow/scenes.tcl
+source flow/tool_options.tcl
+source flow/clock_nets.tcl
+source flow/report.tcl
+
+# port buffer of the shift clock
+# Port buffering leaves ports under case analysis alone, and scan_clk is held
+# in function. clk_tx and aclk get the root buffer of their trees at the port.
+set port_buffer [insert_buffer -net [[[$block findBTerm scan_clk] getNet] getName] \
+    -buffer_cell $clock_port_buffer -buffer_name scan_clk_port_buffer -net_name scan_clk_port]
+
+# SRAM clock pins
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of their registers, so they are taken off before the tree and hung on
+# the register tree after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+            lappend macro_clocks $iterm [[$iterm getNet] getName]
+            $iterm disconnect
+        }
+    }
+}
+
+# tree
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -apply_ndr none {*}[tool_options clock_tree_synthesis]
+set_dont_touch $port_buffer
+
+# macros on the register tree
+# Each macro gets a buffer of its own beside its clock pin, fed from the net
+# above the nearest leaf buffer of its clock, so it sits at the depth of its
+# registers without a long leaf wire.
+set macro_nets {}
+foreach {iterm net_name} $macro_clocks {
+    dict lappend macro_nets [[$iterm getInst] getName] $iterm $net_name
+}
+set leaves {}
+dict for {macro entries} $macro_nets {
+    set net_name [lindex $entries 1]
+    if {![dict exists $leaves $net_name]} {
+        dict set leaves $net_name [leaf_nets_below [$block findNet $net_name]]
+    }
+}
+dict for {macro entries} $macro_nets {
+    lassign $entries first net_name
+    lassign [$first getAvgXY] found pin_x pin_y
+    set nearest NULL
+    set best 1e18
+    foreach leaf [dict get $leaves $net_name] {
+        lassign [[net_driver $leaf] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest [net_driver $leaf]
+        }
+    }
+    set feed NULL
+    foreach iterm [$nearest getITerms] {
+        if {[$iterm isInputSignal]} {
+            set feed [$iterm getNet]
+        }
+    }
+    set name [string map {. _} $macro]_clock
+    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $feed
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    foreach {iterm net_name} $entries {
+        $iterm connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "macro clock: $macro from [$feed getName], beside [$nearest getName]"
+}
+detailed_placement
+
+# trunk rule
+# Trunks run on M5 and above at twice the spacing. The width stays, because
+# wider M5 to M7 needs cuts as wide as the metal, which the kit lacks. Leaf
+# nets keep the default rule, since they drop to the register pins on M1.
+create_ndr -name clock_trunk -spacing "$clock_rule_layers *2"
+set trunks 0
+foreach net [clock_network_nets] {
+    if {![is_leaf_net $net] && [llength [$net getBTerms]] == 0} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "clock trunk rule on $trunks nets"
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_modes
+
+estimate_parasitics -placement
+source flow/balance.tcl
+
+# repair at both corners and modes
+# scan_en is held by case analysis in both modes, so its net is buffered only
+# when asked for.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+
+save_stage 5_cts
+estimate_parasitics -placement
+stage_report 5_cts
