@@ -113,7 +113,7 @@ put_macro $store $core_llx $store_y MY
 # capture memories flush with the north edge in the east, in two facing pairs
 lassign [macro_size [lindex $captures 0]] capture_width capture_height
 set capture_y [expr {$core_ury - $capture_height}]
-set row_width [expr {4 * $capture_width + 2 * $channel + $site_width}]
+set row_width [expr {4 * $capture_width + 2 * $channel + $macro_spacing + $site_width}]
 set capture_x [expr {$core_llx + floor(($core_urx - $row_width - $core_llx) / $site_width) * $site_width}]
 set x $capture_x
 foreach inst $captures orient {MY R0 MY R0} {
@@ -122,7 +122,7 @@ foreach inst $captures orient {MY R0 MY R0} {
     if {$orient eq "MY"} {
         set x [expr {$x + $channel}]
     } else {
-        set x [expr {$site_width * ceil(($x - $core_llx) / $site_width) + $core_llx}]
+        set x [expr {$site_width * ceil(($x + $macro_spacing - $core_llx) / $site_width) + $core_llx}]
     }
 }
 puts [format "floorplan: capture row %.2f um from x %.2f, channels %.2f um" \

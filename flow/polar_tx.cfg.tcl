@@ -39,6 +39,9 @@ set core_height_step 2.16
 set macro_halo 2.0
 set min_row_length 14.0
 set capture_channel 15.0
+# Back-to-back capture memories keep the wide-metal spacing of their full M4
+# obstructions apart.
+set macro_spacing 0.072
 set pin_channel_depth 6.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

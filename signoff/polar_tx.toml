@@ -113,3 +113,40 @@ reason = "read data and error flag are held from the acknowledge until the next 
 scheme = "synchroniser"
 from = ["u_clkrst.rst_half*", "u_clkrst.tx_active*", "u_cap.busy*", "u_cap.done*", "u_in.overflow*", "u_in.underflow*"]
 reason = "level status flags of the clk_tx group, each through its own two-flop synchronizer"
+
+# scan chain ends
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a chain of aclk flops ends at its scan_out port, which the functional constraints time on clk_tx; in functional mode scan_en is 0 and only the tester reads scan_out, in shift mode"
+
+# AXI bits the register map does not use
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_awaddr[0]",
+  "s_axi_awaddr[1]",
+  "s_axi_araddr[0]",
+  "s_axi_araddr[1]",
+  "s_axi_wdata[16]",
+  "s_axi_wdata[17]",
+  "s_axi_wdata[18]",
+  "s_axi_wdata[19]",
+  "s_axi_wdata[20]",
+  "s_axi_wdata[21]",
+  "s_axi_wdata[22]",
+  "s_axi_wdata[23]",
+  "s_axi_wdata[24]",
+  "s_axi_wdata[25]",
+  "s_axi_wdata[26]",
+  "s_axi_wdata[27]",
+  "s_axi_wdata[28]",
+  "s_axi_wdata[29]",
+  "s_axi_wdata[30]",
+  "s_axi_wdata[31]",
+  "s_axi_wstrb[2]",
+  "s_axi_wstrb[3]",
+]
+reason = "addresses are word aligned and every register field lies in the low 16 bits, so the byte offset and the upper data half and strobes are never read"
