@@ -11,6 +11,10 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
 # simulation: poppy
 SIMULATION = poppy sim
+SIM_TOP = --top
+SIM_INCLUDE = -I
+SIM_DEFINE = -D
+SIM_GATES = -nospecify
 
 # equivalence: eqcheck
 # The reference is the RTL with scan_out taken off, and the candidate is the
