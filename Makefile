@@ -15,6 +15,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS = $(THREADS)
 
 include tools/tools.mk
+include scripts/own_checks.mk
 
 # Each stage reruns when the checksum of its inputs changes, whatever the
 # dates of the files.
@@ -160,7 +161,7 @@ handoff: finish $(HANDOFF)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HAND
 # sign-off
 # The project's own measurements run after the sign-off command. Each entry
 # of OWN_CHECKS is a make target.
-OWN_CHECKS :=
+OWN_CHECKS := $(OWN_CHECK_TARGETS) $(OWN_CHECK_FAILS)
 
 own-checks:
 	@if [ -z "$(strip $(OWN_CHECKS))" ]; then echo "own-checks: none listed"; exit 1; fi

@@ -1,0 +1,137 @@
+# One mode and one corner of a database with its clock tree built
+
+source flow/polar_tx.cfg.tcl
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+set db_file $::env(TIMING_DB)
+if {![file exists $db_file]} {
+    error "no database $db_file"
+}
+read_db $db_file
+set block [ord::get_db_block]
+
+# libraries of the corner
+# The macros have only a typical view, which serves both corners under the
+# derate that the constraints give them.
+set lib_dir $platform_dir/lib/NLDM
+foreach flavour $vt_flavours {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+}
+foreach macro $macro_cells {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# constraints
+# A query that finds nothing is an error, because the timer only warns and
+# drops the constraint.
+set ::clock_tree_built 1
+set sdc_files [list constraints/polar_tx_$mode.sdc]
+if {[info exists ::env(TIMING_EXTRA_SDC)] && $::env(TIMING_EXTRA_SDC) ne ""} {
+    lappend sdc_files {*}[split $::env(TIMING_EXTRA_SDC) ,]
+}
+foreach sdc_file $sdc_files {
+    utl::teeStringBegin
+    read_sdc $sdc_file
+    set sdc_messages [utl::teeStringEnd]
+    if {[regexp -line {^.*(not found|does nothing).*$} $sdc_messages unmatched]} {
+        error "$sdc_file: $unmatched"
+    }
+}
+
+# parasitics
+# A routed database is extracted into spef_file, which the caller names, and
+# a placed one is estimated with the clock wires on the layer that the tree
+# step assumes.
+source $platform_dir/setRC.tcl
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+    read_spef $::env(TIMING_SPEF)
+    set parasitics "from [file tail $::env(TIMING_SPEF)]"
+} elseif {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+    read_spef $spef_file
+    file delete $spef_file
+    set parasitics "extracted from the routing"
+} else {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# trees
+# A sink belongs to the tree of the last root gate above it. The division
+# counter sits on the clk_tx root ahead of the gates and forms the root group.
+set root_gates {
+    u_clkrst.u_gate_tx.u_icg clk_tx
+    u_clkrst.u_gate_half.u_icg clk_half
+    u_clkrst.u_gate_qtr.u_icg clk_qtr
+}
+foreach gate [dict keys $root_gates] {
+    if {[$block findInst $gate] eq "NULL"} {
+        error "no root gate $gate"
+    }
+}
+
+# Walks forward from a clock port through buffers, muxes and clock gates, and
+# returns the sinks with their tree and whether they are macros, every pin on
+# the way, and the tree at the input of each clock gate.
+proc walk_clock {port tree} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no clock port $port"
+    }
+    set sinks {}
+    set pins {}
+    set gates {}
+    set seen {}
+    set pending [list [list [$bterm getNet] $tree]]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net tree
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [get_full_name [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]
+            lappend pins $pin
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set gate [string match ICG* [$master getName]]
+            if {[$master isBlock] || ([$master isSequential] && !$gate)} {
+                dict set sinks $pin [list $tree [$master isBlock]]
+                continue
+            }
+            if {$gate} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} {
+                    error "the clock from $port reaches the gate input $pin"
+                }
+                dict set gates [get_full_name [sta::find_instance [$inst getName]]] $tree
+            }
+            set next $tree
+            if {[dict exists $::root_gates [$inst getName]]} {
+                set next [dict get $::root_gates [$inst getName]]
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] $next]
+                }
+            }
+        }
+    }
+    return [list $sinks $pins $gates]
+}

@@ -1,0 +1,154 @@
+# The project's own measurements, each with a twin that must fail on a bad input
+
+OWN_OUT := build/own_checks
+OWN_PARTS := func_SS func_FF shift_SS shift_FF
+OWN_CHECK_TARGETS := clock-report slvt-share scan-shift reset-sim crossing-report
+OWN_CHECK_FAILS := $(addsuffix -fails,$(OWN_CHECK_TARGETS))
+TCLSH ?= tclsh
+comma := ,
+
+# The final layout once it stands, else the clock tree stage.
+OWN_DB ?= $(or $(firstword $(wildcard $(BUILD)/final.odb $(BUILD)/5_cts.odb)),$(BUILD)/final.odb)
+
+.PHONY: $(OWN_CHECK_TARGETS) $(OWN_CHECK_FAILS) simulation-options
+
+# One timing session for each mode and corner, since a generated clock's
+# latency mixes corners when several are loaded.
+# $(call timing_parts,SCRIPT,FOLDER,PART VARIABLE,SUFFIX,EXTRA SDC[,PARTS])
+define timing_parts
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@for part in $(or $(6),$(OWN_PARTS)); do \
+		TIMING_DB=$(OWN_DB) TIMING_MODE=$${part%_*} TIMING_CORNER=$${part#*_} TIMING_EXTRA_SDC="$(strip $(5))" \
+		$(3)=$(2)/$$part$(4) $(LAYOUT) $(1) > $(2)/$$part.log 2>&1 \
+			|| { echo "$$part stopped:"; tail -2 $(2)/$$part.log; }; \
+	done
+endef
+
+own_parts = $(subst $() ,$(comma),$(foreach part,$(OWN_PARTS),$(1)/$(part)$(2)))
+
+# clock tree
+clock-report:
+	$(call timing_parts,scripts/clock_report.tcl,$(OWN_OUT)/clock,CLOCK_PART,.txt,)
+	@CLOCK_PARTS=$(call own_parts,$(OWN_OUT)/clock,.txt) CLOCK_REPORT=$(OWN_OUT)/clock_report.txt \
+		$(TCLSH) scripts/clock_report.tcl
+
+# The report must fail on a clk_half tree made 300 ps late under a clock-path
+# slew limit that no tree meets.
+clock-report-fails:
+	$(call timing_parts,scripts/clock_report.tcl,$(OWN_OUT)/clock_bad,CLOCK_PART,.txt,tests/cases/clock_late_half/late_half.sdc)
+	@if CLOCK_PARTS=$(call own_parts,$(OWN_OUT)/clock_bad,.txt) CLOCK_REPORT=$(OWN_OUT)/clock_bad/report.txt \
+		$(TCLSH) scripts/clock_report.tcl; then \
+		echo "the clock report passed a clk_half tree 300 ps late"; exit 1; fi
+	grep "^FAIL insertion_clk_half_func_SS" $(OWN_OUT)/clock_bad/report.txt
+	grep "^FAIL pairs_clk_qtr_to_clk_half_func_FF" $(OWN_OUT)/clock_bad/report.txt
+	grep "^FAIL clock_slew_shift_SS" $(OWN_OUT)/clock_bad/report.txt
+
+# SLVT share
+slvt-share:
+	@mkdir -p $(OWN_OUT)
+	@SLVT_LAYOUT=$(OWN_DB) $(LAYOUT) scripts/slvt_share.tcl > $(OWN_OUT)/slvt_share.log 2>&1; \
+		status=$$?; tail -2 $(OWN_OUT)/slvt_share.log; exit $$status
+
+# The share must fail on three placed cells, two of them SLVT.
+slvt-share-fails:
+	@mkdir -p $(OWN_OUT)
+	@if SLVT_LAYOUT=tests/cases/slvt_heavy/slvt_heavy.def $(LAYOUT) scripts/slvt_share.tcl \
+		> $(OWN_OUT)/slvt_share_bad.log 2>&1; then \
+		echo "the SLVT share passed two SLVT cells in three"; exit 1; fi
+	grep "^slvt share: FAIL, 66.7%" $(OWN_OUT)/slvt_share_bad.log
+
+# netlist simulation
+# The kit models only its RVT cells, and the other flavours have the same
+# function, so a run-time copy renames them. Every file repeats the UDPs, which
+# are kept once.
+KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+MACRO_MODELS = $(wildcard rtl/macro_models/*.v)
+
+$(OWN_OUT)/cells.v: $(KIT_MODELS)
+	@test -n "$^" || { echo "no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	@mkdir -p $(OWN_OUT)
+	{ awk '/^primitive /{ keep = !($$2 in seen); seen[$$2] = 1 } /^primitive /,/^endprimitive/{ if (keep) print }' $^; \
+	  for tag in $(VT_TAGS); do \
+		awk '/^primitive /{ skip = 1 } !skip { print } /^endprimitive/{ skip = 0 }' $^ \
+			| sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$tag/g"; \
+	  done; } > $@.part
+	mv $@.part $@
+
+# The simulator's options for the top, include folders, defines and
+# gate-level runs come from the tool layer.
+simulation-options:
+	@test -n "$(SIM_TOP)" -a -n "$(SIM_INCLUDE)" -a -n "$(SIM_DEFINE)" -a -n "$(SIM_GATES)" \
+		|| { echo "the tool layer sets no SIM_TOP, SIM_INCLUDE, SIM_DEFINE or SIM_GATES"; exit 1; }
+
+# $(call simulate,FOLDER,SOURCES,TOP,ARGUMENTS): the simulation log in FOLDER/TOP.log
+define simulate
+	@$(SIMULATION) $(2) $(SIM_TOP) $(strip $(3)) $(4) > $(1)/$(strip $(3)).log 2>&1; status=$$?; \
+		grep -v "^\s*$$" $(1)/$(strip $(3)).log | tail -12; exit $$status
+endef
+
+# scan shift
+scan-shift: simulation-options $(OWN_OUT)/cells.v
+	@rm -rf $(OWN_OUT)/scan
+	@SIM_DB=$(OWN_DB) SIM_OUT=$(OWN_OUT)/scan $(LAYOUT) scripts/sim_netlist.tcl > $(OWN_OUT)/scan.log 2>&1 \
+		|| { tail -3 $(OWN_OUT)/scan.log; exit 1; }
+	@grep "^scan chain" $(OWN_OUT)/scan.log
+	$(call simulate,$(OWN_OUT)/scan,$(SIM_GATES) $(OWN_OUT)/cells.v $(MACRO_MODELS) $(OWN_OUT)/scan/netlist.v \
+		tests/scan/scan_shift_tb.sv,scan_shift_tb,+chains=$(OWN_OUT)/scan/chains.hex)
+	@grep -q "^SCAN PASS" $(OWN_OUT)/scan/scan_shift_tb.log
+
+# The shift must fail on a netlist where one flop of u_dsm has lost scan_en.
+scan-shift-fails: simulation-options $(OWN_OUT)/cells.v
+	@rm -rf $(OWN_OUT)/scan_bad
+	@SIM_DB=$(OWN_DB) SIM_OUT=$(OWN_OUT)/scan_bad SIM_EDIT=tests/cases/scan_open_enable/open_enable.tcl \
+		$(LAYOUT) scripts/sim_netlist.tcl > $(OWN_OUT)/scan_bad.log 2>&1 \
+		|| { tail -3 $(OWN_OUT)/scan_bad.log; exit 1; }
+	@grep "^scan_en taken off" $(OWN_OUT)/scan_bad.log
+	@if $(SIMULATION) $(SIM_GATES) $(OWN_OUT)/cells.v $(MACRO_MODELS) $(OWN_OUT)/scan_bad/netlist.v \
+		tests/scan/scan_shift_tb.sv $(SIM_TOP) scan_shift_tb +chains=$(OWN_OUT)/scan_bad/chains.hex \
+		> $(OWN_OUT)/scan_bad/sim.log 2>&1; then \
+		echo "the scan shift passed a flop without scan_en"; exit 1; fi
+	grep "SCAN FAIL" $(OWN_OUT)/scan_bad/sim.log
+
+# reset
+# The RTL instantiates the kit's clock gates, so it takes the cell models too.
+reset-sim: simulation-options $(OWN_OUT)/cells.v
+	@rm -rf $(OWN_OUT)/reset
+	@mkdir -p $(OWN_OUT)/reset/rtl
+	$(call simulate,$(OWN_OUT)/reset/rtl,$(SIM_INCLUDE) rtl $(OWN_OUT)/cells.v $(MACRO_MODELS) $(RTL) \
+		tests/reset/reset_sim_tb.sv,reset_sim_tb,)
+	@grep -q "^RESET PASS" $(OWN_OUT)/reset/rtl/reset_sim_tb.log
+	@SIM_DB=$(OWN_DB) SIM_OUT=$(OWN_OUT)/reset SIM_CHAINS=0 $(LAYOUT) scripts/sim_netlist.tcl \
+		> $(OWN_OUT)/reset/netlist.log 2>&1 || { tail -3 $(OWN_OUT)/reset/netlist.log; exit 1; }
+	$(call simulate,$(OWN_OUT)/reset,$(SIM_GATES) $(SIM_DEFINE) NETLIST $(OWN_OUT)/cells.v $(MACRO_MODELS) \
+		$(OWN_OUT)/reset/netlist.v tests/reset/reset_sim_tb.sv,reset_sim_tb,)
+	@grep -q "^RESET PASS" $(OWN_OUT)/reset/reset_sim_tb.log
+
+# The reset run must fail on a netlist whose s_axi_bvalid register has lost
+# its D input.
+reset-sim-fails: simulation-options $(OWN_OUT)/cells.v
+	@rm -rf $(OWN_OUT)/reset_bad
+	@SIM_DB=$(OWN_DB) SIM_OUT=$(OWN_OUT)/reset_bad SIM_CHAINS=0 SIM_EDIT=tests/cases/reset_open_bvalid/open_bvalid.tcl \
+		$(LAYOUT) scripts/sim_netlist.tcl > $(OWN_OUT)/reset_bad.log 2>&1 \
+		|| { tail -3 $(OWN_OUT)/reset_bad.log; exit 1; }
+	@grep "^D taken off" $(OWN_OUT)/reset_bad.log
+	@if $(SIMULATION) $(SIM_GATES) $(SIM_DEFINE) NETLIST $(OWN_OUT)/cells.v $(MACRO_MODELS) \
+		$(OWN_OUT)/reset_bad/netlist.v tests/reset/reset_sim_tb.sv $(SIM_TOP) reset_sim_tb \
+		> $(OWN_OUT)/reset_bad/sim.log 2>&1; then \
+		echo "the reset run passed an unknown s_axi_bvalid"; exit 1; fi
+	grep -m 1 "bus output unknown" $(OWN_OUT)/reset_bad/sim.log
+
+# crossings
+crossing-report:
+	$(call timing_parts,scripts/crossing_report.tcl,$(OWN_OUT)/crossing,CROSSING_PART,.tsv,)
+	@CROSSING_PARTS=$(OWN_OUT)/crossing CROSSING_RST=runs/crossing_report.rst $(TCLSH) scripts/crossing_report.tcl
+
+# The report must fail on a multicycle path without a reason. The bad
+# constraint names functional clocks, so only the functional parts run.
+crossing-report-fails:
+	$(call timing_parts,scripts/crossing_report.tcl,$(OWN_OUT)/crossing_bad,CROSSING_PART,.tsv,\
+		tests/cases/crossing_no_reason/no_reason.sdc,func_SS func_FF)
+	@if CROSSING_PARTS=$(OWN_OUT)/crossing_bad CROSSING_RST=$(OWN_OUT)/crossing_bad/report.rst \
+		$(TCLSH) scripts/crossing_report.tcl; then \
+		echo "the crossing report passed a multicycle without a reason"; exit 1; fi
+	grep "clk_qtr to clk_half: .*no_reason.sdc line 3 has no reason" $(OWN_OUT)/crossing_bad/report.rst
