@@ -6,9 +6,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 set of cases was raised later against the plan and the requirements. Every
 finding below is fixed in the specification, and the last column names the
-testbench run (``+test=NAME``) or flow result that covers it. A cover marked
-*open* does not exist yet and is listed as a miss in the sign-off pending
-list.
+testbench run (``+test=NAME``), the project's own measurement or the flow
+result that covers it.
 
 First review
 ============
@@ -46,23 +45,25 @@ First review
      - serious
      - root gates with ``-edges {1 2 5}`` and ``{1 2 9}``, one test mux at the
        root, one shared head
-     - insertion report at SS and FF in both modes (*open*, clock tree not
-       built yet)
+     - clock report at SS and FF in both modes on the routed layout
    * - DR4
      - skew judged on means passed a worst pair of about 105 ps, and delay
        added at the shared root moved all trees
      - serious
      - skew judged on flop pairs, balancing below the earlier tree's gate,
        scan_clk only at the root
-     - skew report on the routed design (*open*)
+     - clock report on the routed layout (pairs between ratios)
    * - DR5
      - divider and reset flops at the root exchanged data with leaf flops
        250 ps later
      - serious
      - only the division counter sits at the root and drives only gate
        enables; the ``tx_rst_n`` capture flop is a leaf sink
-     - hold on the counter's input in the placed timing; skew report lists
-       the root group apart (*open*)
+     - hold on the counter's input in the sign-off timing; the clock report
+       lists the root group apart. The tree builder balanced the counter with
+       the leaves (331 ps at SS) instead of leaving it at the root, which is
+       safe because it drives only the gate enables, and is listed as a
+       deviation in the implementation notes
    * - DR6
      - the truncating quantizer's code wrapped outside 0 to 63 at envelope
        nulls and full-scale peaks
@@ -88,7 +89,8 @@ First review
        seeing an edge
      - serious
      - every gate's enable is forced on while its domain is in reset
-     - ``reset_both`` (from the power-up state), four-state reset simulation
+     - ``reset_both`` (from the power-up state), the four-state reset
+       simulation of the RTL and the netlist
    * - DR10
      - the capture gate was off exactly when firmware reads are legal
      - serious
@@ -172,4 +174,4 @@ Second review
      - serious
      - every exchanging pair is held to an absolute difference of 80 ps, in
        the balancing step and in the skew report
-     - skew report on the routed design (*open*)
+     - clock report on the routed layout (absolute pair differences)
