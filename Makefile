@@ -22,7 +22,7 @@ include scripts/own_checks.mk
 STAMP := scripts/stamp.sh
 FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sdc tools/tools.mk
 
-.PHONY: all synth floorplan global-place place ci-flow eqcheck early check-floorplan \
+.PHONY: all synth floorplan global-place place ci-flow equivalence early check-floorplan \
 	check-placed check-floorplan-fails bench picture ci clean FORCE \
 	cts route eco finish handoff signoff slack own-checks
 
@@ -190,7 +190,7 @@ slack: $(BUILD)/final.def
 ci-flow: global-place
 
 # equivalence of the last netlist of that flow with the RTL
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 # early sign-off on the placed DEF
 early: $(BUILD)/3_global_place.def
@@ -222,7 +222,7 @@ picture: $(BUILD)/4_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/reports/4_place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_picture.tcl
 
-CI_STEPS := bench ci-flow check-floorplan check-floorplan-fails eqcheck early
+CI_STEPS := bench ci-flow check-floorplan check-floorplan-fails equivalence early
 
 ci:
 	@passed=0; failed=0; \

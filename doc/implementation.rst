@@ -1,0 +1,541 @@
+=======================
+polar_tx implementation
+=======================
+
+polar_tx is built flat, as one level, from RTL to GDS by a small Tcl flow
+driven by make. Each stage reads the database of the stage before it and
+writes its own, and a stage reruns only when the checksum of its inputs
+changes. Settings are kept in ``flow/polar_tx.cfg.tcl``, grouped by stage,
+and the scripts find macros, ports and clock cells by query, so nothing
+depends on coordinates copied from an earlier run.
+
+Unless a figure names another run, the figures here come from run R3
+(commit e4a8869), the clean ``make signoff`` run
+described in the run records (*polar_tx runs*). R3 was built from the same
+RTL and synthesis as R1 and R2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - script
+     - result
+   * - synthesis
+     - ``synth``
+     - tool layer (``tools/``)
+     - ``1_synth.v``
+   * - floorplan, power grid, scan swap
+     - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+   * - global placement, scan stitching
+     - ``global-place``
+     - ``flow/global_place.tcl``
+     - ``3_global_place.odb``
+   * - repair and detailed placement
+     - ``place``
+     - ``flow/place.tcl``
+     - ``4_place.odb``
+   * - clock tree, balancing, repair
+     - ``cts``
+     - ``flow/cts.tcl``
+     - ``5_cts.odb``
+   * - routing, antennas, fill
+     - ``route``
+     - ``flow/route.tcl``
+     - ``7_route.odb``
+   * - ECO
+     - ``eco``
+     - ``flow/eco.tcl``
+     - ``8_eco.odb``, ``final.odb``
+   * - GDS and picture
+     - ``finish``
+     - ``scripts/gds_merge.py``
+     - ``final.gds``
+   * - hand-off views
+     - ``handoff``
+     - ``flow/finish.tcl``
+     - ``handoff/``
+
+Synthesis
+=========
+
+Synthesis maps the RTL at the slow corner (SS, 0.63 V, 100 C) onto the
+three ASAP7 flavours, LVT, RVT and SLVT. LVT comes first in the list, and
+the first flavour gives every flop, clock gate and clock buffer, so flops of
+the other two flavours are barred in synthesis and in every later repair.
+We take these cells from LVT because they sit on every timed path and on the
+insertion budget of the clock tree. The SDFH scan flop alone costs about
+110 ps of clock-to-output at SS against a 904.2 ps period. LVT is the fastest
+flavour that does not count against the specification's 35% SLVT cap.
+Logic cells may come from any flavour, and the repair steps of the layout
+move them between flavours as timing allows.
+
+The dont-use list bars the flops that have no scan twin (``DFFHQx4``,
+``DFFLQx4``, ``DFFASRHQNx1``) and the latches, so that every register can
+be swapped to SDFH after the floorplan. It also bars the ``xp`` and ``x1p``
+sizes, as the platform does, to ease pin access in the 7.5-track rows. In
+synthesis the scan flops themselves (``SDF*``) are barred too, because they
+come in by the swap.
+
+Registers are kept as written, with their polarity, so the equivalence
+check can compare the netlist with the RTL register by register. The clock
+gates are kept as instances that synthesis may not touch.
+
+The synthesized netlist has 17,147 instances, 7 of them macros, with 1,836
+registers. TAPS, the resampler's tap count, is 5, the largest value that the
+specification allows. At TAPS 4 the first unit syntheses came to about
+17,000 cells against the planned 50,000, and no logic is added to reach a
+size (run R1).
+
+Outline
+=======
+
+The outline follows from the first synthesis. Every flop is counted at the
+area of its SDFH twin, since the swap comes right after the core is sized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - how
+   * - standard cells
+     - 17,140
+     - synthesized netlist
+   * - cell area with scan twins
+     - 2,583.8 um2
+     - flops counted as SDFH
+   * - macro area
+     - 3,604.8 um2
+     - 8.36 x 28.0 + 2 x (8.36 x 33.6) + 4 x (16.72 x 42.0)
+   * - core area at 54%
+     - 11,460 um2
+     - (2,583.8 + 3,604.8) / 0.54
+   * - core height
+     - 86.400 um
+     - sqrt(11,460 / 1.5) = 87.41, to the nearest 2.16 um step (40 steps)
+   * - core width
+     - 131.112 um
+     - sqrt(11,460 x 1.5) = 131.11, on the 0.054 um site grid
+   * - core ratio and utilization
+     - 1.517, 54.63%
+     - 6,188.6 / (131.112 x 86.400)
+   * - margins
+     - 4.32 um top and bottom, 6.48 um at the sides
+     - side margin 1.5 times the other, so the die is 3:2 too
+   * - die
+     - 144.072 x 95.040 um
+     - ratio 1.516
+
+The height moves in steps of 2.16 um because that is where the 0.27 um rows
+and the 0.048 um M4 tracks meet (8 rows, 45 tracks). Every macro pin is on
+M4, and with the height on this step the north edge of the core lies on a
+row boundary and on an M4 track at once, so a macro placed flush with it
+has its pins on tracks. The step costs at most about 1.2% in the
+ratio or the utilization, which is why the core is 1.517 rather than 1.5 and
+54.6% rather than 54%. Before synthesis we expected about 43,000 cells and
+a 162 x 108 um core, and the outline shrank with the synthesis.
+
+Macro placement
+===============
+
+The macros are placed by the script from the data flow, with a 2 um halo
+each. Every pin of these fakeram and fakeregfile macros lies on M4 along the
+left edge of the master, so R0 faces the pins west and MY faces them east.
+Each macro's y is a multiple of the M4 pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+     - reason
+   * - input store (u_in)
+     - west edge, centred vertically (x 6.48 to 14.84, y 33.50 to 61.50 um)
+     - MY, pins east
+     - the ``fe_*`` pins are on the west edge and the resampler reads it
+       from the east
+   * - delay lines (u_align, 2)
+     - side by side, x 82.84 and 110.20 um, y 8.74 to 42.34 um
+     - R0, pins west
+     - they take the CORDIC output from the west and feed the phase path
+       and interpolator, which run east to the ``dco_*`` and ``pa_*`` pins
+   * - capture memories (u_cap, 4)
+     - flush with the north edge in the east, x 32.56 to 137.55 um
+     - MY, R0, MY, R0
+     - two facing pairs, each with a channel between the pin faces
+
+The delay lines are meant for the east third. The script starts them at
+two thirds of the core width unless that leaves less than one channel
+between the phase line and the east edge, and in this outline that limit
+applies, so the pair starts at 58% of the core width. The two lines stand
+one channel (19 um) apart, so the phase line has room in front of its pins.
+
+The capture memories form two facing pairs (u_mem0 east-facing, u_mem1
+west-facing, and the same for u_mem2 and u_mem3). The channels between the
+pin faces are 19.008 um. The design review (*polar_tx design review*, DR12)
+asked for at least 15 um, but a channel
+must leave a row piece of at least 14 um between the halos after the end
+caps, or the row gets no tap and is dropped. With 15 um the channels lost
+their rows and taps, and with them the room for the hold buffers at the
+macro inputs. So the channel is max(15, 14 + 2 x 2 + 1) = 19 um, rounded to
+the site grid, and the capture row is 105.08 um long.
+
+The middle pair, u_mem1 and u_mem2, stands back to back. Their full M4
+obstructions need the wide-metal spacing of 0.072 um between them, so the
+script adds that and rounds up to the site grid, which leaves them
+0.094 um apart. In R2 they were 0.04 um apart, and the router flagged the
+gap as the one spacing marker left in the layout.
+
+Soft blockages 6 um deep cover the channel in front of every pin face
+during global placement, so that the router and the hold buffers of the
+macro inputs find room there later.
+
+Rows and taps
+=============
+
+Tap cells (``TAPCELL_ASAP7_75t_L``) are placed every 25 um, with end caps
+at the ends of every row piece, and rows are cut around each macro halo.
+Row pieces under 14 um are dropped, because they would get no tap. R3 has
+1,166 end caps and 187 taps, and the sign-off placement check found the
+farthest cell 12.4 um from a tap (limit 30 um).
+
+Pins
+====
+
+Pins are placed by interface, in bands computed from the macro places and
+the core, at a spacing of 0.384 um (eight tracks). East and west pins are
+on M4, north and south pins on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge
+     - band (um along the edge)
+   * - front end (``fe_*``)
+     - 65
+     - west
+     - 63.50 to 88.46, north of the input store
+   * - DCO interface (``dco_*``)
+     - 25
+     - east
+     - 42.72 to 52.32, around the middle
+   * - PA serializer (``pa_*``)
+     - 13
+     - east
+     - 21.26 to 26.26, around a quarter of the height
+   * - AXI4-Lite (``s_axi_*``, ``aclk``, ``aresetn``)
+     - 108
+     - north
+     - 6.48 to 30.56, west of the capture row
+   * - ``clk_tx``
+     - 1
+     - south
+     - 71.84 to 72.23, the middle, below u_clkrst
+   * - ``tx_rst_n``
+     - 1
+     - south
+     - two pitches west of ``clk_tx``
+   * - test (``scan_*``)
+     - 19
+     - south
+     - 72.80 to 80.10, east of ``clk_tx``
+
+Power grid
+==========
+
+The grid has M1 and M2 rails along the rows, a mesh of M5 (0.12 um wide)
+and M6 (0.288 um) stripes at a 5.4 um pitch, and M7 straps 0.544 um wide at
+a 10.8 um pitch. The M7 straps are the block's supply pins (12 for VDD and
+13 for VSS, running the full core height), and the transceiver top
+connects to them from M8. The rails connect up to M5 through stacked vias,
+and M5, M6 and M7 connect in turn. The default via arrays between M6 and M7
+put V6 cuts 34 nm apart, under the kit's spacing, so the flow sets a cut
+pitch of 0.078 um there. The macros bring their supplies as M4 stripes
+across the whole macro, which the core's M5 stripes cross and connect to.
+
+The floorplan stage stops if any supply pin is off the grid or any shape is
+unconnected. The sign-off IR check found a static drop of 1.09% on VDD and
+1.08% on VSS, the worst in the amplitude delay line (an estimate, because
+each macro is assumed to draw 2 mW).
+
+Scan
+====
+
+Every flop is swapped for its SDFH twin of the same drive and flavour right
+after the floorplan (1,836 flops). The new cell keeps the flop's name and
+its D, CLK and QN nets, and SE goes to ``scan_en``. The chains are stitched
+after global placement, when the flops have places. There are eight chains,
+each inside one clock domain. Every domain starts with one chain, and each
+further chain goes to the domain whose chains are longest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - flops
+   * - 0
+     - aclk
+     - 198
+   * - 1, 2, 3
+     - clk_half
+     - 247 each
+   * - 4
+     - clk_half
+     - 244
+   * - 5, 6
+     - clk_qtr
+     - 234, 233
+   * - 7
+     - clk_tx
+     - 186
+
+Inside a domain the flops are split into vertical strips, one for each
+chain, and each strip is walked in 10 um bands of rows, in alternate
+directions. A synchronizer's first stage never ends a chain, because
+``scan_out`` would then read it beside the second stage. SDFH has only a QN
+output, so every flop inverts and a chain of odd length inverts its data.
+
+Placement
+=========
+
+Global placement is timing driven, at a target density of 0.64. The
+placement stage then gives each tie load its own tie cell, buffers every
+port that switches, repairs slew and capacitance, and legalizes. The placed
+timing is reported at SS with ideal clocks. In R3 the worst slack was
++26.7 ps on clk_half, in the CORDIC iterations, with 18,680 placed cells.
+
+Clock tree
+==========
+
+``clk_tx`` enters in the middle of the south edge. The test clock mux
+u_clkrst.u_mux_tx passes it, or ``scan_clk`` in shift mode, to the root
+net, and the three root gates u_gate_tx, u_gate_half and u_gate_qtr sit
+side by side in u_clkrst behind it. The divided clocks are generated clocks
+on the gate outputs, so the three trees share one head of port buffer, mux
+and gate. The datapath gates (u_gate_tx_dp, u_gate_half_dp, u_gate_qtr_dp)
+sit below the root gates, and the capture gate below clk_half. ``aclk`` has
+its own test mux, u_mux_aclk, with the register-file gate below it.
+``scan_clk`` gets a port buffer of its own, since port buffering passes
+over it while it is held in functional mode.
+
+The tree is built from LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``, with
+``BUFx12`` at the root), clustering at most 24 sinks within 40 um. Its
+wires are estimated on M5, where the trunks are routed. The tool layer
+bounds the builder's skew and the slew at the register pins, because
+otherwise it spends skew on data paths.
+
+The SRAM clock pins are taken off the tree before it is built, since the
+builder would put the macros on a tree of their own, well ahead of their
+registers. After the tree each macro gets a buffer of its own beside its
+clock pin, fed from the net above the nearest leaf buffer of its clock, so
+the macro sits at the depth of its registers without a long leaf wire.
+
+Trunk nets get a rule of twice the normal spacing on M5 to M7, and clock
+nets route on M5 to M7. The width stays, because wider M5 to M7 wires would
+need cuts as wide as the metal, which the kit lacks. Leaf nets keep the
+default rule, since they drop to the register pins on M1.
+
+A balancing step follows. It reads the worst flop pairs between the trees
+of different ratios that exchange data, at SS and FF, and adds a buffer
+below the earlier tree's gate while any pair is more than 60 ps apart. The
+shared root never moves. In R3 the worst pair was 9.5 ps after the tree, so
+nothing was added (8.9 ps in R2)::
+
+    balance: worst pair 9.5 ps, within 60.0
+
+The sign-off clocks check measured the routed layout of R3. Arrival is
+counted from the ``clk_tx`` pin (from ``aclk`` for the aclk tree) and
+averaged over the registers of each tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - mean arrival at SS
+     - mean arrival at FF
+   * - clk_tx
+     - 321.1 ps
+     - 185.0 ps
+   * - clk_half
+     - 322.3 ps
+     - 184.3 ps
+   * - clk_qtr
+     - 325.2 ps
+     - 183.0 ps
+   * - aclk
+     - 308.0 ps
+     - 183.2 ps
+
+The same check reported 32.4 ps of skew (limit 80 ps) and 24.1 ps of slew
+at the register clock pins at TT (limit 60 ps).
+
+The project's clock report (d396fac), run on the same layout after R3, puts
+the latest sinks at 332.5 ps for clk_tx (cap 350 ps), 371.4 ps for clk_half
+and 365.2 ps for clk_qtr (cap 420 ps) at SS. The latest divided sinks are SRAM
+clock pins (u_cap.u_mem3 and the input store). The worst pair between
+ratios there was 10.2 ps against the 60 ps target. The worst slew anywhere
+in the tree, 91.4 ps at SS, is at the output of the input store's own clock
+buffer. The constraints set no clock-path slew limit.
+
+Repair margins
+==============
+
+After the tree the design is repaired in four scenes, both modes at SS and
+FF, for slew and capacitance, then setup with a 10 ps margin and hold with a
+12 ps margin. The same repair runs again on the global routes. The margins
+cover the change from placement estimates to extracted parasitics, which
+the repair cannot see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold at FF (func)
+     - R2
+     - R3
+   * - after the tree (estimate)
+     - +12.1 ps
+     - +12.0 ps
+   * - after repair on global routes (estimate)
+     - +12.1 ps
+     - +12.1 ps
+   * - routed and extracted (flow)
+     - +9.0 ps
+     - +10.9 ps
+   * - sign-off
+     - +8.8 ps
+     - +10.3 ps
+
+So the extracted hold lost 1 to 3 ps against the estimate, and the 12 ps
+margin leaves about 9 to 10 ps in hand. Setup at SS moved the other way
+(from +44.6 to +59.1 ps in R3), so 10 ps is ample there. The SRAM inputs
+need 50 ps of hold at every corner in the kit's typical view. R3 has 1,300
+hold buffers, 659 added after the tree and 641 on the global routes.
+
+Routing
+=======
+
+Signals route on M2 to M7, and M1 is left to the cell pins. M8 and M9 are
+left to the transceiver top. Every layer is derated by 25% in global
+routing, and any overflow stops the stage, since detailed routing would
+then leave shorts and take far longer. In R3 the first global routes
+overflowed on 1,074 tracks, and the router's own iterations cleared them to
+0 at 13.9% usage.
+
+Where an M5 track lies on the inner edge of a macro's pin column, the
+router drops onto the pin from M5, and the M4 landing reaches into the
+macro's supply stripes. A routing blockage on M5 over each macro's pin
+column, reaching 0.1 um past the pins, makes the router come in along M4.
+Without it a trial route of the R2 database ended with 221 violations, all
+on M4 at the macro edges.
+
+The antenna check runs after global routing and after detailed routing,
+with a repair in between if needed. R3 found no antenna violation. Detailed
+routing then ran to 0 violations, with 127.7 mm of wire and 195,041 vias.
+The fill uses the decap and filler cells of every flavour, since each
+implant layer must be closed along the row (27,182 fill cells in R3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - wire (mm)
+     - 20.7
+     - 38.5
+     - 26.0
+     - 20.6
+     - 16.4
+     - 5.6
+
+ECO
+===
+
+The ECO stage extracts the routed layout and counts the misses in all four
+scenes (setup, hold, slew, capacitance and fanout). With none it passes the
+routed layout on unchanged, as it did in R2 and R3::
+
+    eco: 0 misses on the routed layout
+
+Otherwise it runs one round of repair in which only new and resized cells
+may move, routes again incrementally and refills. ``final.odb`` and
+``final.def`` are the ECO stage's output and the input of every later step.
+
+GDS
+===
+
+The GDS is the DEF with the kit's cell layouts merged in by KLayout. The
+fakeram and fakeregfile macros have no GDS in the kit, so they stay as
+their LEF abstracts, and sign-off takes them as black boxes with their LEF
+pins. The merge counts the vias in both files and stops if the GDS lost
+any::
+
+    gds_merge: kept as abstracts: fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64
+    gds_merge: 212080 vias in the GDS, 212080 in the DEF
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the final layout into
+``build/polar_tx/handoff/``, next to ``build/polar_tx/final.gds``. The
+abstract, the netlist (without taps and fill) and the constraints of both
+modes come from one session. The timing model and parasitics are written
+for SS, TT and FF, each in a session of its own, because with several
+corners loaded the fast model took the slow corner's clock-to-output. The
+models are built from the functional constraints without the driving cells
+of the ports, which the model would otherwise count into every arc. The
+transceiver integration notes (*polar_tx integration notes*) list the views.
+
+Timing budgets
+==============
+
+The budgets below follow from the clock periods and from the port budgets
+of the interface document (*polar_tx interface*), counted from the mean
+clock arrival at our registers at SS. The setup uncertainty is 3% of the
+capture period, and the SDFH flop takes about 43 ps of setup and 110 ps from
+clock to output at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - time for our logic
+     - derivation
+   * - modulator error feedback, two samples
+     - about 684 ps
+     - (904.2 - 27.1 - 43 setup) / 1.05 - 110 clock-to-output
+   * - ``pa_*`` output
+     - 517.1 ps
+     - 904.2 - 360 - 27.1
+   * - ``dco_*`` output
+     - 854.1 ps
+     - 1808.4 - 900 - 54.3
+   * - ``s_axi_*`` inputs and outputs
+     - 854.1 ps
+     - 1808.4 - 900 - 54.3
+   * - ``fe_*`` input
+     - 1,908.3 ps
+     - 3616.8 - 1600 - 108.5
+   * - ``tx_rst_n`` input
+     - 427.1 ps
+     - 904.2 - 450 - 27.1
+   * - phase delay line read data to ``dco_*``
+     - 5 clk_half cycles
+     - fixed pipeline, matched by the DCO's two-point injection
+
+In functional mode the port registers sit within 2 ps of their domain's
+mean arrival in R3, so the budgets hold at the registers as they stand. The
+worst output setup slack was 361.9 ps (``pa_code[10]`` at SS). The worst
+setup path in R3 runs through the CORDIC iterations, with 73.4 ps to spare
+at SS.

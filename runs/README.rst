@@ -1,0 +1,76 @@
+=============
+polar_tx runs
+=============
+
+Each run below was started from a clean build. WNS is the worst setup slack
+at SS, from the sign-off run where there was one and from the placed timing
+with ideal clocks otherwise. Hold is the worst hold slack over all corners.
+Overflow is the global routing overflow at the end of that stage, with the
+count of the first routes in parentheses. The DRC count gives the router's
+markers and then the markers of the sign-off deck outside the rules that
+stock blocks break too. Area is the standard-cell area and the utilization
+of the core with the macros. The crossing report (*polar_tx crossing
+report*) is rebuilt by the project's own checks on the last layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - verdict
+   * - R1
+     - c38fd94
+     - detailed placement
+     - +25.1 ps (clk_half)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - not recorded (18,684 cells)
+     - early sign-off PARTIAL
+   * - R2
+     - d8c25b1
+     - GDS, views, sign-off
+     - +47.1 ps
+     - 0
+     - +8.8 ps (FF)
+     - 0 (1,034)
+     - 1, 0
+     - 2,828.8 um2, 57.3%
+     - SIGNOFF FAIL
+   * - R3
+     - e4a8869
+     - GDS, views, sign-off
+     - +73.4 ps
+     - 0
+     - +10.3 ps (FF)
+     - 0 (1,074)
+     - 0, 0
+     - 2,828.1 um2, 57.3%
+     - SIGNOFF FAIL
+
+Records
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - decided
+   * - R1
+     - *R1: tap count and outline*
+     - TAPS 5 and the 131.112 x 86.400 um core
+   * - R2
+     - *R2: first whole sign-off run*
+     - the list of misses, the macro spacing fix, the two sign-off entries
+   * - R3
+     - *R3: sign-off run after the spacing fix*
+     - the fixes of R2 work, and two pending rows must go
