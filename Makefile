@@ -172,12 +172,15 @@ own-checks:
 	done; \
 	test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 # Every level is built again from nothing, through the ECO to GDS and the
 # hand-off views, before the whole sign-off run.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory handoff
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
