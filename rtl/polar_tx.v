@@ -93,6 +93,7 @@ module polar_tx #(
 
   // capture read handshake
   wire        cap_rd_req_toggle;
+  wire        cap_rd_link_clear;
   wire [9:0]  cap_rd_index;
   wire        cap_rd_ack_toggle;
   wire [32:0] cap_rd_data;
@@ -210,6 +211,7 @@ module polar_tx #(
     .phase         (al_phase),
     .phase_valid   (al_phase_valid),
     .rd_req_toggle (cap_rd_req_toggle),
+    .rd_link_clear (cap_rd_link_clear),
     .rd_index      (cap_rd_index),
     .rd_ack_toggle (cap_rd_ack_toggle),
     .rd_data       (cap_rd_data),
@@ -252,6 +254,7 @@ module polar_tx #(
     .in_overflow     (in_overflow),
     .in_underflow    (in_underflow),
     .cap_rd_req_toggle      (cap_rd_req_toggle),
+    .cap_rd_link_clear      (cap_rd_link_clear),
     .cap_rd_index    (cap_rd_index),
     .cap_rd_ack_toggle      (cap_rd_ack_toggle),
     .cap_rd_data     (cap_rd_data),

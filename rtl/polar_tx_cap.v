@@ -15,6 +15,7 @@ module polar_tx_cap (
   input      [15:0] phase,
   input             phase_valid,
   input             rd_req_toggle,
+  input             rd_link_clear,
   input      [9:0]  rd_index,
   output reg        rd_ack_toggle,
   output reg [32:0] rd_data,
@@ -23,8 +24,9 @@ module polar_tx_cap (
   output reg        done
 );
 
-  // request synchronizer on the ungated clock
+  // request and clear synchronizers on the ungated clock
   wire request_sync;
+  wire clear_sync;
 
   sync_2ff u_sync_request (
     .clk (clk),
@@ -32,15 +34,22 @@ module polar_tx_cap (
     .q   (request_sync)
   );
 
+  sync_2ff u_sync_clear (
+    .clk (clk),
+    .d   (rd_link_clear),
+    .q   (clear_sync)
+  );
+
   // clock gate
-  // After a reset the gate stays open until the request synchronizer agrees
-  // with the acknowledge, so a toggle left over from before is never served.
+  // The read handshake clears whenever the aclk end clears, so both toggles
+  // return to 0 together and a request left over from before a reset is
+  // never served.
   reg  start_seen;
-  reg  request_armed;
   wire clk_capture;
+  wire read_clear = rst | clear_sync;
   wire starting = (start_toggle != start_seen);
   wire read_pending = (request_sync != rd_ack_toggle);
-  wire gate_enable = rst | !request_armed | busy | starting | read_pending;
+  wire gate_enable = read_clear | busy | starting | read_pending;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -86,19 +95,15 @@ module polar_tx_cap (
   reg [32:0] read_word;
 
   always @(posedge clk_capture) begin
-    if (rst) begin
-      request_armed <= 1'b0;
+    if (read_clear) begin
       read_state <= READ_IDLE;
       read_index <= 10'd0;
       read_refused <= 1'b0;
       rd_ack_toggle <= 1'b0;
     end else begin
-      if (!read_pending) begin
-        request_armed <= 1'b1;
-      end
       case (read_state)
         READ_IDLE: begin
-          if (request_armed && read_pending) begin
+          if (read_pending) begin
             read_index <= rd_index;
             read_refused <= busy | starting;
             read_state <= READ_ISSUE;

@@ -43,6 +43,7 @@ module polar_tx_regs (
   input             in_underflow,
 
   output reg        cap_rd_req_toggle,
+  output            cap_rd_link_clear,
   output     [9:0]  cap_rd_index,
   input             cap_rd_ack_toggle,
   input      [32:0] cap_rd_data,
@@ -145,6 +146,8 @@ module polar_tx_regs (
   always @(posedge aclk) begin
     link_clear_reg <= link_clear;
   end
+
+  assign cap_rd_link_clear = link_clear_reg;
 
   // bus state
   localparam BUS_IDLE           = 3'd0;
