@@ -40,7 +40,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -77,7 +77,8 @@
       "+test=envelope",
       "+test=store_flow",
       "+test=axi_errors",
-      "+test=tx_toggle"
+      "+test=tx_toggle",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/spec.rst",

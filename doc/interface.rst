@@ -182,7 +182,8 @@ AXI4-Lite, 32-bit data, byte addresses. Addresses are word aligned (the two
 low bits are ignored). ``WSTRB`` selects the bytes written. The slave serves
 one transfer at a time. When a write (address and data both valid) and a
 read are both waiting in the same cycle, the write is served first, so the
-read returns the written value.
+read returns the written value. RRESP and RDATA keep the last read response
+until the next one, and are 0 after a bus reset.
 
 .. list-table::
    :header-rows: 1

@@ -52,6 +52,7 @@ module polar_tx_tb;
   localparam real ACLK_HIGH_NS  = 0.904;
   localparam real ACLK_LOW_NS   = 0.905;
   localparam real ACLK_START_NS = 0.3127;
+  localparam real SCAN_PERIOD_NS = 10.0;
 
   // Ports
   logic        clk_tx = 1'b0;
@@ -128,15 +129,26 @@ module polar_tx_tb;
   real watchdog_ns = 60000.0;
 
   // Clocks
+  // In the scan_clock run the test muxes select scan_clk for both roots, so
+  // clk_tx and aclk stay low and the bench follows scan_clk on both sides.
+  bit test_mode = 1'b0;
+  wire tx_clock = test_mode ? scan_clk : clk_tx;
+  wire bus_clock = test_mode ? scan_clk : aclk;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (test_name == "scan_clock") begin
+      test_mode = 1'b1;
+      scan_mode = 1'b1;
+      forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+    end
     forever #(period_ns / 2.0) clk_tx = ~clk_tx;
   end
 
   initial begin
     #(ACLK_START_NS);
-    forever begin
+    while (!test_mode) begin
       aclk = 1'b1;
       #(ACLK_HIGH_NS);
       aclk = 1'b0;
@@ -188,7 +200,7 @@ module polar_tx_tb;
   end
 
   // Edge counting
-  always @(posedge clk_tx) begin
+  always @(posedge tx_clock) begin
     tx_edge = tx_edge + 1;
     if (tx_rst_n !== 1'b1 && tx_rst_sampled) begin
       assert_edge = tx_edge;
@@ -203,12 +215,12 @@ module polar_tx_tb;
   end
 
   task automatic tx_tick();
-    @(posedge clk_tx);
+    @(posedge tx_clock);
     #(DRIVE_NS);
   endtask
 
   task automatic aclk_tick();
-    @(posedge aclk);
+    @(posedge bus_clock);
     #(DRIVE_NS);
   endtask
 
@@ -270,7 +282,7 @@ module polar_tx_tb;
     return slot == 0 || slot == 2 || slot == 4 || slot == 6;
   endfunction
 
-  always @(posedge clk_tx) begin
+  always @(posedge tx_clock) begin
     int phase;
     #(HOLD_NS);
     if (!tx_running || tx_edge <= release_edge) begin
@@ -374,7 +386,7 @@ module polar_tx_tb;
   int after_gap_count = 0;
   logic [23:0] after_gap [0:255];
 
-  always @(negedge clk_tx) begin
+  always @(negedge tx_clock) begin
     if (!outputs_checked && assert_edge > 0 && tx_edge >= assert_edge + 3) begin
       outputs_checked = 1'b1;
     end
@@ -547,7 +559,7 @@ module polar_tx_tb;
   bit unwritten_capture = 1'b0;
   int bus_low_edges = 0;
 
-  always @(negedge aclk) begin
+  always @(negedge bus_clock) begin
     if (bus_checked && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
       fail("unknown value on an AXI handshake output");
     end
@@ -561,7 +573,7 @@ module polar_tx_tb;
 
   // No port accepts a transfer while the slave is in reset. The synchronizer
   // takes up to three edges to pass the reset.
-  always @(posedge aclk) begin
+  always @(posedge bus_clock) begin
     if (aresetn === 1'b0) begin
       bus_low_edges++;
     end else begin
@@ -573,13 +585,54 @@ module polar_tx_tb;
           || s_axi_rvalid !== 1'b0) begin
         fail("AXI slave handshakes while aresetn is low");
       end
+      if (s_axi_bresp !== 2'b00 || s_axi_rresp !== 2'b00 || s_axi_rdata !== 32'h0) begin
+        fail($sformatf("AXI slave outputs not 0 while aresetn is low (BRESP %b RRESP %b RDATA %h)", s_axi_bresp,
+                       s_axi_rresp, s_axi_rdata));
+      end
     end
+  end
+
+  // One transfer at a time
+  // While a response waits, no address or data is taken, and a response is
+  // offered only once. The master never starts two writes or two reads at once.
+  bit write_response_taken = 1'b0;
+  bit read_response_taken = 1'b0;
+
+  always @(negedge bus_clock) begin
+    if (bus_checked && aresetn === 1'b1) begin
+      if ((s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
+          && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1)) begin
+        fail("AXI slave takes a new transfer while a response waits");
+      end
+      if (write_response_taken && s_axi_bvalid === 1'b1) begin
+        fail("BVALID still high in the cycle after its handshake");
+      end
+      if (read_response_taken && s_axi_rvalid === 1'b1) begin
+        fail("RVALID still high in the cycle after its handshake");
+      end
+    end
+    write_response_taken = s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
+    read_response_taken = s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
+  end
+
+  // RRESP and RDATA keep the last read response between responses
+  logic [33:0] read_response_previous = '0;
+
+  always @(negedge bus_clock) begin
+    if (bus_checked && aresetn === 1'b1 && s_axi_rvalid !== 1'b1
+        && {s_axi_rresp, s_axi_rdata} !== read_response_previous) begin
+      fail("RRESP or RDATA changed while RVALID was low");
+    end
+    read_response_previous = {s_axi_rresp, s_axi_rdata};
   end
 
   // AXI4-Lite master
   // Handshakes are judged on the falling edge of aclk, so a ready that
   // follows valid combinationally is seen before the rising edge that
-  // completes the transfer.
+  // completes the transfer. With ready_held set, BREADY and RREADY stay high
+  // between transfers.
+  bit ready_held = 1'b0;
+
   task automatic axi_write_full(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                 input int address_lag, input int data_lag, input int ready_delay,
                                 output logic [1:0] response, output bit completed);
@@ -605,7 +658,7 @@ module polar_tx_tb;
         s_axi_wstrb = strobe;
         s_axi_wvalid = 1'b1;
       end
-      @(negedge aclk);
+      @(negedge bus_clock);
       address_fire = s_axi_awvalid && s_axi_awready === 1'b1;
       data_fire = s_axi_wvalid && s_axi_wready === 1'b1;
       aclk_tick();
@@ -636,9 +689,9 @@ module polar_tx_tb;
 
     // Response
     cycle = 0;
-    s_axi_bready = (ready_delay == 0);
+    s_axi_bready = ready_held || ready_delay == 0;
     forever begin
-      @(negedge aclk);
+      @(negedge bus_clock);
       if (s_axi_bvalid === 1'b1) begin
         if (!seen) begin
           seen = 1'b1;
@@ -648,7 +701,7 @@ module polar_tx_tb;
         end
         if (s_axi_bready) begin
           aclk_tick();
-          s_axi_bready = 1'b0;
+          s_axi_bready = ready_held;
           completed = 1'b1;
           return;
         end
@@ -692,7 +745,7 @@ module polar_tx_tb;
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     forever begin
-      @(negedge aclk);
+      @(negedge bus_clock);
       address_fire = s_axi_arready === 1'b1;
       aclk_tick();
       if (address_fire) begin
@@ -713,9 +766,9 @@ module polar_tx_tb;
 
     // Data
     cycle = 0;
-    s_axi_rready = (ready_delay == 0);
+    s_axi_rready = ready_held || ready_delay == 0;
     forever begin
-      @(negedge aclk);
+      @(negedge bus_clock);
       if (s_axi_rvalid === 1'b1) begin
         if (!seen) begin
           seen = 1'b1;
@@ -726,7 +779,7 @@ module polar_tx_tb;
         end
         if (s_axi_rready) begin
           aclk_tick();
-          s_axi_rready = 1'b0;
+          s_axi_rready = ready_held;
           completed = 1'b1;
           return;
         end
@@ -897,7 +950,7 @@ module polar_tx_tb;
   task automatic hold_tx_reset(input int cycles);
     tx_tick();
     tx_rst_n = 1'b0;
-    repeat (cycles) @(posedge clk_tx);
+    repeat (cycles) @(posedge tx_clock);
     #(DRIVE_NS);
     tx_rst_n = 1'b1;
   endtask
@@ -905,7 +958,7 @@ module polar_tx_tb;
   task automatic hold_bus_reset(input int cycles);
     aclk_tick();
     aresetn = 1'b0;
-    repeat (cycles) @(posedge aclk);
+    repeat (cycles) @(posedge bus_clock);
     #(DRIVE_NS);
     aresetn = 1'b1;
   endtask
@@ -1228,15 +1281,43 @@ module polar_tx_tb;
     end
   endtask
 
+  // Settings transfers without START leave the capture state as it is.
+  // Each write is a transfer of its own, and STATUS is read a few times
+  // after each.
+  task automatic check_capture_kept(input bit done, input string what);
+    logic [31:0] status;
+    logic [31:0] gain;
+    read_register(ADDR_PHASE_GAIN, gain);
+    for (int write = 0; write < 3; write++) begin
+      write_register(ADDR_PHASE_GAIN, gain);
+      wait_settings();
+      repeat (4) begin
+        read_register(ADDR_STATUS, status);
+        if (status[CAP_BUSY] !== 1'b0 || status[CAP_DONE] !== done) begin
+          fail($sformatf("%s: CAP_BUSY %b CAP_DONE %b after settings write %0d, expected 0 %b", what,
+                         status[CAP_BUSY], status[CAP_DONE], write, done));
+        end
+      end
+    end
+  endtask
+
   task automatic run_capture();
     logic [31:0] status;
     logic [31:0] data;
+    logic [1:0] response;
     logic [32:0] pairs [0:CAPTURE_PAIRS-1];
     int start_cycle;
     int done_cycle;
     int offset;
     int best = 0;
     int matched;
+    int index;
+    int refused = 0;
+    bit completed;
+    logic [31:0] amp_reference;
+    logic [31:0] bus_data;
+    logic [1:0] bus_response;
+    bit bus_completed;
     bit found = 1'b0;
     watchdog_ns = 120000.0;
     power_up();
@@ -1249,6 +1330,7 @@ module polar_tx_tb;
     while (dco_index < 300) begin
       tx_tick();
     end
+    check_capture_kept(1'b0, "before the first start");
 
     // Capture, with a refused read and an ignored second start while it runs
     write_register(ADDR_CAP_INDEX, 32'd7);
@@ -1275,6 +1357,7 @@ module polar_tx_tb;
     end
     wait_compare(word_count * 9 + 2000);
     wait_stream_done();
+    check_capture_kept(1'b1, "after the capture");
 
     // Read back with auto-increment
     write_register(ADDR_CAP_INDEX, 32'd0);
@@ -1325,6 +1408,47 @@ module polar_tx_tb;
     end
     check_register(ADDR_CAP_INDEX, 32'd518);
 
+    // Capture reads meeting a transmit reset, which starts 0 to 12 aclk
+    // cycles after the read. A read answered before the reset returns the
+    // pair, one still in flight ends with SLVERR and data 0.
+    index = 518;
+    while (index < CAPTURE_PAIRS - 1 && pairs[index][32:16] == '0) begin
+      index++;
+    end
+    if (pairs[index][32:16] == '0) begin
+      fail("no captured pair after 517 has a nonzero amplitude");
+    end
+    write_register(ADDR_CAP_INDEX, index);
+    for (int lag = 0; lag <= 12; lag++) begin
+      fork
+        axi_read_full(ADDR_CAP_AMP, 0, 1'b0, data, response, completed);
+        begin
+          repeat (lag) aclk_tick();
+          hold_tx_reset(8);
+        end
+      join
+      if (!completed) begin
+        fail($sformatf("CAP_AMP read with a transmit reset %0d cycles later did not complete", lag));
+      end else if (response === SLVERR) begin
+        refused++;
+        if (data !== 32'h0) begin
+          fail($sformatf("CAP_AMP read refused in a transmit reset returned %h", data));
+        end
+      end else if (response !== OKAY || data !== {15'b0, pairs[index][32:16]}) begin
+        fail($sformatf("CAP_AMP read with a transmit reset %0d cycles later: response %0d data %h, expected pair %0d %h",
+                       lag, response, data, index, pairs[index][32:16]));
+      end
+      wait_ready();
+      check_register(ADDR_CAP_INDEX, index);
+    end
+    $display("%0d of 13 capture reads met the transmit reset and were refused", refused);
+    read_expect(ADDR_CAP_AMP, {15'b0, pairs[index][32:16]}, OKAY);
+
+    // Traffic again after the resets
+    wait_status(TX_ACTIVE, 1'b1, 20, "transmission after the resets");
+    repeat (64) tx_tick();
+    start_stream(FRONT_STREAM, 0, SHORT_WORDS);
+
     // A new start clears CAP_DONE until it completes
     write_register(ADDR_CAP_CTRL, 32'h1);
     wait_status(CAP_BUSY, 1'b1, 50, "second capture start");
@@ -1333,6 +1457,25 @@ module polar_tx_tb;
       fail("CAP_DONE still set after a new start");
     end
     wait_status(CAP_DONE, 1'b1, 1000, "second capture end");
+    wait_stream_done();
+
+    // Bus reset in each cycle of a capture read
+    write_register(ADDR_CAP_INDEX, 32'd20);
+    read_register(ADDR_CAP_AMP, amp_reference);
+    for (int lag = 0; lag <= 12; lag++) begin
+      fork
+        axi_read_full(ADDR_CAP_AMP, 0, 1'b0, bus_data, bus_response, bus_completed);
+        begin
+          repeat (lag) aclk_tick();
+          hold_bus_reset(8);
+        end
+      join
+      wait_settings();
+      read_expect(ADDR_CAP_INDEX, 32'd0, OKAY);
+      write_register(ADDR_CAP_INDEX, 32'd20);
+      read_expect(ADDR_CAP_AMP, amp_reference, OKAY);
+      read_expect(ADDR_CAP_AMP, amp_reference, OKAY);
+    end
   endtask
 
   task automatic run_delays();
@@ -1461,6 +1604,22 @@ module polar_tx_tb;
     if (status[TX_ACTIVE] !== 1'b1) begin
       fail("transmission stopped after the input store faults");
     end
+
+    // Both flags set again, then UNDERFLOW cleared alone and OVERFLOW after it
+    repeat (1000) tx_tick();
+    check_flags(2'b10, "after the second stream stopped");
+    start_stream(FRONT_FAST, 0, 200);
+    wait_stream_done();
+    repeat (1000) tx_tick();
+    check_flags(2'b11, "after fast input again");
+    write_register(ADDR_STATUS, 32'h1 << UNDERFLOW);
+    wait_settings();
+    wait_status(UNDERFLOW, 1'b0, 10, "second UNDERFLOW clear");
+    check_flags(2'b01, "after clearing UNDERFLOW alone");
+    write_register(ADDR_STATUS, 32'h1 << OVERFLOW);
+    wait_settings();
+    wait_status(OVERFLOW, 1'b0, 10, "second OVERFLOW clear");
+    check_flags(2'b00, "after clearing OVERFLOW again");
   endtask
 
   task automatic run_axi_errors();
@@ -1576,6 +1735,56 @@ module polar_tx_tb;
     end
     check_register(ADDR_AMP_DELAY, 32'h22);
     wait_settings();
+
+    // Responses held by a slow master, with errors and good reads mixed
+    axi_read_full(12'h030, 5, 1'b0, read_data, read_response, read_done);
+    if (!read_done || read_response !== SLVERR || read_data !== 32'h0) begin
+      fail($sformatf("held read of an unmapped address: response %0d data %h", read_response, read_data));
+    end
+    axi_read_full(ADDR_ID, 4, 1'b0, read_data, read_response, read_done);
+    if (!read_done || read_response !== OKAY || read_data !== ID_VALUE) begin
+      fail($sformatf("held read of ID after an error: response %0d data %h", read_response, read_data));
+    end
+    read_expect(12'h030, 32'h0, SLVERR);
+    read_expect(ADDR_ID, ID_VALUE, OKAY);
+    axi_write_full(12'h030, 32'h1, 4'hF, 0, 0, 5, write_response, write_done);
+    if (!write_done || write_response !== SLVERR) begin
+      fail($sformatf("held write response of an unmapped address: %0d", write_response));
+    end
+    axi_write_full(ADDR_AMP_DELAY, 32'h33, 4'hF, 0, 0, 6, write_response, write_done);
+    if (!write_done || write_response !== OKAY) begin
+      fail($sformatf("held write response of AMP_DELAY: %0d", write_response));
+    end
+    read_expect(ADDR_AMP_DELAY, 32'h33, OKAY);
+
+    // A read waits behind a write whose response is held
+    fork
+      axi_write_full(ADDR_PHASE_DELAY, 32'h44, 4'hF, 0, 0, 8, write_response, write_done);
+      begin
+        repeat (2) aclk_tick();
+        axi_read_full(ADDR_PHASE_DELAY, 0, 1'b0, read_data, read_response, read_done);
+      end
+    join
+    if (!write_done || !read_done || write_response !== OKAY || read_response !== OKAY || read_data !== 32'h44) begin
+      fail($sformatf("read behind a held write: read %h, responses %0d %0d", read_data, write_response, read_response));
+    end
+
+    // BREADY and RREADY held high across transfers
+    ready_held = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    write_register(ADDR_AMP_DELAY, 32'h5);
+    write_register(ADDR_PHASE_DELAY, 32'h6);
+    check_register(ADDR_AMP_DELAY, 32'h5);
+    read_expect(12'h030, 32'h0, SLVERR);
+    check_register(ADDR_PHASE_DELAY, 32'h6);
+    write_expect(12'h030, 32'h1, 4'hF, SLVERR);
+    write_register(ADDR_AMP_DELAY, 32'h7);
+    check_register(ADDR_AMP_DELAY, 32'h7);
+    ready_held = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    wait_settings();
   endtask
 
   task automatic run_tx_toggle();
@@ -1608,9 +1817,32 @@ module polar_tx_tb;
     wait_stream_done();
   endtask
 
+  // Test mode with the chains not shifting: scan_clk clocks both roots, so
+  // the bus, the settings transfer and a short transmit all run from it.
+  task automatic run_scan_clock();
+    watchdog_ns = 200000.0;
+    power_up();
+    check_reset_values();
+    load_case("workload");
+    program_case();
+    check_case_settings();
+    set_transmit(1'b1);
+    repeat (64) tx_tick();
+    start_compare(short_dco_count(SHORT_WORDS), 2 * short_dco_count(SHORT_WORDS));
+    start_stream(FRONT_STREAM, 0, SHORT_WORDS);
+    wait_compare(SHORT_WORDS * 9 + 2000);
+    wait_stream_done();
+    set_transmit(1'b0);
+    repeat (20) tx_tick();
+    idle_expected = 1'b1;
+    repeat (40) tx_tick();
+    idle_expected = 1'b0;
+  endtask
+
   initial begin
     #0;
-    $display("run %s, clk_tx period %0.4f ns", test_name, period_ns);
+    $display("run %s, %s period %0.4f ns", test_name, test_mode ? "scan_clk" : "clk_tx",
+             test_mode ? SCAN_PERIOD_NS : period_ns);
     case (test_name)
       "workload":      run_workload();
       "reset_tx":      run_reset_tx();
@@ -1623,6 +1855,7 @@ module polar_tx_tb;
       "store_flow":    run_store_flow();
       "axi_errors":    run_axi_errors();
       "tx_toggle":     run_tx_toggle();
+      "scan_clock":    run_scan_clock();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
