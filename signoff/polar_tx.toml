@@ -150,3 +150,14 @@ names = [
   "s_axi_wstrb[3]",
 ]
 reason = "addresses are word aligned and every register field lies in the low 16 bits, so the byte offset and the upper data half and strobes are never read"
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "core_width_um"
+min = 131.11
+max = 131.12
+
+[[goal]]
+figure = "core_height_um"
+min = 86.39
+max = 86.41
