@@ -402,6 +402,14 @@ gate enables and are measured apart. In shift mode scan_clk enters only at
 the root, and skew is judged within each functional tree, because every scan
 chain stays inside one.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 9485978, the capture read-handshake fix that the
+bus-reset sweep of the testbench called for. From then on an RTL change
+needs a reason from a report, a review or a failing test, and the outline
+(core 131.112 x 86.400 um) stands among the sign-off goals.
+
 Physical plan
 =============
 
