@@ -55,6 +55,26 @@ report*) is rebuilt by the project's own checks on the last layout.
      - 0, 0
      - 2,828.1 um2, 57.3%
      - SIGNOFF FAIL
+   * - R4
+     - 4cfdcce
+     - GDS, views, sign-off, recorded
+     - +67.6 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0, 0
+     - 2,840.7 um2, 57.4%
+     - SIGNOFF FAIL (record row only)
+   * - R5
+     - ccec125
+     - GDS, views, sign-off, own checks
+     - +67.6 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0, 0
+     - 2,840.7 um2, 57.4%
+     - SIGNOFF PASS
 
 Records
 =======
@@ -74,3 +94,9 @@ Records
    * - R3
      - *R3: sign-off run after the spacing fix*
      - the fixes of R2 work, and two pending rows must go
+   * - R4
+     - *R4: recorded run after the capture handshake fix*
+     - the capture read-handshake fix, mutants over the bar, the recorded figures
+   * - R5
+     - *R5: first SIGNOFF PASS*
+     - the block is signed off at this commit
