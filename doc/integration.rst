@@ -8,8 +8,9 @@ two instances are identical, down to the ID register, so firmware tells them
 apart by their bus address. Each instance has its own clock, reset,
 AXI4-Lite and scan pins, and the top wires them per transmit chain.
 
-The block is not signed off. The figures below come from run R3
-(commit e4a8869) and are recorded in the run records
+The block is signed off by run R5 (commit ccec125). Most figures below
+come from run R3 (commit e4a8869), the first complete layout, and are
+marked where R5 differs. Both are recorded in the run records
 (*polar_tx runs*). Figures marked as estimates rest on the typical-only
 views of the SRAM macros. The ports and registers are specified in the
 interface document (*polar_tx interface*), and the layout in the
@@ -161,7 +162,11 @@ insertion at SS, so one latency serves all three neighbours. The
 specification caps insertion at 350 ps for clk_tx sinks and 420 ps for
 divided sinks. The project's clock report on the R3 layout, run after the
 sign-off run, put the latest sinks at 332.5 ps (clk_tx), 371.4 ps
-(clk_half) and 365.2 ps (clk_qtr) at SS.
+(clk_half) and 365.2 ps (clk_qtr) at SS. The tree of R5, rebuilt after
+the capture handshake fix, reads 314.0, 357.5 and 340.7 ps at the latest
+sinks and 312.1, 316.5 and 318.3 ps mean at SS in the same report (without
+the OCV derates), and 180.4, 207.2 and 194.2 ps latest at FF. The top
+should balance against the views of the build it integrates.
 
 Port budgets
 ============
@@ -329,15 +334,12 @@ bounded to one shift period, and chain 0 ends in an aclk flop although the
 functional constraints time ``scan_out`` on clk_tx. The sign-off
 configuration lists that crossing with its reason.
 
-What is not signed off
-======================
+Caveats of the sign-off
+=======================
 
-R3 ended with ``SIGNOFF FAIL``. Structure and crossings failed only because
-the pending list still held rows for two findings that R3 had fixed, and
-those rows have been removed since. The mutant score (25 of 30, against a
-bar of 85%) and the record of a whole run are open. The project's own checks
-joined ``make signoff`` after R3 and passed on its layout. Beyond these, the
-top should know that:
+R5 ended with ``SIGNOFF PASS`` and the project's own checks passed after
+it, so no sign-off item is open. The sign-off still leaves some things to
+the top, which should know that:
 
 * the SRAMs have only a typical timing view with a 10% derate, so every
   path through them, the power and the IR drop are estimates,
