@@ -102,11 +102,18 @@ if {$mode eq "shift"} {
 
 # insertion
 # Arrivals are the rising arrivals at the clock pins, counted from the clock
-# port. The on-chip variation derates are taken off, because the caps bound
-# the tree's own delay, which the neighbours on the PLL branch match.
-unset_timing_derate
+# port. The caps are judged on the late arrivals with the sign-off corners'
+# OCV derates, and the arrivals without derates are shown beside them.
 set sink_pins {}
 set arrival {}
+set late_arrival {}
+set early_arrival {}
+dict for {pin tree} $tree_of {
+    set sta_pin [sta::find_pin $pin]
+    dict set late_arrival $pin [get_property $sta_pin arrival_max_rise]
+    dict set early_arrival $pin [get_property $sta_pin arrival_min_rise]
+}
+unset_timing_derate
 set stray_clock {}
 set unclocked {}
 set by_tree {}
@@ -120,7 +127,11 @@ dict for {pin tree} $tree_of {
         continue
     }
     set value [get_property $sta_pin arrival_max_rise]
-    if {![string is double -strict $value] || abs($value) > 1e6} {
+    set late [dict get $late_arrival $pin]
+    set early [dict get $early_arrival $pin]
+    if {![string is double -strict $value] || abs($value) > 1e6
+        || ![string is double -strict $late] || abs($late) > 1e6
+        || ![string is double -strict $early] || abs($early) > 1e6} {
         lappend unclocked $pin
         continue
     }
@@ -144,11 +155,12 @@ rule clocked [expr {[llength $unclocked] == 0}] \
 lappend lines "$name: [file tail $db_file] with parasitics $parasitics"
 lappend lines ""
 if {$mode eq "shift"} {
-    lappend lines "insertion from scan_clk without derates, ps"
+    lappend lines "insertion from scan_clk, ps"
 } else {
-    lappend lines "insertion from clk_tx (aclk tree from aclk) without derates, ps"
+    lappend lines "insertion from clk_tx (aclk tree from aclk), ps"
 }
-lappend lines [format "%-9s %6s %8s %8s %8s %6s %8s %6s" tree sinks min mean max cap skew cap]
+lappend lines "late: latest sink with the 5% late OCV derate, judged against the cap"
+lappend lines [format "%-9s %6s %8s %8s %8s %8s %6s %8s %6s" tree sinks min mean max late cap skew cap]
 foreach tree {clk_tx clk_half clk_qtr aclk root} {
     if {![dict exists $by_tree $tree]} {
         rule sinks_$tree 0 "the $tree tree has no sinks"
@@ -160,14 +172,16 @@ foreach tree {clk_tx clk_half clk_qtr aclk root} {
     set high [lindex $values end]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set skew [expr {$high - $low}]
+    set latest [lindex [lsort -real -decreasing -index 1 [lmap pin [dict get $by_tree $tree] {
+        list $pin [dict get $late_arrival $pin]
+    }]] 0]
+    lassign $latest latest_pin late_high
     set cap -
     if {[dict exists $insertion_cap $tree]} {
         set cap [dict get $insertion_cap $tree]
-        set latest [lindex [lsort -real -decreasing -index 1 [lmap pin [dict get $by_tree $tree] {
-            list $pin [dict get $arrival $pin]
-        }]] 0]
-        rule insertion_$tree [expr {$high <= $cap}] \
-            [format "%.1f ps, cap %d, latest %s" $high $cap [lindex $latest 0]]
+        rule insertion_$tree [expr {$late_high <= $cap}] \
+            [format "%.1f ps with the late derate (%.1f without), cap %d, latest %s" \
+                $late_high $high $cap $latest_pin]
     }
     # The root group drives only the gate enables, so it has no skew cap.
     set tree_skew_cap -
@@ -175,8 +189,8 @@ foreach tree {clk_tx clk_half clk_qtr aclk root} {
         set tree_skew_cap $skew_cap
         rule skew_$tree [expr {$skew <= $skew_cap}] [format "%.1f ps, cap %d" $skew $skew_cap]
     }
-    lappend lines [format "%-9s %6d %8.1f %8.1f %8.1f %6s %8.1f %6s" \
-        $tree [llength $values] $low $mean $high $cap $skew $tree_skew_cap]
+    lappend lines [format "%-9s %6d %8.1f %8.1f %8.1f %8.1f %6s %8.1f %6s" \
+        $tree [llength $values] $low $mean $high $late_high $cap $skew $tree_skew_cap]
 }
 
 # pairs between ratios
@@ -198,7 +212,9 @@ dict for {pin tree} $tree_of {
 if {$mode eq "func"} {
     lappend lines ""
     lappend lines "pairs between ratios, |launch - capture|, ps"
-    lappend lines [format "%-9s %-9s %6s %8s %8s  %s" launch capture pairs "over $pair_target" worst "worst pair"]
+    lappend lines "derated: the larger of late launch - early capture and late capture - early launch,"
+    lappend lines "with the OCV derates and no common-path credit"
+    lappend lines [format "%-9s %-9s %6s %8s %8s %8s  %s" launch capture pairs "over $pair_target" worst derated "worst pair"]
     set ratio_trees {clk_tx clk_half clk_qtr}
     foreach launch $ratio_trees {
         foreach capture $ratio_trees {
@@ -210,6 +226,7 @@ if {$mode eq "func"} {
             set pairs 0
             set over_target 0
             set worst -1.0
+            set worst_derated -1.0
             set worst_pair ""
             foreach path $paths {
                 set endpoint [get_property $path endpoint]
@@ -231,6 +248,9 @@ if {$mode eq "func"} {
                         continue
                     }
                     set difference [expr {abs([dict get $arrival $launch_pin] - [dict get $arrival $capture_pin])}]
+                    set derated [expr {max([dict get $late_arrival $launch_pin] - [dict get $early_arrival $capture_pin],
+                        [dict get $late_arrival $capture_pin] - [dict get $early_arrival $launch_pin])}]
+                    set worst_derated [expr {max($worst_derated, $derated)}]
                     incr pairs
                     if {$difference > $pair_target} {
                         incr over_target
@@ -242,10 +262,11 @@ if {$mode eq "func"} {
                 }
             }
             if {$pairs == 0} {
-                lappend lines [format "%-9s %-9s %6d %8s %8s  %s" $launch $capture 0 - - "no register path"]
+                lappend lines [format "%-9s %-9s %6d %8s %8s %8s  %s" $launch $capture 0 - - - "no register path"]
                 continue
             }
-            lappend lines [format "%-9s %-9s %6d %8d %8.1f  %s" $launch $capture $pairs $over_target $worst $worst_pair]
+            lappend lines [format "%-9s %-9s %6d %8d %8.1f %8.1f  %s" \
+                $launch $capture $pairs $over_target $worst $worst_derated $worst_pair]
             rule pairs_${launch}_to_$capture [expr {$worst <= $pair_cap}] \
                 [format "worst %.1f ps, cap %d, %d of %d pairs over the %d ps target" \
                     $worst $pair_cap $over_target $pairs $pair_target]
@@ -337,9 +358,10 @@ lappend lines [format "clock-tree slew: %d pins, worst %.1f ps at %s, %s" \
 # every sink
 set detail [file rootname $part_file].tsv
 set channel [open $detail w]
-puts $channel "pin\ttree\tarrival_ps"
+puts $channel "pin\ttree\tarrival_ps\tlate_ps\tearly_ps"
 foreach pin [lsort [dict keys $arrival]] {
-    puts $channel [format "%s\t%s\t%.1f" $pin [dict get $tree_of $pin] [dict get $arrival $pin]]
+    puts $channel [format "%s\t%s\t%.1f\t%.1f\t%.1f" $pin [dict get $tree_of $pin] [dict get $arrival $pin] \
+        [dict get $late_arrival $pin] [dict get $early_arrival $pin]]
 }
 close $channel
 
