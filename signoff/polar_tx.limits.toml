@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on the synthesized netlist: twice the planned 50,000 instances.
-cells = 100000
+# Ceiling on the synthesized netlist: twice the planned 20,000 instances.
+cells = 40000
 
 [limits]
 ir_drop_pct = 3.0
@@ -87,3 +87,10 @@ min = 2.0
 [[goal]]
 figure = "bench_pa_codes_per_cycle"
 min = 2.0
+
+# Outline fixed at RTL freeze: the 3:2 die of 144.072 x 95.040 um that the
+# 54% starting utilization gives.
+[[goal]]
+figure = "die_area_um2"
+min = 13690.0
+max = 13695.0
