@@ -4,10 +4,12 @@ polar_tx design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-set of cases was raised later against the plan and the requirements. Every
-finding below is fixed in the specification, and the last column names the
-testbench run (``+test=NAME``), the project's own measurement or the flow
-result that covers it.
+set of cases was raised later against the plan and the requirements. After
+RTL freeze, a check of the design found the reset-entry fault F1, and its fix
+was reviewed like the plan before the RTL changed. Every finding below is
+fixed in the specification unless the fix column says otherwise, and the last
+column names the testbench run (``+test=NAME``), the project's own
+measurement or the flow result that covers it.
 
 First review
 ============
@@ -145,7 +147,8 @@ Second review
        word for the whole reset and into the first pulse after it
      - serious
      - while ``tx_rst_n`` is captured low, both divided gates pass every
-       clk_tx pulse, so every flop clears within three edges
+       clk_tx pulse, so every flop clears within three edges (replaced by
+       the fix of F1)
      - ``reset_tx``
    * - R3
      - turning transmission off froze the last PA code and kept old samples
@@ -175,3 +178,111 @@ Second review
      - every exchanging pair is held to an absolute difference of 80 ps, in
        the balancing step and in the skew report
      - clock report on the routed layout (absolute pair differences)
+
+After RTL freeze
+================
+
+F1 was found in the design after freeze. Its fix changes the clocking plan,
+so the proposed change was given, with the requirements and the
+specification's clocking and reset sections, to a reviewer who had no part in
+it. The reviewer worked each divider phase at entry, resets shorter than the
+minimum, a bus reset at the same time, the release and the switching of
+``scan_mode`` through it, by hand and in simulation. Its findings are F1.1 to
+F1.8. F2 concerns the clock report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - F1
+     - both divided gates passed every clk_tx pulse from the edge after
+       ``tx_rst_n`` was first sampled low, while the clk_half and clk_qtr
+       registers and memories still ran. Each of them saw a 904 ps period
+       that STA times at 1808 or 3616 ps, and ``dco_*`` could change on an
+       edge that is no clk_half launch edge, so the DCO interface could
+       capture it 904 ps later and go metastable
+     - serious
+     - the divider keeps dividing through the reset and restarts one edge
+       after the release, so clk_half pulses first on R+3 and clk_qtr on R+5
+       in the same phase as before. No register, gate or memory ever sees a
+       period shorter than its clock's, and ``dco_*`` go idle on their own
+       pulses by A+5 (RTL change after freeze, which moves the freeze)
+     - a phase and idle check on ``dco_*`` and ``pa_*`` in every run;
+       ``reset_phases`` (each divider phase, in traffic, in a capture and in
+       a capture read); the reset simulation at each phase
+   * - F1.1
+     - the testbench and the reset simulation held the old edges (``dco_*``
+       idle from A+3, both divided clocks on R+1), and nothing checked the
+       ``dco_*`` phase between A and the idle edge
+     - serious
+     - the checks follow the new edges, and the phase check runs from A
+     - every run; the reset simulation
+   * - F1.2
+     - in a four-state netlist the divided flops stay unknown until their
+       first real pulse after power-up (R+5 for ``dco_*``), which no change
+       that is safe in silicon can avoid
+     - minor
+     - the specification states the unknown window, and the reset
+       simulation checks the outputs from R+5
+     - the reset simulation on the netlist
+   * - F1.3
+     - a ``tx_rst_n`` pulse shorter than the minimum clears the divided
+       domains later than the proposal said (``dco_*`` by A+6, clk_qtr by
+       A+12), since the restart can remove a pulse that would have applied
+       a reset
+     - none
+     - the specification gives the edges for short pulses, all before R+17
+     - ``reset_phases`` (pulses of 1, 3 and 7 cycles)
+   * - F1.4
+     - a second assertion on R+16 to R+18 lets the domains run one or two of
+       their own cycles, and the bus side can see TX_IN_RESET at 0 briefly
+     - minor
+     - outcome defined (transmission stays off, the file is sent again), and
+       stated in the interface
+     - ``reset_phases`` (second assertion at R+14 to R+19 with a settings
+       write and a capture read in flight)
+   * - F1.5
+     - a capture read in flight at entry can still end OKAY with its pair,
+       where the proposal said SLVERR only
+     - minor
+     - the interface allows both, and says which pairs a stopped capture
+       leaves
+     - ``reset_phases``, ``capture``
+   * - F1.6
+     - the restart moves the phase silently when the top releases
+       ``tx_rst_n`` of one block off the shared phase, and the interface
+       allowed a release in any cycle
+     - minor
+     - the interface requires a lone release a multiple of four clk_tx
+       cycles from the shared release, or the neighbours released with it
+     - ``divider_phase`` (neighbours that follow the block)
+   * - F1.7
+     - ``scan_en`` at 1 with ``scan_mode`` at 0 opens every root gate on
+       clk_tx, which brings the F1 hazard back with live data, and memory
+       contents after a scan test were unstated
+     - minor
+     - the specification requires ``scan_en`` at 0 whenever ``scan_mode`` is
+       0, ``scan_mode`` switched with the clocks stopped, and both resets
+       after a test (a rule for the top, not a design change)
+     - integration notes
+   * - F1.8
+     - a bus reset, or TX_EN cleared, in mid-capture left the capture busy.
+       A new start was dropped, and when transmission resumed the old
+       capture ended with CAP_DONE 1 over pairs from before and after
+     - serious
+     - a capture that runs when the datapath clear is applied ends there
+       with CAP_BUSY and CAP_DONE 0 (RTL change after freeze)
+     - ``reset_phases`` (bus reset in a capture, TX_EN cleared in a capture,
+       then a full capture compared with the model)
+   * - F2
+     - the clock report judged the insertion caps on arrivals without the
+       5% OCV derate that the slow corner is timed with
+     - minor
+     - the caps are judged on the late-derated latest sink, and the figures
+       without derate and the derated pair spreads are shown beside them
+     - clock report

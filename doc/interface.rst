@@ -262,6 +262,10 @@ Fields
 * TX_ACTIVE is the transmit enable in use on the clk_half side.
 * CAP_BUSY is 1 from the start of a capture until its last pair is
   written. CAP_DONE is 1 once a capture has completed, until the next start.
+  A capture that runs when transmission is turned off, by TX_EN or by either
+  reset, ends there with CAP_BUSY and CAP_DONE both 0. A start while
+  transmission is off waits for the first aligned pairs after it is turned
+  on.
 * OVERFLOW and UNDERFLOW are sticky flags of the input store. Writing 1 to
   either in STATUS clears that flag through the settings transfer. A flag
   set in the cycle of its clear stays set. Both flags are also cleared while
@@ -275,8 +279,9 @@ A read of CAP_AMP fetches pair CAP_INDEX from the capture memory, returns its
 amplitude, and keeps its phase for CAP_PHASE. A read of CAP_PHASE returns
 that phase and then increments CAP_INDEX modulo 1024. Reading CAP_AMP then
 CAP_PHASE 1,024 times from index 0 reads the whole capture in order. A pair
-that no capture has written since power-up reads as undefined data with an
-OKAY response.
+that no capture has written since power-up, or since a scan test, reads as
+undefined data with an OKAY response. After a capture that ended early, the
+pairs up to its stop are new and the rest are from earlier captures.
 
 Responses
 ---------
@@ -333,19 +338,37 @@ Resets
      - every aclk flop (register file, AXI slave, aclk end of both
        handshakes)
 
-Either reset may be applied alone, in any cycle, with the other clock
-running.
+Either reset may be applied alone, with the other clock running, and
+``aresetn`` in any cycle. The release of ``tx_rst_n`` follows the rule on the
+shared phase below.
 
-``tx_rst_n`` alone: ``pa_*`` and ``dco_*`` are idle from the third clk_tx
-edge after ``tx_rst_n`` is first sampled low, and ``fe_*`` words are dropped.
-Let R be the first clk_tx edge at which ``tx_rst_n`` is sampled high again.
-Both divided clocks pulse first on R+1, then clk_qtr on R+5, R+9 and so on
-and clk_half on every second edge from R+1. Every functional flop leaves
-reset on R+17, a clk_qtr pulse. The register file keeps its values, and
-after the reset the whole file is sent to the clk_half side again, so
+``tx_rst_n`` alone: let A be the first clk_tx edge at which ``tx_rst_n`` is
+sampled low. ``pa_*`` are idle from A+3. ``dco_*`` are idle from the second
+clk_half pulse after A+1, which is A+4 or A+5 depending on the divider phase.
+Until they are idle, ``dco_*`` change only on clk_half pulses of the phase in
+use, so the DCO interface always has a full clk_half period. Words of
+``fe_*`` taken from A+1 on are dropped. Let R be the first clk_tx edge at
+which ``tx_rst_n`` is sampled high again. The divided clocks keep dividing
+through the reset and restart on R+1: clk_half pulses on R+3 and every second
+edge after it, and clk_qtr on R+5, R+9 and so on. Every functional flop
+leaves reset on R+17, a clk_qtr pulse. The register file keeps its values,
+and after the reset the whole file is sent to the clk_half side again, so
 transmission resumes with the registered settings once SYNC_BUSY falls. A
 capture read or settings transfer in flight completes on the aclk side, the
-read with SLVERR.
+read with SLVERR, or with its pair and OKAY if the answer was already on its
+way. A capture that was running stops with the pairs written so far, and no
+memory word is corrupted.
+
+The front end, the serializer and the DCO interface count their phase from
+the release of the shared reset. When ``tx_rst_n`` of one polar_tx is
+asserted alone, the top must release it on an edge that is a multiple of four
+clk_tx cycles from that shared release, or release the neighbours with it.
+A low pulse shorter than the minimum still runs the whole reset sequence,
+counted from its own R, and the ports are idle by R+5 at the latest. A
+second assertion up to R+15 starts the sequence again. One on R+16 to R+18
+lets the domains run one or two of their own cycles with transmission off
+before they enter reset again, and the bus side may then see TX_IN_RESET at 0
+for up to two aclk cycles.
 
 ``aresetn`` alone: the register file returns to its reset values and the
 AXI slave drops any transfer. The slave's outputs go to 0 on the third aclk

@@ -65,7 +65,10 @@ view, so they carry a 10% derate and their figures are estimates.
 There are two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In
 ``shift`` both are 1, the test clock muxes select ``scan_clk`` for the clk_tx
 root and the aclk root, the test pin of every clock gate holds it open, and
-only scan_clk is defined.
+only scan_clk is defined. ``scan_en`` must be 0 whenever ``scan_mode`` is 0,
+because it opens the divided root gates on every clk_tx pulse. ``scan_mode``
+is switched with both clocks stopped. After a scan test both resets must be
+applied, and the memories hold undefined data.
 
 Clock generation
 ----------------
@@ -83,25 +86,41 @@ the gates, and drives only the gate enables. The flop that captures
 ``tx_rst_n`` (``rst_capture``) is an ordinary sink of the clk_tx tree. The
 enables are::
 
-    div_count   <= rst_capture ? div_count + 1 : 0
-    half_enable  = !rst_capture | (div_count[0] == 0)
-    qtr_enable   = !rst_capture | (div_count == 0)
+    div_count   <= rst_capture ? sequence_count[1:0] + 1 : div_count + 1
+    half_enable  = (div_count[0] == 0)
+    qtr_enable   = (div_count == 0)
 
 The clk_tx root gate is open in functional mode. Its enable comes from a root
 register that is set on every edge rather than from a tie cell, because the
 timer passes no edge through an ICG whose enable is a constant 1.
 
-While ``rst_capture`` is 0, both divided gates pass every clk_tx pulse. Every
-flop of every domain therefore sees edges during reset, and ``dco_*`` and
-``pa_*`` go idle within three clk_tx edges. The short divided period during
-reset carries no data, because every flop then holds its reset value.
+The divider has no reset of its own and keeps dividing while ``tx_rst_n`` is
+low. It is restarted one edge after the release instead. Let R be the first
+clk_tx edge at which ``tx_rst_n`` is sampled high. The sequence counter (see
+below) is 0 until R, so on R+1 ``div_count`` is loaded with 1. A pulse on R+1
+still belongs to the old phase. clk_half pulses next on R+3 and clk_qtr on
+R+5. From then on clk_qtr pulses on R+5, R+9 and so on, each together with a
+clk_half and a clk_tx pulse, and clk_half pulses on every second edge from
+R+3. Every earlier divided pulse came on R+1 or before, so the first period
+after the restart is at least two clk_tx cycles on clk_half and four on
+clk_qtr. This fixed phase (clk_qtr on R+1 modulo 4) is what the front end,
+the serializer and the DCO interface rely on. The testbench run
+``divider_phase`` and the reset simulation check it.
 
-Let R be the first clk_tx edge at which ``tx_rst_n`` is sampled high. Then
-``div_count`` is 0 after R, both divided clocks pulse on edge R+1, and from
-then on clk_qtr pulses on R+1, R+5, R+9 and so on, each together with a
-clk_half and a clk_tx pulse, and clk_half also pulses on R+3, R+7 and R+11.
-This fixed phase is what the front end, the serializer and the DCO interface
-rely on, and the reset simulation checks it.
+No register, clock gate or memory of clk_half or clk_qtr ever sees a period
+shorter than its own clock's, whether in reset or not, and however short or
+long the reset. A divided gate only ever passes the pulses of its phase, and
+the restart only lengthens one period. The periods that STA assumes therefore
+hold in every state, and the reset net from each domain reset register is
+timed at the period it gets. The datapath gates below the root gates only
+remove pulses.
+
+At power-up the divider starts from an unknown state and divides from it, so
+the domain resets are applied on divided pulses as in any other reset. A
+four-state simulation cannot follow this, because ``div_count`` is unknown
+until R+1. clk_half and clk_qtr then first pulse on R+3 and R+5, so the
+netlist's clk_half flops (``dco_*`` among them) are unknown until R+5 and its
+clk_qtr flops until R+9. Every output is known from R+5 on.
 
 Reset sequencing
 ----------------
@@ -118,12 +137,40 @@ reset registers, one on each of clk_tx, clk_half and clk_qtr, load the
 inverse of ``release``. All three see it first on edge R+17, which is a
 clk_qtr pulse, so every functional flop of the three domains leaves reset on
 the same clk_tx edge. The first functional captures are on R+18 (clk_tx),
-R+19 (clk_half) and R+21 (clk_qtr). Only ``rst_capture``, the root counter and
-the sequence counter use the short reset.
+R+19 (clk_half) and R+21 (clk_qtr). Only the sequence counter and ``release``
+follow ``tx_rst_n`` directly.
 
-When ``tx_rst_n`` is sampled low on edge A, ``release`` clears on A+1, the
-domain reset registers assert on A+2 and every functional flop is cleared on
-A+3. The minimum length of each reset is in the interface document.
+When ``tx_rst_n`` is first sampled low on edge A, ``release`` clears on A+1.
+The clk_tx reset register asserts on A+2 and the clk_tx flops are cleared on
+A+3. The divided clocks keep their phase, so their domains enter reset on
+their own pulses. The clk_half reset and clear registers assert on the first
+clk_half pulse after A+1 (A+2 or A+3), and the clk_half flops, ``dco_*``
+among them, are cleared on the next clk_half pulse (A+4 or A+5). The clk_qtr
+registers assert on the first clk_qtr pulse after A+1 (A+2 to A+5), and the
+clk_qtr flops are cleared on the next one (A+6 to A+9). Until then each
+divided domain runs on full periods. Words of ``fe_*`` taken from A+1 on, and
+samples still in the path, never reach a port.
+
+These edges hold for a reset of at least the minimum length (8 clk_tx
+cycles, in the interface document), which makes the ports idle before R. A
+shorter low pulse still runs the whole sequence, counted from its own R,
+because only ``release`` and the sequence counter follow ``tx_rst_n`` and the
+release is held for 16 cycles after R. The restart may then remove a pulse
+that would have applied a domain reset, so ``dco_*`` may stay live until A+6
+and the clk_qtr flops until A+12, all before R+17. A second assertion up to
+R+15 starts the sequence again. One on R+16 to R+18 lets the domains run one
+or two of their own cycles with transmission off, because the shadows and
+``tx_request`` still hold their reset values, before they enter reset again.
+
+Every memory access is a full-period access, so a reset never corrupts a
+memory word. A capture that runs at A keeps writing pairs on clk_half pulses
+until u_cap is cleared on A+4 or A+5. The pairs written until then are
+complete, the rest keep their older contents, and ``CAP_DONE`` stays 0. A
+capture read in flight reads its pair as usual and leaves the memory
+unchanged. The bus side answers it with SLVERR, or with the pair if the
+answer was already on its way. The input store and the
+delay lines keep their contents, while their pointers and fill counts are
+cleared, so none of it is read after the reset.
 
 Each side's reset state is synchronized into the other. Both ends of every
 aclk handshake clear while either side is in reset, and a transfer in flight
@@ -324,8 +371,12 @@ A write of 1 to ``CAP_CTRL.START`` starts a capture. From the next clk_half
 cycle in which both aligned samples are valid, u_cap writes 1,024 such pairs
 in order: pair i goes to capture memory i[9:8] at address i[7:0], as the
 64-bit word {31'b0, A, P}. Cycles in which either sample is invalid are
-skipped. A start while a capture runs is ignored. Firmware reads pairs only
-when no capture runs, through ``CAP_INDEX``, ``CAP_AMP`` and ``CAP_PHASE``.
+skipped. A start while a capture runs is ignored. A capture that runs when the
+datapath clear is applied (transmission turned off by ``TX_EN`` or by either
+reset) ends on that edge with ``busy`` and ``done`` both 0, so a later start
+always records 1,024 consecutive pairs. A start taken while the clear is held
+waits for the first aligned pairs. Firmware reads pairs only when no capture
+runs, through ``CAP_INDEX``, ``CAP_AMP`` and ``CAP_PHASE``.
 
 Memories
 ========
@@ -412,6 +463,12 @@ needs a reason from a report, a review or a failing test, and the outline
 
 Physical plan
 =============
+
+The block is planned at about 20,000 placed instances and seven SRAM macros.
+The first estimate of 50,000 came before the trial synthesis, and TAPS 5, the
+largest tap count allowed, gives 20,130. The synthesized netlist may have at
+most 40,000 cells, and the die is held at 144.072 x 95.040 um (13,692.6 um2),
+the 3:2 outline that the 54% starting utilization gave.
 
 The floorplan and power grid are in the implementation notes of the flow
 (*polar_tx implementation*), which derive the outline from the first

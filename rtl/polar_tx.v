@@ -206,6 +206,7 @@ module polar_tx #(
     .rst           (rst_half),
     .scan_en       (scan_en),
     .start_toggle  (cfg_cap_start_toggle),
+    .stop          (dp_rst_half),
     .amp           (al_amp),
     .amp_valid     (al_amp_valid),
     .phase         (al_phase),

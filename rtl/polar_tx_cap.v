@@ -4,12 +4,14 @@
 // written in order into four single-port memories, pair i at memory i[9:8]
 // and address i[7:0]. Firmware reads come in as a request toggle from aclk.
 // We fetch the indexed pair, hold the data and error flag, and then toggle the
-// acknowledge. A read is refused while a capture runs or is starting.
+// acknowledge. A read is refused while a capture runs or is starting. A
+// capture that runs when the datapath clear is applied ends there, undone.
 module polar_tx_cap (
   input             clk,
   input             rst,
   input             scan_en,
   input             start_toggle,
+  input             stop,
   input      [16:0] amp,
   input             amp_valid,
   input      [15:0] phase,
@@ -58,6 +60,20 @@ module polar_tx_cap (
     .gated_clk   (clk_capture)
   );
 
+  // stop on the datapath clear
+  // Only the clear's rising edge ends a capture, so a start taken while
+  // transmission is off still waits for the first aligned pairs.
+  reg  stop_seen;
+  wire stopping = stop & !stop_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      stop_seen <= 1'b1;
+    end else begin
+      stop_seen <= stop;
+    end
+  end
+
   // capture control
   reg  [9:0] pair_count;
   wire       pair_write = busy & amp_valid & phase_valid;
@@ -74,6 +90,8 @@ module polar_tx_cap (
         busy <= 1'b1;
         done <= 1'b0;
         pair_count <= 10'd0;
+      end else if (busy && stopping) begin
+        busy <= 1'b0;
       end else if (pair_write) begin
         pair_count <= pair_count + 10'd1;
         if (pair_count == 10'd1023) begin

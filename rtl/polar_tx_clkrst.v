@@ -1,11 +1,12 @@
 // Clock generation, reset sequencing and transmit on/off control
 //
-// We divide clk_tx with root clock gates enabled by a two-bit counter, so both
-// divided clocks pass the first clk_tx pulse after tx_rst_n is released and
-// keep a fixed phase from then on. A sequence counter then holds every domain
-// in reset for 16 more clk_tx cycles, and the domain resets and datapath
-// clears all change on one clk_qtr edge. The datapath clock gates close 8
-// clk_tx cycles after the clear is applied and open while a domain is in reset.
+// We divide clk_tx with root clock gates enabled by a two-bit counter. The
+// counter keeps dividing through a reset and restarts one edge after the
+// release, so the divided clocks take a fixed phase without ever a short
+// period. A sequence counter holds every domain in reset for 16 clk_tx cycles
+// after the release, and the domain resets and datapath clears all change on
+// one clk_qtr edge. The datapath clock gates close 8 clk_tx cycles after the
+// clear is applied and open while a domain is in reset.
 module polar_tx_clkrst (
   input  clk_tx,
   input  aclk,
@@ -56,16 +57,24 @@ module polar_tx_clkrst (
     root_enable <= 1'b1;
   end
 
+  // divider
+  // The count has no reset, so a reset in mid-traffic leaves both divided
+  // clocks on their phase until every domain register has taken its reset on
+  // full periods. One edge after the release the count takes the low bits of
+  // the sequence count, which makes clk_half pulse next on R+3 and clk_qtr on
+  // R+5, never sooner than a full period after their last pulse.
+  reg [3:0] sequence_count;
+
   always @(posedge clk_tx_root) begin
-    if (!rst_capture) begin
-      div_count <= 2'd0;
+    if (rst_capture) begin
+      div_count <= sequence_count[1:0] + 2'd1;
     end else begin
       div_count <= div_count + 2'd1;
     end
   end
 
-  wire half_enable = !rst_capture | (div_count[0] == 1'b0);
-  wire qtr_enable  = !rst_capture | (div_count == 2'd0);
+  wire half_enable = (div_count[0] == 1'b0);
+  wire qtr_enable  = (div_count == 2'd0);
 
   // root gates
   clock_gate u_gate_tx (
@@ -90,9 +99,8 @@ module polar_tx_clkrst (
   );
 
   // reset capture and sequence
-  // sequence_count runs on after the release, and its two low bits equal
-  // div_count, so a value of 3 marks the edge before a clk_qtr pulse.
-  reg [3:0] sequence_count;
+  // sequence_count runs on after the release, and from R+1 its two low bits
+  // equal div_count, so a value of 3 marks the edge before a clk_qtr pulse.
   reg       reset_release;
 
   always @(posedge clk_tx_gated) begin
