@@ -456,10 +456,12 @@ chain stays inside one.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 9485978, the capture read-handshake fix that the
-bus-reset sweep of the testbench called for. From then on an RTL change
-needs a reason from a report, a review or a failing test, and the outline
-(core 131.112 x 86.400 um) stands among the sign-off goals.
+The RTL was frozen at commit 9485978, the capture read-handshake fix that the
+bus-reset sweep of the testbench called for. The freeze moved to commit
+3e8fedc with the fix of F1 and F1.8 in the design review, the only RTL change
+since. From then on an RTL change needs a reason from a report, a review or a
+failing test, and the outline (core 131.112 x 86.400 um, die 144.072 x
+95.040 um) stands among the sign-off goals and in the flow's settings.
 
 Physical plan
 =============

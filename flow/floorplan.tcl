@@ -45,9 +45,13 @@ foreach inst [$block getInsts] {
 # is shared between the ratio and the utilization, each off by at most about
 # 1.2%. The side margins are 1.5 times those at top and bottom, so the die is
 # 3:2 as well.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $core_height_step]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
+# Once the outline is frozen, the settings give it and a changed netlist no
+# longer moves it.
+if {![info exists core_width]} {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $core_height_step]
+    set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
+}
 set side_margin [snap [expr {$aspect_ratio * $core_margin}] $site_width]
 set core_llx $side_margin
 set core_lly $core_margin

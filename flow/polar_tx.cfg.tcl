@@ -32,6 +32,9 @@ set synth_dont_use_cells {SDF*}
 # floorplan
 set core_utilization 0.54
 set aspect_ratio 1.5
+# outline frozen at RTL freeze, where 54% gave it
+set core_width 131.112
+set core_height 86.400
 set core_margin 4.32
 set row_height 0.27
 set site_width 0.054
@@ -97,8 +100,8 @@ set balance_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set balance_rounds 6
 
 # repair after the tree
-set setup_margin 10.0
-set hold_margin 12.0
+set setup_margin 80.0
+set hold_margin 16.0
 
 # routing
 # Signals stay on M1 to M7, so the transceiver top owns M8 and M9.
