@@ -142,20 +142,35 @@ $(BUILD)/reports/final.png: $(BUILD)/8_eco.odb scripts/layout_picture.tcl
 
 finish: $(BUILD)/final.gds $(BUILD)/reports/final.png
 
-# hand-off views: abstract, netlist and constraints, then a timing model and
-# parasitics for each corner, each in a session of its own
+# hand-off views: abstract, netlist and constraints, then parasitics for each
+# corner and a timing model for each mode and corner, each in a session of
+# its own
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF := $(BUILD)/handoff
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
 
-$(HANDOFF)/$(TOP).lef: $(BUILD)/8_eco.odb flow/finish.tcl
+$(HANDOFF)/$(TOP).lef: $(BUILD)/8_eco.odb flow/finish.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP)_$(mode).sdc)
 	$(LAYOUT) flow/finish.tcl > $(BUILD)/logs/9_views.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/9_views.log; exit 1; }
 
-$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/8_eco.odb flow/finish.tcl
-	FINISH_CORNER=$* $(LAYOUT) flow/finish.tcl > $(BUILD)/logs/9_views_$*.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/9_views_$*.log; exit 1; }
+$(HANDOFF)/model_%.sdc: $(HANDOFF)/$(TOP).lef ;
 
-handoff: finish $(HANDOFF)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/8_eco.odb flow/finish.tcl
+	FINISH_CORNER=$* $(LAYOUT) flow/finish.tcl > $(BUILD)/logs/9_spef_$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/9_spef_$*.log; exit 1; }
+
+define handoff_model
+$$(HANDOFF)/$$(TOP)_$(1)_%.lib: $$(HANDOFF)/$$(TOP)_%.spef $$(HANDOFF)/model_$(1).sdc
+	FINISH_MODE=$(1) FINISH_CORNER=$$* $$(LAYOUT) flow/finish.tcl > $$(BUILD)/logs/9_model_$(1)_$$*.log 2>&1 \
+		|| { tail -20 $$(BUILD)/logs/9_model_$(1)_$$*.log; exit 1; }
+	@grep "^model " $$(BUILD)/logs/9_model_$(1)_$$*.log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(mode))))
+
+handoff: finish $(HANDOFF)/$(TOP).lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/model_$(mode).sdc) \
+	$(HANDOFF_SPEF) $(HANDOFF_MODELS)
 	@ls $(HANDOFF)
 
 # sign-off

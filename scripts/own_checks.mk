@@ -2,7 +2,7 @@
 
 OWN_OUT := build/own_checks
 OWN_PARTS := func_SS func_FF shift_SS shift_FF
-OWN_CHECK_TARGETS := clock-report slvt-share scan-shift reset-sim crossing-report
+OWN_CHECK_TARGETS := clock-report slvt-share scan-shift reset-sim crossing-report model-check
 OWN_CHECK_FAILS := $(addsuffix -fails,$(OWN_CHECK_TARGETS))
 TCLSH ?= tclsh
 comma := ,
@@ -152,3 +152,33 @@ crossing-report-fails:
 		$(TCLSH) scripts/crossing_report.tcl; then \
 		echo "the crossing report passed a multicycle without a reason"; exit 1; fi
 	grep "clk_qtr to clk_half: .*no_reason.sdc line 3 has no reason" $(OWN_OUT)/crossing_bad/report.rst
+
+# timing models
+# The hand-off models, with the neighbours at the port budgets, against the
+# port slack of the sign-off run on the full layout.
+MODEL_INPUTS = MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP) MODEL_NETLIST=$(BUILD)/handoff/$(TOP).v \
+	MODEL_EXPECTED=scripts/model_check_expected.tsv
+
+model-check: export MODEL_VIEWS = $(BUILD)/handoff
+model-check: export MODEL_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)
+model-check:
+	$(call timing_parts,scripts/model_check.tcl,$(OWN_OUT)/model,MODEL_PART,.tsv,)
+	@MODEL_PARTS=$(OWN_OUT)/model MODEL_PART_LIST=$(subst $() ,$(comma),$(OWN_PARTS)) $(MODEL_INPUTS) \
+		MODEL_REPORT=$(OWN_OUT)/model_check.txt $(TCLSH) scripts/model_check.tcl
+
+# The check must fail on a functional SS model whose tx_rst_n has lost its
+# setup arc.
+model-check-fails:
+	@rm -rf $(OWN_OUT)/model_bad
+	@mkdir -p $(OWN_OUT)/model_bad/views
+	$(TCLSH) tests/cases/model_bad/drop_reset_setup.tcl $(BUILD)/handoff/$(TOP)_func_SS.lib \
+		$(OWN_OUT)/model_bad/views/$(TOP)_func_SS.lib
+	@TIMING_MODE=func TIMING_CORNER=SS MODEL_VIEWS=$(OWN_OUT)/model_bad/views MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP) \
+		MODEL_PART=$(OWN_OUT)/model_bad/func_SS.tsv $(LAYOUT) scripts/model_check.tcl \
+		> $(OWN_OUT)/model_bad/func_SS.log 2>&1 || { tail -2 $(OWN_OUT)/model_bad/func_SS.log; exit 1; }
+	@if MODEL_PARTS=$(OWN_OUT)/model_bad MODEL_PART_LIST=func_SS $(MODEL_INPUTS) \
+		MODEL_REPORT=$(OWN_OUT)/model_bad/report.txt $(TCLSH) scripts/model_check.tcl \
+		> $(OWN_OUT)/model_bad/check.log; then \
+		echo "the model check passed a model without the setup arc of tx_rst_n"; exit 1; fi
+	@grep "^model check: FAIL" $(OWN_OUT)/model_bad/check.log
+	grep "^FAIL func SS tx_rst_n setup: the model does not time 1 ports, first tx_rst_n" $(OWN_OUT)/model_bad/report.txt
