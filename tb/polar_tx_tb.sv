@@ -42,6 +42,10 @@ module polar_tx_tb;
   // Words streamed in runs that compare only the start of a case
   localparam int SHORT_WORDS = 120;
 
+  // Words streamed for a capture, enough for 1,024 aligned pairs and the
+  // delays in front of them
+  localparam int CAPTURE_WORDS = 320;
+
   // Drive and sample times
   localparam real DRIVE_NS = 0.3;
   localparam real HOLD_NS  = 0.1;
@@ -163,6 +167,7 @@ module polar_tx_tb;
   int tx_edge = 0;
   int assert_edge = -1000;
   int release_edge = -1000;
+  int previous_release = -1000;
   bit tx_rst_sampled = 1'b1;
   bit tx_running = 1'b0;
   bit half_edge = 1'b0;
@@ -206,6 +211,7 @@ module polar_tx_tb;
       assert_edge = tx_edge;
     end
     if (tx_rst_n === 1'b1 && !tx_rst_sampled) begin
+      previous_release = release_edge;
       release_edge = tx_edge;
     end
     tx_rst_sampled = (tx_rst_n === 1'b1);
@@ -213,6 +219,18 @@ module polar_tx_tb;
     half_edge = tx_running && tx_edge > release_edge && ((tx_edge - release_edge - 1) % 2 == 0);
     qtr_edge = tx_running && tx_edge > release_edge && ((tx_edge - release_edge - 1) % 4 == 0);
   end
+
+  // Divider phase of an edge
+  // The divided clocks keep the phase of the last release through a reset,
+  // and a pulse on R+1 still belongs to the phase before R. Edges before the
+  // first release have no known phase.
+  function automatic int phase_release(input int edge_number);
+    return (edge_number >= release_edge + 2) ? release_edge : previous_release;
+  endfunction
+
+  function automatic bit half_launch(input int edge_number);
+    return phase_release(edge_number) > 0 && (edge_number - phase_release(edge_number) - 1) % 2 == 0;
+  endfunction
 
   task automatic tx_tick();
     @(posedge tx_clock);
@@ -386,38 +404,129 @@ module polar_tx_tb;
   int after_gap_count = 0;
   logic [23:0] after_gap [0:255];
 
+  // Reset windows
+  // After each assertion A the ports must be idle from a given edge until the
+  // first functional launches after R+17. A pulse shorter than 8 cycles only
+  // promises idle ports from R+5, so live edges are noted until the length is
+  // known and judged then. An assertion up to R+19 of the reset before it
+  // finds the ports idle and joins that window. At power-up the divider
+  // phase is unknown, and a four-state simulation may show dco_* unknown
+  // until R+5.
+  int window_assert = -1000;
+  int window_release = -1000;
+  int pa_idle_from = 0;
+  int dco_idle_from = 0;
+  int dco_long_from = 0;
+  int pa_live_last = -1000;
+  int dco_live_last = -1000;
+  bit window_joined = 1'b0;
+  bit window_power_up = 1'b0;
+  bit window_judged = 1'b0;
+  bit length_known;
+  bit pa_live;
+  bit dco_live;
+  bit dco_settling;
+
   always @(negedge tx_clock) begin
     if (!outputs_checked && assert_edge > 0 && tx_edge >= assert_edge + 3) begin
       outputs_checked = 1'b1;
     end
 
+    // Reset window bookkeeping
+    if (assert_edge != window_assert) begin
+      window_joined = window_assert > 0 && window_release > window_assert && assert_edge <= window_release + 19;
+      window_power_up = phase_release(assert_edge + 2) < 0;
+      if (window_power_up) begin
+        dco_long_from = assert_edge + 5;
+      end else begin
+        dco_long_from = half_launch(assert_edge + 2) ? assert_edge + 4 : assert_edge + 5;
+      end
+      window_assert = assert_edge;
+      window_release = -1000;
+      window_judged = 1'b0;
+      pa_live_last = -1000;
+      dco_live_last = -1000;
+    end
+    if (window_assert > 0 && release_edge > window_assert) begin
+      window_release = release_edge;
+    end
+    dco_settling = window_power_up && (window_release < 0 || tx_edge < window_release + 5);
+
     // Values
     if (outputs_checked) begin
-      if ($isunknown({pa_valid, pa_code, dco_valid, dco_fword})) begin
+      if ($isunknown({pa_valid, pa_code}) || (!dco_settling && $isunknown({dco_valid, dco_fword}))) begin
         fail($sformatf("unknown value on pa_* or dco_* (pa %b %h, dco %b %h)", pa_valid, pa_code, dco_valid, dco_fword));
       end else begin
         if (!pa_valid && pa_code != 12'd0) begin
           fail($sformatf("pa_code %h while pa_valid is low", pa_code));
         end
-        if (!dco_valid && dco_fword != 24'd0) begin
+        if (!dco_settling && !dco_valid && dco_fword != 24'd0) begin
           fail($sformatf("dco_fword %h while dco_valid is low", dco_fword));
         end
       end
     end
 
-    // Idle in reset and while off
-    if ((assert_edge > 0 && tx_edge >= assert_edge + 3 && (release_edge < assert_edge || tx_edge <= release_edge + 17))
-        || idle_expected) begin
+    // Idle after each assertion of tx_rst_n
+    if (window_assert > 0) begin
+      length_known = window_release > 0 || tx_edge - window_assert >= 7;
+      if (window_joined) begin
+        pa_idle_from = window_assert;
+        dco_idle_from = window_assert;
+      end else if (window_release > 0 && window_release - window_assert < 8) begin
+        pa_idle_from = window_release + 5;
+        dco_idle_from = window_release + 5;
+      end else begin
+        pa_idle_from = window_assert + 3;
+        dco_idle_from = dco_long_from;
+      end
+      pa_live = {pa_valid, pa_code} !== 13'd0;
+      dco_live = {dco_valid, dco_fword} !== 25'd0 && !(dco_settling && $isunknown({dco_valid, dco_fword}));
+
+      if (length_known && !window_judged) begin
+        window_judged = 1'b1;
+        if (pa_live_last >= pa_idle_from) begin
+          fail($sformatf("pa_* live on edge A+%0d of the reset asserted on edge %0d, idle expected from A+%0d",
+                         pa_live_last - window_assert, window_assert, pa_idle_from - window_assert));
+        end
+        if (dco_live_last >= dco_idle_from) begin
+          fail($sformatf("dco_* live on edge A+%0d of the reset asserted on edge %0d, idle expected from A+%0d",
+                         dco_live_last - window_assert, window_assert, dco_idle_from - window_assert));
+        end
+      end
+
+      if (pa_live && tx_edge > window_assert && (window_release < 0 || tx_edge <= window_release + 17)) begin
+        if (length_known && tx_edge >= pa_idle_from) begin
+          fail($sformatf("pa_* not idle on edge A+%0d, R+%0d (pa %b %h), idle expected from A+%0d to R+17",
+                         tx_edge - window_assert, tx_edge - window_release, pa_valid, pa_code,
+                         pa_idle_from - window_assert));
+        end else begin
+          pa_live_last = tx_edge;
+        end
+      end
+      if (dco_live && tx_edge > window_assert && (window_release < 0 || tx_edge <= window_release + 18)) begin
+        if (length_known && tx_edge >= dco_idle_from) begin
+          fail($sformatf("dco_* not idle on edge A+%0d, R+%0d (dco %b %h), idle expected from A+%0d to R+18",
+                         tx_edge - window_assert, tx_edge - window_release, dco_valid, dco_fword,
+                         dco_idle_from - window_assert));
+        end else begin
+          dco_live_last = tx_edge;
+        end
+      end
+    end
+
+    // Idle while transmission is off
+    if (idle_expected) begin
       if (pa_valid !== 1'b0 || pa_code !== 12'd0 || dco_valid !== 1'b0 || dco_fword !== 24'd0) begin
         fail($sformatf("outputs not idle (pa %b %h, dco %b %h)", pa_valid, pa_code, dco_valid, dco_fword));
       end
     end
 
-    // Divider phase
-    if (tx_running && tx_edge > release_edge && {dco_valid, dco_fword} !== dco_previous) begin
-      if (!half_edge) begin
-        fail($sformatf("dco_* changed after edge R+%0d, which is not a clk_half edge", tx_edge - release_edge));
-      end else begin
+    // Divider phase, in reset too
+    if ({dco_valid, dco_fword} !== dco_previous && phase_release(tx_edge) > 0) begin
+      if (!half_launch(tx_edge)) begin
+        fail($sformatf("dco_* changed on edge %0d (A+%0d, R+%0d of the release that sets the phase), not a clk_half edge",
+                       tx_edge, tx_edge - assert_edge, tx_edge - phase_release(tx_edge)));
+      end else if (tx_running) begin
         dco_transitions++;
       end
     end
@@ -553,6 +662,15 @@ module polar_tx_tb;
              pa_limit, dco_mismatches, pa_mismatches);
   endtask
 
+  // A compare cut short by a reset
+  task automatic stop_compare(input int minimum, input string what);
+    compare_on = 1'b0;
+    if (dco_index < minimum || pa_index < 2 * minimum) begin
+      fail($sformatf("%s: only %0d frequency words and %0d PA pairs compared before the reset", what, dco_index,
+                     pa_index));
+    end
+  endtask
+
   // Bus outputs are checked for unknowns once the bus reset has acted. A
   // capture read before the first capture returns whatever the memory holds.
   bit bus_checked = 1'b0;
@@ -624,6 +742,15 @@ module polar_tx_tb;
       fail("RRESP or RDATA changed while RVALID was low");
     end
     read_response_previous = {s_axi_rresp, s_axi_rdata};
+  end
+
+  // clk_tx edge of the latest read answer
+  int answer_edge = -1000;
+
+  always @(negedge bus_clock) begin
+    if (s_axi_rvalid === 1'b1 && answer_edge < 0) begin
+      answer_edge = tx_edge;
+    end
   end
 
   // AXI4-Lite master
@@ -963,6 +1090,31 @@ module polar_tx_tb;
     aresetn = 1'b1;
   endtask
 
+  // tx_rst_n low for `cycles` edges from A = R0 + 4k + phase, where R0 is
+  // the last release. shared_cycles gives the length that releases on the
+  // phase of R0 again, as the top must for a reset of one block alone.
+  function automatic int shared_cycles(input int phase);
+    return 8 + (4 - phase) % 4;
+  endfunction
+
+  task automatic pulse_tx_reset(input int phase, input int cycles);
+    int base;
+    base = release_edge;
+    tx_tick();
+    while ((tx_edge + 1 - base) % 4 != phase) begin
+      tx_tick();
+    end
+    tx_rst_n = 1'b0;
+    repeat (cycles) @(posedge tx_clock);
+    #(DRIVE_NS);
+    tx_rst_n = 1'b1;
+    tx_tick();
+    if ((assert_edge - base) % 4 != phase || release_edge - assert_edge != cycles) begin
+      fail($sformatf("bench asserted tx_rst_n on edge %0d for %0d cycles, meant R0+4k+%0d for %0d (R0 %0d)",
+                     assert_edge, release_edge - assert_edge, phase, cycles, base));
+    end
+  endtask
+
   task automatic wait_ready();
     while (!(tx_running && tx_edge >= release_edge + 20)) begin
       tx_tick();
@@ -1034,6 +1186,103 @@ module polar_tx_tb;
     $display("STATUS after the stream: %h", status);
   endtask
 
+  // A low pulse shorter than the minimum in a compared stream, then a
+  // settings write and transmission on again
+  task automatic short_pulse(input int phase, input int cycles);
+    string what;
+    int waited = 0;
+    what = $sformatf("%0d-cycle pulse on phase %0d", cycles, phase);
+    wait_status(TX_ACTIVE, 1'b1, 20, {what, ": transmission"});
+    repeat (64) tx_tick();
+    start_compare(short_dco_count(SHORT_WORDS), 2 * short_dco_count(SHORT_WORDS));
+    start_stream(FRONT_STREAM, 0, SHORT_WORDS);
+    while (pa_index < 200 && waited < 3000) begin
+      tx_tick();
+      waited++;
+    end
+    stop_compare(50, what);
+    pulse_tx_reset(phase, cycles);
+    front_mode = FRONT_IDLE;
+    wait_ready();
+    set_transmit(1'b0);
+    program_case();
+    check_case_settings();
+    set_transmit(1'b1);
+  endtask
+
+  // tx_rst_n asserted again on R+late of a reset, with a settings write and
+  // a capture read in flight
+  int first_release = -1000;
+
+  task automatic second_assertion(input int late, input int index, input logic [31:0] reference);
+    string what;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    bit completed;
+    bit write_completed;
+    what = $sformatf("second assertion on R+%0d", late);
+    set_transmit(1'b0);
+    write_register(ADDR_CAP_INDEX, index);
+    first_release = -1000;
+    fork
+      begin
+        pulse_tx_reset(0, 8);
+        first_release = release_edge;
+        while (tx_edge < first_release + late - 1) begin
+          tx_tick();
+        end
+        tx_rst_n = 1'b0;
+        repeat (8) @(posedge tx_clock);
+        #(DRIVE_NS);
+        tx_rst_n = 1'b1;
+      end
+      begin
+        while (first_release < 0 || tx_edge < first_release + late - 8) begin
+          tx_tick();
+        end
+        axi_write_full(ADDR_CTRL, 32'h1, 4'hF, 0, 0, 0, write_response, write_completed);
+      end
+      begin
+        while (first_release < 0 || tx_edge < first_release + late - 4) begin
+          tx_tick();
+        end
+        axi_read_full(ADDR_CAP_AMP, 0, 1'b0, data, response, completed);
+      end
+    join
+    wait_ready();
+    if (assert_edge - first_release != late) begin
+      fail($sformatf("%s: bench asserted tx_rst_n on R+%0d", what, assert_edge - first_release));
+    end
+    if (!write_completed || write_response !== OKAY) begin
+      fail($sformatf("%s: settings write completed %b response %0d", what, write_completed, write_response));
+    end
+    if (!completed) begin
+      fail($sformatf("%s: the capture read did not complete", what));
+    end else if (!(response === OKAY && data === reference) && !(response === SLVERR && data === 32'h0)) begin
+      fail($sformatf("%s: capture read response %0d data %h, expected SLVERR or %h", what, response, data,
+                     reference));
+    end
+
+    // One final transfer, with the written settings in effect
+    wait_status(TX_ACTIVE, 1'b1, 20, {what, ": transmission"});
+    repeat (6) begin
+      read_register(ADDR_STATUS, status);
+      if (status[SYNC_BUSY] !== 1'b0 || status[TX_ACTIVE] !== 1'b1 || status[TX_IN_RESET] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %h after the settings transfer", what, status));
+      end
+    end
+    check_register(ADDR_CTRL, 32'h1);
+    check_case_settings();
+    check_register(ADDR_CAP_INDEX, index);
+    repeat (64) tx_tick();
+    start_compare(short_dco_count(SHORT_WORDS), 2 * short_dco_count(SHORT_WORDS));
+    start_stream(FRONT_STREAM, 0, SHORT_WORDS);
+    wait_compare(SHORT_WORDS * 9 + 2000);
+    wait_stream_done();
+  endtask
+
   task automatic run_reset_tx();
     logic [31:0] data;
     logic [1:0] response;
@@ -1090,6 +1339,32 @@ module polar_tx_tb;
     start_stream(FRONT_STREAM, 0, SHORT_WORDS);
     wait_compare(SHORT_WORDS * 9 + 2000);
     wait_stream_done();
+
+    // Short pulses on each divider phase
+    set_transmit(1'b0);
+    set_transmit(1'b1);
+    for (int phase = 0; phase < 4; phase++) begin
+      short_pulse(phase, 1);
+      short_pulse(phase, 3);
+      short_pulse(phase, 7);
+    end
+
+    // Reference pair for the capture reads
+    wait_status(TX_ACTIVE, 1'b1, 20, "transmission after the short pulses");
+    repeat (64) tx_tick();
+    start_compare(short_dco_count(CAPTURE_WORDS), 2 * short_dco_count(CAPTURE_WORDS));
+    start_stream(FRONT_STREAM, 0, CAPTURE_WORDS);
+    write_register(ADDR_CAP_CTRL, 32'h1);
+    wait_status(CAP_DONE, 1'b1, 1000, "reference capture");
+    wait_compare(CAPTURE_WORDS * 9 + 2000);
+    wait_stream_done();
+    write_register(ADDR_CAP_INDEX, 32'd300);
+    read_register(ADDR_CAP_AMP, data);
+
+    // Second assertion late in the sequence
+    for (int late = 14; late <= 19; late++) begin
+      second_assertion(late, 300, data);
+    end
   endtask
 
   task automatic run_reset_axi();
@@ -1195,6 +1470,30 @@ module polar_tx_tb;
     end
   endtask
 
+  // Both resets, with aresetn released `offset` clk_tx edges after R+17
+  // (two edges to an aclk cycle), then an access at once
+  task automatic bus_release_near(input int offset);
+    logic [31:0] status;
+    aclk_tick();
+    aresetn = 1'b0;
+    repeat (2) aclk_tick();
+    hold_tx_reset(8);
+    tx_tick();
+    while (tx_edge < release_edge + 17 + offset) begin
+      tx_tick();
+    end
+    aresetn = 1'b1;
+    read_expect_now(ADDR_CTRL, 32'h0);
+    wait_ready();
+    check_register(ADDR_CAP_INDEX, 32'h0);
+    read_register(ADDR_STATUS, status);
+    if (status !== 32'h0) begin
+      fail($sformatf("bus reset released on R+%0d: STATUS %h", 17 + offset, status));
+    end
+    set_transmit(1'b1);
+    set_transmit(1'b0);
+  endtask
+
   task automatic run_reset_both();
     logic [31:0] status;
     int transfer = 0;
@@ -1236,6 +1535,11 @@ module polar_tx_tb;
       end
     end
 
+    // Bus reset released 0 to 4 aclk cycles either side of R+17
+    for (int offset = -8; offset <= 8; offset++) begin
+      bus_release_near(offset);
+    end
+
     // Working afterwards
     run_case("delay_1", SHORT_WORDS);
   endtask
@@ -1253,8 +1557,156 @@ module polar_tx_tb;
     $display("tx_rst_n released on edge %0d", release_edge);
   endtask
 
+  // Capture read-back
+  logic [32:0] captured [0:CAPTURE_PAIRS-1];
+
+  task automatic read_capture();
+    logic [31:0] data;
+    write_register(ADDR_CAP_INDEX, 32'd0);
+    for (int index = 0; index < CAPTURE_PAIRS; index++) begin
+      read_register(ADDR_CAP_AMP, data);
+      if (data[31:17] !== '0) begin
+        fail($sformatf("CAP_AMP %h has unused bits set", data));
+      end
+      captured[index][32:16] = data[16:0];
+      read_register(ADDR_CAP_PHASE, data);
+      if (data[31:16] !== '0) begin
+        fail($sformatf("CAP_PHASE %h has unused bits set", data));
+      end
+      captured[index][15:0] = data[15:0];
+    end
+    check_register(ADDR_CAP_INDEX, 32'd0);
+  endtask
+
+  // The capture must be 1,024 consecutive pairs of the model's aligned stream
+  task automatic check_capture_window(input string what);
+    int offset;
+    int matched;
+    int best = 0;
+    bit found = 1'b0;
+    for (offset = 0; offset + CAPTURE_PAIRS <= aligned_count; offset++) begin
+      matched = 0;
+      while (matched < CAPTURE_PAIRS && captured[matched] === aligned_expected[offset + matched]) begin
+        matched++;
+      end
+      if (matched > best) begin
+        best = matched;
+      end
+      if (matched == CAPTURE_PAIRS) begin
+        found = 1'b1;
+        break;
+      end
+    end
+    if (found) begin
+      $display("%s holds aligned pairs %0d to %0d", what, offset, offset + CAPTURE_PAIRS - 1);
+    end else begin
+      fail($sformatf("%s is not a window of the aligned pairs (longest match %0d, first pair %h)", what, best,
+                     captured[0]));
+    end
+  endtask
+
+  // A whole capture from a freshly started stream, compared with the model
+  task automatic full_capture(input string what);
+    start_compare(short_dco_count(CAPTURE_WORDS), 2 * short_dco_count(CAPTURE_WORDS));
+    start_stream(FRONT_STREAM, 0, CAPTURE_WORDS);
+    write_register(ADDR_CAP_CTRL, 32'h1);
+    wait_status(CAP_BUSY, 1'b1, 50, {what, " start"});
+    wait_status(CAP_DONE, 1'b1, 1000, {what, " end"});
+    wait_compare(CAPTURE_WORDS * 9 + 2000);
+    wait_stream_done();
+    read_capture();
+    check_capture_window(what);
+  endtask
+
+  // A capture stopped early leaves CAP_BUSY and CAP_DONE at 0
+  task automatic check_capture_stopped(input string what);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (status[CAP_BUSY] !== 1'b0 || status[CAP_DONE] !== 1'b0) begin
+      fail($sformatf("%s: CAP_BUSY %b CAP_DONE %b, expected 0 0", what, status[CAP_BUSY], status[CAP_DONE]));
+    end
+  endtask
+
+  // First captured pair from `first` on with a nonzero amplitude
+  function automatic int nonzero_pair(input int first);
+    int index = first;
+    while (index < CAPTURE_PAIRS - 1 && captured[index][32:16] == '0) begin
+      index++;
+    end
+    return index;
+  endfunction
+
+  // A CAP_AMP read met by a transmit reset `lag` aclk cycles after its
+  // address is taken. It ends with SLVERR and data 0, or with its pair if
+  // the answer was already on its way.
+  task automatic read_in_reset(input int index, input int phase, input int lag, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    write_register(ADDR_CAP_INDEX, index);
+    answer_edge = -1000;
+    fork
+      axi_read_full(ADDR_CAP_AMP, 0, 1'b0, data, response, completed);
+      begin
+        @(negedge bus_clock);
+        while (!(s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)) begin
+          @(negedge bus_clock);
+        end
+        repeat (lag) aclk_tick();
+        pulse_tx_reset(phase, shared_cycles(phase));
+      end
+    join
+    if (answer_edge < assert_edge) begin
+      fail($sformatf("%s: the read was answered on edge %0d, before the reset on edge %0d", what, answer_edge,
+                     assert_edge));
+    end
+    if (!completed) begin
+      fail($sformatf("%s: the read did not complete", what));
+    end else if (response === SLVERR) begin
+      if (data !== 32'h0) begin
+        fail($sformatf("%s: refused read returned %h", what, data));
+      end
+    end else if (response !== OKAY || data !== {15'b0, captured[index][32:16]}) begin
+      fail($sformatf("%s: response %0d data %h, expected SLVERR or pair %0d %h", what, response, data, index,
+                     captured[index][32:16]));
+    end
+    $display("%s: answered on A+%0d with %s", what, answer_edge - assert_edge, response === OKAY ? "OKAY" : "SLVERR");
+    wait_ready();
+    check_register(ADDR_CAP_INDEX, index);
+    read_expect(ADDR_CAP_AMP, {15'b0, captured[index][32:16]}, OKAY);
+  endtask
+
+  // tx_rst_n asserted on one divider phase in a compared stream with a
+  // capture running, then a full capture, then during capture reads
+  task automatic reset_on_phase(input int phase);
+    string what;
+    what = $sformatf("reset on phase %0d", phase);
+    wait_status(TX_ACTIVE, 1'b1, 20, {what, ": transmission"});
+    repeat (64) tx_tick();
+    start_compare(short_dco_count(CAPTURE_WORDS), 2 * short_dco_count(CAPTURE_WORDS));
+    start_stream(FRONT_STREAM, 0, CAPTURE_WORDS);
+    write_register(ADDR_CAP_CTRL, 32'h1);
+    wait_status(CAP_BUSY, 1'b1, 50, {what, ": capture start"});
+    repeat (300 + 50 * phase) tx_tick();
+    stop_compare(100, what);
+    pulse_tx_reset(phase, shared_cycles(phase));
+    front_mode = FRONT_IDLE;
+    wait_ready();
+    check_capture_stopped(what);
+
+    // New capture
+    wait_status(TX_ACTIVE, 1'b1, 20, {what, ": transmission after it"});
+    repeat (64) tx_tick();
+    full_capture({what, ": capture after it"});
+
+    // Capture reads in flight
+    read_in_reset(nonzero_pair(100 + phase), phase, 0, {what, ": early in a capture read"});
+    read_in_reset(nonzero_pair(200 + phase), phase, 2 + phase, {what, ": late in a capture read"});
+  endtask
+
   task automatic run_divider_phase();
     int transitions_before;
+    watchdog_ns = 200000.0;
     repeat (20) tx_tick();
     aclk_tick();
     aresetn = 1'b1;
@@ -1279,6 +1731,15 @@ module polar_tx_tb;
         wait_ready();
       end
     end
+
+    // Reset on each divider phase
+    load_case("capture");
+    set_transmit(1'b0);
+    program_case();
+    set_transmit(1'b1);
+    for (int phase = 0; phase < 4; phase++) begin
+      reset_on_phase(phase);
+    end
   endtask
 
   // Settings transfers without START leave the capture state as it is.
@@ -1301,16 +1762,13 @@ module polar_tx_tb;
     end
   endtask
 
+
   task automatic run_capture();
     logic [31:0] status;
     logic [31:0] data;
     logic [1:0] response;
-    logic [32:0] pairs [0:CAPTURE_PAIRS-1];
     int start_cycle;
     int done_cycle;
-    int offset;
-    int best = 0;
-    int matched;
     int index;
     int refused = 0;
     bit completed;
@@ -1318,8 +1776,7 @@ module polar_tx_tb;
     logic [31:0] bus_data;
     logic [1:0] bus_response;
     bit bus_completed;
-    bit found = 1'b0;
-    watchdog_ns = 120000.0;
+    watchdog_ns = 250000.0;
     power_up();
     load_case("capture");
     program_case();
@@ -1359,52 +1816,18 @@ module polar_tx_tb;
     wait_stream_done();
     check_capture_kept(1'b1, "after the capture");
 
-    // Read back with auto-increment
-    write_register(ADDR_CAP_INDEX, 32'd0);
-    for (int index = 0; index < CAPTURE_PAIRS; index++) begin
-      read_register(ADDR_CAP_AMP, data);
-      if (data[31:17] !== '0) begin
-        fail($sformatf("CAP_AMP %h has unused bits set", data));
-      end
-      pairs[index][32:16] = data[16:0];
-      read_register(ADDR_CAP_PHASE, data);
-      if (data[31:16] !== '0) begin
-        fail($sformatf("CAP_PHASE %h has unused bits set", data));
-      end
-      pairs[index][15:0] = data[15:0];
-    end
-    check_register(ADDR_CAP_INDEX, 32'd0);
-
-    // Contiguous window of the aligned pairs
-    for (offset = 0; offset + CAPTURE_PAIRS <= aligned_count; offset++) begin
-      matched = 0;
-      while (matched < CAPTURE_PAIRS && pairs[matched] === aligned_expected[offset + matched]) begin
-        matched++;
-      end
-      if (matched > best) begin
-        best = matched;
-      end
-      if (matched == CAPTURE_PAIRS) begin
-        found = 1'b1;
-        break;
-      end
-    end
-    if (found) begin
-      $display("capture holds aligned pairs %0d to %0d", offset, offset + CAPTURE_PAIRS - 1);
-    end else begin
-      fail($sformatf("capture is not a window of the aligned pairs (longest match %0d, first pair %h)", best,
-                     pairs[0]));
-    end
+    read_capture();
+    check_capture_window("capture");
 
     // Random access
     write_register(ADDR_CAP_INDEX, 32'd517);
     read_register(ADDR_CAP_AMP, data);
-    if (data[16:0] !== pairs[517][32:16]) begin
-      fail($sformatf("CAP_AMP at index 517 is %h, expected %h", data, pairs[517][32:16]));
+    if (data[16:0] !== captured[517][32:16]) begin
+      fail($sformatf("CAP_AMP at index 517 is %h, expected %h", data, captured[517][32:16]));
     end
     read_register(ADDR_CAP_PHASE, data);
-    if (data[15:0] !== pairs[517][15:0]) begin
-      fail($sformatf("CAP_PHASE at index 517 is %h, expected %h", data, pairs[517][15:0]));
+    if (data[15:0] !== captured[517][15:0]) begin
+      fail($sformatf("CAP_PHASE at index 517 is %h, expected %h", data, captured[517][15:0]));
     end
     check_register(ADDR_CAP_INDEX, 32'd518);
 
@@ -1412,10 +1835,10 @@ module polar_tx_tb;
     // cycles after the read. A read answered before the reset returns the
     // pair, one still in flight ends with SLVERR and data 0.
     index = 518;
-    while (index < CAPTURE_PAIRS - 1 && pairs[index][32:16] == '0) begin
+    while (index < CAPTURE_PAIRS - 1 && captured[index][32:16] == '0) begin
       index++;
     end
-    if (pairs[index][32:16] == '0) begin
+    if (captured[index][32:16] == '0) begin
       fail("no captured pair after 517 has a nonzero amplitude");
     end
     write_register(ADDR_CAP_INDEX, index);
@@ -1434,15 +1857,15 @@ module polar_tx_tb;
         if (data !== 32'h0) begin
           fail($sformatf("CAP_AMP read refused in a transmit reset returned %h", data));
         end
-      end else if (response !== OKAY || data !== {15'b0, pairs[index][32:16]}) begin
+      end else if (response !== OKAY || data !== {15'b0, captured[index][32:16]}) begin
         fail($sformatf("CAP_AMP read with a transmit reset %0d cycles later: response %0d data %h, expected pair %0d %h",
-                       lag, response, data, index, pairs[index][32:16]));
+                       lag, response, data, index, captured[index][32:16]));
       end
       wait_ready();
       check_register(ADDR_CAP_INDEX, index);
     end
     $display("%0d of 13 capture reads met the transmit reset and were refused", refused);
-    read_expect(ADDR_CAP_AMP, {15'b0, pairs[index][32:16]}, OKAY);
+    read_expect(ADDR_CAP_AMP, {15'b0, captured[index][32:16]}, OKAY);
 
     // Traffic again after the resets
     wait_status(TX_ACTIVE, 1'b1, 20, "transmission after the resets");
@@ -1476,6 +1899,41 @@ module polar_tx_tb;
       read_expect(ADDR_CAP_AMP, amp_reference, OKAY);
       read_expect(ADDR_CAP_AMP, amp_reference, OKAY);
     end
+
+    // Bus reset in a capture, then a fresh one
+    program_case();
+    set_transmit(1'b1);
+    repeat (64) tx_tick();
+    start_stream(FRONT_STREAM, 0, CAPTURE_WORDS);
+    write_register(ADDR_CAP_CTRL, 32'h1);
+    wait_status(CAP_BUSY, 1'b1, 50, "capture before the bus reset");
+    repeat (400) tx_tick();
+    hold_bus_reset(8);
+    front_mode = FRONT_IDLE;
+    wait_settings();
+    wait_status(TX_ACTIVE, 1'b0, 20, "transmission after the bus reset");
+    check_capture_stopped("capture met by a bus reset");
+    program_case();
+    set_transmit(1'b1);
+    repeat (64) tx_tick();
+    full_capture("capture after a bus reset");
+
+    // Transmission off in a capture, then a fresh one
+    set_transmit(1'b0);
+    set_transmit(1'b1);
+    repeat (64) tx_tick();
+    start_stream(FRONT_STREAM, 0, CAPTURE_WORDS);
+    write_register(ADDR_CAP_CTRL, 32'h1);
+    wait_status(CAP_BUSY, 1'b1, 50, "capture before transmission off");
+    repeat (400) tx_tick();
+    write_register(ADDR_CTRL, 32'h0);
+    wait_status(CAP_BUSY, 1'b0, 20, "capture with transmission off");
+    check_capture_stopped("capture met by transmission off");
+    wait_stream_done();
+    wait_status(TX_ACTIVE, 1'b0, 20, "transmission off in a capture");
+    set_transmit(1'b1);
+    repeat (64) tx_tick();
+    full_capture("capture after transmission off");
   endtask
 
   task automatic run_delays();
