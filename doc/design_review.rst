@@ -213,8 +213,9 @@ F1.8. F2 concerns the clock report.
        period shorter than its clock's, and ``dco_*`` go idle on their own
        pulses by A+5 (RTL change after freeze, which moves the freeze)
      - a phase and idle check on ``dco_*`` and ``pa_*`` in every run;
-       ``reset_phases`` (each divider phase, in traffic, in a capture and in
-       a capture read); the reset simulation at each phase
+       ``divider_phase`` (a reset at each divider phase, in a compared
+       stream, in a capture and in a capture read); the reset simulation at
+       each phase
    * - F1.1
      - the testbench and the reset simulation held the old edges (``dco_*``
        idle from A+3, both divided clocks on R+1), and nothing checked the
@@ -237,22 +238,24 @@ F1.8. F2 concerns the clock report.
        a reset
      - none
      - the specification gives the edges for short pulses, all before R+17
-     - ``reset_phases`` (pulses of 1, 3 and 7 cycles)
+     - ``reset_tx`` (pulses of 1, 3 and 7 cycles at each phase)
    * - F1.4
      - a second assertion on R+16 to R+18 lets the domains run one or two of
        their own cycles, and the bus side can see TX_IN_RESET at 0 briefly
      - minor
      - outcome defined (transmission stays off, the file is sent again), and
        stated in the interface
-     - ``reset_phases`` (second assertion at R+14 to R+19 with a settings
-       write and a capture read in flight)
+     - ``reset_tx`` (second assertion at R+14 to R+19 with a settings write
+       and a capture read in flight); ``reset_both`` (bus reset released
+       four aclk cycles either side of R+17)
    * - F1.5
      - a capture read in flight at entry can still end OKAY with its pair,
        where the proposal said SLVERR only
      - minor
      - the interface allows both, and says which pairs a stopped capture
        leaves
-     - ``reset_phases``, ``capture``
+     - ``divider_phase`` (reads that met a reset ended SLVERR or with
+       their pair), ``capture``
    * - F1.6
      - the restart moves the phase silently when the top releases
        ``tx_rst_n`` of one block off the shared phase, and the interface
@@ -277,8 +280,8 @@ F1.8. F2 concerns the clock report.
      - serious
      - a capture that runs when the datapath clear is applied ends there
        with CAP_BUSY and CAP_DONE 0 (RTL change after freeze)
-     - ``reset_phases`` (bus reset in a capture, TX_EN cleared in a capture,
-       then a full capture compared with the model)
+     - ``capture`` (bus reset in a capture, TX_EN cleared in a capture,
+       then a full capture compared with the model), ``divider_phase``
    * - F2
      - the clock report judged the insertion caps on arrivals without the
        5% OCV derate that the slow corner is timed with

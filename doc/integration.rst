@@ -6,112 +6,136 @@ polar_tx is a hard block of 144.072 x 95.040 um in ASAP7, and the
 transceiver carries two instances of it, one for each transmit chain. The
 two instances are identical, down to the ID register, so firmware tells them
 apart by their bus address. Each instance has its own clock, reset,
-AXI4-Lite and scan pins, and the top wires them per transmit chain.
+AXI4-Lite and scan pins, and the top wires them per transmit chain. Both
+instances may share ``clk_tx`` and ``tx_rst_n`` with their chain's front
+end, serializer and DCO interface, but each chain needs its own reset
+release rule (see Reset sequence).
 
-The block is signed off by run R5 (commit ccec125). Most figures below
-come from run R3 (commit e4a8869), the first complete layout, and are
-marked where R5 differs. Both are recorded in the run records
-(*polar_tx runs*). Figures marked as estimates rest on the typical-only
-views of the SRAM macros. The ports and registers are specified in the
-interface document (*polar_tx interface*), and the layout in the
-implementation notes (*polar_tx implementation*).
+Release 1.0 is signed off by run R8 (``make signoff`` from a clean build at
+commit @R8@), and every figure below comes from that run unless it says
+otherwise. The release run R9 rebuilt the same layout at the release commit
+with the same figures. Both are recorded in the run records (*polar_tx
+runs*). Figures marked as estimates rest on the typical-only views of the
+SRAM macros. The ports and registers are specified in the interface
+document (*polar_tx interface*), and the layout in the implementation notes
+(*polar_tx implementation*).
 
 Views
 =====
 
-``make handoff`` builds the layout through the ECO stage and writes the
-views into ``build/polar_tx/handoff/``. The GDS is ``build/polar_tx/final.gds``.
+``make handoff`` builds the layout through the ECO stage and writes every
+view from the final database into ``build/polar_tx/handoff/``. Each timing
+model is written in a session of its own, one mode at one corner, from the
+mode's constraints without the ``set_driving_cell`` lines, and is read back
+to see that every port group has an arc. A single view can be built by
+naming its file as the make target, for example
+``make build/polar_tx/handoff/polar_tx_shift_FF.lib``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - note
-   * - GDS
-     - ``final.gds``
-     - top cell ``polar_tx``. The seven SRAM macros stay as their LEF
-       abstracts, because the kit has no layout for them
-   * - abstract
+     - make target
+   * - GDS, top cell ``polar_tx``
+     - ``build/polar_tx/final.gds``
+     - ``finish``, also built by ``handoff``
+   * - abstract, class BLOCK
      - ``polar_tx.lef``
-     - class BLOCK, signal pins on M4 (east, west) and M5 (north, south),
-       supply pins on M7
-   * - timing model
-     - ``polar_tx_SS.lib``, ``polar_tx_TT.lib``, ``polar_tx_FF.lib``
-     - functional mode only, library names ``polar_tx_SS`` and so on
-   * - netlist
+     - ``handoff``
+   * - netlist without taps and fill
      - ``polar_tx.v``
-     - without taps and fill
-   * - parasitics
-     - ``polar_tx_SS.spef``, ``polar_tx_TT.spef``, ``polar_tx_FF.spef``
-     - one set of extraction rules serves all three corners
-   * - constraints
+     - ``handoff``, with the abstract
+   * - constraints per mode
      - ``polar_tx_func.sdc``, ``polar_tx_shift.sdc``
-     - written from the final layout
+     - ``handoff``, with the abstract
    * - constraints of the models
-     - ``model_func.sdc``
-     - the functional constraints without the port driving cells
+     - ``model_func.sdc``, ``model_shift.sdc``
+     - ``handoff``, with the abstract
+   * - parasitics per corner
+     - ``polar_tx_SS.spef``, ``polar_tx_TT.spef``, ``polar_tx_FF.spef``
+     - ``handoff`` or the file
+   * - timing model per mode and corner
+     - ``polar_tx_func_SS.lib`` to ``polar_tx_shift_FF.lib``, six files,
+       library ``polar_tx_func_SS`` and so on, cell ``polar_tx``
+     - ``handoff`` or the file
+   * - boundary constraints for the top
+     - ``constraints/polar_tx_boundary.sdc`` in the repository
+     - none
 
-The timing models count their arcs from the ``clk_tx`` and ``aclk`` pins,
-so the block's insertion delay is already inside them. At SS the model
-gives 379 ps from ``clk_tx`` to ``pa_code[0]`` at its smallest slew and
-load. Path exceptions given with ``-through`` or ``-to`` are not carried
-into the models, so the models can be tighter than the block. Paths through
-the SRAMs are estimates.
+The seven SRAM macros stay as their LEF abstracts in the GDS, because the
+kit has no layout for them. One set of extraction rules serves all three
+corners.
 
 Floorplan and power
 ===================
 
 The block routes signals on M2 to M7 only, so M8 and M9 belong to the top
-over the whole block. The supply pins are M7 straps 0.544 um wide running
-the full core height (y 4.31 to 90.73 um), 12 for VDD and 13 for VSS, at a
-10.8 um pitch for each net. The top should strap across them on M8.
-
-The static IR drop limit of the specification is 3% per rail for the
-hierarchy as a whole, because the drops of the levels add. The block's own
-drop, with ideal supplies at its M7 pins, is 1.09% on VDD and 1.08% on VSS
-(R3, an estimate because each SRAM is assumed to draw 2 mW). That leaves the
-top 1.9% per rail from its supply to the block's M7 pins. R3 estimated
-27.8 mW per instance at TT over the testbench's sustained workload, of
-which 22.3 mW is the SRAMs.
+over the whole block. Signal pins are 24 nm wide, on M4 on the east and west
+edges and on M5 on the north and south edges. Positions are the pin centres
+along the edge, from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
+   * - pins
      - edge
-     - pins (um along the edge)
      - layer
-   * - ``fe_data``, ``fe_valid``
+     - position (um)
+   * - ``fe_data[63:0]``, ``fe_valid``
      - west
-     - 63.50 to 88.46
      - M4
-   * - ``dco_fword``, ``dco_valid``
+     - y 64.81 to 75.95
+   * - ``dco_fword[23:0]``, ``dco_valid``
      - east
-     - 42.72 to 52.32
      - M4
-   * - ``pa_code``, ``pa_valid``
+     - y 43.79 to 46.38
+   * - ``pa_code[11:0]``, ``pa_valid``
      - east
-     - 21.26 to 26.26
      - M4
-   * - ``s_axi_*``, ``aclk``, ``aresetn``
+     - y 21.32 to 22.76
+   * - ``s_axi_*``
      - north
-     - 6.48 to 30.56
      - M5
-   * - ``clk_tx``
-     - south
-     - 71.90
+     - x 6.54 to 30.44
+   * - ``aresetn``
+     - north
      - M5
+     - x 15.56
+   * - ``aclk``
+     - north
+     - M5
+     - x 30.54
    * - ``tx_rst_n``
      - south
-     - 71.14
      - M5
-   * - ``scan_*``
+     - x 71.15
+   * - ``clk_tx``
      - south
-     - 72.80 to 80.10
      - M5
+     - x 72.11
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - south
+     - M5
+     - x 72.88, 72.97, 73.84
+   * - ``scan_out[7:0]``, ``scan_in[7:0]``
+     - south
+     - M5
+     - x 73.07 to 73.74, 79.40 to 80.08
 
-The PA serializer abuts the east edge, and the ``pa_*`` pins face it.
+The PA serializer abuts the east edge, and the ``pa_*`` pins face it. The
+supply pins are M7 straps 0.544 um wide over the full core height (y 4.311
+to 90.729 um), 12 for VDD and 13 for VSS, at a pitch of 10.8 um for each net.
+The top should strap across them on M8.
+
+The static IR drop limit of the specification is 3% per rail for the
+hierarchy as a whole, because the drops of the levels add. The block's own
+drop, with ideal supplies at its M7 pins, is 1.09% on VDD and 1.08% on VSS,
+worst at the amplitude delay line (an estimate, since each SRAM is taken to
+draw the 2 mW of the specification). That leaves the top 1.9% per rail from
+its supply to the block's M7 pins. The power of one instance at TT over the
+testbench's sustained workload is 27.85 mW, of which 22.31 mW is the SRAMs
+(an estimate).
 
 Clocks
 ======
@@ -123,57 +147,165 @@ block, so the top delivers only ``clk_tx``. ``aclk`` enters on the north
 edge and has a tree of its own.
 
 The front end, the PA serializer and the DCO interface sit on the same PLL
-branch as the block at balanced latency, and the port budgets count from
-the mean clock arrival at our registers. So the top must give the clock at
-those neighbours' registers the same latency from the branch point as our
-registers see, that is, our pin's arrival plus the insertion delay below.
+branch as the block at balanced latency. The port budgets count from the
+mean clock arrival at our port registers, so the top must clock those
+neighbours' registers at that latency from our ``clk_tx`` pin:
 
 .. list-table::
    :header-rows: 1
 
-   * - tree
-     - mean insertion at SS
-     - at TT
-     - at FF
-   * - clk_tx
-     - 321.1 ps
-     - 233.6 ps
-     - 185.0 ps
-   * - clk_half
-     - 322.3 ps
-     - 233.7 ps
-     - 184.3 ps
-   * - clk_qtr
-     - 325.2 ps
-     - 234.4 ps
-     - 183.0 ps
-   * - aclk (from ``aclk``)
-     - 308.0 ps
-     - 228.4 ps
-     - 183.2 ps
-   * - scan_clk, shift mode
-     - 321.4 ps
-     - 232.8 ps
-     - 183.3 ps
+   * - neighbour, clock at our port registers
+     - SS
+     - TT
+     - FF
+   * - PA serializer, clk_tx
+     - 312.3 ps
+     - 225.0 ps
+     - 176.8 ps
+   * - DCO interface, clk_half
+     - 317.5 ps
+     - 228.9 ps
+     - 180.1 ps
+   * - front end, clk_qtr
+     - 317.2 ps
+     - 229.7 ps
+     - 181.2 ps
+   * - AXI fabric, aclk (from ``aclk``)
+     - 296.9 ps
+     - 216.3 ps
+     - 171.0 ps
+   * - tester, scan_clk in shift mode
+     - 308.2 ps
+     - 223.7 ps
+     - 176.6 ps
 
-In functional mode every port register lies within 2 ps of its tree's mean.
-The clk_tx, clk_half and clk_qtr trees agree within 4.1 ps of mean
-insertion at SS, so one latency serves all three neighbours. The
-specification caps insertion at 350 ps for clk_tx sinks and 420 ps for
-divided sinks. The project's clock report on the R3 layout, run after the
-sign-off run, put the latest sinks at 332.5 ps (clk_tx), 371.4 ps
-(clk_half) and 365.2 ps (clk_qtr) at SS. The tree of R5, rebuilt after
-the capture handshake fix, reads 314.0, 357.5 and 340.7 ps at the latest
-sinks and 312.1, 316.5 and 318.3 ps mean at SS in the same report (without
-the OCV derates), and 180.4, 207.2 and 194.2 ps latest at FF. The top
-should balance against the views of the build it integrates.
+The port registers of each group lie within 9 ps of their mean at every
+corner. The specification caps insertion at 350 ps for clk_tx sinks and
+420 ps for divided sinks, with the 5% late derate of the slow corner. The
+project's clock report reads the latest sinks at SS, with that derate, at
+343.6 ps (clk_tx), 403.0 ps (clk_half, an SRAM clock pin) and 376.0 ps
+(clk_qtr), or 327.2, 383.9 and 358.1 ps without it. Skew within a domain is
+3.7, 67.6 (SRAM pins included) and 34.0 ps at SS, and the worst exchanging
+pair between ratios differs by 11.0 ps. The top should balance against the
+views of the build it integrates.
+
+Timing models and boundary constraints
+======================================
+
+A model times every port against the block's clock pins, ``clk_tx`` and
+``aclk`` in func and ``scan_clk`` in shift. It carries the insertion of each
+clock pin, so the top should time the instances with propagated clocks. The
+block's 5% OCV derates are already inside the arcs. Ports that the netlist
+leaves unconnected have no arc: ``s_axi_araddr[1:0]``,
+``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:16]`` and ``s_axi_wstrb[3:2]``.
+
+Our constraints time ``fe_*`` on clk_qtr and ``dco_*`` on clk_half. The
+models have no generated clock. ``fe_*`` have setup and hold arcs to
+``clk_tx``, and ``dco_*`` have clock-to-output arcs from ``clk_tx`` through
+the clk_half tree. Nothing in a model tells the top that these ports move on
+every fourth or every second ``clk_tx`` edge, so without further constraints
+the top would check their setup in one ``clk_tx`` cycle of 904.2 ps. At SS
+that reads about -1,000 ps on ``fe_*`` and -210 ps on ``dco_*``. The top must
+therefore source ``constraints/polar_tx_boundary.sdc`` in functional mode,
+after setting ``polar_tx_instances`` to the paths of its two instances. For
+an instance ``u_tx`` it amounts to:
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup 4 -to [get_pins u_tx/fe_*]
+   set_multicycle_path -hold 3 -to [get_pins u_tx/fe_*]
+   set_multicycle_path -setup 2 -through [get_pins u_tx/dco_*]
+   set_multicycle_path -hold 1 -through [get_pins u_tx/dco_*]
+
+The multicycles hold because the divider phase is fixed by the reset
+release that the block shares with its neighbours: clk_qtr pulses on R+5,
+R+9 and so on, and clk_half on every second edge from R+3, where R is the
+first ``clk_tx`` edge at which ``tx_rst_n`` is sampled high. The front end
+launches on a clk_qtr pulse and we capture on the next, four edges later.
+We launch ``dco_*`` on a clk_half pulse and the DCO interface captures on
+the next, two edges later. The testbench's ``divider_phase`` run and the
+reset simulation check this phase. Generated clocks at the neighbours would
+not help, because our capture of ``fe_*`` and our launch of ``dco_*`` are
+``clk_tx`` arcs in the model, so the same multicycles would still be needed.
+Note that the multicycles carry the top's ``clk_tx`` uncertainty (27.1 ps
+setup), where our sign-off charges 108.5 ps on ``fe_*`` and 54.3 ps on
+``dco_*``, so the top should add that difference itself. The file is not
+for shift mode, where every port is timed on ``scan_clk`` in one cycle.
+
+The project's model check (``make model-check``) times each model at SS
+and FF in a small top with one instance, the neighbours at the port budgets
+and the boundary constraints above, and compares the worst slack of each
+port group with the sign-off run on the full layout. In R8 the outputs and
+the two multicycle groups agree within 9.0 ps in every part. The inputs read
+up to 27.6 ps more slack in the model, because sign-off derates the capture
+register's clock path against the neighbour's reference, and the model hides
+that path. The top should keep that margin on inputs. ``aresetn`` is bounded
+without clock latency in our constraints, so the model, whose arc contains
+the aclk insertion, reads more slack there. Model minus sign-off, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``fe_*``
+     - ``tx_rst_n``
+     - ``pa_*``
+     - ``dco_*``
+     - AXI in
+     - AXI out
+     - ``aresetn``
+     - ``scan_in``
+     - ``scan_out``
+   * - func SS, setup / hold
+     - -5.4 / -4.0
+     - 26.5 / 27.6
+     - -7.5 / -4.2
+     - -5.7 / -3.3
+     - 11.7 / 23.5
+     - -1.9 / -2.3
+     - 241.1 / -
+     - 
+     - 
+   * - func FF
+     - -3.1 / -2.5
+     - 15.0 / 14.0
+     - -4.8 / -2.4
+     - -3.8 / -2.1
+     - 10.3 / 12.4
+     - -1.5 / -1.2
+     - 115.4 / -
+     - 
+     - 
+   * - shift SS
+     - 26.6 / 24.1
+     - 25.9 / 23.1
+     - -9.0 / -2.2
+     - -8.8 / -2.9
+     - 15.7 / 26.0
+     - -5.8 / -4.9
+     - 26.2 / 24.8
+     - 26.0 / 22.7
+     - -0.8 / -1.4
+   * - shift FF
+     - 14.1 / 13.0
+     - 14.7 / 12.1
+     - -5.4 / -1.7
+     - -5.2 / -2.1
+     - 12.6 / 14.0
+     - -3.8 / -3.0
+     - 14.3 / 13.4
+     - 15.5 / 12.2
+     - -0.3 / -1.2
+
+The TT models are written but not timed by the check.
 
 Port budgets
 ============
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load,
-against the mean clock arrival at our registers. The budget is the time the
-neighbour takes outside the block.
+against the mean clock arrival at our port registers. The budget is the
+time the neighbour takes outside the block. Slacks are the worst of the
+sign-off run over all corners.
 
 .. list-table::
    :header-rows: 1
@@ -181,39 +313,35 @@ neighbour takes outside the block.
    * - ports
      - clock
      - budget outside
-     - left inside at SS
+     - worst setup / hold slack
    * - ``fe_data``, ``fe_valid``
      - clk_qtr phase, launched every fourth clk_tx edge
      - input 1.6 ns max, 60 ps min
-     - 1,908.3 ps
+     - 1,663.0 / 113.6 ps
    * - ``pa_code``, ``pa_valid``
      - clk_tx, captured every edge
-     - output 360 ps
-     - 517.1 ps
+     - output 360 ps max, 0 min
+     - 367.1 / 49.8 ps
    * - ``dco_fword``, ``dco_valid``
      - clk_half phase, captured every second clk_tx edge
-     - output 0.9 ns
-     - 854.1 ps
+     - output 0.9 ns max, 0 min
+     - 712.9 / 46.1 ps
    * - ``s_axi_*``
      - aclk
-     - input and output 0.9 ns
-     - 854.1 ps
+     - input and output 0.9 ns max, 0 min
+     - 461.3 / 27.1 ps
    * - ``aresetn``
      - asynchronous
      - wire to the first synchronizer stage, one aclk period
-     - 
+     - 458.5 ps
    * - ``tx_rst_n``
      - clk_tx
      - input 0.45 ns max, 60 ps min
-     - 427.1 ps
+     - 201.0 / 85.9 ps
    * - ``scan_in``, ``scan_out`` and all functional ports, shift mode
      - scan_clk
      - 4 ns each side
      - 
-
-All port checks of the sign-off run passed in R3. The worst output setup
-slack was 361.9 ps (``pa_code[10]``, SS) and the worst output hold slack
-47.3 ps (``pa_code[2]``, FF).
 
 Modes
 =====
@@ -242,15 +370,19 @@ on the block's pins.
 
 In shift mode ``scan_en`` on the test pin of every clock gate holds it open,
 so the dividers are bypassed and every flop shifts on ``scan_clk``.
+``scan_en`` must be 0 whenever ``scan_mode`` is 0, because it also opens the
+divided root gates on every ``clk_tx`` pulse. Switch ``scan_mode`` only with
+both clocks stopped, and apply both resets after a test. The memories hold
+undefined data after a test.
 
 Reset sequence
 ==============
 
 ``tx_rst_n`` is synchronous to ``clk_tx`` at the pin. The front end, the
-serializer and the DCO interface must release their own resets on the same
-``clk_tx`` edge, because they rely on the divided phase that follows from
-it. Let R be the first ``clk_tx`` edge at which ``tx_rst_n`` is sampled
-high, and A the first edge at which it is sampled low.
+serializer and the DCO interface count their phase from the release of the
+reset they share with the block. Let A be the first ``clk_tx`` edge at
+which ``tx_rst_n`` is sampled low and R the first at which it is sampled
+high again.
 
 .. list-table::
    :header-rows: 1
@@ -258,35 +390,53 @@ high, and A the first edge at which it is sampled low.
    * - clk_tx edge
      - what happens
    * - A+3
-     - every functional flop is cleared, ``pa_*`` and ``dco_*`` are idle, and
-       ``fe_*`` words are dropped until the datapath leaves reset
+     - ``pa_*`` idle. The divided clocks keep dividing in their phase
+   * - A+4 or A+5
+     - ``dco_*`` idle, on the second clk_half pulse after A+1, so the DCO
+       interface always sees a full clk_half period
+   * - A+6 to A+9
+     - every clk_qtr flop cleared. ``fe_*`` words taken from A+1 on are
+       dropped
    * - R+1
-     - first clk_half and clk_qtr pulse
-   * - R+1, R+5, R+9 and on
+     - the divider restarts. A divided pulse on R+1 still belongs to the
+       old phase
+   * - R+3, then every second edge
+     - clk_half pulses. The DCO interface captures ``dco_*`` on the
+       following clk_half pulse
+   * - R+5, R+9 and on
      - clk_qtr pulses, each with a clk_half and a clk_tx pulse. The front end
-       launches on these edges, and the block samples ``fe_*`` on them
-   * - R+3, R+7, R+11 and on
-     - the other clk_half pulses. The DCO interface captures ``dco_*`` on
-       every clk_half pulse
+       launches on these edges, and the block samples ``fe_*`` on the next
    * - R+17
      - every functional flop of the three domains leaves reset, on a clk_qtr
        pulse
    * - R+18, R+19, R+21
      - first functional captures on clk_tx, clk_half and clk_qtr
 
-``tx_rst_n`` must stay low for at least 8 ``clk_tx`` cycles and ``aresetn``
-for at least 8 ``aclk`` cycles. Either may be applied alone. After either
-reset the register file is sent to the transmit side again, and
-transmission resumes once ``STATUS.SYNC_BUSY`` falls. The divider phase is
-checked by the testbench's ``divider_phase`` run, which passed on the RTL
-and on the final netlist in R3.
+No register or memory of the divided domains ever sees a period shorter
+than its clock's, in reset or out of it. ``tx_rst_n`` must stay low for at
+least 8 ``clk_tx`` cycles and ``aresetn`` for at least 8 ``aclk`` cycles. A
+shorter ``tx_rst_n`` pulse still runs the whole sequence from its own R,
+with the ports idle by R+5. When ``tx_rst_n`` of one instance is asserted
+alone, the top must release it on an edge that is a multiple of four
+``clk_tx`` cycles from the shared release, or release that chain's
+neighbours with it, since otherwise the divided phase moves under the
+neighbours. After either reset the register file is sent to the transmit
+side again, and transmission resumes once ``STATUS.SYNC_BUSY`` falls. A
+capture that runs when either reset arrives ends with CAP_BUSY and CAP_DONE
+at 0, and the memories keep every pair written until then.
+
+In a four-state simulation of the netlist the divided flops are unknown
+until their first pulse after power-up, so ``dco_*`` are unknown until R+5
+and known from then on. Silicon divides from its power-up state and is
+unaffected.
 
 Scan
 ====
 
 There are eight chains, each inside one clock domain, shifted at 100 MHz on
-``scan_clk`` with ``scan_mode`` and ``scan_en`` high. Every scan flop
-outputs QN, so a chain of odd length inverts its data.
+``scan_clk`` with ``scan_mode`` and ``scan_en`` high. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. Every scan flop passes QN to the next
+scan input, so a chain of odd length inverts its data.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +463,7 @@ outputs QN, so a chain of odd length inverts its data.
      - yes
    * - 4
      - clk_half
-     - 244
+     - 246
      - no
    * - 5
      - clk_qtr
@@ -328,25 +478,28 @@ outputs QN, so a chain of odd length inverts its data.
      - 186
      - no
 
-The project's scan shift simulation passed every chain on the R3 layout's
-netlist after the sign-off run. In functional mode the chain ends are only
-bounded to one shift period, and chain 0 ends in an aclk flop although the
-functional constraints time ``scan_out`` on clk_tx. The sign-off
-configuration lists that crossing with its reason.
+The project's scan shift simulation passed every chain on the netlist of
+R8. In functional mode the chain ends are only bounded to one shift period,
+and chain 0 ends in an aclk flop although the functional constraints time
+``scan_out`` on clk_tx. The sign-off configuration lists that crossing with
+its reason.
 
-Caveats of the sign-off
-=======================
+What the sign-off did not check
+===============================
 
-R5 ended with ``SIGNOFF PASS`` and the project's own checks passed after
+R8 ended with ``SIGNOFF PASS`` and the project's own checks passed after
 it, so no sign-off item is open. The sign-off still leaves some things to
-the top, which should know that:
+the top:
 
 * the SRAMs have only a typical timing view with a 10% derate, so every
   path through them, the power and the IR drop are estimates,
-* the SRAMs are black boxes in the GDS, the DRC and the LVS, and the DRC deck
-  ran on 36 of the die's 150 windows,
+* the SRAMs are black boxes in the GDS, the DRC and the LVS, and the DRC
+  deck ran on 36 of the die's 150 windows,
 * the LVS traced metal and vias to the cell pins and extracted no devices,
   because the kit has no LVS deck,
 * the slow and the fast corner share one set of extraction rules,
-* the equivalence of RTL and netlist rests on random simulation for 229 of
-  6,328 compare points.
+* the equivalence of RTL and netlist rests on random simulation for 223 of
+  6,334 compare points (20,000 cycles in 64 runs), all in the CORDIC's
+  amplitude outputs,
+* the equivalence compares only with ``scan_en`` at 0, and leaves the
+  ``scan_out`` ports to the project's scan shift simulation.
