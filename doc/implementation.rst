@@ -140,6 +140,13 @@ ratio or the utilization, which is why the core is 1.517 rather than 1.5 and
 54.6% rather than 54%. Before synthesis we expected about 43,000 cells and
 a 162 x 108 um core, and the outline shrank with the synthesis.
 
+The outline was frozen with the RTL and now stands in the flow's settings
+(``core_width`` and ``core_height``), so the floorplan no longer derives it.
+The fix of F1 made the netlist 112 cells larger (17,259 cells, 2,593.2 um2
+with scan twins), and the derived core came out 0.108 um wider, with a die
+over the specification's area goal (run R6). On the frozen outline that
+netlist starts at 54.71%.
+
 Macro placement
 ===============
 
@@ -386,14 +393,22 @@ ratios there was 10.2 ps against the 60 ps target. The worst slew anywhere
 in the tree, 91.4 ps at SS, is at the output of the input store's own clock
 buffer. The constraints set no clock-path slew limit.
 
+Since F2 the report judges the caps on the late arrivals with the 5% OCV
+derate of the slow corner. The layout of R7 and R8 reads 343.6 ps at the
+latest clk_tx sink, 403.0 ps at the latest clk_half sink (an SRAM clock pin)
+and 376.0 ps at the latest clk_qtr sink at SS, or 327.2, 383.9 and 358.1 ps
+without the derate. The whole tree sits about 12 ps later than in R5, which
+leaves clk_tx 6.4 ps under its cap.
+
 Repair margins
 ==============
 
 After the tree the design is repaired in four scenes, both modes at SS and
-FF, for slew and capacitance, then setup with a 10 ps margin and hold with a
-12 ps margin. The same repair runs again on the global routes. The margins
+FF, for slew and capacitance, then setup with an 80 ps margin and hold with
+a 16 ps margin. The same repair runs again on the global routes. The margins
 cover the change from placement estimates to extracted parasitics, which
-the repair cannot see.
+the repair cannot see, and they set the final margins rather than leaving
+them to placement. Until R6 they were 10 and 12 ps, the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +431,13 @@ the repair cannot see.
 
 So the extracted hold lost 1 to 3 ps against the estimate, and the 12 ps
 margin leaves about 9 to 10 ps in hand. Setup at SS moved the other way
-(from +44.6 to +59.1 ps in R3), so 10 ps is ample there. The SRAM inputs
-need 50 ps of hold at every corner in the kit's typical view. R3 has 1,300
-hold buffers, 659 added after the tree and 641 on the global routes.
+(from +44.6 to +59.1 ps in R3). With those margins the first layout of the
+F1 netlist routed at only +35.2 ps at SS (R6), since nothing asked for more.
+At 80 and 16 ps the same netlist routes at +124.0 ps setup at SS and
++14.0 ps hold at FF, and signs off at +137.1 and +13.8 ps, for about 500
+more cells (R7). The SRAM inputs need 50 ps of hold at every corner in the
+kit's typical view. R3 has 1,300 hold buffers, 659 added after the tree and
+641 on the global routes.
 
 Routing
 =======

@@ -433,9 +433,10 @@ Clock tree
 ==========
 
 Insertion delay is measured from the ``clk_tx`` pin (from ``scan_clk`` in
-shift), at SS and FF in both modes. It is at most 350 ps at clk_tx sinks and
-420 ps at divided sinks, because the front end, the serializer and the DCO
-interface sit on the same PLL branch at balanced latency. The three trees
+shift), at SS and FF in both modes, on the late arrivals with the 5% OCV
+derate that the slow corner is timed with. It is at most 350 ps at clk_tx
+sinks and 420 ps at divided sinks, because the front end, the serializer and
+the DCO interface sit on the same PLL branch at balanced latency. The three trees
 share one head (port buffer, test mux, root gate) of about 100 to 130 ps at
 SS, and we aim at 280 to 330 ps for clk_tx sinks and 300 to 380 ps for
 divided sinks.
