@@ -12,7 +12,7 @@ end, serializer and DCO interface, but each chain needs its own reset
 release rule (see Reset sequence).
 
 Release 1.0 is signed off by run R8 (``make signoff`` from a clean build at
-commit @R8@), and every figure below comes from that run unless it says
+commit 9a2cb1d), and every figure below comes from that run unless it says
 otherwise. The release run R9 rebuilt the same layout at the release commit
 with the same figures. Both are recorded in the run records (*polar_tx
 runs*). Figures marked as estimates rest on the typical-only views of the

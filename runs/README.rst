@@ -75,6 +75,36 @@ report*) is rebuilt by the project's own checks on the last layout.
      - 0, 0
      - 2,840.7 um2, 57.4%
      - SIGNOFF PASS
+   * - R6
+     - 3e8fedc
+     - hand-off views, no sign-off
+     - +35.2 ps (flow)
+     - 0
+     - +9.1 ps (FF, flow)
+     - 0
+     - not run
+     - 2,855.2 um2
+     - not run
+   * - R7
+     - 95bb3f4
+     - GDS, views, sign-off
+     - +137.1 ps
+     - 0
+     - +13.8 ps (FF)
+     - 0
+     - 0, 0
+     - 2,891.3 um2, 57.8%
+     - SIGNOFF FAIL (bench, old reset edges)
+   * - R8
+     - 9a2cb1d
+     - GDS, views, sign-off, own checks, recorded
+     - +137.1 ps
+     - 0
+     - +13.8 ps (FF)
+     - 0
+     - 0, 0
+     - 2,891.3 um2, 57.8%
+     - SIGNOFF PASS
 
 Records
 =======
@@ -100,3 +130,12 @@ Records
    * - R5
      - *R5: first SIGNOFF PASS*
      - the block is signed off at this commit
+   * - R6
+     - *R6: first layouts of the reset-entry fix*
+     - the outline is held in the settings, and repair needs more margin
+   * - R7
+     - *R7: repair margins and the first sign-off run*
+     - the 80/16 ps margins, and the testbench must follow the new edges
+   * - R8
+     - *R8: recorded SIGNOFF PASS after F1*
+     - the block is signed off again, and its figures are recorded

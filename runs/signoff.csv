@@ -2,16 +2,16 @@ name,figure,value
 polar_tx,bench_cycles,18393
 polar_tx,bench_input_samples_per_9_cycles,2
 polar_tx,bench_pa_codes_per_cycle,2
-polar_tx,cell_area_um2,2840.74
+polar_tx,cell_area_um2,2891.35
 polar_tx,core_area_um2,11328.1
 polar_tx,die_area_um2,13692.6
 polar_tx,excepted_endpoints,252
 polar_tx,exceptions,19
-polar_tx,hold_slack_ns,0.010248
+polar_tx,hold_slack_ns,0.013772
 polar_tx,max_delays_ns,11.8084
 polar_tx,period_ns,0.9042
-polar_tx,power_mw,27.8428
-polar_tx,setup_slack_ns,0.067561
-polar_tx,synth_cells,17083
-polar_tx,timed_endpoints,8142
-polar_tx,wire_length_um,128029
+polar_tx,power_mw,27.8485
+polar_tx,setup_slack_ns,0.137069
+polar_tx,synth_cells,17259
+polar_tx,timed_endpoints,8146
+polar_tx,wire_length_um,126984
