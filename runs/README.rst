@@ -105,6 +105,16 @@ report*) is rebuilt by the project's own checks on the last layout.
      - 0, 0
      - 2,891.3 um2, 57.8%
      - SIGNOFF PASS
+   * - R9
+     - 036f144
+     - GDS, views, sign-off with the release bars, own checks
+     - +137.1 ps
+     - 0
+     - +13.8 ps (FF)
+     - 0
+     - 0, 0
+     - 2,891.3 um2, 57.8%
+     - SIGNOFF PASS, release
 
 Records
 =======
@@ -139,3 +149,6 @@ Records
    * - R8
      - *R8: recorded SIGNOFF PASS after F1*
      - the block is signed off again, and its figures are recorded
+   * - R9
+     - *R9: release run of 1.0*
+     - release 1.0 passes the release bars at 036f144
