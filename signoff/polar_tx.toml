@@ -152,6 +152,8 @@ names = [
 reason = "addresses are word aligned and every register field lies in the low 16 bits, so the byte offset and the upper data half and strobes are never read"
 
 # Outline, fixed at RTL freeze
+# The die area goal of the limits holds the area only, so these two also hold
+# the core's 3:2 shape and the margins around it.
 [[goal]]
 figure = "core_width_um"
 min = 131.11
