@@ -196,8 +196,8 @@ until the next one, and are 0 after a bus reset.
    * - 0x000
      - ID
      - RO
-     - 0x50540001
-     - block identifier
+     - 0x50540002
+     - [31:16] block code 0x5054, [15:0] register map revision
    * - 0x004
      - CTRL
      - RW
@@ -229,6 +229,11 @@ until the next one, and are 0 after a bus reset.
      - 0
      - [0] SYNC_BUSY, [1] TX_ACTIVE, [2] CAP_BUSY, [3] CAP_DONE,
        [4] OVERFLOW, [5] UNDERFLOW, [6] TX_IN_RESET
+   * - 0x01C
+     - FREQ_OFFSET
+     - RW
+     - 0
+     - [15:0] frequency offset, two's complement, 2^-24 turn per sample
    * - 0x020
      - CAP_CTRL
      - WO
@@ -256,9 +261,44 @@ below.
 Fields
 ------
 
+* ID[15:0] counts the revisions of the register map. It is 1 in release 1.0
+  and 2 in release 1.1, which added FREQ_OFFSET. Firmware can use FREQ_OFFSET
+  when ID[15:0] is 2 or more. In release 1.0 an access to 0x01C ends with
+  SLVERR.
 * SYNC_BUSY is 1 while a settings transfer is in flight or waiting,
   including the full transfer after either reset. Settings written take
   effect when it falls.
+* FREQ_OFFSET is added to every frequency word before its saturation, as
+  ``sat_24(floor((delta x PHASE_GAIN + 32) / 64) + FREQ_OFFSET)``, with the
+  field sign-extended. WSTRB[0] writes bits [7:0] and WSTRB[1] bits [15:8]. Bits
+  [31:16] of the write data and WSTRB[3:2] are ignored, and bits [31:16] read
+  as 0. For example, a write of 0x0000FF00 sets an offset of -256, about
+  -8.4 kHz. FREQ_OFFSET is a setting like PHASE_GAIN and reaches the
+  clk_half side with the same transfer. When one transfer changes both,
+  they take effect on the same ``dco_fword`` word, and no word combines an
+  old value of one with a new value of the other. Words of the phase path
+  already at the port, and any word while ``dco_valid`` is 0, are not
+  affected, because ``dco_fword`` is 0 whenever ``dco_valid`` is 0.
+
+Settings in use
+---------------
+
+A transfer crosses two synchronizers, so the word at which it takes effect
+depends on the phase of aclk against clk_tx. Seen from the ports, every
+``dco_fword`` word up to the write response (BVALID) of the write that
+started the transfer uses the old settings, every word after a read of
+STATUS that returns SYNC_BUSY at 0 uses the new ones, and the settings
+change on exactly one word in between. Inside the block, the shadows load
+on clk_half edge L and the first word with the new PHASE_GAIN and
+FREQ_OFFSET leaves on clk_half edge L+4, four clk_half cycles later.
+
+Writes that arrive while a transfer is in flight travel together in the
+next transfer. A write to an idle link starts a transfer of its own, so two
+writes in a row, PHASE_GAIN and then FREQ_OFFSET, normally give a few words
+with the new gain and the old offset before the offset follows. Firmware
+that needs both on one word writes both while SYNC_BUSY is 1, for example
+after a write of CTRL with its present value. The block has no bit that
+holds transfers.
 * TX_ACTIVE is the transmit enable in use on the clk_half side.
 * CAP_BUSY is 1 from the start of a capture until its last pair is
   written. CAP_DONE is 1 once a capture has completed, until the next start.
@@ -407,6 +447,9 @@ stage by stage.
    * - registered read data of the phase line
      - ``dco_fword``
      - 5 clk_half cycles
+   * - settings shadows loaded on clk_half edge L
+     - first ``dco_fword`` word with the new PHASE_GAIN and FREQ_OFFSET
+     - clk_half edge L+4
    * - registered read data of the amplitude line
      - ``pa_code``
      - 8 clk_tx cycles for the first two codes of a sample, 9 for the last two

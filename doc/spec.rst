@@ -313,13 +313,43 @@ sample, and phi_prev the phi of the line's previous output sample (0 after
 reset and after the datapath clear)::
 
     delta = wrap_16(phi - phi_prev)              (signed)
-    fword = sat_24((delta * PHASE_GAIN + 32) >>> 6)
+    fword = sat_24(((delta * PHASE_GAIN + 32) >>> 6) + FREQ_OFFSET)
     dco_fword = valid ? fword : 0,  dco_valid = valid
 
 PHASE_GAIN is unsigned, with 0x4000 for unity, which makes one LSB of the
-frequency word 2^-24 turn per sample. The latency from the phase line's
-registered read data to ``dco_fword`` is exactly 5 clk_half cycles:
-difference, two multiply stages, round and saturate, output register.
+frequency word 2^-24 turn per sample. FREQ_OFFSET is a signed 16-bit
+offset in the same unit, about 33 Hz at 552.96 MS/s, so it spans about
++-1.08 MHz. The transceiver applies its carrier frequency correction
+through it. Release 1.0 has no FREQ_OFFSET, which is the same as an offset
+of 0.
+
+The latency from the phase line's registered read data to ``dco_fword`` is
+exactly 5 clk_half cycles: difference, two multiply stages, round and
+saturate, output register. The DCO's two-point injection is matched to it.
+
+The offset is added in the round-and-saturate stage. At full gain the
+rounded product alone spans -2^25 to 2^25 - 1 (delta = -32768 or +32767 at
+PHASE_GAIN = 0xFFFF), so the sum is formed in 27 bits and saturated from its
+top bits. A 26-bit sum would wrap, and for example delta = +32767 at
+PHASE_GAIN = 0xFFFF with FREQ_OFFSET = +32767 would saturate to 0x800000
+instead of 0x7FFFFF.
+
+PHASE_GAIN is used in the first multiply stage and FREQ_OFFSET two stages
+later, so the two settings are loaded into their clk_half shadows two cycles
+apart. A settings transfer loads PHASE_GAIN with the other shadows on
+clk_half edge L, and FREQ_OFFSET on edge L+2, when the acknowledge is sent.
+Both take effect on the same word: the words on ``dco_fword`` up to edge L+3
+use the old pair, and every word from edge L+4 on uses the new pair. No word
+combines an old setting with a new one. The offset needs no flops beyond its
+shadow for this, because the held set on the aclk side has no reset and
+changes only when a transfer starts, so it stays unchanged until the
+acknowledge returns, through a bus reset too.
+
+A reset of either side clears both shadows on one edge, to 0x4000 and 0.
+The few words that still leave before ``dco_*`` go idle may then combine the
+old gain with the cleared offset. The model does not predict those words,
+just as it does not predict the words that carry the cleared gain in release
+1.0.
 
 Interpolator (u_interp)
 -----------------------
@@ -418,8 +448,8 @@ All paths among clk_tx, clk_half and clk_qtr are timed, with no false path
 among them. aclk is asynchronous to that group and crosses only at u_regs:
 
 * Settings: one toggle handshake carries the whole register set (enable,
-  delays, gains, capture start toggle and flag-clear toggles) from aclk into
-  the clk_half shadows. The data are held from the request toggle until the
+  delays, gains, frequency offset, capture start toggle and flag-clear
+  toggles) from aclk into the clk_half shadows. The data are held from the request toggle until the
   acknowledge returns. A write while a transfer is in flight marks the set
   dirty, and a new transfer follows the current one, so the shadows always
   end with the latest values.
@@ -476,3 +506,37 @@ the 3:2 outline that the 54% starting utilization gave.
 The floorplan and power grid are in the implementation notes of the flow
 (*polar_tx implementation*), which derive the outline from the first
 synthesis.
+
+Release 1.1
+===========
+
+Release 1.1 adds the FREQ_OFFSET setting and changes the ID value. Nothing
+else changes: no port, clock, mode, memory or reset rule, no latency and no
+throughput. The change was made the way a late change to a handed-off block
+is made. The 1.0 RTL, testbench, model and layout scripts stay as they are,
+so ``make`` still rebuilds the 1.0 database. The RTL, model and testbench
+changes are patches in ``eco/``, which make applies to copies in the build
+folder. The patched RTL is synthesized, and a scripted ECO stage copies the
+changed logic into a copy of the 1.0 routed database. How the ECO is built
+is in the implementation notes (*polar_tx implementation*, section Release
+1.1 ECO).
+
+The change touches three units:
+
+* u_regs: the FREQ_OFFSET register, its held copy for the settings
+  transfer, the ID value, and the read and write decode.
+* the settings shadows: the clk_half shadow of FREQ_OFFSET, loaded two
+  cycles after the others.
+
+No clock gate is added. The FREQ_OFFSET register is clocked by the existing
+register-file gate, like PHASE_GAIN, and loads only on a write to 0x01C.
+Its held copy is on the ungated aclk tree with the other held settings, and
+its shadow on the ungated clk_half tree with the other shadows, so a load
+two cycles after the others is never lost to a closed datapath gate.
+* u_phase: the 27-bit sum and its saturation in the round-and-saturate
+  stage.
+
+The field is 16 bits wide, in the low half of the word, because
+``s_axi_wdata[31:16]`` and ``s_axi_wstrb[3:2]`` are unread in release 1.0.
+They have no timing arc in its models, so the top may leave them undriven or
+tied, and no unread port may become read.
