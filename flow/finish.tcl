@@ -82,13 +82,175 @@ if {![info exists ::env(FINISH_MODE)]} {
 # clock-to-output and hides hold misses at the top.
 set view_mode $::env(FINISH_MODE)
 set library_name ${top}_${view_mode}_$view_corner
+set model_file $handoff_dir/$library_name.lib
 read_sdc $handoff_dir/model_$view_mode.sdc
 read_spef $handoff_dir/${top}_$view_corner.spef
-write_timing_model -library_name $library_name $handoff_dir/$library_name.lib
+write_timing_model -library_name $library_name $model_file.raw
+
+# Early and late arrival of each clock's rising edge at a pin
+proc rising_arrivals {pin} {
+    with_output_to_variable text { report_arrival -digits 4 $pin }
+    set found {}
+    foreach {- clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+        dict set found $clock [list $early $late]
+    }
+    return $found
+}
+
+# budget clock of each input
+# An input under set_max_delay -ignore_clock_latency is latency-free. For
+# those we note the largest early clock insertion among the registers behind
+# them, which the model has taken off the setup arc although sign-off ignores
+# it.
+set budget_clock {}
+set capture_insertion {}
+foreach port [get_ports -filter "direction == input" *] {
+    set name [get_name $port]
+    if {$name in $clock_ports} {
+        continue
+    }
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+        dict set budget_clock $name [get_name [$end startpoint_clock]]
+        if {![$end is_path_delay]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells -of_objects [$end pin]]] {
+            if {![llength [get_property $pin clocks]]} {
+                continue
+            }
+            foreach times [dict values [rising_arrivals $pin]] {
+                set early [lindex $times 0]
+                if {![dict exists $capture_insertion $name] || $early > [dict get $capture_insertion $name]} {
+                    dict set capture_insertion $name $early
+                }
+            }
+        }
+        if {![dict exists $capture_insertion $name]} {
+            error "no clock arrival at the register behind $name"
+        }
+    }
+}
+
+# reference share
+# Sign-off counts an input budget from the clock arrival at the register that
+# at_mean_arrival picks, late for setup and early for hold, and credits no
+# common clock path for most clocks. A top counts the budget from the mean of
+# the two, so every input check carries half the spread between them. We
+# measure it with the port drivers of the full constraints, which the model
+# itself must not see.
+set_driving_cell -lib_cell $port_driver [all_inputs]
+set reference_late {}
+set reference_share {}
+foreach clock [lsort -unique [dict values $budget_clock]] {
+    set reference [at_mean_arrival $clock]
+    if {[lindex $reference end-1] ne "-reference_pin"} {
+        error "$clock has no reference register"
+    }
+    set arrivals [rising_arrivals [lindex $reference end]]
+    if {![dict exists $arrivals $clock]} {
+        error "no $clock arrival at its reference register [get_full_name [lindex $reference end]]"
+    }
+    lassign [dict get $arrivals $clock] early late
+    dict set reference_late $clock $late
+    dict set reference_share $clock [expr {($late - $early) / 2.0}]
+}
+
+# arc offsets: setup, hold and whether the setup arc is latency-free
+# A latency-free setup arc loses the capture insertion and takes the late
+# arrival at the reference register instead, because sign-off keeps that
+# arrival in the input delay while a top under the same bound drops every
+# clock latency. Its first row, at zero clock slew, stands for every row.
+set offsets {}
+dict for {name clock} $budget_clock {
+    set share [dict get $reference_share $clock]
+    if {[dict exists $capture_insertion $name]} {
+        dict set offsets $name [list [expr {[dict get $capture_insertion $name] + [dict get $reference_late $clock]}] \
+            $share 1]
+    } else {
+        dict set offsets $name [list $share $share 0]
+    }
+}
+
+# The writer puts each row of a table on a line of its own, the first behind
+# "values(".
+proc shift_table {lines offset first_row_only} {
+    set rows [regexp -all -inline {"[^"]*"} [join $lines]]
+    set shifted {}
+    foreach row $rows {
+        if {$first_row_only} {
+            set row [lindex $rows 0]
+        }
+        set values [lmap value [split [string trim $row \"] ,] { format %.2f [expr {$value + $offset}] }]
+        lappend shifted "\"[join $values ,]\""
+    }
+    regexp {^\s*values\(} [lindex $lines 0] head
+    return "$head[join $shifted ",\\\n "]);"
+}
+
+# shifted copy of the model
+set input [open $model_file.raw]
+set output [open $model_file.part w]
+set templates {}
+set template ""
+set pin ""
+set offset 0.0
+set first_row_only 0
+set table {}
+set shifted_arcs 0
+while {[gets $input line] >= 0} {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line - template]} {
+        dict set templates $template {}
+    } elseif {[regexp {^\s*cell\(} $line]} {
+        set template ""
+    } elseif {$template ne "" && [regexp {^\s*(variable_1 : \w+|index_1\("[^,"]*)} $line - fact]} {
+        dict lappend templates $template $fact
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line - pin]} {
+        set offset 0.0
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line - type]} {
+        set offset 0.0
+        set first_row_only 0
+        if {[dict exists $offsets $pin]} {
+            lassign [dict get $offsets $pin] setup hold latency_free
+            if {[regexp {^(setup|recovery)_} $type]} {
+                set offset $setup
+                set first_row_only $latency_free
+            } elseif {[regexp {^(hold|removal)_} $type]} {
+                set offset $hold
+            }
+            if {$offset != 0.0} {
+                incr shifted_arcs
+            }
+        }
+    } elseif {$offset != 0.0 && [regexp {^\s*\w+_constraint\((\w+)\)} $line - used]} {
+        if {$first_row_only && (![dict exists $templates $used]
+            || [dict get $templates $used] ne [list "variable_1 : related_pin_transition" {index_1("0}])} {
+            error "$pin: a latency-free table on $used, which does not start at zero clock slew"
+        }
+        set table [list $line]
+        puts $output $line
+        continue
+    }
+    if {[llength $table]} {
+        lappend table $line
+        if {[string match *)\;* $line]} {
+            puts $output [shift_table [lrange $table 1 end] $offset $first_row_only]
+            set table {}
+        }
+        continue
+    }
+    puts $output $line
+}
+close $input
+close $output
+file rename -force $model_file.part $model_file
+file delete $model_file.raw
+set shares [lmap {clock share} $reference_share { format "%s %.1f ps" $clock $share }]
+puts "model $library_name: $shifted_arcs input arcs shifted, reference share [join $shares {, }],\
+    latency-free [expr {[dict size $capture_insertion] ? [join [dict keys $capture_insertion]] : "none"}]"
 
 # read back
 # Every port group that the mode times must have an arc in the model.
-read_liberty $handoff_dir/$library_name.lib
+read_liberty $model_file
 set model_cell [get_lib_cells $library_name/$top]
 if {$model_cell eq ""} {
     error "$library_name.lib has no cell $top"

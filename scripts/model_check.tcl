@@ -25,7 +25,11 @@ set groups {
         scan_out output scan_out* {setup hold}
     }
 }
-set tolerance 10.0
+# A model may read less slack than sign-off, never more. Up to 1 ps more is
+# rounding in the model's tables. Less by over 10 ps must be listed in the
+# expected file, with its limit and cause.
+set rounding 1.0
+set accuracy 10.0
 
 proc in_group {port patterns} {
     foreach pattern $patterns {
@@ -46,11 +50,25 @@ proc read_lines {file} {
 # table
 # Under tclsh, MODEL_PARTS is the folder of the parts, MODEL_PART_LIST the
 # parts to compare, MODEL_SIGNOFF the sign-off output of the block,
-# MODEL_NETLIST the hand-off netlist, MODEL_EXPECTED the differences with
+# MODEL_NETLIST the hand-off netlist, MODEL_EXPECTED the listed gaps with
 # their causes, and MODEL_REPORT the table to write. A missing part, a missing
 # sign-off figure or a connected port that the model leaves untimed fails like
 # a difference.
 if {[info exists ::env(MODEL_PARTS)]} {
+    if {[string trim $::env(MODEL_PART_LIST) ,] eq ""} {
+        error "MODEL_PART_LIST names no part"
+    }
+
+    # A listed entry allows the model to read up to its limit (ps) less slack
+    # than sign-off, never more.
+    set checked {}
+    dict for {mode mode_groups} $groups {
+        foreach {group direction patterns checks} $mode_groups {
+            foreach check $checks {
+                dict set checked $mode/$group/$check 1
+            }
+        }
+    }
     set expected {}
     set expected_cause {}
     set listed_lines {}
@@ -59,12 +77,17 @@ if {[info exists ::env(MODEL_PARTS)]} {
             continue
         }
         set fields [split $line \t]
-        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 4]]
-            || [string trim [lindex $fields 5]] eq ""} {
-            error "$::env(MODEL_EXPECTED): an entry needs mode, corner, group, check, limit and cause: $line"
+        lassign $fields mode corner group check limit cause
+        if {[llength $fields] != 6 || ![string is double -strict $limit] || $limit <= $accuracy
+            || [string trim $cause] eq ""} {
+            error "$::env(MODEL_EXPECTED): an entry needs mode, corner, group, check, a limit over\
+                [format %g $accuracy] ps and a cause: $line"
         }
-        dict set expected [join [lrange $fields 0 3] /] [lindex $fields 4]
-        dict set expected_cause [join [lrange $fields 0 3] /] [string trim [lindex $fields 5]]
+        if {![dict exists $checked $mode/$group/$check]} {
+            error "$::env(MODEL_EXPECTED): $mode makes no $check check at a group $group: $line"
+        }
+        dict set expected [join [lrange $fields 0 3] /] $limit
+        dict set expected_cause [join [lrange $fields 0 3] /] [string trim $cause]
     }
 
     # Ports that the hand-off netlist leaves unconnected have no arc, rightly.
@@ -153,23 +176,33 @@ if {[info exists ::env(MODEL_PARTS)]} {
                     set cause "the sign-off run reports no path from or to the group"
                 } else {
                     set difference [expr {$model_slack - $signoff_slack}]
-                    if {abs($difference) > $tolerance} {
-                        set cause [format "%.1f ps apart" $difference]
-                    }
                 }
+                set entry $mode/$corner/$group/$check
                 set status PASS
                 if {$cause ne ""} {
-                    set entry $mode/$corner/$group/$check
-                    if {$difference ne "" && [dict exists $expected $entry]
-                        && abs($difference) <= [dict get $expected $entry]} {
-                        set status EXPECTED
-                        dict set used $entry 1
-                        lappend listed_lines [format "%s %s %s %s: %.1f ps apart, within %s, %s" $mode $corner $group $check \
-                            $difference [dict get $expected $entry] [dict get $expected_cause $entry]]
-                    } else {
+                    set status FAIL
+                } elseif {$difference > $rounding} {
+                    set status FAIL
+                    set cause [format "the model reads %.1f ps more slack than sign-off" $difference]
+                } elseif {$difference < -$accuracy} {
+                    if {![dict exists $expected $entry]} {
                         set status FAIL
-                        lappend misses "$mode $corner $group $check: $cause"
+                        set cause [format "the model reads %.1f ps less slack than sign-off, and the gap is not listed" \
+                            [expr {-$difference}]]
+                    } elseif {-$difference > [dict get $expected $entry]} {
+                        set status FAIL
+                        set cause [format "the model reads %.1f ps less slack than sign-off, beyond the listed %s ps" \
+                            [expr {-$difference}] [dict get $expected $entry]]
+                    } else {
+                        set status LISTED
+                        dict set used $entry 1
+                        lappend listed_lines [format "%s %s %s %s: %.1f ps below sign-off, within %s, %s" \
+                            $mode $corner $group $check [expr {-$difference}] [dict get $expected $entry] \
+                            [dict get $expected_cause $entry]]
                     }
+                }
+                if {$status eq "FAIL"} {
+                    lappend misses "$mode $corner $group $check: $cause"
                 }
                 lappend rows [list $mode $corner $group $check $model_slack $signoff_slack $difference $status]
             }
@@ -190,6 +223,12 @@ if {[info exists ::env(MODEL_PARTS)]} {
     foreach line $listed_lines {
         puts $channel "LISTED $line"
     }
+    foreach entry [dict keys $expected] {
+        lassign [split $entry /] mode corner group check
+        if {![dict exists $used $entry] && "${mode}_$corner" in [split $::env(MODEL_PART_LIST) ,]} {
+            puts $channel "NOTE $mode $corner $group $check is listed but within [format %g $accuracy] ps of sign-off"
+        }
+    }
     if {[dict size $unused]} {
         puts $channel "unconnected in the netlist and so without arcs: [join [lsort -dictionary [dict keys $unused]] { }]"
     }
@@ -201,9 +240,10 @@ if {[info exists ::env(MODEL_PARTS)]} {
         puts "model check: FAIL, [llength $misses] misses, first [lindex $misses 0] ($::env(MODEL_REPORT))"
         exit 1
     }
-    set listed [llength [lsearch -all -index end $rows EXPECTED]]
+    set listed [llength [lsearch -all -index end $rows LISTED]]
     puts "model check: PASS, [llength $rows] port checks in [llength [split $::env(MODEL_PART_LIST) ,]] modes and corners,\
-        [expr {[llength $rows] - $listed}] within [format %g $tolerance] ps of sign-off and $listed within their listed limits ($::env(MODEL_REPORT))"
+        none over sign-off, [expr {[llength $rows] - $listed}] within [format %g $accuracy] ps below it and $listed\
+        within their listed limits ($::env(MODEL_REPORT))"
     exit 0
 }
 
@@ -330,7 +370,10 @@ if {$mode eq "func"} {
     set_output_delay -clock bus -max 900 $bus_outputs
     set_output_delay -clock bus -min 0 $bus_outputs
 
-    # boundary of the divided clocks, as the top sets it
+    # boundary, as the top sets it
+    # Besides the divided clocks, it bounds aresetn as our sign-off does, with
+    # every clock latency ignored and no hold check, so that the aresetn group
+    # compares like for like.
     set polar_tx_instances u_tx
     source constraints/polar_tx_boundary.sdc
 } else {

@@ -3,12 +3,15 @@
 OWN_OUT := build/own_checks
 OWN_PARTS := func_SS func_FF shift_SS shift_FF
 OWN_CHECK_TARGETS := clock-report slvt-share scan-shift reset-sim crossing-report model-check
-OWN_CHECK_FAILS := $(addsuffix -fails,$(OWN_CHECK_TARGETS))
+OWN_CHECK_FAILS := $(addsuffix -fails,$(OWN_CHECK_TARGETS)) model-check-optimistic-fails
 TCLSH ?= tclsh
 comma := ,
 
-# The final layout once it stands, else the clock tree stage.
+# The final layout once it stands, else the clock tree stage. A caller
+# points these at another layout, its RTL and its own report.
 OWN_DB ?= $(or $(firstword $(wildcard $(BUILD)/final.odb $(BUILD)/5_cts.odb)),$(BUILD)/final.odb)
+RESET_RTL ?= $(RTL)
+CROSSING_RST ?= runs/crossing_report.rst
 
 .PHONY: $(OWN_CHECK_TARGETS) $(OWN_CHECK_FAILS) simulation-options
 
@@ -115,7 +118,7 @@ scan-shift-fails: simulation-options $(OWN_OUT)/cells.v
 reset-sim: simulation-options $(OWN_OUT)/cells.v
 	@rm -rf $(OWN_OUT)/reset
 	@mkdir -p $(OWN_OUT)/reset/rtl
-	$(call simulate,$(OWN_OUT)/reset/rtl,$(SIM_INCLUDE) rtl $(OWN_OUT)/cells.v $(MACRO_MODELS) $(RTL) \
+	$(call simulate,$(OWN_OUT)/reset/rtl,$(SIM_INCLUDE) rtl $(OWN_OUT)/cells.v $(MACRO_MODELS) $(RESET_RTL) \
 		tests/reset/reset_sim_tb.sv,reset_sim_tb,)
 	@grep -q "^RESET PASS" $(OWN_OUT)/reset/rtl/reset_sim_tb.log
 	@SIM_DB=$(OWN_DB) SIM_OUT=$(OWN_OUT)/reset SIM_CHAINS=0 $(LAYOUT) scripts/sim_netlist.tcl \
@@ -141,7 +144,7 @@ reset-sim-fails: simulation-options $(OWN_OUT)/cells.v
 # crossings
 crossing-report:
 	$(call timing_parts,scripts/crossing_report.tcl,$(OWN_OUT)/crossing,CROSSING_PART,.tsv,)
-	@CROSSING_PARTS=$(OWN_OUT)/crossing CROSSING_RST=runs/crossing_report.rst $(TCLSH) scripts/crossing_report.tcl
+	@CROSSING_PARTS=$(OWN_OUT)/crossing CROSSING_RST=$(CROSSING_RST) $(TCLSH) scripts/crossing_report.tcl
 
 # The report must fail on a multicycle path without a reason. The bad
 # constraint names functional clocks, so only the functional parts run.
@@ -155,15 +158,20 @@ crossing-report-fails:
 
 # timing models
 # The hand-off models, with the neighbours at the port budgets, against the
-# port slack of the sign-off run on the full layout.
-MODEL_INPUTS = MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP) MODEL_NETLIST=$(BUILD)/handoff/$(TOP).v \
-	MODEL_EXPECTED=scripts/model_check_expected.tsv
+# port slack of the sign-off run on the same layout. Every mode and corner
+# that the hand-off writes is checked. A caller points these at another
+# layout's views and sign-off output.
+MODEL_VIEWS ?= $(BUILD)/handoff
+MODEL_SIGNOFF ?= $(SIGNOFF_OUT)/$(TOP)
+MODEL_EXPECTED ?= scripts/model_check_expected.tsv
+MODEL_CHECK_PARTS ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+MODEL_INPUTS = MODEL_SIGNOFF=$(MODEL_SIGNOFF) MODEL_NETLIST=$(MODEL_VIEWS)/$(TOP).v MODEL_EXPECTED=$(MODEL_EXPECTED)
 
-model-check: export MODEL_VIEWS = $(BUILD)/handoff
-model-check: export MODEL_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)
+model-check: export MODEL_VIEWS := $(MODEL_VIEWS)
+model-check: export MODEL_SIGNOFF := $(MODEL_SIGNOFF)
 model-check:
-	$(call timing_parts,scripts/model_check.tcl,$(OWN_OUT)/model,MODEL_PART,.tsv,)
-	@MODEL_PARTS=$(OWN_OUT)/model MODEL_PART_LIST=$(subst $() ,$(comma),$(OWN_PARTS)) $(MODEL_INPUTS) \
+	$(call timing_parts,scripts/model_check.tcl,$(OWN_OUT)/model,MODEL_PART,.tsv,,$(MODEL_CHECK_PARTS))
+	@MODEL_PARTS=$(OWN_OUT)/model MODEL_PART_LIST=$(subst $() ,$(comma),$(strip $(MODEL_CHECK_PARTS))) $(MODEL_INPUTS) \
 		MODEL_REPORT=$(OWN_OUT)/model_check.txt $(TCLSH) scripts/model_check.tcl
 
 # The check must fail on a functional SS model whose tx_rst_n has lost its
@@ -171,9 +179,9 @@ model-check:
 model-check-fails:
 	@rm -rf $(OWN_OUT)/model_bad
 	@mkdir -p $(OWN_OUT)/model_bad/views
-	$(TCLSH) tests/cases/model_bad/drop_reset_setup.tcl $(BUILD)/handoff/$(TOP)_func_SS.lib \
+	$(TCLSH) tests/cases/model_bad/drop_reset_setup.tcl $(MODEL_VIEWS)/$(TOP)_func_SS.lib \
 		$(OWN_OUT)/model_bad/views/$(TOP)_func_SS.lib
-	@TIMING_MODE=func TIMING_CORNER=SS MODEL_VIEWS=$(OWN_OUT)/model_bad/views MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP) \
+	@TIMING_MODE=func TIMING_CORNER=SS MODEL_VIEWS=$(OWN_OUT)/model_bad/views MODEL_SIGNOFF=$(MODEL_SIGNOFF) \
 		MODEL_PART=$(OWN_OUT)/model_bad/func_SS.tsv $(LAYOUT) scripts/model_check.tcl \
 		> $(OWN_OUT)/model_bad/func_SS.log 2>&1 || { tail -2 $(OWN_OUT)/model_bad/func_SS.log; exit 1; }
 	@if MODEL_PARTS=$(OWN_OUT)/model_bad MODEL_PART_LIST=func_SS $(MODEL_INPUTS) \
@@ -182,3 +190,21 @@ model-check-fails:
 		echo "the model check passed a model without the setup arc of tx_rst_n"; exit 1; fi
 	@grep "^model check: FAIL" $(OWN_OUT)/model_bad/check.log
 	grep "^FAIL func SS tx_rst_n setup: the model does not time 1 ports, first tx_rst_n" $(OWN_OUT)/model_bad/report.txt
+
+# The check must fail on a functional TT model whose tx_rst_n setup arc gives
+# 20 ps of slack that sign-off does not see.
+model-check-optimistic-fails:
+	@rm -rf $(OWN_OUT)/model_optimistic
+	@mkdir -p $(OWN_OUT)/model_optimistic/views
+	$(TCLSH) tests/cases/model_optimistic/loosen_reset_setup.tcl $(MODEL_VIEWS)/$(TOP)_func_TT.lib \
+		$(OWN_OUT)/model_optimistic/views/$(TOP)_func_TT.lib
+	@TIMING_MODE=func TIMING_CORNER=TT MODEL_VIEWS=$(OWN_OUT)/model_optimistic/views MODEL_SIGNOFF=$(MODEL_SIGNOFF) \
+		MODEL_PART=$(OWN_OUT)/model_optimistic/func_TT.tsv $(LAYOUT) scripts/model_check.tcl \
+		> $(OWN_OUT)/model_optimistic/func_TT.log 2>&1 || { tail -2 $(OWN_OUT)/model_optimistic/func_TT.log; exit 1; }
+	@if MODEL_PARTS=$(OWN_OUT)/model_optimistic MODEL_PART_LIST=func_TT $(MODEL_INPUTS) \
+		MODEL_REPORT=$(OWN_OUT)/model_optimistic/report.txt $(TCLSH) scripts/model_check.tcl \
+		> $(OWN_OUT)/model_optimistic/check.log; then \
+		echo "the model check passed a model 20 ps over sign-off at tx_rst_n"; exit 1; fi
+	@grep "^model check: FAIL" $(OWN_OUT)/model_optimistic/check.log
+	grep "^FAIL func TT tx_rst_n setup: the model reads [0-9.]* ps more slack than sign-off" \
+		$(OWN_OUT)/model_optimistic/report.txt
