@@ -1,0 +1,68 @@
+# Tool commands of the release 1.1 ECO, included by the Makefile
+
+# ECO synthesis: tools/synth.tcl with the operators' build choices written,
+# and followed when a choices file is given (- for none)
+ECO_SYNTHESIS = gatesyn tools/synth_eco.tcl
+eco_synthesize = $(ECO_SYNTHESIS) $(1) $(THREADS) $(2) $(3)
+
+# ECO change list
+# The old and new synthesized netlists, with the new registers cut out, are
+# compared register by register, and every next-state function that differs
+# is listed as REGISTER PIN. The equivalence tool answers 1 for a change and
+# 0 for none; anything else is a failure.
+eco_job = { echo "input_paths: ['in/old_cut.v', 'in/new_cut.v']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "mode: strict"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(EQ_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "max_reported_differences: 5000"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	}
+define eco_changes
+	$(eco_job) > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -3 run.log; test $$status -le 1
+	python3 tools/eq_changes.py $(1)/report.json > $(1)/changed.txt
+endef
+
+# equivalence of the ECO layout's netlist with the patched RTL
+# As the check of the CI flow, with the stages of both syntheses as hints,
+# since the layout holds the 1.0 logic and the patched cones side by side.
+ECO_EQ_DIR = $(ECO_BUILD)/eqcheck
+
+$(ECO_EQ_DIR)/pass: $(ECO_BUILD)/final.odb $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v tools/eq_netlist.tcl
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/in
+	gatesyn ref --top $(TOP) -I rtl $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+		--findings $(ECO_EQ_DIR)/in/ref.findings -o $(ECO_EQ_DIR)/in/ref.v $(ECO_RTL) > $(ECO_EQ_DIR)/ref.log 2>&1
+	EQ_DB=$(ECO_BUILD)/final.odb EQ_NETLIST=$(ECO_EQ_DIR)/in/net.v $(LAYOUT) tools/eq_netlist.tcl \
+		> $(ECO_EQ_DIR)/netlist.log 2>&1
+	cp -r $(BUILD)/synth_stages $(ECO_EQ_DIR)/in/stages_1.0
+	cp -r $(ECO_BUILD)/synth_stages $(ECO_EQ_DIR)/in/stages_1.1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(EQ_CLOCKS))]"; \
+	  echo "hints: ['in/stages_1.1', 'in/stages_1.0']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(ECO_EQ_DIR)/job.yaml
+	cd $$(realpath $(ECO_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -5 run.log; exit $$status
+	touch $@
