@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 set of cases was raised later against the plan and the requirements. After
 RTL freeze, a check of the design found the reset-entry fault F1, and its fix
-was reviewed like the plan before the RTL changed. Every finding below is
+was reviewed like the plan before the RTL changed. Release 1.0 was read once
+more as a handed-off block, and the plan and specification of release 1.1
+were reviewed before its RTL was written. Every finding below is
 fixed in the specification unless the fix column says otherwise, and the last
 column names the testbench run (``+test=NAME``), the project's own
 measurement or the flow result that covers it.
@@ -289,3 +291,190 @@ F1.8. F2 concerns the clock report.
      - the caps are judged on the late-derated latest sink, and the figures
        without derate and the derated pair spreads are shown beside them
      - clock report
+   * - F3
+     - the integration notes quoted the figures of an earlier layout beside
+       the signed-off one
+     - minor
+     - every hand-off figure comes from the signed-off run of the release
+       commit
+     - release records of R9 and of release 1.1
+   * - F4
+     - timing models existed for the functional mode only, and nothing told
+       the top how to time ``fe_*`` (four-cycle launch) and ``dco_*``
+       (two-cycle capture) against arcs that count from ``clk_tx``
+     - serious
+     - models for both modes, and boundary constraints for the top with
+       their reason, the fixed divider phase
+     - model check in both modes; boundary constraints
+
+Release 1.0 and the plan of release 1.1
+=======================================
+
+Release 1.0 was read as a handed-off block, which found M1. The plan of
+release 1.1 was then read by a reviewer who had the requirements, the plan
+and the 1.0 design, and who found E1 to E6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - M1
+     - the 1.0 models read up to 28 ps more input setup and hold slack than
+       sign-off at SS and FF, and ``aresetn`` 241 ps more, and the model
+       check allowed 38 ps of it, so a top could close an input path that
+       the block's own sign-off fails
+     - serious
+     - every input arc carries half the early-to-late spread at the
+       reference register that sign-off counts the budget from,
+       ``aresetn`` gets a latency-free arc and the same bound at the top as
+       in our sign-off, and the model check fails any group that reads more
+       than 1 ps over sign-off, at SS, TT and FF
+     - model check on the 1.0 and 1.1 views in both modes at three corners;
+       ``model-check-optimistic-fails``
+   * - E1
+     - a 24-bit field needed ``s_axi_wdata[23:16]`` and ``s_axi_wstrb[2]``,
+       unread in 1.0 and without timing arcs, so a top that tied them low
+       stored 0x00FF00 for a write of -256
+     - serious
+     - a 16-bit field in the low half, sign-extended, and no unread port
+       becomes read
+     - testbench case with negative offsets written with the upper data bits
+       at 0; the structure check of the ECO with the 1.0 list of unread
+       inputs
+   * - E2
+     - the offset is read two stages after the gain, and a transfer that
+       changes both gave two words with the new offset and the old gain
+       under no stated rule
+     - minor
+     - the offset shadow loads two cycles after the gain shadow, so both
+       take effect on the same word, which the specification gives
+     - testbench case that changes gain and offset in one transfer in
+       mid-traffic, compared word by word with the model
+   * - E3
+     - a 26-bit sum wraps at full gain: delta = +32767, PHASE_GAIN = 0xFFFF
+       and a positive offset saturate to 0x800000, and the mirror case to
+       0x7FFFFF
+     - minor
+     - the sum is 27 bits and saturates on its top bits
+     - model unit tests; testbench case with delta = +32767 and -32768 at
+       full gain and the offset at both ends
+   * - E4
+     - the ECO route moves clock wiring it was not asked to touch, and about
+       15 um of detour on a trunk costs the 6.4 ps left to the clk_tx cap
+     - minor
+     - every clock net without new sinks is held fixed through the route and
+       checked shape by shape after it, and every clock sink's insertion is
+       compared with 1.0 before fill
+     - ECO run E4 and later (187 clock nets kept, 0 moved); the clock sink
+       comparison; the clock report on the ECO layout
+   * - E5
+     - views written and checked the 1.0 way break the 1.1 rule that a
+       model never reads more slack than sign-off, and still pass the check
+     - serious
+     - as M1
+     - as M1, on the 1.1 views
+   * - E6
+     - the own checks write one crossing report and one output folder, so
+       checking two layouts overwrites the first
+     - minor
+     - each layout's checks run into a folder of their own, and the ECO's
+       crossing report is ``runs/crossing_report_eco.rst``
+     - ``make signoff`` (``own-checks`` and ``eco-own-checks``)
+
+Specification of release 1.1
+============================
+
+The specification of the change was then given, with the requirements and
+the plan, to a reviewer who had no part in it and did not see the review
+above or the design. It found S1 to S9, and confirmed by worked cases that
+the load at L and L+2 switches both settings on one word, that a
+``tx_rst_n`` reset in any cycle of a transfer clears both shadows on one
+edge, the 27-bit width and both saturations, the byte strobes and sign
+extension, and that ``dco_fword`` stays 0 while ``dco_valid`` is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - the word from which the new settings apply was given from clk_half
+       edge L, which no port shows, so the rule could not be checked from
+       outside
+     - serious
+     - the interface gives the rule in port terms: old settings on every
+       word up to the write response, new ones on every word after a STATUS
+       read with SYNC_BUSY at 0, one switch between
+     - the testbench case of E2 checks the bounds and the single switch
+   * - S2
+     - a bus reset between L and L+2 could clear the held copy before the
+       offset shadow loads it
+     - minor
+     - no change: the held set has no reset and changes only when a
+       transfer starts, which the specification now says
+     - testbench case with a bus reset in several cycles of a transfer that
+       carries a new offset
+   * - S3
+     - each write to an idle link starts its own transfer, so firmware
+       writing PHASE_GAIN and then FREQ_OFFSET gets a few words with the
+       new gain and the old offset
+     - minor
+     - documented in the interface, with the way to send both in one
+       transfer (write both while SYNC_BUSY is 1); a bit that holds
+       transfers would change the register map and is not added
+     - the testbench case of E2 sends both in one transfer that way
+   * - S4
+     - a new register-file clock gate, or the offset shadow on the datapath
+       gate, breaks the frozen clock tree or loses the load at L+2 after a
+       reset
+     - serious
+     - no gate is added: FREQ_OFFSET uses the register-file gate like
+       PHASE_GAIN with its own write decode, the held copy hangs on the
+       aclk tree and the shadow on the ungated clk_half tree, each on the
+       leaf of a sibling register
+     - the ECO's frozen clock tree (48 sinks added, no cell); testbench
+       cases with an offset set across transmission off and on and across
+       a transmit reset
+   * - S5
+     - the ECO had no repair step, and the insertion comparison no
+       tolerance
+     - minor
+     - the ECO repairs the new logic with every 1.0 cell held, and compares
+       each 1.0 sink within 5 ps, 10 ps where its leaf took new sinks, with
+       the caps and skew judged by the clock report
+     - ECO runs; clock sink comparison
+   * - S6
+     - the ECO starts from a rebuild of 1.0, which could differ from the
+       handed-off layout
+     - minor
+     - the rebuilt DEF and database must match the checksums of the
+       handed-off 1.0 layout before the ECO starts
+     - the ECO's start step
+   * - S7
+     - the scan chains grow and their inversion changes, which the
+       hand-off did not say
+     - minor
+     - the integration notes give every chain's length and inversion in
+       1.1
+     - scan shift simulation on the ECO layout
+   * - S8
+     - the 1.1 models read up to 28 ps less slack than the 1.0 models, so a
+       top path that closed on 1.0 may fail on 1.1
+     - minor
+     - the release notes give the added pessimism of each port group
+     - release notes
+   * - S9
+     - the interface wrote round(x / 64) without its tie rule, where the
+       specification uses floor((x + 32) / 64)
+     - minor
+     - the interface uses the specification's form
+     - model unit tests at ties
