@@ -10,11 +10,17 @@ VT_FLAVOURS := $(shell sed -n 's/^set vt_flavours {\(.*\)}/\1/p' flow/polar_tx.c
 MACROS := $(shell sed -n 's/^set macro_cells {\(.*\)}/\1/p' flow/polar_tx.cfg.tcl)
 OPENROAD := openroad -no_splash -exit
 
+# release 1.1, built as an ECO on the 1.0 layout
+ECO_BUILD := build/polar_tx_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
 export FLOW_HOME
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS = $(THREADS)
 
 include tools/tools.mk
+include tools/eco.mk
 include scripts/own_checks.mk
 
 # Each stage reruns when the checksum of its inputs changes, whatever the
@@ -24,7 +30,8 @@ FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sd
 
 .PHONY: all synth floorplan global-place place ci-flow equivalence early check-floorplan \
 	check-placed check-floorplan-fails bench picture ci clean FORCE \
-	cts route eco finish handoff signoff slack own-checks
+	cts route eco finish handoff signoff slack own-checks eco-sources eco-synth eco-route eco-handoff \
+	eco-own-checks eco-equivalence eco-bench
 
 all: place
 
@@ -119,9 +126,11 @@ $(BUILD)/final.def: $(BUILD)/8_eco.odb ;
 
 eco: $(BUILD)/8_eco.odb
 
-# GDS and picture
+# GDS, picture and hand-off views
 # The fakeram and fakeregfile macros have no layout in the kit and stay as
-# their LEF abstracts.
+# their LEF abstracts. The views are the abstract, netlist and constraints,
+# then parasitics for each corner and a timing model for each mode and
+# corner, each in a session of its own.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 VT_TAGS := $(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(VT_FLAVOURS))))
 LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -129,49 +138,161 @@ LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 PYTHON_EXE ?= python3
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+handoff_views = $(1)/final.gds $(1)/reports/final.png $(1)/handoff/$(TOP).lef \
+	$(foreach mode,$(HANDOFF_MODES),$(1)/handoff/model_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(TOP)_$(mode)_$(corner).lib))
 
-$(BUILD)/final.gds: $(BUILD)/8_eco.odb scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py $(BUILD)/final.def $@ --lyt $(PLATFORM)/KLayout/asap7.lyt \
-		--lef $(LAYOUT_LEFS) --cells $(CELL_GDS) --empty 'fakeram*' 'fakeregfile*' \
-		> $(BUILD)/logs/9_gds.log 2>&1 || { tail -20 $(BUILD)/logs/9_gds.log; exit 1; }
-	@grep "^gds_merge:" $(BUILD)/logs/9_gds.log
+# $(call layout_views,FOLDER,FINAL STAGE DATABASE)
+define layout_views
+$(1)/final.gds: $(2) scripts/gds_merge.py
+	$$(PYTHON_EXE) scripts/gds_merge.py $(1)/final.def $$@ --lyt $$(PLATFORM)/KLayout/asap7.lyt \
+		--lef $$(LAYOUT_LEFS) --cells $$(CELL_GDS) --empty 'fakeram*' 'fakeregfile*' \
+		> $(1)/logs/9_gds.log 2>&1 || { tail -20 $(1)/logs/9_gds.log; exit 1; }
+	@grep "^gds_merge:" $(1)/logs/9_gds.log
 
-$(BUILD)/reports/final.png: $(BUILD)/8_eco.odb scripts/layout_picture.tcl
-	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/logs/9_picture.log 2>&1
+$(1)/reports/final.png: $(2) scripts/layout_picture.tcl
+	PICTURE_DEF=$(1)/final.def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+		$$(OPENROAD) scripts/layout_picture.tcl > $(1)/logs/9_picture.log 2>&1
+
+$(1)/handoff/$(TOP).lef: $(2) flow/finish.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP)_$(mode).sdc)
+	FLOW_BUILD=$(1) $$(LAYOUT) flow/finish.tcl > $(1)/logs/9_views.log 2>&1 \
+		|| { tail -20 $(1)/logs/9_views.log; exit 1; }
+
+$(1)/handoff/model_%.sdc: $(1)/handoff/$(TOP).lef ;
+
+$(1)/handoff/$(TOP)_%.spef: $(2) flow/finish.tcl
+	FLOW_BUILD=$(1) FINISH_CORNER=$$* $$(LAYOUT) flow/finish.tcl > $(1)/logs/9_spef_$$*.log 2>&1 \
+		|| { tail -20 $(1)/logs/9_spef_$$*.log; exit 1; }
+
+$(1)/handoff/$(TOP)_%.lib: $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(TOP)_$(corner).spef) \
+		$(foreach mode,$(HANDOFF_MODES),$(1)/handoff/model_$(mode).sdc)
+	part=$$*; FLOW_BUILD=$(1) FINISH_MODE=$$$${part%_*} FINISH_CORNER=$$$${part#*_} $$(LAYOUT) flow/finish.tcl \
+		> $(1)/logs/9_model_$$*.log 2>&1 || { tail -20 $(1)/logs/9_model_$$*.log; exit 1; }
+	@grep "^model " $(1)/logs/9_model_$$*.log
+endef
+
+$(BUILD)/final.odb: $(BUILD)/8_eco.odb ;
+$(eval $(call layout_views,$(BUILD),$(BUILD)/8_eco.odb))
 
 finish: $(BUILD)/final.gds $(BUILD)/reports/final.png
 
-# hand-off views: abstract, netlist and constraints, then parasitics for each
-# corner and a timing model for each mode and corner, each in a session of
-# its own
-HANDOFF_MODES := func shift
-HANDOFF_CORNERS := SS TT FF
-HANDOFF := $(BUILD)/handoff
-HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
+handoff: $(call handoff_views,$(BUILD))
+	@ls $(BUILD)/handoff
 
-$(HANDOFF)/$(TOP).lef: $(BUILD)/8_eco.odb flow/finish.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP)_$(mode).sdc)
-	$(LAYOUT) flow/finish.tcl > $(BUILD)/logs/9_views.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/9_views.log; exit 1; }
+# Release 1.1 sources
+# The frequency offset change is a set of patches to copies of the 1.0 RTL,
+# model and testbench, which stay as they are.
+ECO_PATCHES := $(wildcard eco/*.patch)
 
-$(HANDOFF)/model_%.sdc: $(HANDOFF)/$(TOP).lef ;
+$(ECO_SRC)/patched.sum: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.v rtl/*.vh rtl/macro_models/*.v model/*.py tb/*.sv tb/cells/*.v)) \
+		$(ECO_PATCHES)
 
-$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/8_eco.odb flow/finish.tcl
-	FINISH_CORNER=$* $(LAYOUT) flow/finish.tcl > $(BUILD)/logs/9_spef_$*.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/9_spef_$*.log; exit 1; }
+$(ECO_SRC)/patched: $(ECO_SRC)/patched.sum
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
 
-define handoff_model
-$$(HANDOFF)/$$(TOP)_$(1)_%.lib: $$(HANDOFF)/$$(TOP)_%.spef $$(HANDOFF)/model_$(1).sdc
-	FINISH_MODE=$(1) FINISH_CORNER=$$* $$(LAYOUT) flow/finish.tcl > $$(BUILD)/logs/9_model_$(1)_$$*.log 2>&1 \
-		|| { tail -20 $$(BUILD)/logs/9_model_$(1)_$$*.log; exit 1; }
-	@grep "^model " $$(BUILD)/logs/9_model_$(1)_$$*.log
-endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(mode))))
+eco-sources: $(ECO_SRC)/patched
 
-handoff: finish $(HANDOFF)/$(TOP).lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/model_$(mode).sdc) \
-	$(HANDOFF_SPEF) $(HANDOFF_MODELS)
-	@ls $(HANDOFF)
+# synthesis of the patched RTL
+# The 1.0 RTL is synthesized once more, only to record how its operators
+# were built, and must give the 1.0 netlist again. The patched RTL is then
+# synthesized with those choices, so that the logic the change leaves alone
+# stays close to the 1.0 netlist.
+$(ECO_BUILD)/reference/1_synth.v: $(BUILD)/1_synth.v tools/synth_eco.tcl
+	mkdir -p $(ECO_BUILD)/logs
+	$(call eco_synthesize,$(ECO_BUILD)/reference,-,$(RTL)) > $(ECO_BUILD)/logs/1_synth_reference.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/logs/1_synth_reference.log; exit 1; }
+	cmp $@ $(BUILD)/1_synth.v
+
+$(ECO_BUILD)/1_synth.sum: $(ECO_SRC)/patched FORCE
+	@$(STAMP) $@ $(ECO_RTL) $(wildcard rtl/*.vh) tools/synth.tcl tools/synth_eco.tcl $(FLOW_COMMON)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.sum $(ECO_BUILD)/reference/1_synth.v
+	$(call eco_synthesize,$(ECO_BUILD),$(ECO_BUILD)/reference/reports/synth_choices.txt,$(ECO_RTL)) \
+		> $(ECO_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/synth.txt
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# the patch
+# The two netlists are compared with the new registers cut out, which lists
+# the registers whose next state changed. Their new fan-in cones and the new
+# registers make the patch, which reuses every 1.0 net whose cone is built
+# the same way. 1_patched.v is the 1.0 netlist with the patch applied.
+ECO_DIFF := $(ECO_BUILD)/diff
+
+$(ECO_DIFF)/changed.txt: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v flow/eco_patch.py tools/eq_changes.py
+	rm -rf $(ECO_DIFF)
+	mkdir -p $(ECO_DIFF)/in
+	python3 flow/eco_patch.py cut $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_DIFF)/in
+	$(call eco_changes,$(ECO_DIFF))
+	@echo "eco: $$(wc -l < $@) registers changed"
+
+$(ECO_BUILD)/eco_patch.txt: $(ECO_DIFF)/changed.txt $(BUILD)/final.def
+	python3 flow/eco_patch.py patch $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $< $(BUILD)/final.def \
+		$@ $(ECO_BUILD)/1_patched.v
+
+$(ECO_BUILD)/1_patched.v: $(ECO_BUILD)/eco_patch.txt ;
+
+# the ECO stage on a copy of the 1.0 routed database
+# The rebuilt 1.0 layout must be the one that was handed off, byte for byte.
+$(ECO_BUILD)/0_release_1.0.odb: $(BUILD)/final.odb $(BUILD)/final.def eco/release_1.0.sha256
+	sha256sum --quiet -c eco/release_1.0.sha256
+	mkdir -p $(ECO_BUILD)
+	cp $< $@
+
+$(ECO_BUILD)/8_eco_route.sum: $(ECO_BUILD)/0_release_1.0.odb $(ECO_BUILD)/eco_patch.txt FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/0_release_1.0.odb $(ECO_BUILD)/eco_patch.txt flow/offset_eco.tcl \
+		flow/polar_tx_eco.cfg.tcl flow/clock_nets.tcl $(FLOW_ECO_TOOL_OPTIONS) $(LATE_COMMON) $(FLOW_COMMON)
+
+$(ECO_BUILD)/8_eco_route.odb: $(ECO_BUILD)/8_eco_route.sum
+	FLOW_BUILD=$(ECO_BUILD) $(LAYOUT) flow/offset_eco.tcl > $(ECO_BUILD)/logs/8_eco_route.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/logs/8_eco_route.log; exit 1; }
+	@grep "^eco:" $(ECO_BUILD)/logs/8_eco_route.log
+	@head -6 $(ECO_BUILD)/reports/8_eco_route_timing.txt
+
+eco-route: $(ECO_BUILD)/8_eco_route.odb
+
+# Every clock sink of 1.0 keeps its insertion, compared before fill in both
+# modes at SS and FF.
+ECO_CLOCK_PARTS := func_SS func_FF shift_SS shift_FF
+ECO_SINKS := $(ECO_BUILD)/clock_sinks
+
+$(ECO_BUILD)/reports/clock_sinks.txt: $(ECO_BUILD)/8_eco_route.odb flow/clock_compare.tcl scripts/clock_report.tcl \
+		scripts/load_timing.tcl
+	rm -rf $(ECO_SINKS)
+	@for layout in release_1.0:$(BUILD)/final.odb eco:$(ECO_BUILD)/8_eco_route.odb; do \
+		folder=$(ECO_SINKS)/$${layout%%:*}; mkdir -p $$folder; \
+		for part in $(ECO_CLOCK_PARTS); do \
+			TIMING_DB=$${layout#*:} TIMING_MODE=$${part%_*} TIMING_CORNER=$${part#*_} CLOCK_PART=$$folder/$$part.txt \
+				$(LAYOUT) scripts/clock_report.tcl > $$folder/$$part.log 2>&1 \
+				|| { echo "$$folder/$$part stopped"; tail -3 $$folder/$$part.log; exit 1; }; \
+		done; \
+	done
+	$(TCLSH) flow/clock_compare.tcl $(ECO_SINKS)/release_1.0 $(ECO_SINKS)/eco $(subst $() ,$(comma),$(ECO_CLOCK_PARTS)) \
+		$(ECO_BUILD)/reports/eco_leaf_sinks.txt $@
+
+# fill and the final database
+$(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/8_eco_route.odb $(ECO_BUILD)/reports/clock_sinks.txt flow/offset_eco_fill.tcl
+	FLOW_BUILD=$(ECO_BUILD) $(LAYOUT) flow/offset_eco_fill.tcl > $(ECO_BUILD)/logs/8_eco.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/logs/8_eco.log; exit 1; }
+	@head -6 $(ECO_BUILD)/reports/8_eco_timing.txt
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def: $(ECO_BUILD)/8_eco.odb ;
+$(eval $(call layout_views,$(ECO_BUILD),$(ECO_BUILD)/8_eco.odb))
+
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final.png
+
+eco-handoff: $(call handoff_views,$(ECO_BUILD))
+	@ls $(ECO_BUILD)/handoff
 
 # sign-off
 # The project's own measurements run after the sign-off command. Each entry
@@ -190,13 +311,36 @@ own-checks:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Every level is built again from nothing, through the ECO to GDS and the
-# hand-off views, before the whole sign-off run.
+# The project's own checks on the ECO layout, each into a folder and report
+# of its own. The failing twins run on the 1.0 layout only.
+ECO_OWN_CHECKS := $(OWN_CHECK_TARGETS)
+ECO_OWN := OWN_DB=$(ECO_BUILD)/final.odb OWN_OUT=build/own_checks_eco RESET_RTL="$(ECO_RTL)" \
+	CROSSING_RST=runs/crossing_report_eco.rst MODEL_VIEWS=$(ECO_BUILD)/handoff \
+	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_eco
+
+eco-own-checks: $(ECO_BUILD)/final.odb
+	@failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+		echo "== $$check, ECO layout"; \
+		$(MAKE) --no-print-directory $(ECO_OWN) $$check || { failed=$$((failed + 1)); echo "== $$check failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+eco-equivalence: $(ECO_EQ_DIR)/pass
+
+# Both releases are built again from nothing: 1.0 through its ECO stage to
+# GDS and the hand-off views, then the 1.1 ECO on the 1.0 layout. Each gets
+# the whole sign-off run and the project's own checks, and a failure of
+# either fails the target.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) --no-print-directory handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || exit 1; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 slack: $(BUILD)/final.def
@@ -235,12 +379,16 @@ check-floorplan-fails: $(BUILD)/3_global_place.def
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(TOP)_bench
 
+# the 1.1 testbench on the patched RTL
+eco-bench: $(ECO_SRC)/patched
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TOP)_eco_bench
+
 # layout picture
 picture: $(BUILD)/4_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/reports/4_place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_picture.tcl
 
-CI_STEPS := bench ci-flow check-floorplan check-floorplan-fails equivalence early
+CI_STEPS := bench eco-bench ci-flow check-floorplan check-floorplan-fails equivalence early
 
 ci:
 	@passed=0; failed=0; \
@@ -253,5 +401,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
+	rm -rf $(BUILD) $(ECO_BUILD) build/own_checks build/own_checks_eco $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
 		$(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(TOP)_slack
