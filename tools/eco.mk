@@ -66,3 +66,6 @@ $(ECO_EQ_DIR)/pass: $(ECO_BUILD)/final.odb $(ECO_BUILD)/1_synth.v $(BUILD)/1_syn
 	cd $$(realpath $(ECO_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -5 run.log; exit $$status
 	touch $@
+
+# steps of the layout tool's own in the ECO stage
+export FLOW_ECO_TOOL_OPTIONS := tools/eco_options.tcl
