@@ -31,18 +31,20 @@ define eco_changes
 	python3 tools/eq_changes.py $(1)/report.json > $(1)/changed.txt
 endef
 
-# equivalence of the ECO layout's netlist with the patched RTL
-# As the check of the CI flow, with the stages of both syntheses as hints,
-# since the layout holds the 1.0 logic and the patched cones side by side.
+# equivalence of the ECO's synthesized netlist with the patched RTL
+# 1_patched.v is the 1.0 netlist with the patch applied, and sign-off proves
+# the ECO layout equal to it. It is proved against the patched RTL as the
+# check of the CI flow is, with the stages of both syntheses as hints and
+# the scan outputs made inner nets.
 ECO_EQ_DIR = $(ECO_BUILD)/eqcheck
 
-$(ECO_EQ_DIR)/pass: $(ECO_BUILD)/final.odb $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v tools/eq_netlist.tcl
+$(ECO_EQ_DIR)/pass: $(ECO_BUILD)/1_patched.v $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v
 	rm -rf $(ECO_EQ_DIR)
 	mkdir -p $(ECO_EQ_DIR)/in
 	gatesyn ref --top $(TOP) -I rtl $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 		--findings $(ECO_EQ_DIR)/in/ref.findings -o $(ECO_EQ_DIR)/in/ref.v $(ECO_RTL) > $(ECO_EQ_DIR)/ref.log 2>&1
-	EQ_DB=$(ECO_BUILD)/final.odb EQ_NETLIST=$(ECO_EQ_DIR)/in/net.v $(LAYOUT) tools/eq_netlist.tcl \
-		> $(ECO_EQ_DIR)/netlist.log 2>&1
+	sed -e 's/, scan_out);$$/);/' -e 's/^  output \[7:0\] scan_out;$$/  wire [7:0] scan_out;/' \
+		$(ECO_BUILD)/1_patched.v > $(ECO_EQ_DIR)/in/net.v
 	cp -r $(BUILD)/synth_stages $(ECO_EQ_DIR)/in/stages_1.0
 	cp -r $(ECO_BUILD)/synth_stages $(ECO_EQ_DIR)/in/stages_1.1
 	{ echo "input_paths:"; \
@@ -63,8 +65,9 @@ $(ECO_EQ_DIR)/pass: $(ECO_BUILD)/final.odb $(ECO_BUILD)/1_synth.v $(BUILD)/1_syn
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
 	} > $(ECO_EQ_DIR)/job.yaml
+	grep -q "^  wire \[7:0\] scan_out;" $(ECO_EQ_DIR)/in/net.v
 	cd $$(realpath $(ECO_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-		tail -5 run.log; exit $$status
+		tail -2 run.log; exit $$status
 	touch $@
 
 # steps of the layout tool's own in the ECO stage
