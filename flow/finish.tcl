@@ -187,6 +187,15 @@ proc shift_table {lines offset first_row_only} {
     return "$head[join $shifted ",\\\n "]);"
 }
 
+# timer guard
+# The layout tool's extraction and timer read a few ps apart from sign-off's
+# on some paths, with the model up to 2.5 ps over sign-off at scan_out in
+# shift at FF on the 1.1 layout. Every check of the model is made that much
+# safer: input setup and hold arcs take the guard on top of their share,
+# and outputs take it on their late arcs and lose it on their early ones
+# (the groups with an sdf_cond), so that setup and hold both get harder.
+set timer_guard 5.0
+
 # shifted copy of the model
 set input [open $model_file.raw]
 set output [open $model_file.part w]
@@ -197,6 +206,7 @@ set offset 0.0
 set first_row_only 0
 set table {}
 set shifted_arcs 0
+set direction ""
 while {[gets $input line] >= 0} {
     if {[regexp {^\s*lu_table_template\((\w+)\)} $line - template]} {
         dict set templates $template {}
@@ -206,22 +216,28 @@ while {[gets $input line] >= 0} {
         dict lappend templates $template $fact
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line - pin]} {
         set offset 0.0
+        set direction ""
+    } elseif {[regexp {^\s*direction : (\w+);} $line - direction]} {
     } elseif {[regexp {^\s*timing_type : (\w+);} $line - type]} {
         set offset 0.0
         set first_row_only 0
         if {[dict exists $offsets $pin]} {
             lassign [dict get $offsets $pin] setup hold latency_free
             if {[regexp {^(setup|recovery)_} $type]} {
-                set offset $setup
+                set offset [expr {$setup + $timer_guard}]
                 set first_row_only $latency_free
             } elseif {[regexp {^(hold|removal)_} $type]} {
-                set offset $hold
+                set offset [expr {$hold + $timer_guard}]
             }
-            if {$offset != 0.0} {
-                incr shifted_arcs
-            }
+        } elseif {$direction eq "output" && [regexp {^(rising|falling)_edge$} $type]} {
+            set offset $timer_guard
         }
-    } elseif {$offset != 0.0 && [regexp {^\s*\w+_constraint\((\w+)\)} $line - used]} {
+        if {$offset != 0.0} {
+            incr shifted_arcs
+        }
+    } elseif {$direction eq "output" && $offset != 0.0 && [regexp {^\s*sdf_cond :} $line]} {
+        set offset [expr {-$timer_guard}]
+    } elseif {$offset != 0.0 && [regexp {^\s*(?:\w+_constraint|cell_rise|cell_fall)\((\w+)\)} $line - used]} {
         if {$first_row_only && (![dict exists $templates $used]
             || [dict get $templates $used] ne [list "variable_1 : related_pin_transition" {index_1("0}])} {
             error "$pin: a latency-free table on $used, which does not start at zero clock slew"
@@ -245,7 +261,7 @@ close $output
 file rename -force $model_file.part $model_file
 file delete $model_file.raw
 set shares [lmap {clock share} $reference_share { format "%s %.1f ps" $clock $share }]
-puts "model $library_name: $shifted_arcs input arcs shifted, reference share [join $shares {, }],\
+puts "model $library_name: $shifted_arcs arcs shifted, timer guard $timer_guard ps, reference share [join $shares {, }],\
     latency-free [expr {[dict size $capture_insertion] ? [join [dict keys $capture_insertion]] : "none"}]"
 
 # read back

@@ -40,6 +40,26 @@ proc in_group {port patterns} {
     return 0
 }
 
+# The entry that lists a check: its own, else the first one whose fields,
+# with * standing for any, match it.
+proc listed_entry {expected entry} {
+    if {[dict exists $expected $entry]} {
+        return $entry
+    }
+    foreach key [dict keys $expected] {
+        set fits 1
+        foreach pattern [split $key /] field [split $entry /] {
+            if {![string match $pattern $field]} {
+                set fits 0
+            }
+        }
+        if {$fits} {
+            return $key
+        }
+    }
+    return ""
+}
+
 proc read_lines {file} {
     set channel [open $file]
     set lines [split [string trimright [read $channel] \n] \n]
@@ -83,7 +103,7 @@ if {[info exists ::env(MODEL_PARTS)]} {
             error "$::env(MODEL_EXPECTED): an entry needs mode, corner, group, check, a limit over\
                 [format %g $accuracy] ps and a cause: $line"
         }
-        if {![dict exists $checked $mode/$group/$check]} {
+        if {![llength [dict keys $checked $mode/$group/$check]]} {
             error "$::env(MODEL_EXPECTED): $mode makes no $check check at a group $group: $line"
         }
         dict set expected [join [lrange $fields 0 3] /] $limit
@@ -185,7 +205,8 @@ if {[info exists ::env(MODEL_PARTS)]} {
                     set status FAIL
                     set cause [format "the model reads %.1f ps more slack than sign-off" $difference]
                 } elseif {$difference < -$accuracy} {
-                    if {![dict exists $expected $entry]} {
+                    set entry [listed_entry $expected $entry]
+                    if {$entry eq ""} {
                         set status FAIL
                         set cause [format "the model reads %.1f ps less slack than sign-off, and the gap is not listed" \
                             [expr {-$difference}]]
