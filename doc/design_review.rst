@@ -477,4 +477,5 @@ extension, and that ``dco_fword`` stays 0 while ``dco_valid`` is 0.
        specification uses floor((x + 32) / 64)
      - minor
      - the interface uses the specification's form
-     - model unit tests at ties
+     - the model computes floor((x + 32) / 64), and every testbench case
+       compares the frequency words bit for bit with it

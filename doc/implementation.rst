@@ -560,3 +560,117 @@ mean arrival in R3, so the budgets hold at the registers as they stand. The
 worst output setup slack was 361.9 ps (``pa_code[10]`` at SS). The worst
 setup path in R3 runs through the CORDIC iterations, with 73.4 ps to spare
 at SS.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 (*polar_tx specification*, section Release 1.1) is built as a
+functional ECO on the 1.0 routed database, the way a late change to a
+handed-off block is built. The 1.0 RTL, testbench, model and layout scripts
+are unchanged, so ``make`` still rebuilds the 1.0 database, and ``make
+eco-handoff`` builds the ECO in ``build/polar_tx_eco/``.
+
+Patch
+-----
+
+The RTL, model and testbench changes are the patches in ``eco/``, which make
+applies to copies in ``build/polar_tx_eco/src/``. The patched RTL is
+synthesized with the same script, once the 1.0 RTL has been synthesized
+again (it must give the 1.0 netlist byte for byte) to record how its
+operators were built, so that the new netlist builds them alike. The
+mapping of plain logic still differs all over the netlist, so the netlists
+are not compared as text. They are compared by an equivalence run, with the
+48 new registers taken out and their outputs made inputs, so that every
+other register pairs by name. It lists the 43 registers whose next state
+changed: ``s_axi_rdata[15:0]`` (the new read-back and the ID bits),
+``s_axi_rresp[1]``, ``s_axi_bresp[1]``, ``set_pending`` (the new address)
+and ``u_phase.fword[23:0]``.
+
+``flow/eco_patch.py`` then copies the new fan-in cone of each changed
+register and new register, up to registers, ports and constants, and stops
+wherever a net's cone is built exactly as in the 1.0 netlist and its driver
+is still in the 1.0 layout with the same function. Such a net is reused::
+
+    eco patch: 43 endpoints changed, 48 new registers, 385 new cells, 178 nets reused
+
+The same patch applied to the 1.0 netlist gives ``1_patched.v``, the ECO's
+synthesized netlist for sign-off. The ECO layout's netlist is proved
+against the patched RTL at the end (``make eco-equivalence``).
+
+Layout
+------
+
+``flow/offset_eco.tcl`` starts from a copy of the 1.0 ``final.odb``, after
+checking the rebuilt 1.0 DEF and database against the checksums of the
+handed-off layout (``eco/release_1.0.sha256``). In order:
+
+* Fill is taken out and the patch is applied: the new cells, the new
+  registers as their SDFH twins, and the 43 endpoints reconnected. Cells
+  left without readers are removed, back to registers and macros (168 in
+  run R14, gates and repair buffers of the old cones).
+* Each new cell starts at the mean place of the cells it connects to. Each
+  new register takes the leaf net of a sibling, a 1.0 register on the same
+  clock in the synthesized netlist, the one nearest to where its logic puts
+  it on a leaf that has room, and starts at that sibling's place. A leaf
+  takes new sinks up to a third of its pins, because the register-file gate
+  drives 47 flops on four leaves and takes 16 new ones. No clock gate or
+  clock buffer is added.
+* The rows under every clock wire on M2 are closed while the new cells are
+  legalized, with every 1.0 cell locked. Flops, full adders and some XOR
+  cells have pins or obstructions on M2, and in R11 a new full adder under a
+  clock wire made the router move that wire.
+* The new flops join the shortest scan chain of their clock domain, 32 aclk
+  flops in chain 0 and four clk_half flops in each of chains 1 to 4. Every
+  clk_half chain already held 246 or 247 flops, so the longest chain grows
+  from 247 to 251, the least that 16 new clk_half flops allow. The link from
+  the last new flop back into the chain gets a buffer, because its two flops
+  hang on different leaves and it kept only 7 ps of hold at FF in R11.
+* Repair works on the new logic only: every 1.0 cell, every net that the
+  patch did not touch and every clock net is held.
+* Incremental global routing, then detailed routing with every clock net
+  that has no new sink marked fixed, so that it keeps its wires and its
+  non-default spacing. Each clock net's wire is compared with 1.0 after the
+  route, code by code. In R14 187 were kept exactly and 12 leaf nets took
+  new sinks.
+* Every 1.0 clock sink's insertion is compared with 1.0 before fill, in both
+  modes at SS and FF, then fill goes back in.
+
+Limits of the change
+--------------------
+
+The ECO's sign-off configuration (``signoff/polar_tx_eco.toml``) keeps
+ports, pins, their order, the outline, the placement of every cell outside
+the change and the clock tree, against the 1.0 DEF. Its exceptions are the
+168 removed cells and the 48 new sinks. Its goals bound the size of the
+change from the patch of 433 cells (48 registers, 385 gates) for 43
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+     - R14
+   * - cells_added
+     - 650
+     - the patch and up to one repair buffer for every two of its cells
+     - 617
+   * - cells_removed
+     - 372
+     - the cells of the 43 changed registers' cones in the 1.0 netlist
+     - 168
+   * - cells_resized, cells_moved
+     - 0
+     - every 1.0 cell is held
+     - 0, 0
+   * - nets_rerouted
+     - 1,300
+     - two nets for every cell that may be added
+     - 1,126
+
+The clock sink comparison allows 5 ps on a leaf without new sinks and 10 ps
+on one that took some. The wiring of the clock nets is kept exactly, but
+new wires beside them add coupling, which moved sinks on untouched leaves by
+up to 3.2 ps in R13. The caps and skew limits are judged on the ECO layout
+by the clock report, like on 1.0.

@@ -11,20 +11,63 @@ instances may share ``clk_tx`` and ``tx_rst_n`` with their chain's front
 end, serializer and DCO interface, but each chain needs its own reset
 release rule (see Reset sequence).
 
-Release 1.0 is signed off by run R8 (``make signoff`` from a clean build at
-commit 9a2cb1d), and every figure below comes from that run unless it says
-otherwise. The release run R9 rebuilt the same layout at the release commit
-with the same figures. Both are recorded in the run records (*polar_tx
+Release 1.1 is the current release. It adds the FREQ_OFFSET setting and
+ships timing models that never read more slack than the block's sign-off,
+and it is the 1.0 layout with a functional ECO (section Release 1.1 below).
+Its figures come from run R15 (``make signoff`` from a clean build), and the
+section Release 1.1 says which of the 1.0 figures below it changed. Release
+1.0 was signed off by run R8 (``make signoff`` from a clean build at commit
+9a2cb1d), and the figures of the other sections come from that run unless
+they say otherwise. The runs are recorded in the run records (*polar_tx
 runs*). Figures marked as estimates rest on the typical-only views of the
 SRAM macros. The ports and registers are specified in the interface
 document (*polar_tx interface*), and the layout in the implementation notes
 (*polar_tx implementation*).
 
+Release 1.1
+===========
+
+What changes for the top:
+
+* The register FREQ_OFFSET at 0x01C (RW, reset 0, bits [15:0], a
+  two's-complement offset of 2^-24 turn per sample, about 33 Hz) is added
+  to every frequency word before its saturation. It travels with the
+  settings transfer like PHASE_GAIN, and the two take effect on the same
+  ``dco_fword`` word. Firmware that changes both on one word writes them
+  while SYNC_BUSY is 1 (*polar_tx interface*, section Settings in use).
+* ID reads 0x50540002. ID[15:0] counts register map revisions, 1 in release
+  1.0 and 2 in 1.1.
+* No port, pin, clock, mode, memory, reset rule, latency or throughput
+  changes. ``s_axi_wdata[31:16]``, ``s_axi_wstrb[3:2]`` and the two low
+  address bits stay unread and have no arc in the models.
+* The views are written from the ECO database by ``make eco-handoff`` into
+  ``build/polar_tx_eco/handoff/``, with the GDS in
+  ``build/polar_tx_eco/final.gds``. They have the same names as those of
+  1.0, and the abstract has the same pins.
+* The timing models are safe against sign-off: every input arc carries half
+  the early-to-late spread of the clock at the register its budget counts
+  from, and a 5 ps guard, and every output carries the guard on its late arc
+  and loses it on its early one (section Timing models and boundary
+  constraints). A path that closed on the 1.0 models by less than that may
+  now miss.
+* The boundary constraints bound ``aresetn`` and, in functional mode, the
+  scan chain ends without clock latency and without a hold check, as our
+  sign-off does, and the models' arcs for these ports are written for that.
+* Scan chains 0 to 4 hold 230, 251, 251, 251 and 250 flops, in place of 198,
+  247, 247, 247 and 246. Chains 5 to 7 are unchanged, and every chain keeps
+  its inversion: chains 1, 2, 3 and 6 invert, the others do not.
+* The clock trees keep every 1.0 cell and wire, and 48 new flops hang on 12
+  of their leaf nets. The latest sinks with the 5% late derate at SS moved
+  from 343.6 to 344.1 ps (clk_tx), 403.0 to 405.2 ps (clk_half) and 376.0 to
+  376.1 ps (clk_qtr), against caps of 350 and 420 ps (R14).
+
 Views
 =====
 
-``make handoff`` builds the layout through the ECO stage and writes every
-view from the final database into ``build/polar_tx/handoff/``. Each timing
+``make handoff`` builds the 1.0 layout through its ECO stage and writes
+every view from the final database into ``build/polar_tx/handoff/``, and
+``make eco-handoff`` does the same for release 1.1 from the ECO database
+into ``build/polar_tx_eco/handoff/``. Each timing
 model is written in a session of its own, one mode at one corner, from the
 mode's constraints without the ``set_driving_cell`` lines, and is read back
 to see that every port group has an arc. A single view can be built by

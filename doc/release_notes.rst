@@ -2,6 +2,73 @@
 polar_tx release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 adds the FREQ_OFFSET setting, through which the transceiver
+applies its carrier frequency correction in the modulator, and ships timing
+models that never read more slack than the block's own sign-off. It was
+built as a functional ECO on the 1.0 routed layout (*polar_tx
+implementation*, section Release 1.1 ECO). The review findings behind it are
+M1, E1 to E6 and S1 to S9 (*polar_tx design review*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - FREQ_OFFSET at 0x01C: RW, reset 0, bits [15:0], a two's-complement
+       offset of 2^-24 turn per sample added to every frequency word before
+       its saturation. It reaches the clk_half side with the settings
+       transfer, and the shadow loads two cycles after the gain, so both
+       take effect on the same ``dco_fword`` word (``eco/rtl.patch``)
+     - the transceiver's frequency error correction is applied in the
+       modulator. The field is 16 bits because ``s_axi_wdata[31:16]`` and
+       ``s_axi_wstrb[3:2]`` are unread in 1.0 (E1), and the two-cycle load
+       keeps gain and offset on one word (E2)
+   * - The sum of the rounded product and the offset is 27 bits wide and
+       saturates on its top bits
+     - at full gain the rounded product alone spans 26 bits, and a 26-bit
+       sum would saturate to the wrong end (E3)
+   * - ID reads 0x50540002. ID[15:0] counts the revisions of the register
+       map
+     - firmware can tell the releases apart and knows when FREQ_OFFSET
+       exists
+   * - The 1.1 layout is the 1.0 layout with the patch: 617 cells added (433
+       of the patch, the rest repair buffers), 168 removed, no 1.0 cell
+       moved or resized, every clock net without new sinks kept wire for
+       wire, 48 new sinks on 12 leaf nets of the 1.0 tree (run R14)
+     - a late change to a handed-off block keeps everything outside the
+       change
+   * - Scan chains 0 to 4 are longer: 230, 251, 251, 251 and 250 flops, in
+       place of 198, 247, 247, 247 and 246. Chains 5 to 7 are unchanged, and
+       no chain changes its inversion
+     - the 48 new flops join the shortest chains of their own clock domain
+       (S7)
+   * - Every timing model's input setup and hold arcs carry half the
+       early-to-late spread at the reference register of their budget, and
+       a 5 ps guard. Outputs carry the guard on their late arcs and lose it
+       on their early ones. ``aresetn`` and the scan inputs in func have
+       latency-free setup arcs, and the boundary constraints bound them as
+       our sign-off does. The shares are 27.4, 19.5 and 15.2 ps on clk_tx,
+       25.8, 18.5 and 14.5 ps on clk_qtr and 23.2, 16.8 and 13.2 ps on aclk
+       at SS, TT and FF, and 27.1, 19.3 and 15.2 ps on scan_clk
+     - M1 and E5: the 1.0 models read up to 28 ps more input slack than
+       sign-off. A top path that closed on the 1.0 models by less than the
+       share and the guard may now show a miss (S8)
+   * - The model check fails any port group at which a model reads more
+       than 1 ps over sign-off, in both modes at SS, TT and FF
+     - M1, E5
+   * - The project's own checks run on each layout into a folder of their
+       own, and the ECO's crossing report is a report of its own
+     - E6
+
+Release 1.0 is unchanged: ``make`` rebuilds its database byte for byte,
+which the ECO checks against the handed-off checksums before it starts.
+Only the view writer and the model check changed for it, so its views
+are now written the 1.1 way.
+
+
 Release 1.0
 ===========
 
