@@ -343,9 +343,10 @@ and the 1.0 design, and who found E1 to E6.
      - serious
      - a 16-bit field in the low half, sign-extended, and no unread port
        becomes read
-     - testbench case with negative offsets written with the upper data bits
-       at 0; the structure check of the ECO with the 1.0 list of unread
-       inputs
+     - ``axi_errors`` (negative offsets and both ends written with the
+       upper data bits at 0 and read back) and ``envelope`` (-256 compared
+       with the model); the structure check of the ECO with the 1.0 list of
+       unread inputs
    * - E2
      - the offset is read two stages after the gain, and a transfer that
        changes both gave two words with the new offset and the old gain
@@ -353,16 +354,17 @@ and the 1.0 design, and who found E1 to E6.
      - minor
      - the offset shadow loads two cycles after the gain shadow, so both
        take effect on the same word, which the specification gives
-     - testbench case that changes gain and offset in one transfer in
-       mid-traffic, compared word by word with the model
+     - ``delays``: gain and offset changed in one transfer in mid-traffic,
+       every word compared with the model's old or new pair
    * - E3
      - a 26-bit sum wraps at full gain: delta = +32767, PHASE_GAIN = 0xFFFF
        and a positive offset saturate to 0x800000, and the mirror case to
        0x7FFFFF
      - minor
      - the sum is 27 bits and saturates on its top bits
-     - model unit tests; testbench case with delta = +32767 and -32768 at
-       full gain and the offset at both ends
+     - model unit tests; ``envelope`` with delta = +32767 and -32768 at
+       full gain and the offset at each end (cases ``offset_high`` and
+       ``offset_low``)
    * - E4
      - the ECO route moves clock wiring it was not asked to touch, and about
        15 um of detour on a trunk costs the 6.4 ps left to the clk_tx cap
@@ -414,15 +416,16 @@ extension, and that ``dco_fword`` stays 0 while ``dco_valid`` is 0.
      - the interface gives the rule in port terms: old settings on every
        word up to the write response, new ones on every word after a STATUS
        read with SYNC_BUSY at 0, one switch between
-     - the testbench case of E2 checks the bounds and the single switch
+     - ``delays`` checks the single switch between the writes and the read of
+       SYNC_BUSY at 0
    * - S2
      - a bus reset between L and L+2 could clear the held copy before the
        offset shadow loads it
      - minor
      - no change: the held set has no reset and changes only when a
        transfer starts, which the specification now says
-     - testbench case with a bus reset in several cycles of a transfer that
-       carries a new offset
+     - ``reset_axi``: a bus reset 0 to 16 aclk cycles into a FREQ_OFFSET
+       write in traffic, then the resend compared with the model
    * - S3
      - each write to an idle link starts its own transfer, so firmware
        writing PHASE_GAIN and then FREQ_OFFSET gets a few words with the
@@ -431,7 +434,7 @@ extension, and that ``dco_fword`` stays 0 while ``dco_valid`` is 0.
      - documented in the interface, with the way to send both in one
        transfer (write both while SYNC_BUSY is 1); a bit that holds
        transfers would change the register map and is not added
-     - the testbench case of E2 sends both in one transfer that way
+     - ``delays`` sends both in one transfer that way
    * - S4
      - a new register-file clock gate, or the offset shadow on the datapath
        gate, breaks the frozen clock tree or loses the load at L+2 after a
@@ -441,9 +444,9 @@ extension, and that ``dco_fword`` stays 0 while ``dco_valid`` is 0.
        PHASE_GAIN with its own write decode, the held copy hangs on the
        aclk tree and the shadow on the ungated clk_half tree, each on the
        leaf of a sibling register
-     - the ECO's frozen clock tree (48 sinks added, no cell); testbench
-       cases with an offset set across transmission off and on and across
-       a transmit reset
+     - the ECO's frozen clock tree (48 sinks added, no cell); ``tx_toggle``
+       with an offset set across transmission off and on, and the resend
+       after a bus reset in ``reset_axi``
    * - S5
      - the ECO had no repair step, and the insertion comparison no
        tolerance

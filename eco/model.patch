@@ -1,6 +1,6 @@
 diff -ru a/model/make_vectors.py b/model/make_vectors.py
 --- a/model/make_vectors.py	2026-12-24 03:16:18.653057994 +0000
-+++ b/model/make_vectors.py	2026-12-24 03:17:57.674298901 +0000
++++ b/model/make_vectors.py	2026-12-24 04:45:03.390612095 +0000
 @@ -89,9 +89,50 @@
      return samples
  
@@ -78,8 +78,8 @@ diff -ru a/model/make_vectors.py b/model/make_vectors.py
  
  
 +def check_offset_rails(name, result, registers):
-+    """A case at full gain must reach both rails from the extreme deltas."""
-+    if registers["PHASE_GAIN"] != 0xFFFF:
++    """An offset case at full gain must reach both rails from the extreme deltas."""
++    if registers.get("FREQ_OFFSET") is None or registers["PHASE_GAIN"] != 0xFFFF:
 +        return
 +    previous = 0
 +    found = set()

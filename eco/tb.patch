@@ -1,6 +1,6 @@
 diff -ru a/tb/polar_tx_tb.sv b/tb/polar_tx_tb.sv
 --- a/tb/polar_tx_tb.sv	2026-12-24 03:16:18.653345632 +0000
-+++ b/tb/polar_tx_tb.sv	2026-12-24 03:59:14.732292096 +0000
++++ b/tb/polar_tx_tb.sv	2026-12-24 04:54:06.170831855 +0000
 @@ -11,15 +11,21 @@
    localparam logic [11:0] ADDR_ENV_GAIN    = 12'h010;
    localparam logic [11:0] ADDR_PHASE_GAIN  = 12'h014;
@@ -557,10 +557,17 @@ diff -ru a/tb/polar_tx_tb.sv b/tb/polar_tx_tb.sv
  
      // Byte strobes
      write_register(ADDR_ENV_GAIN, ENV_GAIN_RESET);
-@@ -2156,9 +2501,23 @@
+@@ -2156,9 +2501,30 @@
      check_register(ADDR_ENV_GAIN, 32'h5634);
      write_expect(ADDR_CTRL, 32'h0000_0001, 4'b0010, OKAY);
      check_register(ADDR_CTRL, 32'h0);
++    write_register(ADDR_PHASE_GAIN, PHASE_GAIN_RESET);
++    write_expect(ADDR_PHASE_GAIN, 32'h0000_A5C3, 4'b0001, OKAY);
++    check_register(ADDR_PHASE_GAIN, 32'h40C3);
++    write_expect(ADDR_PHASE_GAIN, 32'h0000_5AFF, 4'b0010, OKAY);
++    check_register(ADDR_PHASE_GAIN, 32'h5AC3);
++    write_expect(ADDR_PHASE_GAIN, 32'hFFFF_FFFF, 4'b1100, OKAY);
++    check_register(ADDR_PHASE_GAIN, 32'h5AC3);
 +    write_register(ADDR_FREQ_OFFSET, 32'h0);
 +    write_expect(ADDR_FREQ_OFFSET, 32'hFFFF_1234, 4'b0001, OKAY);
 +    check_register(ADDR_FREQ_OFFSET, 32'h0034);
@@ -581,7 +588,7 @@ diff -ru a/tb/polar_tx_tb.sv b/tb/polar_tx_tb.sv
      write_expect(ADDR_AMP_DELAY | 12'h2, 32'h15, 4'hF, OKAY);
      check_register(ADDR_AMP_DELAY, 32'h15);
  
-@@ -2177,6 +2536,13 @@
+@@ -2177,6 +2543,13 @@
      if (read_data !== 32'h0F0F) begin
        fail($sformatf("write and read of PHASE_GAIN together: read %h", read_data));
      end
@@ -595,7 +602,7 @@ diff -ru a/tb/polar_tx_tb.sv b/tb/polar_tx_tb.sv
  
      // Address and data on different cycles, and held responses
      axi_write_full(ADDR_PHASE_DELAY, 32'h11, 4'hF, 0, 3, 2, write_response, write_done);
-@@ -2273,6 +2639,32 @@
+@@ -2273,6 +2646,32 @@
      start_stream(FRONT_STREAM, 0, SHORT_WORDS);
      wait_compare(SHORT_WORDS * 9 + 2000);
      wait_stream_done();
