@@ -275,16 +275,41 @@ setup), where our sign-off charges 108.5 ps on ``fe_*`` and 54.3 ps on
 ``dco_*``, so the top should add that difference itself. The file is not
 for shift mode, where every port is timed on ``scan_clk`` in one cycle.
 
-The project's model check (``make model-check``) times each model at SS
-and FF in a small top with one instance, the neighbours at the port budgets
-and the boundary constraints above, and compares the worst slack of each
-port group with the sign-off run on the full layout. In R8 the outputs and
-the two multicycle groups agree within 9.0 ps in every part. The inputs read
-up to 27.6 ps more slack in the model, because sign-off derates the capture
-register's clock path against the neighbour's reference, and the model hides
-that path. The top should keep that margin on inputs. ``aresetn`` is bounded
-without clock latency in our constraints, so the model, whose arc contains
-the aclk insertion, reads more slack there. Model minus sign-off, in ps:
+The models of release 1.1 are written so that a top that closes on them
+also closes where the block's own sign-off looks. Sign-off counts each input
+budget from the derated clock arrival at a reference register, late for
+setup and early for hold, and a top counts it from the mean arrival, so
+every input setup and hold arc carries half that register's early-to-late
+spread (27.4, 19.5 and 15.2 ps on clk_tx, 25.8, 18.5 and 14.5 ps on clk_qtr
+and 23.2, 16.8 and 13.2 ps on aclk at SS, TT and FF, and 27.1, 19.3 and
+15.2 ps on scan_clk). Every check then takes a 5 ps guard, because the
+layout tool's extraction and timer read up to 2.5 ps apart from sign-off on
+some paths: inputs on their setup and hold arcs, and outputs on their late
+arcs, which lose it on their early ones. ``aresetn``, and the scan inputs in
+func, get a setup arc without clock latency that holds the late aclk
+arrival at the reference register, to be used with the bound of the
+boundary constraints:
+
+.. code-block:: tcl
+
+   set_max_delay 1808.4 -ignore_clock_latency -to [get_pins u_tx/aresetn]
+   set_false_path -hold -to [get_pins u_tx/aresetn]
+   set_max_delay 10000 -ignore_clock_latency -to [get_pins u_tx/scan_in*]
+   set_false_path -hold -to [get_pins u_tx/scan_in*]
+   set_max_delay 10000 -ignore_clock_latency -through [get_pins u_tx/scan_out*]
+   set_false_path -hold -through [get_pins u_tx/scan_out*]
+
+The project's model check (``make model-check``) times each model, in both
+modes at SS, TT and FF, in a small top with one instance, the neighbours at
+the port budgets and the boundary constraints above, and compares the worst
+slack of each port group with the sign-off run on the full layout. It fails
+any group at which a model reads more than 1 ps over sign-off, and lists
+every gap of more than 10 ps below it with its cause. In R15 no group reads
+more slack than sign-off. ``fe_*`` in func reads up to 36.5 ps less,
+because sign-off credits clock reconvergence on the clk_qtr reference and
+the model carries the full share, and the other groups read at most 15.2 ps
+less, the guard and the timer's difference included. Model minus sign-off
+on the release 1.1 views in R15, in ps, setup / hold:
 
 .. list-table::
    :header-rows: 1
@@ -299,56 +324,80 @@ the aclk insertion, reads more slack there. Model minus sign-off, in ps:
      - ``aresetn``
      - ``scan_in``
      - ``scan_out``
-   * - func SS, setup / hold
-     - -5.4 / -4.0
-     - 26.5 / 27.6
-     - -7.5 / -4.2
-     - -5.7 / -3.3
-     - 11.7 / 23.5
-     - -1.9 / -2.3
-     - 241.1 / -
+   * - func SS
+     - -36.5 / -34.2
+     - -6.1 / -4.6
+     - -12.4 / -9.2
+     - -11.1 / -8.3
+     - -15.1 / -5.6
+     - -7.4 / -7.3
+     - -6.1 / -
+     - 
+     - 
+   * - func TT
+     - -27.8 / -26.7
+     - -5.2 / -5.6
+     - -10.9 / -7.7
+     - -9.9 / -6.9
+     - -11.7 / -5.1
+     - -6.8 / -6.7
+     - -5.9 / -
      - 
      - 
    * - func FF
-     - -3.1 / -2.5
-     - 15.0 / 14.0
-     - -4.8 / -2.4
-     - -3.8 / -2.1
-     - 10.3 / 12.4
-     - -1.5 / -1.2
-     - 115.4 / -
+     - -22.8 / -21.8
+     - -5.3 / -6.1
+     - -9.7 / -7.3
+     - -8.9 / -6.9
+     - -9.9 / -5.5
+     - -6.8 / -6.4
+     - -5.9 / -
      - 
      - 
    * - shift SS
-     - 26.6 / 24.1
-     - 25.9 / 23.1
-     - -9.0 / -2.2
-     - -8.8 / -2.9
-     - 15.7 / 26.0
-     - -5.8 / -4.9
-     - 26.2 / 24.8
-     - 26.0 / 22.7
-     - -0.8 / -1.4
+     - -5.8 / -7.3
+     - -6.2 / -8.6
+     - -14.1 / -7.4
+     - -14.2 / -7.9
+     - -15.2 / -6.9
+     - -11.2 / -9.9
+     - -5.6 / -7.3
+     - -6.4 / -9.2
+     - -3.5 / -6.7
+   * - shift TT
+     - -6.2 / -7.2
+     - -5.7 / -8.0
+     - -11.8 / -6.7
+     - -11.8 / -7.0
+     - -11.8 / -5.9
+     - -9.4 / -8.6
+     - -5.7 / -6.7
+     - -5.5 / -8.3
+     - -3.8 / -6.3
    * - shift FF
-     - 14.1 / 13.0
-     - 14.7 / 12.1
-     - -5.4 / -1.7
-     - -5.2 / -2.1
-     - 12.6 / 14.0
-     - -3.8 / -3.0
-     - 14.3 / 13.4
-     - 15.5 / 12.2
-     - -0.3 / -1.2
+     - -7.4 / -8.0
+     - -6.7 / -9.0
+     - -9.3 / -5.6
+     - -9.2 / -5.9
+     - -11.1 / -7.3
+     - -7.8 / -6.8
+     - -7.0 / -7.9
+     - -6.0 / -9.1
+     - -2.5 / -5.2
 
-The TT models are written but not timed by the check.
+The 1.0 models of R8, written before this change, read up to 27.6 ps more
+input slack than sign-off and 241 ps more at ``aresetn``. Since the view
+writer changed, a rebuild of 1.0 writes its models the 1.1 way too.
 
 Port budgets
 ============
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load,
 against the mean clock arrival at our port registers. The budget is the
-time the neighbour takes outside the block. Slacks are the worst of the
-sign-off run over all corners.
+time the neighbour takes outside the block. Slacks are the worst of release 1.1's sign-off in R15 over all corners. The
+AXI input setup slack fell from 461.3 ps in 1.0 to 244.9 ps, on the write
+address into the new FREQ_OFFSET register, whose write decode is placed
+with the new flops rather than beside the port.
 
 .. list-table::
    :header-rows: 1
@@ -360,27 +409,27 @@ sign-off run over all corners.
    * - ``fe_data``, ``fe_valid``
      - clk_qtr phase, launched every fourth clk_tx edge
      - input 1.6 ns max, 60 ps min
-     - 1,663.0 / 113.6 ps
+     - 1,662.9 / 113.6 ps
    * - ``pa_code``, ``pa_valid``
      - clk_tx, captured every edge
      - output 360 ps max, 0 min
-     - 367.1 / 49.8 ps
+     - 367.1 / 49.7 ps
    * - ``dco_fword``, ``dco_valid``
      - clk_half phase, captured every second clk_tx edge
      - output 0.9 ns max, 0 min
-     - 712.9 / 46.1 ps
+     - 713.6 / 45.8 ps
    * - ``s_axi_*``
      - aclk
      - input and output 0.9 ns max, 0 min
-     - 461.3 / 27.1 ps
+     - 244.9 / 29.2 ps
    * - ``aresetn``
      - asynchronous
      - wire to the first synchronizer stage, one aclk period
-     - 458.5 ps
+     - 452.7 ps
    * - ``tx_rst_n``
      - clk_tx
      - input 0.45 ns max, 60 ps min
-     - 201.0 / 85.9 ps
+     - 201.1 / 85.8 ps
    * - ``scan_in``, ``scan_out`` and all functional ports, shift mode
      - scan_clk
      - 4 ns each side

@@ -116,6 +116,104 @@ report*) is rebuilt by the project's own checks on the last layout.
      - 2,891.3 um2, 57.8%
      - SIGNOFF PASS, release
 
+ECO runs of release 1.1
+=======================
+
+These runs apply the release 1.1 ECO to the 1.0 routed database
+(*polar_tx implementation*, section Release 1.1 ECO). The columns are those
+above, and the size of the change beside them: cells added and removed,
+1.0 cells moved, and nets whose wiring changed, as the sign-off's frozen
+check counts them where it ran. R10 to R13 ran on work that was committed
+as 27ef1c7 once R14 passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - added / removed / moved
+     - nets rerouted
+     - verdict
+   * - R10
+     - before 27ef1c7
+     - patch, stopped
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a reused 1.0 gate was not in the layout
+   * - R11
+     - before 27ef1c7
+     - ECO route
+     - +124.3 ps (flow)
+     - 0
+     - +7.0 ps (FF, flow)
+     - 0
+     - 0, not run
+     - 2,946.5 um2
+     - 631 / 168 / 0 (flow)
+     - 885 (flow)
+     - stopped: 3 clock nets moved by the route
+   * - R12
+     - before 27ef1c7
+     - ECO route, clock sink comparison
+     - +124.3 ps (flow)
+     - 0
+     - +14.0 ps (FF, flow)
+     - 0
+     - 0, not run
+     - 2,946.7 um2
+     - 633 / 168 / 0 (flow)
+     - 887 (flow)
+     - comparison FAIL: 11.0 ps on an untouched leaf
+   * - R13
+     - before 27ef1c7
+     - GDS, views, layout sign-off
+     - +123.9 ps (flow)
+     - 0
+     - +13.9 ps (FF, flow)
+     - 0
+     - 0, not run
+     - 2,945.1 um2
+     - 617 / 168 / 0
+     - 1,126
+     - SIGNOFF FAIL (parasitics: 153 nets)
+   * - R14
+     - 27ef1c7
+     - GDS, views, layout sign-off
+     - +137.0 ps
+     - 0
+     - +13.7 ps (FF)
+     - 0
+     - 0, 0
+     - 2,945.1 um2, 58.3%
+     - 617 / 168 / 0
+     - 1,126
+     - layout checks PASS, bench not run
+   * - R15
+     - aebf643
+     - 1.0 and ECO: GDS, views, sign-off, own checks, recorded
+     - +137.0 ps
+     - 0
+     - +13.7 ps (FF)
+     - 0
+     - 0, 0
+     - 2,945.1 um2, 58.3%
+     - 617 / 168 / 0
+     - 1,126
+     - SIGNOFF PASS (1.0 and 1.1)
+
 Records
 =======
 
@@ -152,3 +250,16 @@ Records
    * - R9
      - *R9: release run of 1.0*
      - release 1.0 passes the release bars at 036f144
+   * - R10, R11
+     - *R11: first route of the 1.1 ECO*
+     - reuse only drivers that the layout holds, close the rows under clock
+       wiring, hold the clock nets, shortest chains, a buffer on each return
+       link
+   * - R12, R13
+     - *R12 and R13: clock sinks against 1.0*
+     - a third more sinks on a leaf at most, registers at their siblings,
+       clock nets fixed with their spacing rule, the comparison limits,
+       escaped names
+   * - R15
+     - *R15: recorded SIGNOFF PASS of 1.0 and the ECO*
+     - release 1.1 is signed off, and its figures are recorded

@@ -15,3 +15,19 @@ polar_tx,setup_slack_ns,0.137069
 polar_tx,synth_cells,17259
 polar_tx,timed_endpoints,8146
 polar_tx,wire_length_um,126984
+polar_tx_eco,bench_cycles,18417
+polar_tx_eco,bench_input_samples_per_9_cycles,2
+polar_tx_eco,bench_pa_codes_per_cycle,2
+polar_tx_eco,cell_area_um2,2945.13
+polar_tx_eco,core_area_um2,11328.1
+polar_tx_eco,die_area_um2,13692.6
+polar_tx_eco,excepted_endpoints,284
+polar_tx_eco,exceptions,19
+polar_tx_eco,hold_slack_ns,0.013698
+polar_tx_eco,max_delays_ns,11.8084
+polar_tx_eco,period_ns,0.9042
+polar_tx_eco,power_mw,27.8905
+polar_tx_eco,setup_slack_ns,0.137019
+polar_tx_eco,synth_cells,17692
+polar_tx_eco,timed_endpoints,8338
+polar_tx_eco,wire_length_um,134447
