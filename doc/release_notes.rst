@@ -5,7 +5,8 @@ polar_tx release notes
 Release 1.1
 ===========
 
-Release 1.1 adds the FREQ_OFFSET setting, through which the transceiver
+Release 1.1 is commit 23e32e2, signed off by run R15 and by the release
+run R16 (*polar_tx runs*). It adds the FREQ_OFFSET setting, through which the transceiver
 applies its carrier frequency correction in the modulator, and ships timing
 models that never read more slack than the block's own sign-off. It was
 built as a functional ECO on the 1.0 routed layout (*polar_tx

@@ -213,6 +213,18 @@ as 27ef1c7 once R14 passed.
      - 617 / 168 / 0
      - 1,126
      - SIGNOFF PASS (1.0 and 1.1)
+   * - R16
+     - 23e32e2
+     - 1.0 and ECO with the release bars, own checks
+     - +137.0 ps
+     - 0
+     - +13.7 ps (FF)
+     - 0
+     - 0, 0
+     - 2,945.1 um2, 58.3%
+     - 617 / 168 / 0
+     - 1,126
+     - SIGNOFF PASS, release (1.0 and 1.1)
 
 Records
 =======
@@ -263,3 +275,6 @@ Records
    * - R15
      - *R15: recorded SIGNOFF PASS of 1.0 and the ECO*
      - release 1.1 is signed off, and its figures are recorded
+   * - R16
+     - *R16: release run of 1.1*
+     - release 1.1 passes the release bars at 23e32e2
