@@ -295,65 +295,179 @@ if {$mode eq "func"} {
 
 # clock-tree slew
 # A clock-path limit counts only if the constraints set one, and then at
-# every pin of the tree.
+# every tree pin that sees the clock. The recorded set_max_transition calls
+# are read as the timer reads them: without -clock_path or -data_path a call
+# covers the clock path too, a name stands for the clocks it matches, and a
+# later limit on a clock replaces an earlier one. A call that cannot be read
+# stops the report.
 set slew_limit {}
-foreach sdc_file $sdc_files {
-    set channel [open $sdc_file]
-    foreach line [split [read $channel] \n] {
-        if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} {
+foreach call $max_transition_calls {
+    lassign $call sdc_file arguments
+    set flags {}
+    set values {}
+    foreach argument $arguments {
+        if {$argument in {-clock_path -data_path -rise -fall}} {
+            dict set flags $argument 1
+        } else {
+            lappend values $argument
+        }
+    }
+    if {[llength $values] != 2 || ![string is double -strict [lindex $values 0]]} {
+        error "$sdc_file: cannot read set_max_transition $arguments"
+    }
+    if {[dict exists $flags -data_path] && ![dict exists $flags -clock_path]} {
+        continue
+    }
+    lassign $values value objects
+    if {[llength $objects] == 0} {
+        error "$sdc_file: set_max_transition $arguments names no object"
+    }
+    set transitions {rise fall}
+    if {[dict exists $flags -rise] || [dict exists $flags -fall]} {
+        set transitions [lmap transition $transitions {
+            expr {[dict exists $flags -$transition] ? $transition : [continue]}
+        }]
+    }
+    foreach object $objects {
+        set type [sta::object_type $object]
+        if {$type eq "Clock"} {
+            set clocks [list [get_name $object]]
+        } elseif {$type eq ""} {
+            set clocks [lmap clock [get_clocks -quiet $object] { get_name $clock }]
+        } else {
+            set clocks {}
+        }
+        if {[llength $clocks] == 0} {
+            if {[dict exists $flags -clock_path]} {
+                error "$sdc_file: set_max_transition -clock_path on [expr {$type eq "" ? "'$object'" : "a $type"}],\
+                    which is no clock"
+            }
             continue
         }
-        if {![regexp {\s(\d+(\.\d+)?)\s} "$line " -> value]} {
-            error "$sdc_file: no value in '$line'"
-        }
-        set clock_names {}
-        if {[regexp {get_clocks\s+\{?([^\]\}]*)\}?\]} $line -> listed]} {
-            set clock_names $listed
-        } elseif {[string match {*all_clocks*} $line]} {
-            set clock_names [lmap clock [all_clocks] { get_name $clock }]
-        } else {
-            error "$sdc_file: no clocks in '$line'"
-        }
-        foreach clock $clock_names {
-            if {![dict exists $slew_limit $clock] || $value < [dict get $slew_limit $clock]} {
-                dict set slew_limit $clock $value
+        foreach clock $clocks {
+            foreach transition $transitions {
+                dict set slew_limit $clock $transition $value
             }
         }
     }
-    close $channel
+}
+
+# Writes a clock's limit as one figure, or rise/fall where they differ.
+proc limit_figure {clock} {
+    if {![dict exists $::slew_limit $clock]} {
+        return -
+    }
+    set limits [dict get $::slew_limit $clock]
+    set figures [lmap transition {rise fall} {
+        expr {[dict exists $limits $transition] ? [format %g [dict get $limits $transition]] : "-"}
+    }]
+    return [expr {[lindex $figures 0] eq [lindex $figures 1] ? [lindex $figures 0] : [join $figures /]}]
+}
+
+# Sorts a tree pin by the cell it sits on. The test clock muxes are the only
+# logic cells on the trees, so every other combinational cell counts as one.
+proc pin_kind {sta_pin} {
+    set instance [get_property $sta_pin instance]
+    set master [[$::block findInst [get_full_name $instance]] getMaster]
+    set cell [get_property $instance liberty_cell]
+    if {[$master isBlock]} {
+        return sram
+    } elseif {[string match ICG* [$master getName]]} {
+        return gate
+    } elseif {[$master isSequential]} {
+        return register
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        return buffer
+    }
+    return mux
 }
 
 set tree_pins [lsort -unique $tree_pins]
 set worst_slew 0.0
 set worst_slew_pin ""
 set over {}
+set kind_pins {}
+set kind_worst {}
+set kind_over {}
 foreach pin $tree_pins {
     set sta_pin [sta::find_pin $pin]
     set slew [get_property $sta_pin slew_max]
-    if {![string is double -strict $slew]} {
-        error "no slew at $pin"
+    set slews [dict create rise [get_property $sta_pin slew_max_rise] fall [get_property $sta_pin slew_max_fall]]
+    foreach value [list $slew {*}[dict values $slews]] {
+        if {![string is double -strict $value]} {
+            error "no slew at $pin"
+        }
     }
     if {$slew > $worst_slew} {
         set worst_slew $slew
         set worst_slew_pin $pin
     }
-    foreach clock [get_property $sta_pin clocks] {
-        set clock_name [get_name $clock]
-        if {[dict exists $slew_limit $clock_name] && $slew > [dict get $slew_limit $clock_name]} {
-            lappend over [format "%s %.1f ps over %s" $pin $slew [dict get $slew_limit $clock_name]]
-            break
+    set kind [pin_kind $sta_pin]
+    set clocks [lmap clock [get_property $sta_pin clocks] { get_name $clock }]
+    if {[llength $clocks] == 0} {
+        set clocks none
+    }
+
+    # the largest excess over any clock's limit at the pin
+    set excess 0.0
+    set excess_text ""
+    foreach clock $clocks {
+        set clock_over 0
+        if {[dict exists $slew_limit $clock]} {
+            dict for {transition limit} [dict get $slew_limit $clock] {
+                set margin [expr {[dict get $slews $transition] - $limit}]
+                if {$margin > 0} {
+                    set clock_over 1
+                }
+                if {$margin > $excess} {
+                    set excess $margin
+                    set excess_text [format "%s %.1f ps over %g" $pin [dict get $slews $transition] $limit]
+                }
+            }
+        }
+        set key [list $kind $clock]
+        dict incr kind_pins $key
+        if {![dict exists $kind_worst $key] || $slew > [lindex [dict get $kind_worst $key] 0]} {
+            dict set kind_worst $key [list $slew $pin]
+        }
+        if {$clock_over} {
+            dict incr kind_over $key
         }
     }
+    if {$excess_text ne ""} {
+        lappend over [list $excess $excess_text]
+    }
 }
+set over [lmap entry [lsort -real -decreasing -index 0 $over] { lindex $entry 1 }]
 lappend lines ""
 if {[dict size $slew_limit]} {
-    set limit_text "clock-path limit [join [lmap {clock value} $slew_limit { format "%s %s" $clock $value }] {, }] ps"
+    set limit_text "clock-path limit [join [lmap clock [dict keys $slew_limit] { format "%s %s" $clock [limit_figure $clock] }] {, }] ps"
     rule clock_slew [expr {[llength $over] == 0}] "[llength $over] pins over the limit[examples $over]"
 } else {
     set limit_text "the constraints set no clock-path limit"
 }
 lappend lines [format "clock-tree slew: %d pins, worst %.1f ps at %s, %s" \
     [llength $tree_pins] $worst_slew $worst_slew_pin $limit_text]
+
+# worst slew by pin kind and clock
+lappend lines "worst slew by pin kind and clock, ps (limit rise/fall where they differ)"
+lappend lines [format "%-9s %-9s %6s %8s %7s %6s  %s" kind clock pins worst limit over "worst pin"]
+set clock_order [concat [lmap clock [all_clocks] { get_name $clock }] none]
+foreach kind {buffer gate mux sram register} {
+    foreach clock $clock_order {
+        set key [list $kind $clock]
+        if {![dict exists $kind_pins $key]} {
+            continue
+        }
+        lassign [dict get $kind_worst $key] worst pin
+        set over_count -
+        if {[dict exists $slew_limit $clock]} {
+            set over_count [expr {[dict exists $kind_over $key] ? [dict get $kind_over $key] : 0}]
+        }
+        lappend lines [format "%-9s %-9s %6d %8.1f %7s %6s  %s" \
+            $kind $clock [dict get $kind_pins $key] $worst [limit_figure $clock] $over_count $pin]
+    }
+}
 
 # every sink
 set detail [file rootname $part_file].tsv

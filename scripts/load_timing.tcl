@@ -25,6 +25,20 @@ foreach macro $macro_cells {
     read_liberty $lib_dir/$macro.lib
 }
 
+# slew limits as set
+# The timer has no query for the slew limit of a clock, so every
+# set_max_transition is recorded with its file, in the order read, and the
+# clock report resolves the calls itself.
+set max_transition_calls {}
+set sdc_file ""
+if {[info commands ::timer_set_max_transition] eq ""} {
+    rename ::set_max_transition ::timer_set_max_transition
+    proc ::set_max_transition {args} {
+        lappend ::max_transition_calls [list $::sdc_file $args]
+        uplevel 1 [list ::timer_set_max_transition {*}$args]
+    }
+}
+
 # constraints
 # A query that finds nothing is an error, because the timer only warns and
 # drops the constraint.
