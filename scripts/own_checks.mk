@@ -3,7 +3,7 @@
 OWN_OUT := build/own_checks
 OWN_PARTS := func_SS func_FF shift_SS shift_FF
 OWN_CHECK_TARGETS := clock-report slvt-share scan-shift reset-sim crossing-report model-check
-OWN_CHECK_FAILS := $(addsuffix -fails,$(OWN_CHECK_TARGETS)) model-check-optimistic-fails
+OWN_CHECK_FAILS := $(addsuffix -fails,$(OWN_CHECK_TARGETS)) model-check-optimistic-fails clock-transition-fails
 TCLSH ?= tclsh
 comma := ,
 
@@ -31,8 +31,12 @@ endef
 own_parts = $(subst $() ,$(comma),$(foreach part,$(OWN_PARTS),$(1)/$(part)$(2)))
 
 # clock tree
+# A caller adds constraints after each mode's own, such as the clock-path
+# limit of a later release.
+CLOCK_EXTRA_SDC ?=
+
 clock-report:
-	$(call timing_parts,scripts/clock_report.tcl,$(OWN_OUT)/clock,CLOCK_PART,.txt,)
+	$(call timing_parts,scripts/clock_report.tcl,$(OWN_OUT)/clock,CLOCK_PART,.txt,$(subst $() ,$(comma),$(strip $(CLOCK_EXTRA_SDC))))
 	@CLOCK_PARTS=$(call own_parts,$(OWN_OUT)/clock,.txt) CLOCK_REPORT=$(OWN_OUT)/clock_report.txt \
 		$(TCLSH) scripts/clock_report.tcl
 
@@ -46,6 +50,17 @@ clock-report-fails:
 	grep "^FAIL insertion_clk_half_func_SS" $(OWN_OUT)/clock_bad/report.txt
 	grep "^FAIL pairs_clk_qtr_to_clk_half_func_FF" $(OWN_OUT)/clock_bad/report.txt
 	grep "^FAIL clock_slew_shift_SS" $(OWN_OUT)/clock_bad/report.txt
+
+# The report must fail on the 1.0 layout under the clock-path limit of 1.2,
+# because the clock buffer of the phase delay line's SRAM reads about 162 ps
+# at SS against 100 ps on clk_half.
+clock-transition-fails:
+	$(call timing_parts,scripts/clock_report.tcl,$(OWN_OUT)/clock_transition,CLOCK_PART,.txt,constraints/polar_tx_clock_transition.sdc)
+	@if CLOCK_PARTS=$(call own_parts,$(OWN_OUT)/clock_transition,.txt) CLOCK_REPORT=$(OWN_OUT)/clock_transition/report.txt \
+		$(TCLSH) scripts/clock_report.tcl; then \
+		echo "the clock report passed a clock tree over the clock-path limit"; exit 1; fi
+	grep "^FAIL clock_slew_func_SS: [0-9]* pins over the limit: u_align_u_phase_u_memory_u_macro_clock_buffer/Y [0-9.]* ps over 100" \
+		$(OWN_OUT)/clock_transition/report.txt
 
 # SLVT share
 slvt-share:
@@ -91,11 +106,15 @@ define simulate
 endef
 
 # scan shift
+# A caller names by pattern the spare flops that stay off the chains.
+SIM_OFF_CHAIN ?=
+
 scan-shift: simulation-options $(OWN_OUT)/cells.v
 	@rm -rf $(OWN_OUT)/scan
-	@SIM_DB=$(OWN_DB) SIM_OUT=$(OWN_OUT)/scan $(LAYOUT) scripts/sim_netlist.tcl > $(OWN_OUT)/scan.log 2>&1 \
+	@SIM_DB=$(OWN_DB) SIM_OUT=$(OWN_OUT)/scan SIM_OFF_CHAIN='$(SIM_OFF_CHAIN)' $(LAYOUT) scripts/sim_netlist.tcl \
+		> $(OWN_OUT)/scan.log 2>&1 \
 		|| { tail -3 $(OWN_OUT)/scan.log; exit 1; }
-	@grep "^scan chain" $(OWN_OUT)/scan.log
+	@grep "^scan chain\|^spare flops" $(OWN_OUT)/scan.log
 	$(call simulate,$(OWN_OUT)/scan,$(SIM_GATES) $(OWN_OUT)/cells.v $(MACRO_MODELS) $(OWN_OUT)/scan/netlist.v \
 		tests/scan/scan_shift_tb.sv,scan_shift_tb,+chains=$(OWN_OUT)/scan/chains.hex)
 	@grep -q "^SCAN PASS" $(OWN_OUT)/scan/scan_shift_tb.log
@@ -208,3 +227,33 @@ model-check-optimistic-fails:
 	@grep "^model check: FAIL" $(OWN_OUT)/model_optimistic/check.log
 	grep "^FAIL func TT tx_rst_n setup: the model reads [0-9.]* ps more slack than sign-off" \
 		$(OWN_OUT)/model_optimistic/report.txt
+
+# spare cells
+# These judge the 1.2 layout only, so they stay out of OWN_CHECK_TARGETS.
+SPARE_CHECK_TARGETS := spare-report
+SPARE_CHECK_FAILS := spare-report-fails
+
+.PHONY: $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS)
+
+# The 1.1 layout that the ECO started from, whose clock wiring the spares
+# must keep clear of
+SPARE_START ?= $(ECO_BUILD)/final.odb
+
+spare-report:
+	@mkdir -p $(OWN_OUT)
+	@SPARE_DB=$(OWN_DB) SPARE_START=$(SPARE_START) SPARE_REPORT=$(OWN_OUT)/spare_report.txt $(LAYOUT) scripts/spare_report.tcl \
+		> $(OWN_OUT)/spare_report.log 2>&1; status=$$?; tail -1 $(OWN_OUT)/spare_report.log; exit $$status
+
+# The report must fail on the reach rule once the cluster nearest the middle
+# of the block is taken out. On the 1.2 layout that leaves a judged cell
+# about 24 um from a complete cluster, against 14.9 um with every cluster,
+# so the line is matched from 20 um on.
+spare-report-fails:
+	@mkdir -p $(OWN_OUT)/spare_bad
+	@if SPARE_DB=$(OWN_DB) SPARE_START=$(SPARE_START) SPARE_REPORT=$(OWN_OUT)/spare_bad/spare_report.txt \
+		SPARE_EDIT=tests/cases/spare_cluster_out/cluster_out.tcl \
+		$(LAYOUT) scripts/spare_report.tcl > $(OWN_OUT)/spare_bad/spare_report.log 2>&1; then \
+		echo "the spare report passed a block with a cluster taken out"; exit 1; fi
+	@grep "^cluster [0-9]* taken out" $(OWN_OUT)/spare_bad/spare_report.log
+	grep "^FAIL reach: \([2-9][0-9]\|[1-9][0-9][0-9]\)\.[0-9]* um at [^ ]*, limit [0-9.]*, [1-9][0-9]* of [0-9]* judged logic cells over" \
+		$(OWN_OUT)/spare_bad/spare_report.txt

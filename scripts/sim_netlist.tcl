@@ -129,9 +129,41 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
 }
 
+# Spare flops, which SIM_OFF_CHAIN names by pattern, stay off the chains
+# with SI and SE on a tie cell.
 set off [lmap {name seen} $flops { expr {$seen ? [continue] : $name} }]
+set spare_patterns [expr {[info exists ::env(SIM_OFF_CHAIN)] ? $::env(SIM_OFF_CHAIN) : ""}]
+set spares {}
+foreach name $off {
+    foreach pattern $spare_patterns {
+        if {[string match $pattern $name]} {
+            lappend spares $name
+            break
+        }
+    }
+}
+foreach name $spares {
+    foreach pin {SI SE} {
+        set net [[[$block findInst $name] findITerm $pin] getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            error "spare flop $name is on no chain, but its $pin is not tied"
+        }
+    }
+}
+set off [lmap name $off { expr {$name in $spares ? [continue] : $name} }]
 if {[llength $off]} {
     error "[llength $off] scan flops are on no chain, first [lindex $off 0]"
+}
+if {[llength $spares]} {
+    puts "spare flops: [llength $spares] on no chain, SI and SE tied"
 }
 
 set channel [open $out_dir/chains.hex w]
