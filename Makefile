@@ -31,9 +31,10 @@ FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sd
 .PHONY: all synth floorplan global-place place ci-flow equivalence early check-floorplan \
 	check-placed check-floorplan-fails bench picture ci clean FORCE \
 	cts route eco finish handoff signoff slack own-checks eco-sources eco-synth eco-route eco-handoff \
-	eco-own-checks eco-equivalence eco-bench
+	eco-own-checks eco-equivalence eco-bench spare-route spare spare-handoff spare-own-checks
 
-all: place
+# Every release's layout and hand-off views: 1.0, then 1.1 and 1.2 as ECOs.
+all: handoff eco-handoff spare-handoff
 
 # synthesis
 $(BUILD)/1_synth.sum: FORCE
@@ -145,7 +146,7 @@ handoff_views = $(1)/final.gds $(1)/reports/final.png $(1)/handoff/$(TOP).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(TOP)_$(mode)_$(corner).lib))
 
-# $(call layout_views,FOLDER,FINAL STAGE DATABASE)
+# $(call layout_views,FOLDER,FINAL STAGE DATABASE[,EXTRA CONSTRAINTS])
 define layout_views
 $(1)/final.gds: $(2) scripts/gds_merge.py
 	$$(PYTHON_EXE) scripts/gds_merge.py $(1)/final.def $$@ --lyt $$(PLATFORM)/KLayout/asap7.lyt \
@@ -157,8 +158,8 @@ $(1)/reports/final.png: $(2) scripts/layout_picture.tcl
 	PICTURE_DEF=$(1)/final.def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 		$$(OPENROAD) scripts/layout_picture.tcl > $(1)/logs/9_picture.log 2>&1
 
-$(1)/handoff/$(TOP).lef: $(2) flow/finish.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP)_$(mode).sdc)
-	FLOW_BUILD=$(1) $$(LAYOUT) flow/finish.tcl > $(1)/logs/9_views.log 2>&1 \
+$(1)/handoff/$(TOP).lef: $(2) flow/finish.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP)_$(mode).sdc) $(3)
+	FLOW_BUILD=$(1) FINISH_EXTRA_SDC="$(3)" $$(LAYOUT) flow/finish.tcl > $(1)/logs/9_views.log 2>&1 \
 		|| { tail -20 $(1)/logs/9_views.log; exit 1; }
 
 $(1)/handoff/model_%.sdc: $(1)/handoff/$(TOP).lef ;
@@ -169,7 +170,8 @@ $(1)/handoff/$(TOP)_%.spef: $(2) flow/finish.tcl
 
 $(1)/handoff/$(TOP)_%.lib: $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(TOP)_$(corner).spef) \
 		$(foreach mode,$(HANDOFF_MODES),$(1)/handoff/model_$(mode).sdc)
-	part=$$*; FLOW_BUILD=$(1) FINISH_MODE=$$$${part%_*} FINISH_CORNER=$$$${part#*_} $$(LAYOUT) flow/finish.tcl \
+	part=$$*; FLOW_BUILD=$(1) FINISH_MODE=$$$${part%_*} FINISH_CORNER=$$$${part#*_} FINISH_EXTRA_SDC="$(3)" \
+		$$(LAYOUT) flow/finish.tcl \
 		> $(1)/logs/9_model_$$*.log 2>&1 || { tail -20 $(1)/logs/9_model_$$*.log; exit 1; }
 	@grep "^model " $(1)/logs/9_model_$$*.log
 endef
@@ -294,6 +296,67 @@ eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final.png
 eco-handoff: $(call handoff_views,$(ECO_BUILD))
 	@ls $(ECO_BUILD)/handoff
 
+# Release 1.2: SRAM clock buffers sized for their load and spare clusters,
+# built as an ECO on the 1.1 layout
+SPARE_BUILD := build/polar_tx_spare
+
+# The rebuilt 1.1 layout must be the one that was handed off, byte for byte.
+$(SPARE_BUILD)/0_release_1.1.odb: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def eco/release_1.1.sha256
+	sha256sum --quiet -c eco/release_1.1.sha256
+	mkdir -p $(SPARE_BUILD)/logs
+	cp $< $@
+
+$(SPARE_BUILD)/8_spare_route.sum: $(SPARE_BUILD)/0_release_1.1.odb FORCE
+	@$(STAMP) $@ $(SPARE_BUILD)/0_release_1.1.odb flow/spare_eco.tcl flow/spare_plan.py flow/polar_tx_spare.cfg.tcl \
+		flow/clock_nets.tcl constraints/polar_tx_clock_transition.sdc $(FLOW_ECO_TOOL_OPTIONS) $(LATE_COMMON) $(FLOW_COMMON)
+
+$(SPARE_BUILD)/8_spare_route.odb: $(SPARE_BUILD)/8_spare_route.sum
+	FLOW_BUILD=$(SPARE_BUILD) $(LAYOUT) flow/spare_eco.tcl > $(SPARE_BUILD)/logs/8_spare_route.log 2>&1 \
+		|| { tail -20 $(SPARE_BUILD)/logs/8_spare_route.log; exit 1; }
+	@grep "^spare:" $(SPARE_BUILD)/logs/8_spare_route.log
+	@head -6 $(SPARE_BUILD)/reports/8_spare_route_timing.txt
+
+spare-route: $(SPARE_BUILD)/8_spare_route.odb
+
+# Every clock sink of 1.1 keeps its insertion, compared before fill in both
+# modes at SS and FF, with the transition limit read.
+SPARE_SINKS := $(SPARE_BUILD)/clock_sinks
+SPARE_SDC := constraints/polar_tx_clock_transition.sdc
+
+$(SPARE_BUILD)/reports/clock_sinks.txt: $(SPARE_BUILD)/8_spare_route.odb flow/spare_clock_compare.tcl \
+		scripts/clock_report.tcl scripts/load_timing.tcl
+	rm -rf $(SPARE_SINKS)
+	@for layout in release_1.1:$(ECO_BUILD)/final.odb spare:$(SPARE_BUILD)/8_spare_route.odb; do \
+		folder=$(SPARE_SINKS)/$${layout%%:*}; mkdir -p $$folder; \
+		for part in $(ECO_CLOCK_PARTS); do \
+			TIMING_DB=$${layout#*:} TIMING_MODE=$${part%_*} TIMING_CORNER=$${part#*_} CLOCK_PART=$$folder/$$part.txt \
+				TIMING_EXTRA_SDC=$(SPARE_SDC) $(LAYOUT) scripts/clock_report.tcl > $$folder/$$part.log 2>&1 \
+				|| { echo "$$folder/$$part stopped"; tail -3 $$folder/$$part.log; exit 1; }; \
+		done; \
+	done
+	$(TCLSH) flow/spare_clock_compare.tcl $(SPARE_SINKS)/release_1.1 $(SPARE_SINKS)/spare \
+		$(subst $() ,$(comma),$(ECO_CLOCK_PARTS)) $(SPARE_BUILD)/reports/spare_leaf_sinks.txt $@
+
+# fill and the final database
+$(SPARE_BUILD)/8_spare.odb: $(SPARE_BUILD)/8_spare_route.odb $(SPARE_BUILD)/reports/clock_sinks.txt \
+		flow/spare_eco_fill.tcl
+	FLOW_BUILD=$(SPARE_BUILD) $(LAYOUT) flow/spare_eco_fill.tcl > $(SPARE_BUILD)/logs/8_spare.log 2>&1 \
+		|| { tail -20 $(SPARE_BUILD)/logs/8_spare.log; exit 1; }
+	@head -6 $(SPARE_BUILD)/reports/8_spare_timing.txt
+
+$(SPARE_BUILD)/final.odb $(SPARE_BUILD)/final.def: $(SPARE_BUILD)/8_spare.odb ;
+$(eval $(call layout_views,$(SPARE_BUILD),$(SPARE_BUILD)/8_spare.odb,$(SPARE_SDC)))
+
+spare: $(SPARE_BUILD)/final.gds $(SPARE_BUILD)/reports/final.png
+
+# the spare map for the top, as the ECO wrote it
+$(SPARE_BUILD)/handoff/$(TOP)_spares.txt: $(SPARE_BUILD)/8_spare.odb
+	mkdir -p $(SPARE_BUILD)/handoff
+	cp $(SPARE_BUILD)/reports/spare_map.txt $@
+
+spare-handoff: $(call handoff_views,$(SPARE_BUILD)) $(SPARE_BUILD)/handoff/$(TOP)_spares.txt
+	@ls $(SPARE_BUILD)/handoff
+
 # sign-off
 # The project's own measurements run after the sign-off command. Each entry
 # of OWN_CHECKS is a make target.
@@ -328,12 +391,28 @@ eco-own-checks: $(ECO_BUILD)/final.odb
 
 eco-equivalence: $(ECO_EQ_DIR)/pass
 
-# Both releases are built again from nothing: 1.0 through its ECO stage to
-# GDS and the hand-off views, then the 1.1 ECO on the 1.0 layout. Each gets
-# the whole sign-off run and the project's own checks, and a failure of
-# either fails the target.
+# The project's own checks on the 1.2 layout, each into a folder and report
+# of its own: the clock report with the transition limit, the spare-cell
+# report and its twin, and the rest as on 1.1.
+SPARE_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS)
+SPARE_OWN := OWN_DB=$(SPARE_BUILD)/final.odb OWN_OUT=build/own_checks_spare RESET_RTL="$(ECO_RTL)" \
+	CROSSING_RST=runs/crossing_report_spare.rst MODEL_VIEWS=$(SPARE_BUILD)/handoff \
+	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_spare CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*'
+
+spare-own-checks: $(SPARE_BUILD)/final.odb
+	@failed=0; \
+	for check in $(SPARE_OWN_CHECKS); do \
+		echo "== $$check, 1.2 layout"; \
+		$(MAKE) --no-print-directory $(SPARE_OWN) $$check || { failed=$$((failed + 1)); echo "== $$check failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+# Every release is built again from nothing: 1.0 through its ECO stage to
+# GDS and the hand-off views, the 1.1 ECO on the 1.0 layout, and the 1.2 ECO
+# on the 1.1 layout. Each gets the whole sign-off run and the project's own
+# checks, and a failure of any fails the target.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD)
 	$(MAKE) --no-print-directory handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -341,6 +420,9 @@ signoff:
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_eco || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory spare-handoff || exit 1; \
+	signoff run signoff/$(TOP)_spare.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_spare || status=1; \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
 	exit $$status
 
 slack: $(BUILD)/final.def
@@ -401,5 +483,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) build/own_checks build/own_checks_eco $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
 		$(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(TOP)_slack

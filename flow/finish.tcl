@@ -27,18 +27,26 @@ proc corner_libraries {corner} {
     return $libraries
 }
 
+# A release may add constraints that are read after each mode's own.
+set extra_constraints {}
+if {[info exists ::env(FINISH_EXTRA_SDC)]} {
+    set extra_constraints $::env(FINISH_EXTRA_SDC)
+}
+
 # Constraints of a mode without the set_driving_cell lines, since the model
 # would count the driver of the clock port into every arc.
 proc model_constraints {mode} {
     set copy $::handoff_dir/model_$mode.sdc
-    set input [open [dict get $::mode_constraints $mode]]
     set output [open $copy w]
-    foreach line [split [read $input] \n] {
-        if {![string match set_driving_cell* [string trim $line]]} {
-            puts $output $line
+    foreach file [list [dict get $::mode_constraints $mode] {*}$::extra_constraints] {
+        set input [open $file]
+        foreach line [split [read $input] \n] {
+            if {![string match set_driving_cell* [string trim $line]]} {
+                puts $output $line
+            }
         }
+        close $input
     }
-    close $input
     close $output
 }
 
@@ -52,6 +60,9 @@ if {![info exists ::env(FINISH_CORNER)]} {
     set ::clock_tree_built 1
     foreach mode [dict keys $mode_constraints] {
         read_sdc -mode $mode [dict get $mode_constraints $mode]
+        foreach file $extra_constraints {
+            read_sdc -mode $mode $file
+        }
     }
     write_abstract_lef $handoff_dir/$top.lef
     write_verilog -remove_cells $physical_cells $handoff_dir/$top.v
