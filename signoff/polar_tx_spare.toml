@@ -1,0 +1,207 @@
+# Release 1.2: spare cells and a clock transition limit, built as an ECO on
+# the 1.1 layout. The function is that of 1.1.
+include = "signoff/polar_tx_spare.limits.toml"
+design = "eco/design.json"
+
+[files]
+synth = "build/polar_tx_eco/1_patched.v"
+def = "build/polar_tx_spare/final.def"
+gds = "build/polar_tx_spare/final.gds"
+
+# The change against the handed-off 1.1 layout
+[frozen]
+start = "build/polar_tx_eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = [
+  "spare_c*",
+  "u_align_u_amp_u_memory_u_macro_clock_buffer",
+  "u_align_u_phase_u_memory_u_macro_clock_buffer",
+  "u_in_u_store_u_macro_clock_buffer",
+]
+reason = "spare_c* are the spare gates, flops and tie cells of the clusters, with the spare flops' clock pins on leaves of the 1.1 tree; the three SRAM clock buffers are sized for their load and moved to the nearest legal site where the larger cell does not fit"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/polar_tx_func.sdc", "constraints/polar_tx_clock_transition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/polar_tx_shift.sdc", "constraints/polar_tx_clock_transition.sdc"]
+
+# The kit's fakeregfile models have other ports than the LEF, so every macro
+# is simulated and compared by the project's own model.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/polar_tx_eco/src/rtl/macro_models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/polar_tx_eco/src/rtl/macro_models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/polar_tx_eco/src/rtl/macro_models/fakeram_256x64.v"]
+
+# The transmit reset is synchronous to clk_tx at the pin.
+[[timing.port]]
+name = ["tx_rst_n"]
+modes = ["func"]
+input_ns = [0.06, 0.45]
+
+# The tester and the top's scan wiring take up to 4 ns of the 10 ns shift
+# period on each side of the chains.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# While the chains shift, the tester holds the functional inputs and ignores
+# the functional outputs, under the budget of the chain ends.
+[[timing.port]]
+name = ["fe_*", "tx_rst_n", "aresetn", "s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["pa_*", "dco_*", "s_axi_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# bus reset
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+modes = ["func"]
+reason = "asynchronous bus reset from the fabric, through the two-flop synchronizer u_regs.u_sync_aresetn"
+
+# settings handshake, aclk to clk_half and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.set_req_toggle*", "u_regs.link_clear_reg*"]
+reason = "settings request toggle and handshake clear into the clk_half shadows"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_*"]
+reason = "the held settings change only when a request starts and are loaded on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_shadow.ack_toggle*"]
+reason = "settings acknowledge toggle back to aclk"
+
+# capture read handshake, aclk to clk_half and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cap_rd_req_toggle*"]
+reason = "capture read request toggle into u_cap, on the ungated clk_half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cap_index*"]
+reason = "the read index is held from the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cap.rd_ack_toggle*"]
+reason = "capture read acknowledge toggle back to aclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cap.rd_data*", "u_cap.rd_err*"]
+reason = "read data and error flag are held from the acknowledge until the next request"
+
+# status flags into aclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.rst_half*", "u_clkrst.tx_active*", "u_cap.busy*", "u_cap.done*", "u_in.overflow*", "u_in.underflow*"]
+reason = "level status flags of the clk_tx group, each through its own two-flop synchronizer"
+
+# scan chain ends
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a chain of aclk flops ends at its scan_out port, which the functional constraints time on clk_tx; in functional mode scan_en is 0 and only the tester reads scan_out, in shift mode"
+
+# AXI bits the register map does not use
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_awaddr[0]",
+  "s_axi_awaddr[1]",
+  "s_axi_araddr[0]",
+  "s_axi_araddr[1]",
+  "s_axi_wdata[16]",
+  "s_axi_wdata[17]",
+  "s_axi_wdata[18]",
+  "s_axi_wdata[19]",
+  "s_axi_wdata[20]",
+  "s_axi_wdata[21]",
+  "s_axi_wdata[22]",
+  "s_axi_wdata[23]",
+  "s_axi_wdata[24]",
+  "s_axi_wdata[25]",
+  "s_axi_wdata[26]",
+  "s_axi_wdata[27]",
+  "s_axi_wdata[28]",
+  "s_axi_wdata[29]",
+  "s_axi_wdata[30]",
+  "s_axi_wdata[31]",
+  "s_axi_wstrb[2]",
+  "s_axi_wstrb[3]",
+]
+reason = "addresses are word aligned and every register field lies in the low 16 bits, so the byte offset and the upper data half and strobes are never read"
+
+# Outline, fixed at RTL freeze
+# The die area goal of the limits holds the area only, so these two also hold
+# the core's 3:2 shape and the margins around it.
+[[goal]]
+figure = "core_width_um"
+min = 131.11
+max = 131.12
+
+[[goal]]
+figure = "core_height_um"
+min = 86.39
+max = 86.41
+
+# Size of the change, derived in the implementation notes
+# 27 clusters of 20 gates and three ties, 31 spare flops, and room for two
+# clusters more.
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The SRAM clock buffers of the amplitude and phase lines and the input
+# store, the three over the target.
+[[goal]]
+figure = "cells_resized"
+max = 3
+
+[[goal]]
+figure = "cells_moved"
+max = 3
+
+# The ECO's own nets (a tie net for every 21 inputs, the leaves that take a
+# spare flop and the resized buffers' nets, 118 in all) and up to one and a
+# half times as many neighbours that the router moves to make room.
+[[goal]]
+figure = "nets_rerouted"
+max = 300
