@@ -8,7 +8,10 @@ set of cases was raised later against the plan and the requirements. After
 RTL freeze, a check of the design found the reset-entry fault F1, and its fix
 was reviewed like the plan before the RTL changed. Release 1.0 was read once
 more as a handed-off block, and the plan and specification of release 1.1
-were reviewed before its RTL was written. Every finding below is
+were reviewed before its RTL was written. Release 1.1 was read as a
+handed-off block in turn, the plan of release 1.2 was reviewed, and the
+procedure for metal-only fixes on 1.2 was given to a reviewer before the
+1.2 ECO stage was written. Every finding below is
 fixed in the specification unless the fix column says otherwise, and the last
 column names the testbench run (``+test=NAME``), the project's own
 measurement or the flow result that covers it.
@@ -482,3 +485,194 @@ extension, and that ``dco_fword`` stays 0 while ``dco_valid`` is 0.
      - the interface uses the specification's form
      - the model computes floor((x + 32) / 64), and every testbench case
        compares the frequency words bit for bit with it
+
+Release 1.1 and the plan of release 1.2
+=======================================
+
+Release 1.1 was read as a handed-off change, with a timing query of its
+layout at SS, which found C1 to C4. The plan of release 1.2 was then
+reviewed against the 1.1 design and build, which found D1 to D4. Each fix
+is in the plan or the 1.2 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - C1
+     - no clock-path transition limit is set, and the slew figure is read at
+       register clock pins at TT only; at SS the phase line's SRAM clock
+       buffer (BUFx4) reads 162 ps at its output and 122 ps at ``wclk`` and
+       ``rclk``, the store's and amplitude line's 91 and 88 ps
+     - serious
+     - a limit of 10% of each period and at most 100 ps in a constraints file
+       of 1.2, read at every tree pin at SS and FF in both modes; each SRAM
+       clock buffer sized for its load
+     - clock report on the 1.2 layout (every pin within the limit, worst
+       81.6 ps at the clk_tx root against 90); ``clock-transition-fails`` on
+       the 1.0 layout; the 1.2 sign-off run
+   * - C2
+     - the layout has no spare cells, so 1.1 needed new cells on every
+       layer, and so would any later fix
+     - serious
+     - tied-off spare clusters in 1.2, and a procedure for metal-only fixes
+     - spare-cell report on the 1.2 layout and its twin; the procedure in
+       the implementation notes; the next metal-only fix
+   * - C3
+     - the ECO's ``files.synth`` is the 1.0 netlist with the patch, not the
+       resynthesized patched RTL, so sign-off's equivalence compares the
+       final netlist with nearly itself
+     - minor
+     - none beyond keeping it listed; the proof against the patched RTL rests
+       on the project's own equivalence job and on the sign-off's RTL
+       comparison (229 of 6,478 points on random cycles)
+     - ``make eco-equivalence``; the RTL comparison of the 1.1 and 1.2
+       sign-off runs
+   * - C4
+     - the 1.1 ECO stage is about 700 lines of database edits in one file
+     - minor
+     - none: it reads in order, names its steps and keeps its repeated work
+       in procs; the 1.2 stage is a file of its own with its planning in a
+       separate script
+     - none
+   * - D1
+     - 209 logic cells of 1.1 sit in the channels between the capture
+       memories; with those channels closed they lie 15 to 44 um from any
+       site a cluster may use, so the 15 um rule fails on every build
+     - serious
+     - clusters may sit in the channels, on sites that fill and decap hold,
+       clear of the halos and pin strips
+     - spare-cell report, reach rule (clusters 2, 5, 11 and 13 stand in the
+       channels)
+   * - D2
+     - a spare flop with a tied clock must be hung on a leaf by a metal
+       change, and the clk_tx tree has 5.9 ps left to its cap, while one
+       added sink moved a 1.1 sink by 7.9 ps
+     - serious
+     - the spare flops hang on leaves of their domain in 1.2, on leaves that
+       keep the caps, at least four in every domain
+     - clock sink comparison against 1.1; clock report on the 1.2 layout
+       (clk_tx 344.1 ps against 350); spare-cell report
+   * - D3
+     - the cluster mix was not the design's: the netlist holds 3,854 full
+       adders, 1,722 AO32 and other AO and OA forms, against the AOI and OAI
+       cells the plan named, and the chains' flop is LVT
+     - serious
+     - the mix taken from the 1.1 netlist's counts, in RVT, with an LVT
+       inverter, NAND2 and buffer, and the LVT SDFHx1
+     - spare-cell report (each cluster against the mix); the derivation in
+       the implementation notes
+   * - D4
+     - one transition file read after each mode's constraints fails if it
+       names clocks, because clk_tx exists only in func and scan_clk only in
+       shift
+     - minor
+     - the file loops over the clocks that the mode defines and names none
+     - the sdc and constrained checks of the 1.2 sign-off run in both modes
+
+Review of the metal-only procedure
+==================================
+
+The first draft of the procedure for metal-only fixes on 1.2 was given, with
+the requirements and the plan, to a reviewer who had no part in it and did
+not see the reviews above, before the 1.2 stage was written. It found P1 to
+P11. Its estimates of timing were not computed from the Liberty. It
+confirmed that V1 belongs among the layers a fix changes, that the keep
+list with zero cell goals fails any cell change, fill and Vt swaps
+included, that one inverted register bit needs one inverter, and that the
+spare flops' clock load is already in place in 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - P1
+     - the draft listed V1 and M2 to M7 under the [frozen] layers, which
+       holds the layers it names, so every metal fix would fail and an M1
+       jog would pass
+     - serious
+     - ``layers = ["M1", "V7", "M8", "V8", "M9"]`` with base_layers kept;
+       signals are routed from M2 up
+     - the procedure's configuration; the next metal-only fix
+   * - P2
+     - copying whole resynthesized cones, as for 1.1, turns a one-bit
+       constant change in a 16-bit compare into about 15 gates over 8
+       clusters
+     - serious
+     - the smallest patch on the 1.2 netlist; old gates stay
+     - the procedure
+   * - P3
+     - with tie-low stubs, a NAND3 used as a NAND2 gives a constant 1, and
+       the draft built a mux from an AO22 that the mix lacks
+     - minor
+     - unused AND-side inputs are joined to a used input of the same term;
+       the mux is an AO32 with A3 joined to A2
+     - the procedure
+   * - P4
+     - a spare flop behind a register group's enable gate cannot become a
+       register of another group, and a new clk_tx flop can break the 80 ps
+       pair cap that metal cannot mend
+     - serious
+     - spare flops hang only below the root and datapath gates, or on the
+       ungated aclk tree; the spare map gives each flop's leaf and gate, and
+       the pairs are checked on the fix
+     - spare-cell report (flop leaves and gates); the procedure
+   * - P5
+     - a spare flop put into the middle of a chain shifts every later
+       position and adds an inversion, which breaks the chain description
+       and the top's patterns
+     - serious
+     - the flop joins at the chain's end, and the chain description, shift
+       simulation and patterns are renewed
+     - the procedure; scan shift simulation on the fix
+   * - P6
+     - nothing named in the draft held the clock wiring, which the router
+       moves, and clk_tx has 5.9 ps left to its cap
+     - serious
+     - every clock net fixed for the route and compared code by code, and
+       every sink's insertion compared with 1.2, as in the 1.2 stage
+     - the 1.2 stage (162 clock nets kept); the procedure
+   * - P7
+     - the usual ECO steps (fill removal, legalization, repair, diodes)
+       change base layers
+     - minor
+     - a fix runs none of them; antenna faults are fixed by a layer jump
+     - base_layers in the fix's [frozen] check
+   * - P8
+     - the spare-cell report's 15 um rule fails on the first correct fix
+     - minor
+     - that rule is judged on 1.2; on a fix the report lists free spares and
+       fails only on wiring faults
+     - the procedure
+   * - P9
+     - choosing LVT by the slack after the change is circular, and a spare
+       15 um away adds some 40 to 80 ps at SS
+     - minor
+     - time with RVT first, swap to LVT where setup fails, else a base-layer
+       fix
+     - the procedure
+   * - P10
+     - no ID bit can be changed by metal, so firmware cannot tell whether a
+       metal fix is present
+     - minor
+     - not fixed in 1.2, which changes no function: ID is folded into the
+       read logic of u_regs, so a metal fix that must show itself changes
+       an ID bit with spare gates there
+     - open, listed in the release notes
+   * - P11
+     - left undefined: where a fix's patch and configuration go, the start of
+       a second fix, how 15 um is measured, which masks change, where
+       clusters may stand, and that a hold fix across a 64-bit bus needs the
+       base layers
+     - minor
+     - each is stated in the procedure and the implementation notes
+     - the procedure

@@ -674,3 +674,392 @@ on one that took some. The wiring of the clock nets is kept exactly, but
 new wires beside them add coupling, which moved sinks on untouched leaves by
 up to 3.2 ps in R13. The caps and skew limits are judged on the ECO layout
 by the clock report, like on 1.0.
+
+Release 1.2 ECO
+===============
+
+Release 1.2 (*polar_tx specification*, section Release 1.2) changes no
+function. It sizes the SRAM clock buffers for their load, under a new
+clock-path transition limit, and adds tied-off spare cells, so that a later
+fix can be made in metal and via layers alone. It is built as an ECO on the
+1.1 routed database, the way 1.1 was built on 1.0: the 1.0 and 1.1 sources,
+patches and scripts are unchanged, and ``make`` still rebuilds both, checked
+against the checksums of the handed-off layouts (``eco/release_1.0.sha256``,
+``eco/release_1.1.sha256``). ``make spare-handoff`` builds 1.2 in
+``build/polar_tx_spare/``. Figures below are from run R18 unless another run
+is named.
+
+Clock transition
+----------------
+
+``constraints/polar_tx_clock_transition.sdc`` limits the transition on
+every clock path to 10% of the clock's period in whole ps, at most 100 ps:
+90 ps on clk_tx, 100 ps on clk_half, clk_qtr, aclk and scan_clk. It is read
+after each mode's own file, by the 1.2 stage, the 1.2 sign-off
+configuration and the 1.2 hand-off views only, so 1.0 and 1.1 stay as they
+were signed off. It names no clock and loops over the clocks that the mode
+defines, because clk_tx exists only in func and scan_clk only in shift.
+
+In 1.1 the clock tree stage gave each SRAM clock buffer the size of the
+nearest leaf buffer. The phase line's BUFx4 drove its SRAM with 162.0 ps at
+its output and 121.9 ps at ``wclk`` and ``rclk`` at SS, and the input store
+and the amplitude line read 91.6 and 88.0 ps at theirs. The ECO tries each
+SRAM clock buffer in the sizes BUFx4, BUFx6f, BUFx8, BUFx10, BUFx12f,
+BUFx16f and BUFx24 (LVT, the clock tree's flavour), from its own size up, on
+the 1.1 wiring at SS, and keeps the first whose output and SRAM pins are
+within 60 ps. 60 ps is the slowest register clock pin of the 1.1 tree at SS,
+so the SRAMs see no slower edge than the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - 1.1
+     - 1.2
+     - at the output, ps (SS)
+     - at the SRAM pins, ps (SS)
+     - moved
+   * - ``u_align_u_phase_u_memory_u_macro_clock_buffer``
+     - BUFx4
+     - BUFx16f
+     - 162.0 to 51.3
+     - 121.9 to 39.7
+     - 0.81 um west
+   * - ``u_align_u_amp_u_memory_u_macro_clock_buffer``
+     - BUFx8
+     - BUFx16f
+     - 88.0 to 51.3
+     - 66.6 to 39.7
+     - 0.54 um west
+   * - ``u_in_u_store_u_macro_clock_buffer``
+     - BUFx8
+     - BUFx16f
+     - 91.6 to 53.2
+     - 71.0 to 43.9
+     - 8.8 um, to (18.09, 72.09)
+   * - the four capture buffers
+     - BUFx8
+     - BUFx8
+     - about 49
+     - about 37
+     - no
+
+The larger cell does not fit where the smaller one stood, so each is
+legalized with every other cell locked and moves to the nearest legal site.
+The store's buffer sits among full rows and moved 8.8 um. The two nets of
+each resized buffer are routed again.
+
+The SRAMs' clock pins now arrive earlier. At SS in func the phase line's pins
+moved from 383.9 to 331.1 ps, the amplitude line's from 353.7 to 333.3 ps
+and the store's from 358.2 to 343.0 ps. Paths into and out of those SRAMs
+are timed again by the sign-off at every corner. The worst setup slack at SS
+stays on the CORDIC paths, and hold at FF moved from +13.7 to +13.6 ps.
+The store was the latest clk_qtr sink (376.1 ps with derate), so the clk_qtr
+insertion falls to 360.1 ps.
+
+Spare cells
+-----------
+
+The mix of a cluster follows the 1.1 netlist. Its logic cells by function,
+of 20,973 placed (ties, taps, fill and macros aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+     - in the cluster
+   * - INV
+     - 4,328
+     - INVx1, and INVx1 in LVT
+   * - FA
+     - 3,854
+     - two FAx1
+   * - BUF
+     - 2,807
+     - BUFx2, and BUFx2 in LVT
+   * - SDFH (scan flops)
+     - 1,886
+     - SDFHx1 in LVT, one or two
+   * - AO32
+     - 1,722
+     - AO32x1
+   * - OA332, AO332
+     - 728, 629
+     - OA332x1, AO332x1
+   * - AND2, OR2
+     - 717, 525
+     - none: NAND2 or NOR2 with an inverter
+   * - AO21, OA22, OA21
+     - 619, 448, 356
+     - AO21x1, OA22x2, OA21x2
+   * - XOR2, XNOR2
+     - 392, 212
+     - XOR2x2, XNOR2x2
+   * - NOR2, NAND2
+     - 238, 153
+     - NOR2x1, NAND2x1, and NAND2x1 in LVT
+   * - MAJ
+     - 170
+     - MAJx2
+   * - NAND3, NOR3
+     - 0, 0
+     - NAND3x1, NOR3x1, for three-input terms
+
+Each function comes in the size that the netlist uses most for it. The full
+adder is the most used complex cell, 18% of the logic and most of the
+modulator's carry-save loops, so a cluster holds two. Gates are RVT, the
+flavour of 75% of the logic cells, with an LVT inverter, NAND2 and buffer
+for fixes on fast paths. The flop is the LVT SDFHx1 of the chains. No cell
+is one that the flow bars. A cluster is 20 gates, a flop and three TIELO
+cells (its 63 inputs over three tie nets).
+
+Clusters are placed by ``flow/spare_plan.py`` from the placed 1.1 logic and
+the free stretches of the rows. Free means not taken by a 1.1 cell, fill
+and decap aside, and clear of every clock wire on M2, every macro halo and
+the 6 um strip in front of each macro's pins. The channels between the
+capture memories are open, on the sites that fill and decap held (D1).
+
+* The fewest centres that leave no logic cell more than 12 um from one are
+  spread so that this distance is least: 25, at 11.84 um.
+* Each cluster is packed into the free sites nearest its centre, flops and
+  ties first, then the gates from the widest, and legalized in place with
+  every 1.1 cell locked.
+* The rule is a whole cluster within 15 um of every logic cell, measured
+  from the cell's centre to the centre of the cluster's farthest cell. While
+  a cell misses it, a cluster centred on the farthest one is added and
+  packed first. Two were added, one in the top-left corner beside the first
+  capture memory and one at the bottom of the clk_tx region.
+* Each cluster takes the clock domain of most of the logic cells nearest to
+  it. A register has the domain of its clock pin, and other cells that of
+  the nearest register through nets of 40 pins or fewer.
+* Each cluster has one spare flop. A domain with fewer than four clusters
+  shares the missing flops out, first to its clusters with the most room
+  for a flop: the clk_tx and aclk clusters carry two each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - logic cells
+     - clusters
+     - logic cells per cluster
+     - spare flops
+   * - clk_qtr
+     - 9,684
+     - 9
+     - 1,076
+     - 9
+   * - clk_half
+     - 8,784
+     - 14
+     - 627
+     - 14
+   * - aclk
+     - 1,331
+     - 2
+     - 666
+     - 4
+   * - clk_tx
+     - 983
+     - 2
+     - 492
+     - 4
+   * - all
+     - 20,973
+     - 27
+     - 777
+     - 31
+
+The spares are 540 gates and 31 flops, 2.7% of the placed logic cells, and
+81 ties. The plan asked for about 2%. The 15 um rule sets the number of
+clusters, 27, and the mix sets their size. Clusters follow the logic within
+each domain's region, the densest domain (clk_qtr) holding about 1.4 times
+the block's mean of logic cells per cluster and the sparsest about 0.6.
+
+Every logic cell with room for the scan flop within 15 um has a whole
+cluster within 14.94 um. Four cells do not: ``rebuffer1166``,
+``hold3862``, ``rebuffer89`` and ``hold4118`` sit in the top row beside the
+halo of the first capture memory, among the full rows of the aclk register
+file. The nearest stretch wide enough for an SDFHx1 (1.35 um) is 15.1 to
+15.9 um from them, so no whole cluster can be within 15 um without moving a
+1.1 cell. Their nearest cluster is at 15.08 to 15.40 um. The spare-cell
+report lists them and holds them to 16 um.
+
+Each input of a spare gate, and the D, SI and SE pins of a spare flop, is
+tied to one of its cluster's three ties. The inputs of each cell go to the
+ties in turn, so that no tie net runs from one input of a cell to the next.
+In R17, where a cluster had two ties, the router joined the A and B pins of
+two full adders through their own M2 pin shapes, and neither stub could be
+cut alone. Every output is left open.
+
+A spare flop hangs on the nearest leaf of its domain, below the root or
+datapath gate of its clock or on the ungated aclk tree, never behind the
+enable gate of the register file or the capture memories, whose pulses only
+those registers may take. A leaf whose latest 1.1 sink is within 5 ps of the
+cap is passed over, and each leaf takes one spare flop. The flops are on no
+scan chain.
+
+The stage
+---------
+
+``flow/spare_eco.tcl`` (settings ``flow/polar_tx_spare.cfg.tcl``) starts from
+a copy of the 1.1 ``final.odb``. In order:
+
+* The transition limit is read in both modes, the 1.1 wiring extracted, and
+  every clock net's wiring recorded.
+* The SRAM clock buffers are sized, fill is taken out, and the resized
+  buffers are legalized.
+* Rows under clock M2, the halos and the pin strips are closed. The clock
+  domain of every logic cell is found, and the free stretches written.
+* The plan places and packs the clusters, and the stage creates the cells in
+  place and legalizes them with every other cell locked.
+* Ties, the spare flops' leaves, supplies.
+* Incremental global routing. The resized buffers' nets are routed again
+  from nothing, and each leaf with a spare flop keeps its wire while the
+  router adds the branch. Every other clock net is marked fixed for
+  detailed routing and compared with 1.1 after it, code by code: 162 kept.
+* Every 1.1 clock sink is compared with 1.1 before fill, in both modes at SS
+  and FF: within 5 ps on leaves without a spare flop (1.6 ps at most) and
+  10 ps on leaves with one (6.5 ps). The SRAM pins of the resized buffers
+  are listed with their change. Fill goes back in.
+
+Limits of the change
+--------------------
+
+The sign-off configuration (``signoff/polar_tx_spare.toml``) includes the
+locked limits of 1.0 and the transition file in both modes. Its [frozen]
+table keeps ports, pins, their order, the outline, the placement of every
+1.1 cell, the clock tree and the logic, against the 1.1 DEF, with the spares
+(``spare_c*``, their ties and the flops' clock pins) and the three resized
+buffers listed under except. The sign-off's structure, equivalence and RTL
+comparison accept the spares as they are and asked for no listing in R17
+and R18: a spare flop is a register with no reader, and a spare gate a cell
+with an open output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+     - R18
+   * - cells_added
+     - 700
+     - 27 clusters of 20 gates and three ties and 31 flops, 652, with room for
+       two clusters more
+     - 652
+   * - cells_removed
+     - 0
+     - nothing is taken out
+     - 0
+   * - cells_resized, cells_moved
+     - 3, 3
+     - the three SRAM clock buffers over the target
+     - 3, 3
+   * - nets_rerouted
+     - 300
+     - the ECO's own 118 nets (81 tie nets, 31 leaves, 6 buffer nets) and up to
+       one and a half times as many neighbours moved by the router
+     - 225
+
+Metal-only changes on 1.2
+=========================
+
+From 1.2 on a small fix is made in metal and via layers alone, on the spare
+cells. This is the procedure. Its first draft was reviewed before the 1.2
+stage was written, and the findings P1 to P11 (*polar_tx design review*,
+section Review of the metal-only procedure) are folded in.
+
+The fix starts from the handed-off 1.2 layout, checked against its
+checksums, in a build folder of its own, with the fix's RTL patch on top of
+the 1.1 patches, its own sign-off configuration and its own spare map. A
+second fix starts from the first one's layout and spare map.
+
+Choosing spares
+---------------
+
+1. Synthesize the fixed RTL and compare it with the 1.2 netlist by an
+   equivalence run, as for 1.1. Build the smallest patch, the fewest nets
+   whose new function makes the two equivalent, and leave the old gates in
+   place, not a copy of whole cones (P2). The resynthesized netlist serves
+   as files.synth.
+2. Map each new gate onto a spare of its function in the nearest cluster
+   with one free. Other functions are built from the mix: AND2 as NAND2 and
+   INV, OR2 as NOR2 and INV, a 2:1 mux as AO32 with A3 joined to A2 (an AO22)
+   and an inverter on the select. An input that the function does not use is
+   joined to a used input of the same term, never left on its tie (P3).
+3. Flavour and drive are judged by timing, not chosen ahead (P9). Route,
+   extract and time the fix at SS and FF with RVT spares. A spare 15 um away
+   adds a stage and about 30 um of wire, some 40 to 80 ps at SS. Where
+   setup fails, take the cluster's LVT inverter, NAND2 or buffer. If it still
+   fails, the fix needs the base layers.
+4. A new register takes a spare flop of its own clock domain from the spare
+   map, which gives each flop's leaf, its gate and its insertion at SS and FF
+   (P4). Its clock stays on that leaf, whose load 1.2 already carries. It is
+   clocked below the root or datapath gate of its domain; a register that
+   must follow the register-file or capture gate needs the base layers.
+   Check the pairs between ratios on the new paths against the 80 ps cap.
+5. The flop joins the scan chain of its domain at the chain's end, ahead of
+   the scan_out buffer, so that no other position moves (P5). Its SI and SE
+   stubs are cut and wired to the chain's last QN and to scan_en. The chain
+   grows by one flop and one inversion: the chain description, the scan
+   shift simulation and the top's patterns are renewed, and hold on the new
+   link is checked at FF, with a spare buffer in the link where needed.
+6. The spares used are recorded in the fix's spare map.
+
+Which layers change
+-------------------
+
+Signals are routed on M2 to M7, and M8 and M9 belong to the transceiver top.
+A fix changes wires and vias on V1 and M2 to M7 only: cutting the stubs,
+wiring the spares' pins and rewiring the changed nets. M1, which is inside
+the cells, V7 and above, and every base layer stay as they are. No cell is
+added, removed, resized or moved, fill and decap included. A fix therefore
+runs none of fill removal, legalization, repair, buffering or diode
+insertion (P7). An antenna fault is fixed by a jump to a higher layer near
+the gate.
+
+The route holds every clock net's wiring (P6). As in the 1.1 and 1.2
+stages, every clock net is marked fixed for the incremental route, compared
+code by code with 1.2 afterwards, and every sink's insertion is compared
+with 1.2 at SS and FF in both modes before the fix is accepted.
+
+Holding the base
+----------------
+
+The fix's sign-off configuration includes the locked limits of 1.0 and the
+1.2 transition file, and has
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/polar_tx_spare/final.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline",
+           "placement", "clock_tree"]
+   layers = ["M1", "V7", "M8", "V8", "M9"]
+
+with the goals cells_added, cells_removed, cells_resized and cells_moved at
+0 and nets_rerouted bounded by the fix's own nets and their neighbours (P1:
+``layers`` names the layers that must not change). base_layers holds the
+cells and the fill in their places, and ``layers`` the metal that the fix
+may not touch. The spare-cell report's rule of a whole cluster within
+15 um holds for 1.2 only, since a fix uses spares by design. On a fix the
+report must list the free spares by function and the clusters used, and
+fail only on a used input left on its stub or an unused input left open
+(P8); the report has no such mode yet, and the first fix adds it. The mask
+order names the changed layers, and the top takes a new GDS, netlist, SPEF,
+timing views and spare map. The [frozen] table above passes the sign-off's
+validation of its keys; it has not been run, since no fix exists yet and
+the check refuses a start equal to the final layout.
+
+When the spares are not enough
+------------------------------
+
+A fix needs the base layers when it needs more cells of a function than the
+clusters within about 30 um hold, a resize, a new clock buffer or gate, a
+flop under another gate than the spares', a change to a macro, port or pin,
+or a hold repair across a bus: the 64 inputs of a capture memory would need
+over a hundred delay stages, against a few dozen within reach (P11). Such a
+fix is a new base release, built as an ECO on the last routed database with
+new cells, the way 1.1 and 1.2 were, on a full mask set.

@@ -11,18 +11,56 @@ instances may share ``clk_tx`` and ``tx_rst_n`` with their chain's front
 end, serializer and DCO interface, but each chain needs its own reset
 release rule (see Reset sequence).
 
-Release 1.1 is the current release. It adds the FREQ_OFFSET setting and
-ships timing models that never read more slack than the block's sign-off,
-and it is the 1.0 layout with a functional ECO (section Release 1.1 below).
-Its figures come from run R15 (``make signoff`` from a clean build), and the
-section Release 1.1 says which of the 1.0 figures below it changed. Release
-1.0 was signed off by run R8 (``make signoff`` from a clean build at commit
-9a2cb1d), and the figures of the other sections come from that run unless
-they say otherwise. The runs are recorded in the run records (*polar_tx
-runs*). Figures marked as estimates rest on the typical-only views of the
-SRAM macros. The ports and registers are specified in the interface
-document (*polar_tx interface*), and the layout in the implementation notes
-(*polar_tx implementation*).
+Release 1.2 is the current release. It changes no function: it is the 1.1
+layout with spare cells for metal-only fixes and SRAM clock buffers sized
+under a new clock-path transition limit, built as an ECO (section Release
+1.2 below). Its figures come from run R19 (``make signoff`` from a clean
+build), and the section Release 1.2 says which of the 1.1 figures it
+changed. Release 1.1 adds the FREQ_OFFSET setting and ships timing models
+that never read more slack than the block's sign-off, and it is the 1.0
+layout with a functional ECO (section Release 1.1 below). Its figures come
+from run R15, and the section Release 1.1 says which of the 1.0 figures
+below it changed. Release 1.0 was signed off by run R8 (``make signoff``
+from a clean build at commit 9a2cb1d), and the figures of the other
+sections come from that run unless they say otherwise. The runs are
+recorded in the run records (*polar_tx runs*). Figures marked as estimates
+rest on the typical-only views of the SRAM macros. The ports and registers
+are specified in the interface document (*polar_tx interface*), and the
+layout in the implementation notes (*polar_tx implementation*).
+
+Release 1.2
+===========
+
+What changes for the top:
+
+* The GDS and every view are new, written from the 1.2 database by ``make
+  spare-handoff`` into ``build/polar_tx_spare/handoff/``, with the GDS in
+  ``build/polar_tx_spare/final.gds``. They have the names of 1.0 and 1.1,
+  and the abstract has the same pins, in the same places.
+* The spare map, ``polar_tx_spares.txt`` among the views, lists every spare
+  cell with its cluster, cell, lower-left corner (um), the clock domain of
+  its cluster, and for a spare flop its leaf net and the clock gate above
+  it. 27 clusters of 20 gates hold 31 spare flops and 81 tie cells. A later
+  metal-only fix of the block changes layers V1 to M7 only and comes with a
+  new spare map (*polar_tx implementation*, section Metal-only changes on
+  1.2).
+* The mode constraints carry a clock-path transition limit (10% of each
+  period, at most 100 ps), from ``constraints/polar_tx_clock_transition.sdc``,
+  read after each mode's own file. A top that reads the block's SDC per mode
+  gets it; one that writes its own can take the file as it is, since it
+  names no clock.
+* The phase line's, the amplitude line's and the input store's SRAMs are
+  clocked 52.8, 20.4 and 15.2 ps earlier at SS (func, without the derate), and the
+  clk_qtr insertion falls from 376.1 to 360.1 ps with the derate, because
+  the store was its latest sink. clk_tx (344.1 ps) and clk_half (405.2 ps)
+  are unchanged.
+* The timing models are written as in 1.1 and pass the model check against
+  the 1.2 sign-off run at SS, TT and FF in both modes.
+
+What does not change: the function, the ID (0x50540002), the ports, pins and
+their order, the outline, every 1.1 cell but the three resized buffers, the
+scan chains (lengths and inversion as in 1.1: the spare flops are on none),
+the clock tree's cells and wires, and the boundary constraints.
 
 Release 1.1
 ===========
@@ -67,7 +105,9 @@ Views
 ``make handoff`` builds the 1.0 layout through its ECO stage and writes
 every view from the final database into ``build/polar_tx/handoff/``, and
 ``make eco-handoff`` does the same for release 1.1 from the ECO database
-into ``build/polar_tx_eco/handoff/``. Each timing
+into ``build/polar_tx_eco/handoff/``, and ``make spare-handoff`` for
+release 1.2 into ``build/polar_tx_spare/handoff/``, with the spare map.
+``make`` builds all three. Each timing
 model is written in a session of its own, one mode at one corner, from the
 mode's constraints without the ``set_driving_cell`` lines, and is read back
 to see that every port group has an arc. A single view can be built by

@@ -2,6 +2,78 @@
 polar_tx release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 is signed off by run R19 and, at its release commit, by the
+release run R20 (*polar_tx runs*). It changes no function. It is the base
+for the transceiver's next mask set: the 1.1 layout with tied-off spare
+cells, so that a later fix needs metal and via layers alone, and with the
+SRAM clock buffers sized under a new clock-path transition limit. It was
+built as an ECO on the 1.1 routed layout (*polar_tx implementation*,
+section Release 1.2 ECO). The review findings behind it are C1 to C4, D1 to
+D4 and P1 to P11 (*polar_tx design review*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - A clock-path transition limit of 10% of each clock's period, at most
+       100 ps, in ``constraints/polar_tx_clock_transition.sdc``, read after
+       each mode's own constraints in 1.2 only. The file names no clock
+     - C1: no limit was set, and the phase line's SRAM clock read 162 ps at
+       SS. D4: a file that names clocks fails in the mode that lacks them
+   * - The SRAM clock buffers of the phase line (BUFx4), the amplitude line
+       and the input store (BUFx8) are BUFx16f. They read 51 to 53 ps at SS
+       in place of 88 to 162 ps, and moved 0.5, 0.8 and 8.8 um to legal
+       sites
+     - C1: each buffer had the size of the nearest leaf buffer, not one for
+       its load
+   * - 27 spare clusters of 20 gates (two FAx1, MAJx2, AO32x1, OA332x1,
+       AO332x1, AO21x1, OA22x2, OA21x2, INVx1, BUFx2, NAND2x1, NAND3x1,
+       NOR2x1, NOR3x1, XOR2x2, XNOR2x2 in RVT; INVx1, NAND2x1, BUFx2 in
+       LVT), 31 LVT SDFHx1 spare flops and 81 tie cells, placed with every
+       1.1 cell locked
+     - C2: the 1.1 change needed new cells on every layer. D3: the mix
+       follows the 1.1 netlist's cell counts. D1: clusters may stand in
+       the channels between the capture memories
+   * - Each spare flop's clock hangs on a leaf of its clock domain, at least
+       four in every domain, below the root or datapath gate. The flops are
+       on no scan chain
+     - D2: a metal change cannot hang a flop on a leaf near the clk_tx cap
+       without breaking it, so the load is in place and judged in 1.2. P4:
+       a flop behind a group's enable gate could not serve another group
+   * - Spare inputs are tied to three ties a cluster, the inputs of each
+       cell to different ties
+     - in run R17 two ties a cluster let the router join two inputs of a
+       full adder, so neither stub could be cut alone
+   * - The spare-cell report, an own check on the 1.2 layout, and a twin with
+       a cluster taken out. The clock report reads the limit at every tree
+       pin at SS and FF in both modes, with a twin on the 1.0 layout
+     - the rules of the plan, and C1
+   * - ``make`` builds the views of 1.0, 1.1 and 1.2, and ``make signoff``
+       runs sign-off and the own checks on all three
+     - each release stays rebuildable and signed off as released
+
+Open in 1.2:
+
+* Four logic cells (``rebuffer1166``, ``hold3862``, ``rebuffer89``,
+  ``hold4118``, in the top row beside the first capture memory's halo) have
+  their nearest whole cluster at 15.08 to 15.40 um, over the 15 um rule. No
+  free stretch wide enough for the spare flop lies within 15 um of them, and
+  1.1 cells may not move. The spare-cell report lists them and holds them
+  to 16 um.
+* The spares are 2.7% of the placed logic cells (571 of 20,973), and 81 ties
+  come on top, against the plan's "about 2%": the 15 um rule needs 27
+  clusters of this mix.
+* No ID bit can be changed by metal alone (P10), so firmware can tell a
+  metal fix only where the fix changes the ID with spare gates.
+* Sign-off's electrical check reads the transition limit (its effective
+  constraints show it) and passed the 1.1 layout with 162 ps at the phase
+  line's SRAM clock buffer when the limit was added to a 1.1 run, so the
+  limit is judged by the project's clock report, which failed that layout.
+
 Release 1.1
 ===========
 

@@ -540,3 +540,26 @@ The field is 16 bits wide, in the low half of the word, because
 ``s_axi_wdata[31:16]`` and ``s_axi_wstrb[3:2]`` are unread in release 1.0.
 They have no timing arc in its models, so the top may leave them undriven or
 tied, and no unread port may become read.
+
+Release 1.2
+===========
+
+Release 1.2 changes no function. Every register, field, ID value, latency,
+port, pin, clock, mode, memory and reset rule is that of release 1.1, and the
+testbench, model and RTL are 1.1's. It prepares the block for fixes that
+change metal and via layers alone:
+
+* Spare cells stand in clusters over the standard-cell area, in the design's
+  own mix of functions, with their inputs tied and their outputs open. Each
+  cluster has a spare scan flop whose clock hangs on a leaf of its clock
+  domain, on no scan chain.
+* A clock-path transition limit holds in both modes: 10% of each clock's
+  period, at most 100 ps (90 ps on clk_tx, 100 ps on clk_half, clk_qtr, aclk
+  and scan_clk), at every pin of every clock tree at every corner.
+* The SRAM clock buffers of the amplitude and phase delay lines and of the
+  input store are sized for their load, so those SRAMs are clocked about 20,
+  53 and 15 ps earlier at SS. Every timing rule of the block holds with that.
+
+The layout is the 1.1 layout with these changes, built as an ECO (*polar_tx
+implementation*, section Release 1.2 ECO), and the procedure of a metal-only
+fix is in the implementation notes (section Metal-only changes on 1.2).

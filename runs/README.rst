@@ -226,6 +226,131 @@ as 27ef1c7 once R14 passed.
      - 1,126
      - SIGNOFF PASS, release (1.0 and 1.1)
 
+ECO runs of release 1.2
+=======================
+
+These runs apply the release 1.2 ECO to the 1.1 routed database (*polar_tx
+implementation*, section Release 1.2 ECO), with the size of the change as
+for 1.1 and the 1.1 cells resized. The stage runs that brought the stage up
+are described in the record of R17 and R18. R17 ran on a copy of an early
+layout that was never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - added / removed / resized / moved
+     - nets rerouted
+     - verdict
+   * - R17
+     - before 15bade8
+     - GDS, views, sign-off
+     - +137.0 ps
+     - 0
+     - +12.6 ps (FF)
+     - 0
+     - 0, 0
+     - 3,020.0 um2
+     - 580 / 0 / 3 / 3
+     - 172
+     - SIGNOFF FAIL (goals: nets_rerouted over 150; record)
+   * - R18
+     - 15bade8
+     - GDS, views, sign-off, own checks
+     - +137.0 ps
+     - 0
+     - +13.6 ps (FF)
+     - 0
+     - 0, 0
+     - 3,026.6 um2
+     - 652 / 0 / 3 / 3
+     - 225
+     - SIGNOFF FAIL (goals: nets_rerouted over 150; record)
+   * - R19
+     - eb8106c
+     - 1.0, 1.1 and 1.2: GDS, views, sign-off, own checks, recorded
+     - +137.0 ps
+     - 0
+     - +13.6 ps (FF)
+     - 0
+     - 0, 0
+     - 3,026.6 um2, 59.0%
+     - 652 / 0 / 3 / 3
+     - 225
+     - SIGNOFF PASS (1.0, 1.1 and 1.2)
+
+Before and after, release 1.1 (R15) against 1.2 (R18), func at SS, from the
+clock reports with the 1.2 transition limit read on both layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 1.1
+     - 1.2
+   * - worst transition, clock buffers and inverters, clk_tx
+     - 90 ps
+     - 81.6 ps (``clkbuf_0_clk_tx/A``)
+     - 81.6 ps
+   * - worst transition, clock buffers, clk_half
+     - 100 ps
+     - 162.0 ps (phase line's SRAM buffer output)
+     - 76.0 ps (``u_cap_u_mem3_u_macro_clock_buffer/A``)
+   * - worst transition, clock buffers, clk_qtr
+     - 100 ps
+     - 91.6 ps (input store's SRAM buffer output)
+     - 55.4 ps
+   * - worst transition, SRAM clock pins, clk_half / clk_qtr
+     - 100 ps
+     - 121.9 / 71.0 ps
+     - 39.6 / 56.8 ps
+   * - worst transition, register clock pins, clk_tx / clk_half / clk_qtr /
+       aclk
+     - 90 / 100 ps
+     - 30.2 / 44.0 / 30.6 / 39.4 ps
+     - 30.2 / 51.4 / 31.4 / 39.5 ps
+   * - worst transition, clock gates, clk_tx / clk_half / clk_qtr / aclk
+     - 90 / 100 ps
+     - 38.9 / 66.3 / 31.4 / 18.2 ps
+     - 38.9 / 66.3 / 31.4 / 18.3 ps
+   * - clock-path limit rule, func and shift at SS
+     - pass
+     - FAIL, 3 pins over (the phase line's buffer and SRAM pins)
+     - PASS
+   * - latest clk_tx sink with the late derate
+     - 350 ps
+     - 344.1 ps
+     - 344.1 ps
+   * - latest clk_half sink with the late derate
+     - 420 ps
+     - 405.2 ps
+     - 405.2 ps
+   * - latest clk_qtr sink with the late derate
+     - 420 ps
+     - 376.1 ps (input store)
+     - 360.1 ps
+   * - phase, amplitude and store SRAM clock pins (``wclk``), without derate
+     - none
+     - 383.9, 353.7, 358.2 ps
+     - 331.1, 333.3, 343.0 ps
+   * - skew within a domain, clk_tx / clk_half / clk_qtr / aclk
+     - 80 ps
+     - 4.0 / 63.9 / 34.0 / 16.9 ps
+     - 3.8 / 62.4 / 18.7 / 16.9 ps
+   * - worst pair between exchanging ratios
+     - 80 ps
+     - 5.6 ps (clk_tx to clk_half)
+     - 5.2 ps (clk_qtr to clk_half)
+
 Records
 =======
 
@@ -278,3 +403,11 @@ Records
    * - R16
      - *R16: release run of 1.1*
      - release 1.1 passes the release bars at 23e32e2
+   * - R17, R18
+     - *R17 and R18: first layouts of release 1.2*
+     - buffers sized from their own size up, clusters packed with a cluster
+       added per cell out of reach, three ties a cluster, the bound on
+       rerouted nets
+   * - R19
+     - *R19: recorded sign-off of releases 1.0, 1.1 and 1.2*
+     - release 1.2 is signed off, and its figures are recorded

@@ -31,3 +31,19 @@ polar_tx_eco,setup_slack_ns,0.137019
 polar_tx_eco,synth_cells,17692
 polar_tx_eco,timed_endpoints,8338
 polar_tx_eco,wire_length_um,134447
+polar_tx_spare,bench_cycles,18417
+polar_tx_spare,bench_input_samples_per_9_cycles,2
+polar_tx_spare,bench_pa_codes_per_cycle,2
+polar_tx_spare,cell_area_um2,3026.62
+polar_tx_spare,core_area_um2,11328.1
+polar_tx_spare,die_area_um2,13692.6
+polar_tx_spare,excepted_endpoints,284
+polar_tx_spare,exceptions,19
+polar_tx_spare,hold_slack_ns,0.013563
+polar_tx_spare,max_delays_ns,11.8084
+polar_tx_spare,period_ns,0.9042
+polar_tx_spare,power_mw,27.9294
+polar_tx_spare,setup_slack_ns,0.137011
+polar_tx_spare,synth_cells,17692
+polar_tx_spare,timed_endpoints,8338
+polar_tx_spare,wire_length_um,135659
