@@ -723,19 +723,19 @@ so the SRAMs see no slower edge than the flops.
      - BUFx4
      - BUFx16f
      - 162.0 to 51.3
-     - 121.9 to 39.7
+     - 121.9 to 39.6
      - 0.81 um west
    * - ``u_align_u_amp_u_memory_u_macro_clock_buffer``
      - BUFx8
      - BUFx16f
      - 88.0 to 51.3
-     - 66.6 to 39.7
+     - 66.6 to 39.6
      - 0.54 um west
    * - ``u_in_u_store_u_macro_clock_buffer``
      - BUFx8
      - BUFx16f
-     - 91.6 to 53.2
-     - 71.0 to 43.9
+     - 91.6 to 55.4
+     - 71.0 to 56.8
      - 8.8 um, to (18.09, 72.09)
    * - the four capture buffers
      - BUFx8
@@ -744,10 +744,12 @@ so the SRAMs see no slower edge than the flops.
      - about 37
      - no
 
-The larger cell does not fit where the smaller one stood, so each is
-legalized with every other cell locked and moves to the nearest legal site.
-The store's buffer sits among full rows and moved 8.8 um. The two nets of
-each resized buffer are routed again.
+The figures are those of the routed 1.2 layout (R19, func SS). The larger
+cell does not fit where the smaller one stood, so each is legalized with
+every other cell locked and moves to the nearest legal site. The store's
+buffer sits among full rows and moved 8.8 um, so its SRAM pins read 56.8 ps
+where the stage, sizing on the 1.1 wiring, had estimated 43.9 ps. The two
+nets of each resized buffer are routed again.
 
 The SRAMs' clock pins now arrive earlier. At SS in func the phase line's pins
 moved from 383.9 to 331.1 ps, the amplitude line's from 353.7 to 333.3 ps

@@ -5,8 +5,8 @@ polar_tx release notes
 Release 1.2
 ===========
 
-Release 1.2 is signed off by run R19 and, at its release commit, by the
-release run R20 (*polar_tx runs*). It changes no function. It is the base
+Release 1.2 is commit 1baac40, signed off by run R19 and by the release
+run R20 (*polar_tx runs*). It changes no function. It is the base
 for the transceiver's next mask set: the 1.1 layout with tied-off spare
 cells, so that a later fix needs metal and via layers alone, and with the
 SRAM clock buffers sized under a new clock-path transition limit. It was
@@ -25,9 +25,9 @@ D4 and P1 to P11 (*polar_tx design review*).
      - C1: no limit was set, and the phase line's SRAM clock read 162 ps at
        SS. D4: a file that names clocks fails in the mode that lacks them
    * - The SRAM clock buffers of the phase line (BUFx4), the amplitude line
-       and the input store (BUFx8) are BUFx16f. They read 51 to 53 ps at SS
-       in place of 88 to 162 ps, and moved 0.5, 0.8 and 8.8 um to legal
-       sites
+       and the input store (BUFx8) are BUFx16f. They read 51.3 to 55.4 ps
+       at SS in place of 88.0 to 162.0 ps, and moved 0.5, 0.8 and 8.8 um to
+       legal sites
      - C1: each buffer had the size of the nearest leaf buffer, not one for
        its load
    * - 27 spare clusters of 20 gates (two FAx1, MAJx2, AO32x1, OA332x1,

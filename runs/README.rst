@@ -286,6 +286,18 @@ layout that was never committed.
      - 652 / 0 / 3 / 3
      - 225
      - SIGNOFF PASS (1.0, 1.1 and 1.2)
+   * - R20
+     - 1baac40
+     - 1.0, 1.1 and 1.2 with the release bars, own checks
+     - +137.0 ps
+     - 0
+     - +13.6 ps (FF)
+     - 0
+     - 0, 0
+     - 3,026.6 um2, 59.0%
+     - 652 / 0 / 3 / 3
+     - 225
+     - SIGNOFF PASS, release (1.0, 1.1 and 1.2)
 
 Before and after, release 1.1 (R15) against 1.2 (R18), func at SS, from the
 clock reports with the 1.2 transition limit read on both layouts:
@@ -411,3 +423,6 @@ Records
    * - R19
      - *R19: recorded sign-off of releases 1.0, 1.1 and 1.2*
      - release 1.2 is signed off, and its figures are recorded
+   * - R20
+     - *R20: release run of 1.2*
+     - release 1.2 passes the release bars at 1baac40
