@@ -84,8 +84,43 @@ if {[info exists ::env(SPARE_START_SHAPES)]} {
     exit 0
 }
 
+# start layout's tie nets
+# In fix mode a second session reads the layout that the fix started from
+# and writes each spare tie with the inputs on its net.
+if {[info exists ::env(SPARE_START_TIES)]} {
+    if {[catch {
+        read_db $::env(SPARE_FIX_START)
+        set block [ord::get_db_block]
+        set channel [open $::env(SPARE_START_TIES) w]
+        set count 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^spare_c[0-9]+_tie[0-9]+$} [$inst getName]]} {
+                continue
+            }
+            set net [[$inst findITerm L] getNet]
+            set pins {}
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                    }
+                }
+            }
+            puts $channel [list [$inst getName] [expr {$net eq "NULL" ? "-" : [$net getName]}] [lsort $pins]]
+            incr count
+        }
+        puts $channel [list end $count]
+        close $channel
+    } message]} {
+        puts "fix start layout: $message"
+        exit 1
+    }
+    exit 0
+}
+
 set report_file $::env(SPARE_REPORT)
 file mkdir [file dirname $report_file]
+set fix_mode [expr {[info exists ::env(SPARE_FIX)] && $::env(SPARE_FIX) eq "1"}]
 
 # Any error after this point still ends in a verdict line and a failing exit.
 proc stop {message} {
@@ -117,6 +152,43 @@ set start_status [catch {
 unset ::env(SPARE_START_SHAPES)
 if {$start_status || ![file exists $start_shapes]} {
     stop "the clock wiring of $start_file could not be read, see $start_log"
+}
+
+# fix mode: the spare ties of the layout that the fix started from
+if {$fix_mode} {
+    if {![info exists ::env(SPARE_FIX_START)] || $::env(SPARE_FIX_START) eq ""} {
+        stop "fix mode without the layout that the fix started from (SPARE_FIX_START)"
+    }
+    set fix_start_file $::env(SPARE_FIX_START)
+    if {![file exists $fix_start_file]} {
+        stop "no fix start layout $fix_start_file"
+    }
+    set start_ties_file [file rootname $report_file]_fix_start_ties.txt
+    set start_ties_log [file rootname $report_file]_fix_start.log
+    file delete $start_ties_file
+    set ::env(SPARE_START_TIES) $start_ties_file
+    set ties_status [catch {
+        exec [info nameofexecutable] -threads 1 -no_splash -exit [info script] >& $start_ties_log
+    }]
+    unset ::env(SPARE_START_TIES)
+    if {$ties_status || ![file exists $start_ties_file]} {
+        stop "the spare ties of $fix_start_file could not be read, see $start_ties_log"
+    }
+    set channel [open $start_ties_file]
+    set start_tie_lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    if {[lindex $start_tie_lines end 0] ne "end" || [lindex $start_tie_lines end 1] != [llength $start_tie_lines] - 1
+        || [llength $start_tie_lines] < 2} {
+        stop "$start_ties_file: cut short, unreadable or without spare ties"
+    }
+    set start_ties {}
+    foreach line [lrange $start_tie_lines 0 end-1] {
+        if {[llength $line] != 3} {
+            stop "$start_ties_file: unreadable line $line"
+        }
+        lassign $line tie net pins
+        dict set start_ties $tie $pins
+    }
 }
 
 # The spare flops' clocks come from the timer in func mode at SS.
@@ -198,6 +270,9 @@ set body [catch {
 say "spare report of [file tail $db_file] ($db_file)"
 if {[info exists ::env(SPARE_EDIT)] && $::env(SPARE_EDIT) ne ""} {
     say "edited in session by $::env(SPARE_EDIT)"
+}
+if {$fix_mode} {
+    say "fix mode: a metal-only fix on the spares of [file tail $fix_start_file] ($fix_start_file)"
 }
 say ""
 
@@ -592,6 +667,9 @@ set read_outputs {}
 set output_count 0
 set net_cache {}
 set tie_net_count 0
+set pin_state {}
+set pin_net {}
+set output_net {}
 dict for {index entries} $clusters {
     foreach entry $entries {
         lassign $entry label inst
@@ -609,6 +687,7 @@ dict for {index entries} $clusters {
                 incr output_count
                 if {[$iterm getNet] ne "NULL" && [output_readers [$iterm getNet]]} {
                     lappend read_outputs $pin
+                    dict set output_net [$inst getName] [$mterm getName] [[$iterm getNet] getName]
                 }
                 continue
             }
@@ -618,12 +697,35 @@ dict for {index entries} $clusters {
             incr input_count
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                lappend untied "$pin (no net)"
+                if {!$fix_mode} {
+                    lappend untied "$pin (no net)"
+                }
+                dict set pin_state [$inst getName] [$mterm getName] open
                 continue
             }
             set drivers [lmap other [$net getITerms] {
                 expr {[$other isOutputSignal] ? [$other getInst] : [continue]}
             }]
+
+            # In fix mode an input may leave its tie for a net of the logic,
+            # which has a driver of its own and no spare tie.
+            if {$fix_mode} {
+                set tie_drivers [lmap driver $drivers {
+                    expr {[[$driver getMaster] getName] eq $spare_tie && [dict exists $spare_of [$driver getName]]
+                        ? $driver : [continue]}
+                }]
+                if {[llength $drivers] + [llength [$net getBTerms]] == 0} {
+                    dict set pin_state [$inst getName] [$mterm getName] open
+                    dict set pin_net [$inst getName] [$mterm getName] [$net getName]
+                    continue
+                }
+                if {[llength $tie_drivers] == 0} {
+                    dict set pin_state [$inst getName] [$mterm getName] logic
+                    dict set pin_net [$inst getName] [$mterm getName] [$net getName]
+                    continue
+                }
+            }
+            dict set pin_state [$inst getName] [$mterm getName] fault
             set own_tie [format "spare_c%02d_tie" $index]
             if {[llength $drivers] != 1 || [llength [$net getBTerms]]
                 || ![string match ${own_tie}* [[lindex $drivers 0] getName]]
@@ -653,6 +755,7 @@ dict for {index entries} $clusters {
             set whole [reached $adjacent $tie_node {}]
             if {![dict exists $whole [dict get $pin_node $pin]]} {
                 lappend open_pins "$pin (no wire to [$tie getName])"
+                dict set pin_state [$inst getName] [$mterm getName] open
                 continue
             }
             set cut_off {}
@@ -665,6 +768,8 @@ dict for {index entries} $clusters {
             if {[llength $cut_off]} {
                 lappend uncut "$pin (cutting it parts [lindex $cut_off 0] from [$tie getName])"
             }
+            dict set pin_state [$inst getName] [$mterm getName] tie
+            dict set pin_net [$inst getName] [$mterm getName] [$tie getName]
         }
     }
 }
@@ -1080,10 +1185,12 @@ rule flop_domains [expr {[llength $flop_rows] > 0 && [llength $wrong_domain] == 
     [none_found [llength $flop_rows] "spare flops" \
         "[llength $wrong_domain] flops on another domain than their cluster's[first_of $wrong_domain]"]
 list_faults $wrong_domain
-rule flop_scan [expr {[llength $flop_rows] > 0 && [llength $on_chain] == 0}] \
-    [none_found [llength $flop_rows] "spare flops" \
-        "[llength $on_chain] flops with SI or SE untied or an output read[first_of $on_chain]"]
-list_faults $on_chain
+if {!$fix_mode} {
+    rule flop_scan [expr {[llength $flop_rows] > 0 && [llength $on_chain] == 0}] \
+        [none_found [llength $flop_rows] "spare flops" \
+            "[llength $on_chain] flops with SI or SE untied or an output read[first_of $on_chain]"]
+    list_faults $on_chain
+}
 say ""
 
 # report: ties and outputs
@@ -1091,18 +1198,185 @@ say "tie stubs"
 say "$input_count spare inputs on $tie_net_count tie nets, $output_count spare outputs"
 say "[llength $untied] not on a tie of their own cluster, [llength $foreign] on a net with other pins,\
     [llength $open_pins] without a wire to their tie, [llength $uncut] whose stub cannot be cut alone"
-rule tie_inputs [expr {$input_count > 0 && [llength $untied] == 0 && [llength $foreign] == 0}] \
-    [none_found $input_count "spare inputs" "$input_count inputs, [llength $untied] untied or on another tie,\
-    [llength $foreign] sharing a net with other pins[first_of [concat $untied $foreign]]"]
+set tied_inputs $input_count
+if {$fix_mode} {
+    set logic_inputs [llength [lsearch -all [concat {*}[lmap {name states} $pin_state { dict values $states }]] logic]]
+    set tied_inputs [expr {$input_count - $logic_inputs}]
+    say "$logic_inputs of them moved to logic nets by the fix, which tie_inputs and tie_stubs leave to the fix rules"
+    rule tie_inputs [expr {$input_count > 0 && [llength $untied] == 0 && [llength $foreign] == 0}] \
+        [none_found $input_count "spare inputs" "$tied_inputs inputs off logic nets, [llength $untied] on another\
+        cluster's tie or a net of several drivers, [llength $foreign] on a tie net with other pins[first_of [concat $untied $foreign]]"]
+} else {
+    rule tie_inputs [expr {$input_count > 0 && [llength $untied] == 0 && [llength $foreign] == 0}] \
+        [none_found $input_count "spare inputs" "$input_count inputs, [llength $untied] untied or on another tie,\
+        [llength $foreign] sharing a net with other pins[first_of [concat $untied $foreign]]"]
+}
 list_faults [concat $untied $foreign]
 rule tie_stubs [expr {$tie_net_count > 0 && [llength $open_pins] == 0 && [llength $uncut] == 0}] \
-    [none_found $tie_net_count "tie nets of spare inputs" "$input_count inputs on $tie_net_count routed tie nets,\
+    [none_found $tie_net_count "tie nets of spare inputs" "$tied_inputs inputs on $tie_net_count routed tie nets,\
     [llength $open_pins] open, [llength $uncut] that other pins hang on[first_of [concat $open_pins $uncut]]"]
 list_faults [concat $open_pins $uncut]
-rule open_outputs [expr {$output_count > 0 && [llength $read_outputs] == 0}] \
-    [none_found $output_count "spare outputs" "$output_count outputs, [llength $read_outputs] read[first_of $read_outputs]"]
-list_faults $read_outputs
+if {!$fix_mode} {
+    rule open_outputs [expr {$output_count > 0 && [llength $read_outputs] == 0}] \
+        [none_found $output_count "spare outputs" "$output_count outputs, [llength $read_outputs] read[first_of $read_outputs]"]
+    list_faults $read_outputs
+}
 say ""
+
+# report: spares used and free
+if {$fix_mode} {
+    say "spares used and free"
+    say "rules of the fix mode, in place of flop_scan and open_outputs of the spare release:"
+    say "  a spare gate is used when its output drives a net that a pin or port reads, a spare flop when its D is on a\
+        logic net or its QN is read, and every other spare is free"
+    say "  a logic net has a driver or a port and no spare tie on it"
+    say "  inputs_connected: no spare input is open, that is without a net, on a net without a driver, or on a tie net\
+        without a wire to its pin"
+    say "  used_spares: a used gate has at least one input on a logic net, since with every input tied it drives a\
+        constant. A used flop has D, SI and SE on logic nets and its QN read, so it holds logic and joins a chain"
+    say "  free_spares: a free spare has every input on a tie of its own cluster and its output unread"
+    say "  tie_nets: every spare tie of [file tail $fix_start_file] still holds exactly the inputs it held there, less\
+        those moved to logic nets of used spares, and no other"
+    say "  tie_inputs and tie_stubs above judge only the inputs that are not on logic nets"
+
+    set used_names {}
+    set used_faults {}
+    set free_faults {}
+    set open_inputs {}
+    set master_counts {}
+    set cluster_counts {}
+    dict for {index entries} $clusters {
+        foreach entry [lsort -index 0 $entries] {
+            lassign $entry label inst
+            set master [[$inst getMaster] getName]
+            if {$master eq $spare_tie} {
+                continue
+            }
+            set name [$inst getName]
+            set states [expr {[dict exists $pin_state $name] ? [dict get $pin_state $name] : {}}]
+            set outputs [expr {[dict exists $output_net $name] ? [dict get $output_net $name] : {}}]
+            set logic_pins [dict keys [dict filter $states value logic]]
+            dict for {pin state} $states {
+                if {$state eq "open"} {
+                    set where [expr {[dict exists $pin_net $name $pin] ? " on [dict get $pin_net $name $pin]" : ""}]
+                    lappend open_inputs "$name/$pin$where"
+                }
+            }
+            if {$master eq $spare_flop} {
+                set is_used [expr {[dict size $outputs] > 0 || "D" in $logic_pins}]
+            } else {
+                set is_used [expr {[dict size $outputs] > 0}]
+            }
+            dict set master_counts $master [list {*}[expr {[dict exists $master_counts $master]
+                ? [dict get $master_counts $master] : {}}] $is_used]
+            dict lappend cluster_counts $index [list $label $is_used]
+            if {$is_used} {
+                lappend used_names $name
+                if {$master eq $spare_flop} {
+                    set missing [lmap pin {D SI SE} { expr {$pin in $logic_pins ? [continue] : $pin} }]
+                    if {[llength $missing]} {
+                        lappend used_faults "$name ([join $missing {, }] not on a logic net)"
+                    }
+                    if {[dict size $outputs] == 0} {
+                        lappend used_faults "$name (QN not read)"
+                    }
+                } elseif {[llength $logic_pins] == 0} {
+                    lappend used_faults "$name (drives [join [dict values $outputs] {, }] with every input on its tie)"
+                }
+            } else {
+                set off [lmap {pin state} $states { expr {$state eq "tie" ? [continue] : "$pin $state"} }]
+                if {[dict size $outputs]} {
+                    lappend off "output read"
+                }
+                if {[llength $off]} {
+                    lappend free_faults "$name ([join $off {, }])"
+                }
+            }
+        }
+    }
+
+    # ties against the start layout
+    set tie_now {}
+    dict for {name states} $pin_state {
+        dict for {pin state} $states {
+            if {$state eq "tie"} {
+                dict lappend tie_now [dict get $pin_net $name $pin] $name/$pin
+            }
+        }
+    }
+    set kept 0
+    set moved 0
+    set tie_faults {}
+    dict for {tie pins} $start_ties {
+        set now [expr {[dict exists $tie_now $tie] ? [dict get $tie_now $tie] : {}}]
+        foreach pin $pins {
+            lassign [split $pin /] name pin_name
+            if {$pin in $now} {
+                incr kept
+            } elseif {$name in $used_names && [dict exists $pin_state $name $pin_name]
+                && [dict get $pin_state $name $pin_name] eq "logic"} {
+                incr moved
+            } else {
+                set state [expr {[dict exists $pin_state $name $pin_name] ? [dict get $pin_state $name $pin_name] : "gone"}]
+                lappend tie_faults "$pin left $tie ($state)"
+            }
+        }
+        foreach pin $now {
+            if {$pin ni $pins} {
+                lappend tie_faults "$pin joined $tie"
+            }
+        }
+    }
+    dict for {tie pins} $tie_now {
+        if {![dict exists $start_ties $tie]} {
+            lappend tie_faults "$tie holds [llength $pins] inputs and is no spare tie of the start layout"
+        }
+    }
+
+    say [format "%-22s %6s %5s %5s" function cells used free]
+    foreach master [lsort [dict keys $master_counts]] {
+        set flags [dict get $master_counts $master]
+        set count_used [tcl::mathop::+ 0 {*}$flags]
+        say [format "%-22s %6d %5d %5d" $master [llength $flags] $count_used [expr {[llength $flags] - $count_used}]]
+    }
+    say [format "%-7s %6s %5s %5s  %s" cluster cells used free "used cells"]
+    foreach index [lsort -integer [dict keys $cluster_counts]] {
+        set entries [dict get $cluster_counts $index]
+        set labels [lmap entry $entries { expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]} }]
+        say [format "%-7s %6d %5d %5d  %s" [format %02d $index] [llength $entries] [llength $labels] \
+            [expr {[llength $entries] - [llength $labels]}] [expr {[llength $labels] ? [join $labels { }] : "-"}]]
+    }
+    if {[llength $used_names]} {
+        say "used spares"
+        foreach name $used_names {
+            set inputs [lmap {pin state} [dict get $pin_state $name] {
+                string cat $pin = [expr {[dict exists $pin_net $name $pin] ? [dict get $pin_net $name $pin] : $state}]
+            }]
+            set outputs [expr {[dict exists $output_net $name] ? [dict get $output_net $name] : {}}]
+            say [format "  %-20s %-22s %s  from %s" $name [[[$block findInst $name] getMaster] getName] \
+                [expr {[dict size $outputs] ? [join [lmap {pin net} $outputs { string cat $pin = $net }] { }] : "output open"}] \
+                [join $inputs { }]]
+        }
+    }
+    set spare_cells [tcl::mathop::+ 0 {*}[lmap {master flags} $master_counts { llength $flags }]]
+    say "[llength $used_names] spares used, [expr {$spare_cells - [llength $used_names]}] free;\
+        ties: $kept inputs kept, $moved moved to logic nets"
+    rule inputs_connected [expr {$input_count > 0 && [llength $open_inputs] == 0}] \
+        [none_found $input_count "spare inputs" "$input_count inputs, [llength $open_inputs] open[first_of $open_inputs]"]
+    list_faults $open_inputs
+    rule used_spares [expr {[llength $used_faults] == 0}] \
+        "[llength $used_names] used, [llength $used_faults] without their logic inputs or output[first_of $used_faults]"
+    list_faults $used_faults
+    rule free_spares [expr {$spare_cells > 0 && [llength $free_faults] == 0}] \
+        [none_found $spare_cells "spares" "[expr {$spare_cells - [llength $used_names]}] free,\
+        [llength $free_faults] with an input off its tie or the output read[first_of $free_faults]"]
+    list_faults $free_faults
+    rule tie_nets [expr {[dict size $start_ties] > 0 && [llength $tie_faults] == 0}] \
+        "[dict size $start_ties] ties of the start layout, $kept inputs kept, $moved moved to logic nets,\
+        [llength $tie_faults] inputs or ties amiss[first_of $tie_faults]"
+    list_faults $tie_faults
+    say ""
+}
 
 # report: placement
 say "placement"
