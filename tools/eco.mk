@@ -72,3 +72,41 @@ $(ECO_EQ_DIR)/pass: $(ECO_BUILD)/1_patched.v $(ECO_BUILD)/1_synth.v $(BUILD)/1_s
 
 # steps of the layout tool's own in the ECO stage
 export FLOW_ECO_TOOL_OPTIONS := tools/eco_options.tcl
+
+# equivalence of the release 1.3 layout's netlist with the patched RTL
+# 1_patched.v is the 1.2 netlist with the fix's connections, written by the
+# fix's stage. Its registers are free, so SYNC_HOLD and the stale mark are
+# found on the spare flops that hold them.
+METAL_EQ_DIR = $(METAL_BUILD)/eqcheck
+
+$(METAL_EQ_DIR)/pass: $(METAL_BUILD)/1_patched.v $(METAL_SRC)/patched $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v
+	rm -rf $(METAL_EQ_DIR)
+	mkdir -p $(METAL_EQ_DIR)/in
+	gatesyn ref --top $(TOP) -I rtl $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+		--findings $(METAL_EQ_DIR)/in/ref.findings -o $(METAL_EQ_DIR)/in/ref.v $(METAL_RTL) > $(METAL_EQ_DIR)/ref.log 2>&1
+	sed -e '/^    scan_in,$$/{N;s/,\n    scan_out);$$/);/}' -e 's/^ output \[7:0\] scan_out;$$/  wire [7:0] scan_out;/' \
+		$(METAL_BUILD)/1_patched.v > $(METAL_EQ_DIR)/in/net.v
+	cp -r $(BUILD)/synth_stages $(METAL_EQ_DIR)/in/stages_1.0
+	cp -r $(ECO_BUILD)/synth_stages $(METAL_EQ_DIR)/in/stages_1.1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(EQ_CLOCKS))]"; \
+	  echo "hints: ['in/stages_1.1', 'in/stages_1.0']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(METAL_EQ_DIR)/job.yaml
+	grep -q "^  wire \[7:0\] scan_out;" $(METAL_EQ_DIR)/in/net.v
+	cd $$(realpath $(METAL_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -2 run.log; exit $$status
+	touch $@
