@@ -15,6 +15,13 @@ ECO_BUILD := build/polar_tx_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
+# release 1.2, built as an ECO on the 1.1 layout, and release 1.3, a fix in
+# metal on the 1.2 layout
+SPARE_BUILD := build/polar_tx_spare
+METAL_BUILD := build/polar_tx_metal
+METAL_SRC := $(METAL_BUILD)/src
+METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
+
 export FLOW_HOME
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS = $(THREADS)
@@ -22,6 +29,7 @@ export FLOW_THREADS = $(THREADS)
 include tools/tools.mk
 include tools/eco.mk
 include scripts/own_checks.mk
+include scripts/metal_checks.mk
 
 # Each stage reruns when the checksum of its inputs changes, whatever the
 # dates of the files.
@@ -31,10 +39,12 @@ FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sd
 .PHONY: all synth floorplan global-place place ci-flow equivalence early check-floorplan \
 	check-placed check-floorplan-fails bench picture ci clean FORCE \
 	cts route eco finish handoff signoff slack own-checks eco-sources eco-synth eco-route eco-handoff \
-	eco-own-checks eco-equivalence eco-bench spare-route spare spare-handoff spare-own-checks
+	eco-own-checks eco-equivalence eco-bench spare-route spare spare-handoff spare-own-checks \
+	metal-sources metal-bench metal-route metal metal-handoff metal-equivalence metal-own-checks
 
-# Every release's layout and hand-off views: 1.0, then 1.1 and 1.2 as ECOs.
-all: handoff eco-handoff spare-handoff
+# Every release's layout and hand-off views: 1.0, then 1.1 and 1.2 as ECOs,
+# and 1.3 as a fix in metal.
+all: handoff eco-handoff spare-handoff metal-handoff
 
 # synthesis
 $(BUILD)/1_synth.sum: FORCE
@@ -298,7 +308,6 @@ eco-handoff: $(call handoff_views,$(ECO_BUILD))
 
 # Release 1.2: SRAM clock buffers sized for their load and spare clusters,
 # built as an ECO on the 1.1 layout
-SPARE_BUILD := build/polar_tx_spare
 
 # The rebuilt 1.1 layout must be the one that was handed off, byte for byte.
 $(SPARE_BUILD)/0_release_1.1.odb: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def eco/release_1.1.sha256
@@ -357,6 +366,104 @@ $(SPARE_BUILD)/handoff/$(TOP)_spares.txt: $(SPARE_BUILD)/8_spare.odb
 spare-handoff: $(call handoff_views,$(SPARE_BUILD)) $(SPARE_BUILD)/handoff/$(TOP)_spares.txt
 	@ls $(SPARE_BUILD)/handoff
 
+# Release 1.3: transfer hold, built as a metal-only fix on the 1.2 spares
+# Its patches apply on top of those of 1.1, to copies of the 1.1 sources.
+METAL_PATCHES := $(wildcard eco/metal/*.patch)
+
+$(METAL_SRC)/patched.sum: $(ECO_SRC)/patched FORCE
+	@$(STAMP) $@ $(ECO_SRC)/patched.sum $(METAL_PATCHES)
+
+$(METAL_SRC)/patched: $(METAL_SRC)/patched.sum
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do \
+		patch -d $(METAL_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+metal-sources: $(METAL_SRC)/patched
+
+# the fix on a copy of the 1.2 routed database
+# The rebuilt 1.2 layout must be the one that was handed off, byte for byte.
+$(METAL_BUILD)/0_release_1.2.odb: $(SPARE_BUILD)/final.odb $(SPARE_BUILD)/final.def eco/release_1.2.sha256
+	sha256sum --quiet -c eco/release_1.2.sha256
+	mkdir -p $(METAL_BUILD)/logs
+	cp $< $@
+
+$(METAL_BUILD)/8_metal_route.sum: $(METAL_BUILD)/0_release_1.2.odb FORCE
+	@$(STAMP) $@ $(METAL_BUILD)/0_release_1.2.odb eco/metal/netlist_patch.tsv flow/metal_fix.tcl \
+		flow/polar_tx_metal.cfg.tcl flow/clock_nets.tcl $(SPARE_SDC) $(FLOW_ECO_TOOL_OPTIONS) $(LATE_COMMON) $(FLOW_COMMON)
+
+$(METAL_BUILD)/8_metal_route.odb: $(METAL_BUILD)/8_metal_route.sum
+	FLOW_BUILD=$(METAL_BUILD) $(LAYOUT) flow/metal_fix.tcl > $(METAL_BUILD)/logs/8_metal_route.log 2>&1 \
+		|| { tail -20 $(METAL_BUILD)/logs/8_metal_route.log; exit 1; }
+	@grep "^metal:" $(METAL_BUILD)/logs/8_metal_route.log
+	@head -6 $(METAL_BUILD)/reports/8_metal_route_timing.txt
+
+$(METAL_BUILD)/1_patched.v: $(METAL_BUILD)/8_metal_route.odb ;
+
+metal-route: $(METAL_BUILD)/8_metal_route.odb
+
+# Every clock sink of 1.2 keeps its insertion, in both modes at SS and FF.
+METAL_SINKS := $(METAL_BUILD)/clock_sinks
+
+$(METAL_BUILD)/reports/clock_sinks.txt: $(METAL_BUILD)/8_metal_route.odb flow/metal_clock_compare.tcl \
+		scripts/clock_report.tcl scripts/load_timing.tcl
+	rm -rf $(METAL_SINKS)
+	@for layout in release_1.2:$(SPARE_BUILD)/final.odb metal:$(METAL_BUILD)/8_metal_route.odb; do \
+		folder=$(METAL_SINKS)/$${layout%%:*}; mkdir -p $$folder; \
+		for part in $(ECO_CLOCK_PARTS); do \
+			TIMING_DB=$${layout#*:} TIMING_MODE=$${part%_*} TIMING_CORNER=$${part#*_} CLOCK_PART=$$folder/$$part.txt \
+				TIMING_EXTRA_SDC=$(SPARE_SDC) $(LAYOUT) scripts/clock_report.tcl > $$folder/$$part.log 2>&1 \
+				|| { echo "$$folder/$$part stopped"; tail -3 $$folder/$$part.log; exit 1; }; \
+		done; \
+	done
+	$(TCLSH) flow/metal_clock_compare.tcl $(METAL_SINKS)/release_1.2 $(METAL_SINKS)/metal \
+		$(subst $() ,$(comma),$(ECO_CLOCK_PARTS)) $@
+
+# No fill or cell changes: the routed database is the final one once its
+# clock sinks are judged.
+$(METAL_BUILD)/final.odb: $(METAL_BUILD)/8_metal_route.odb $(METAL_BUILD)/reports/clock_sinks.txt
+	cp $(METAL_BUILD)/8_metal_route.odb $@
+	cp $(METAL_BUILD)/8_metal_route.def $(METAL_BUILD)/final.def
+
+$(METAL_BUILD)/final.def: $(METAL_BUILD)/final.odb ;
+$(eval $(call layout_views,$(METAL_BUILD),$(METAL_BUILD)/final.odb,$(SPARE_SDC)))
+
+# the layout picture of the fix, with the spares that it uses marked
+$(METAL_BUILD)/reports/spares_used.png: $(METAL_BUILD)/final.gds $(METAL_BUILD)/handoff/$(TOP)_spares.txt \
+		scripts/spare_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py $< $(METAL_BUILD)/handoff/$(TOP)_spares.txt \
+		$(filter %_1x_220121a.lef,$(LAYOUT_LEFS)) --out $@ --zoom $(METAL_BUILD)/reports/spares_used_zoom.png
+
+metal: $(METAL_BUILD)/final.gds $(METAL_BUILD)/reports/final.png $(METAL_BUILD)/reports/spares_used.png
+
+# the spare map for the top, with the spares that the fix uses
+$(METAL_BUILD)/handoff/$(TOP)_spares.txt: $(METAL_BUILD)/final.odb $(SPARE_BUILD)/reports/spare_map.txt
+	mkdir -p $(METAL_BUILD)/handoff
+	awk -F'\t' 'NR == FNR { if ($$1 == "spare") used[$$2] = 1; next } \
+		FNR == 1 { print $$0 "\tuse"; next } { print $$0 "\t" ($$2 in used ? "used" : "free") }' \
+		$(METAL_BUILD)/reports/metal_changes.txt $(SPARE_BUILD)/reports/spare_map.txt > $@
+
+metal-equivalence: $(METAL_EQ_DIR)/pass
+
+# the chain description, with the two flops that the fix adds to the aclk
+# chain
+$(METAL_BUILD)/handoff/$(TOP)_chains.tsv: $(METAL_BUILD)/final.odb scripts/sim_netlist.tcl
+	mkdir -p $(METAL_BUILD)/handoff
+	SIM_DB=$< SIM_OUT=$(METAL_BUILD)/scan SIM_OFF_CHAIN='spare_c*_flop*' $(LAYOUT) scripts/sim_netlist.tcl \
+		> $(METAL_BUILD)/logs/9_chains.log 2>&1 || { tail -20 $(METAL_BUILD)/logs/9_chains.log; exit 1; }
+	cp $(METAL_BUILD)/scan/chains.tsv $@
+
+metal-handoff: $(call handoff_views,$(METAL_BUILD)) $(METAL_BUILD)/handoff/$(TOP)_spares.txt \
+		$(METAL_BUILD)/handoff/$(TOP)_chains.tsv $(METAL_BUILD)/reports/spares_used.png
+	@ls $(METAL_BUILD)/handoff
+
+# the 1.3 testbench on the patched RTL, with its coverage and mutants
+metal-bench: $(METAL_SRC)/patched
+	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants \
+		--out $(SIGNOFF_OUT)/$(TOP)_metal_bench
+
 # sign-off
 # The project's own measurements run after the sign-off command. Each entry
 # of OWN_CHECKS is a make target.
@@ -407,12 +514,28 @@ spare-own-checks: $(SPARE_BUILD)/final.odb
 	done; \
 	test $$failed -eq 0
 
+# The project's own checks on the 1.3 layout, each into a folder and report
+# of its own: those of 1.2, the spare-cell report in its fix mode and the
+# GDS comparison with 1.2, with their twins.
+METAL_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(METAL_CHECK_TARGETS) $(METAL_CHECK_FAILS)
+METAL_OWN := OWN_DB=$(METAL_BUILD)/final.odb OWN_OUT=build/own_checks_metal RESET_RTL="$(METAL_RTL)" \
+	CROSSING_RST=runs/crossing_report_metal.rst MODEL_VIEWS=$(METAL_BUILD)/handoff \
+	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_metal CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*'
+
+metal-own-checks: $(METAL_BUILD)/final.odb
+	@failed=0; \
+	for check in $(METAL_OWN_CHECKS); do \
+		echo "== $$check, 1.3 layout"; \
+		$(MAKE) --no-print-directory $(METAL_OWN) $$check || { failed=$$((failed + 1)); echo "== $$check failed"; }; \
+	done; \
+	test $$failed -eq 0
+
 # Every release is built again from nothing: 1.0 through its ECO stage to
-# GDS and the hand-off views, the 1.1 ECO on the 1.0 layout, and the 1.2 ECO
-# on the 1.1 layout. Each gets the whole sign-off run and the project's own
+# GDS and the hand-off views, the 1.1 ECO on the 1.0 layout, the 1.2 ECO on
+# the 1.1 layout, and the 1.3 fix on the 1.2 layout. Each gets the whole sign-off run and the project's own
 # checks, and a failure of any fails the target.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD)
 	$(MAKE) --no-print-directory handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -423,6 +546,10 @@ signoff:
 	$(MAKE) --no-print-directory spare-handoff || exit 1; \
 	signoff run signoff/$(TOP)_spare.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_spare || status=1; \
 	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	$(MAKE) --no-print-directory metal-handoff || exit 1; \
+	signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_metal || status=1; \
+	$(MAKE) --no-print-directory metal-equivalence || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
 slack: $(BUILD)/final.def
@@ -483,5 +610,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
 		$(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(TOP)_slack
