@@ -196,13 +196,13 @@ until the next one, and are 0 after a bus reset.
    * - 0x000
      - ID
      - RO
-     - 0x50540002
+     - 0x50540003 in 1.3, 0x50540002 in 1.1 and 1.2, 0x50540001 in 1.0
      - [31:16] block code 0x5054, [15:0] register map revision
    * - 0x004
      - CTRL
      - RW
      - 0
-     - [0] TX_EN
+     - [0] TX_EN, [1] SYNC_HOLD (from 1.3)
    * - 0x008
      - AMP_DELAY
      - RW
@@ -261,13 +261,18 @@ below.
 Fields
 ------
 
-* ID[15:0] counts the revisions of the register map. It is 1 in release 1.0
-  and 2 in release 1.1, which added FREQ_OFFSET. Firmware can use FREQ_OFFSET
-  when ID[15:0] is 2 or more. In release 1.0 an access to 0x01C ends with
-  SLVERR.
+* ID[15:0] counts the revisions of the register map. It is 1 in release 1.0,
+  2 in releases 1.1 and 1.2 (1.1 added FREQ_OFFSET), and 3 in release 1.3,
+  which added SYNC_HOLD. Firmware can use FREQ_OFFSET when
+  ID[15:0] is 2 or more, and uses SYNC_HOLD only when ID[15:0] is 3 or more.
+  In release 1.0 an access to 0x01C ends with SLVERR. Up to release 1.2
+  CTRL[1] is ignored and reads as 0.
+* SYNC_HOLD holds settings transfers while it is 1 (section Transfer hold).
+  It is written with WSTRB[0] and cleared by the bus reset only, like the
+  rest of the register file, so a transmit reset leaves it set.
 * SYNC_BUSY is 1 while a settings transfer is in flight or waiting,
-  including the full transfer after either reset. Settings written take
-  effect when it falls.
+  including the full transfer after either reset and every transfer that
+  SYNC_HOLD holds. Settings written take effect when it falls.
 * FREQ_OFFSET is added to every frequency word before its saturation, as
   ``sat_24(floor((delta x PHASE_GAIN + 32) / 64) + FREQ_OFFSET)``, with the
   field sign-extended. WSTRB[0] writes bits [7:0] and WSTRB[1] bits [15:8]. Bits
@@ -279,6 +284,20 @@ Fields
   old value of one with a new value of the other. Words of the phase path
   already at the port, and any word while ``dco_valid`` is 0, are not
   affected, because ``dco_fword`` is 0 whenever ``dco_valid`` is 0.
+* TX_ACTIVE is the transmit enable in use on the clk_half side.
+* CAP_BUSY is 1 from the start of a capture until its last pair is
+  written. CAP_DONE is 1 once a capture has completed, until the next start.
+  A capture that runs when transmission is turned off, by TX_EN or by either
+  reset, ends there with CAP_BUSY and CAP_DONE both 0. A start while
+  transmission is off waits for the first aligned pairs after it is turned
+  on.
+* OVERFLOW and UNDERFLOW are sticky flags of the input store. Writing 1 to
+  either in STATUS clears that flag through the settings transfer. A flag
+  set in the cycle of its clear stays set. A clear written under SYNC_HOLD
+  acts at the release, so it also clears a flag that was set between the
+  write and the release. Both flags are also cleared while transmission is
+  off, because they belong to the datapath.
+* TX_IN_RESET is 1 while the clk_tx group is in reset.
 
 Settings in use
 ---------------
@@ -295,22 +314,94 @@ FREQ_OFFSET leaves on clk_half edge L+4, four clk_half cycles later.
 Writes that arrive while a transfer is in flight travel together in the
 next transfer. A write to an idle link starts a transfer of its own, so two
 writes in a row, PHASE_GAIN and then FREQ_OFFSET, normally give a few words
-with the new gain and the old offset before the offset follows. Firmware
-that needs both on one word writes both while SYNC_BUSY is 1, for example
-after a write of CTRL with its present value. The block has no bit that
-holds transfers.
-* TX_ACTIVE is the transmit enable in use on the clk_half side.
-* CAP_BUSY is 1 from the start of a capture until its last pair is
-  written. CAP_DONE is 1 once a capture has completed, until the next start.
-  A capture that runs when transmission is turned off, by TX_EN or by either
-  reset, ends there with CAP_BUSY and CAP_DONE both 0. A start while
-  transmission is off waits for the first aligned pairs after it is turned
-  on.
-* OVERFLOW and UNDERFLOW are sticky flags of the input store. Writing 1 to
-  either in STATUS clears that flag through the settings transfer. A flag
-  set in the cycle of its clear stays set. Both flags are also cleared while
-  transmission is off, because they belong to the datapath.
-* TX_IN_RESET is 1 while the clk_tx group is in reset.
+with the new gain and the old offset before the offset follows. In release
+1.3 firmware holds the transfers with SYNC_HOLD to avoid this. In releases
+1.1 and 1.2, firmware that needs both on one word writes both while
+SYNC_BUSY is 1, for example after a write of CTRL with its present value.
+
+Transfer hold
+-------------
+
+From release 1.3, firmware can collect several settings writes and send
+them in one transfer. While SYNC_HOLD is 1, every settings write is taken
+into the register file and reads back at once, but no transfer starts. A
+transfer already in flight completes. The write that sets SYNC_HOLD is held
+with the rest, so SYNC_BUSY reads 1 from that write until the transfer after
+the release has arrived. The write that clears SYNC_HOLD starts one transfer
+that carries itself and every write that waited.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 46
+
+   * - request
+     - SYNC_HOLD 0
+     - SYNC_HOLD 1
+   * - CTRL write with WSTRB[0] 1 and WDATA[1] 1
+     - sets the hold. The write itself waits, so its TX_EN reaches the
+       clk_half side at the release
+     - the hold stays set and the write waits
+   * - CTRL write with WSTRB[0] 1 and WDATA[1] 0
+     - a transfer, as in release 1.1
+     - releases the hold. Once any transfer in flight has completed, one
+       transfer carries this write and every write that waited
+   * - CTRL write with WSTRB[0] 0
+     - SYNC_HOLD and TX_EN unchanged, and a transfer, as in release 1.1
+     - SYNC_HOLD and TX_EN unchanged, and the write waits
+   * - AMP_DELAY or PHASE_DELAY write
+     - a transfer. The line restarts when a changed delay reaches it
+     - the write waits. The line keeps the old delay until the release, and
+       restarts then if the delay changed
+   * - ENV_GAIN write
+     - a transfer
+     - the write waits, and the gain changes at the release
+   * - PHASE_GAIN or FREQ_OFFSET write
+     - a transfer. Two writes in a row to an idle link switch on different
+       ``dco_fword`` words
+     - the write waits. Both settings switch at the release, on the same
+       ``dco_fword`` word
+   * - capture start (CAP_CTRL with WSTRB[0] and START 1)
+     - sent with the next transfer
+     - waits for the release. Until the capture has run, CAP_BUSY reads 1,
+       CAP_DONE 0, and a read of CAP_AMP ends with SLVERR
+   * - flag clear (STATUS with WSTRB[0] and bit 4 or 5 set)
+     - sent with the next transfer
+     - waits for the release, and clears the flag at the release
+   * - bus reset
+     - the full transfer follows the reset
+     - SYNC_HOLD is cleared with the register file, so the full transfer
+       follows the reset unheld
+   * - transmit reset
+     - the full transfer follows the reset
+     - SYNC_HOLD stays 1, and the full transfer waits for the release. Until
+       then the clk_half side keeps its reset values (TX_EN 0, so nothing is
+       transmitted and TX_ACTIVE is 0), and SYNC_BUSY reads 1. Settings
+       written before or during the reset go out with the release
+   * - both resets
+     - as the bus reset
+     - as the bus reset
+
+A capture start or flag clear that waits when either reset begins, or that
+is written while TX_IN_RESET is 1, is dropped, under the hold or not, as in
+release 1.1. The settings registers keep their values through a
+transmit reset and are sent again, but these events are not, so a held
+sequence cut by a transmit reset must write them again.
+
+For example, firmware that changes the gain and the offset on one word runs
+these steps:
+
+1. Read ID and check that ID[15:0] is 3 or more. Otherwise SYNC_HOLD is
+   absent, and firmware writes both settings while SYNC_BUSY is 1 (section
+   Settings in use).
+2. Write CTRL with SYNC_HOLD 1 and TX_EN at its present value (0x3 while
+   transmitting).
+3. Write PHASE_GAIN and FREQ_OFFSET.
+4. Write CTRL with SYNC_HOLD 0 and TX_EN at its present value (0x1).
+5. Read STATUS until SYNC_BUSY is 0.
+
+Both settings then switch on the same ``dco_fword`` word. Every word up to
+the write response of step 4 uses the old pair, every word after the read of
+step 5 the new pair.
 
 Capture read-back
 -----------------
@@ -357,6 +448,13 @@ Where requests meet
 * Settings: a write while a transfer is in flight is sent in a second
   transfer, so the clk_half side ends with the latest value of every
   register.
+* Capture starts and flag clears: in release 1.3, two capture starts, or two
+  clears of one flag, written before the first one's transfer starts merge
+  into one event, whether the second comes while a transfer is in flight or
+  under SYNC_HOLD. One written after that transfer has started is an event of
+  its own. Up to release 1.2 the second cancelled the first, so no
+  capture ran and CAP_DONE of the previous capture stayed 1, or the flag
+  stayed set.
 * Two AXI accesses to one register: served in the order they are accepted,
   a write first when both arrive together.
 
@@ -393,10 +491,11 @@ through the reset and restart on R+1: clk_half pulses on R+3 and every second
 edge after it, and clk_qtr on R+5, R+9 and so on. Every functional flop
 leaves reset on R+17, a clk_qtr pulse. The register file keeps its values,
 and after the reset the whole file is sent to the clk_half side again, so
-transmission resumes with the registered settings once SYNC_BUSY falls. A
-capture read or settings transfer in flight completes on the aclk side, the
-read with SLVERR, or with its pair and OKAY if the answer was already on its
-way. A capture that was running stops with the pairs written so far, and no
+transmission resumes with the registered settings once SYNC_BUSY falls. In
+release 1.3 this transfer waits while SYNC_HOLD is 1 (section Transfer
+hold). A capture read or settings transfer in flight completes on the aclk
+side, the read with SLVERR, or with its pair and OKAY if the answer was
+already on its way. A capture that was running stops with the pairs written so far, and no
 memory word is corrupted.
 
 The front end, the serializer and the DCO interface count their phase from

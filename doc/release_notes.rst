@@ -2,6 +2,64 @@
 polar_tx release notes
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 adds a field that holds settings transfers (CTRL[1], SYNC_HOLD)
+and makes capture starts and flag clears saturate. It changes the block in
+metal and via layers alone, from the spare cells of the 1.2 layout, so that
+the transceiver's next revision changes only the upper masks (*polar_tx
+implementation*, section Metal-only changes on 1.2). The function is given
+in the specification (*polar_tx specification*, section Settings transfer)
+and the interface (*polar_tx interface*, section Transfer hold). The review
+findings behind it are S3, H2 and H3 (*polar_tx design review*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - CTRL[1] is SYNC_HOLD: RW, reset 0, written with WSTRB[0]. While it is
+       1, every settings write (CTRL, AMP_DELAY, PHASE_DELAY, ENV_GAIN,
+       PHASE_GAIN, FREQ_OFFSET, a capture start or a flag clear) waits with
+       SYNC_BUSY at 1, and a transfer in flight completes. The write that
+       clears it sends every waiting write in one transfer, so PHASE_GAIN
+       and FREQ_OFFSET written under the hold switch on the same
+       ``dco_fword`` word (``eco/metal/rtl.patch``)
+     - closes S3. Each write to an idle link started a transfer of its own,
+       so PHASE_GAIN and then FREQ_OFFSET gave a few words with the new gain
+       and the old offset. Firmware could avoid that only by writing both
+       while SYNC_BUSY happened to be 1, for example after a write of CTRL
+       with its present value
+   * - SYNC_HOLD is cleared by the bus reset only. After a transmit reset
+       under the hold, the full transfer waits for the release, with the
+       clk_half side at its reset values (TX_EN 0, so no transmission) and
+       SYNC_BUSY at 1
+     - H2: a hold cleared with the link would let a transmit reset between
+       the writes of PHASE_GAIN and FREQ_OFFSET release the gain alone,
+       which is S3 again, and a CTRL write of 0x3 during the reset would be
+       answered OKAY and read back 0x1
+   * - Capture starts and flag clears saturate. A second start, or a second
+       clear of one flag, written while the first waits for its transfer
+       merges with it, and none written after a link clear is lost, in the
+       first cycle after a reset included. A clear written under the hold
+       acts at the release, so it also clears a flag set between the write
+       and the release
+     - H3, a fix of the behaviour of 1.1 and 1.2, which 1.0 shares: two
+       starts, or two clears of one flag, written before their transfer
+       started cancelled. No capture ran while CAP_DONE of the previous
+       capture stayed 1, so firmware read old data as new, or the flag
+       stayed set. This took a second write within one transfer in flight,
+       and the hold would have made the window unbounded
+   * - ID reads 0x50540003 (register map revision 3)
+     - firmware uses SYNC_HOLD only when ID[15:0] is 3 or more. Releases 1.1
+       and 1.2 both read 0x50540002
+
+Nothing else changes: no port, clock, mode, memory or reset length, no
+latency or throughput, and no clk_half or clk_tx logic. Firmware written for
+1.1 and 1.2 that writes CTRL[1] as 0 runs unchanged on 1.3, apart from a start
+or clear repeated before its transfer, which no longer cancels the first.
+
 Release 1.2
 ===========
 

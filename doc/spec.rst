@@ -177,7 +177,9 @@ aclk handshake clear while either side is in reset, and a transfer in flight
 at that moment ends with a defined outcome. When either reset ends, u_regs
 sends its whole register file to the clk_half shadows. Until that transfer
 arrives the shadows hold their reset values, so transmission stays off. The
-registers therefore describe the settings in use after either reset alone.
+registers therefore describe the settings in use after either reset alone,
+once the transfer has arrived. In release 1.3 the transfer after a transmit
+reset waits while SYNC_HOLD is set (section Settings transfer).
 
 Transmit on and off
 -------------------
@@ -452,12 +454,80 @@ among them. aclk is asynchronous to that group and crosses only at u_regs:
   toggles) from aclk into the clk_half shadows. The data are held from the request toggle until the
   acknowledge returns. A write while a transfer is in flight marks the set
   dirty, and a new transfer follows the current one, so the shadows always
-  end with the latest values.
+  end with the latest values. When a transfer may start is given below.
 * Capture reads: a request and acknowledge toggle handshake with the index
   held by aclk and the read data and error flag held by clk_half. The request
   synchronizer in u_cap runs on the ungated clk_half.
 * Status: the transmit state, capture state, sticky flags and each side's
   reset state return through two-flop synchronizers.
+
+Settings transfer
+-----------------
+
+A settings write is a write of CTRL, AMP_DELAY, PHASE_DELAY, ENV_GAIN,
+PHASE_GAIN or FREQ_OFFSET, a capture start or a flag clear. Each one sets
+``set_pending``, and so does a link clear (``link_clear``, which is the bus
+reset or the synchronized transmit reset). A transfer starts in the aclk
+cycle in which::
+
+    set_start = set_pending & !set_in_flight & !link_clear & !sync_hold
+
+It copies the register file into the held set, sets ``set_in_flight`` until
+the acknowledge returns, and clears ``set_pending`` unless a settings write
+comes in the same cycle. SYNC_BUSY reads ``set_pending | set_in_flight``.
+Releases 1.0 to 1.2 have no ``sync_hold`` term.
+
+In release 1.3 ``sync_hold`` is CTRL[1] (SYNC_HOLD), a flop on the ungated
+aclk that is cleared by the bus reset alone and loaded from WDATA[1] by a
+CTRL write with WSTRB[0]. While it is 1 no transfer starts, so settings
+writes collect in the register file with SYNC_BUSY at 1. A transfer already
+in flight completes. The write that sets SYNC_HOLD is itself a settings
+write and waits too, so the TX_EN value that it carries takes effect at the
+release. The write that returns SYNC_HOLD to 0 is also a settings write, so
+one transfer then carries it and every write that waited. PHASE_GAIN and
+FREQ_OFFSET written under the hold therefore switch on the same
+``dco_fword`` word (section Phase path).
+
+A transmit reset leaves SYNC_HOLD as it is. The full transfer after the
+reset waits for the release like any other, and until then the clk_half side
+keeps its reset values, so TX_EN is 0 there and nothing is transmitted, and
+SYNC_BUSY reads 1. Settings written before or during the reset go out with
+the release, so a held sequence that a transmit reset cuts in two still
+reaches the clk_half side in one transfer. The bus reset clears SYNC_HOLD
+with the rest of the register file, so the transfer after a bus reset, or
+after both resets, is never held.
+
+Capture starts and flag clears travel in the held set as toggles, one for
+the capture start and one each for the OVERFLOW and UNDERFLOW clears. The
+clk_half end compares each toggle with the one it last received, and a
+difference is one event. Up to release 1.2 an event flips its toggle, so two
+events of a kind written before their transfer starts flip it back and
+cancel. Two starts then run no capture while CAP_DONE of the previous
+capture stays 1, and two clears of OVERFLOW leave it set. Without a hold
+this takes a second write within one transfer in flight, but the hold makes
+the window as long as firmware keeps it.
+
+From release 1.3 these events saturate. An event sets its toggle to the
+opposite of the value that the clk_half side holds or is about to get, which
+is the held copy of that toggle. A second event of a kind written while the
+first still waits for its transfer leaves the toggle unchanged and merges
+with the first. An event written after a transfer has taken the first one
+flips the toggle again and goes in a transfer of its own. An event written
+in the cycle in which a transfer starts merges with the event of its kind
+that this transfer carries, or goes in the next transfer if it carries none.
+
+A link clear sets the toggles to 0 and clears the clk_half end's record of
+the toggles received, but the held copies have no reset. A stale held copy
+of 1 would turn a start written after the clear into a toggle of 0, which
+is no event, and the start would be lost. The flop ``held_stale`` is
+therefore set by a link clear and cleared when the next transfer starts, and
+while it is set the clk_half side is taken to hold 0 in place of every held
+copy. No start or clear written after a link clear is lost, in the first
+cycle after either reset and under a hold that spans a transmit reset
+included. A start or clear that waits when the link is cleared, or that is
+written while it is cleared, is dropped, as in release 1.1. The settings
+registers keep their values through a transmit reset and are sent again, but
+these events are not.
 
 Clock tree
 ==========
@@ -527,14 +597,14 @@ The change touches three units:
   transfer, the ID value, and the read and write decode.
 * the settings shadows: the clk_half shadow of FREQ_OFFSET, loaded two
   cycles after the others.
+* u_phase: the 27-bit sum and its saturation in the round-and-saturate
+  stage.
 
 No clock gate is added. The FREQ_OFFSET register is clocked by the existing
 register-file gate, like PHASE_GAIN, and loads only on a write to 0x01C.
 Its held copy is on the ungated aclk tree with the other held settings, and
 its shadow on the ungated clk_half tree with the other shadows, so a load
 two cycles after the others is never lost to a closed datapath gate.
-* u_phase: the 27-bit sum and its saturation in the round-and-saturate
-  stage.
 
 The field is 16 bits wide, in the low half of the word, because
 ``s_axi_wdata[31:16]`` and ``s_axi_wstrb[3:2]`` are unread in release 1.0.
@@ -563,3 +633,31 @@ change metal and via layers alone:
 The layout is the 1.1 layout with these changes, built as an ECO (*polar_tx
 implementation*, section Release 1.2 ECO), and the procedure of a metal-only
 fix is in the implementation notes (section Metal-only changes on 1.2).
+
+Release 1.3
+===========
+
+Release 1.3 adds the transfer hold (CTRL[1], SYNC_HOLD), makes capture
+starts and flag clears saturate (section Settings transfer), and reads ID
+0x50540003. Nothing else changes: no port, clock, mode, memory or reset
+length, no latency or throughput, and no clk_half or clk_tx logic. The
+clk_half end of the settings transfer, the shadows included, is that of
+release 1.1.
+
+The change is made in metal and via layers alone, from the spare cells of
+the 1.2 layout, so that the transceiver's next revision changes only its
+upper masks (*polar_tx implementation*, section Metal-only changes on 1.2).
+The RTL change is a patch in ``eco/metal/``, which make applies on top of
+the 1.1 patches to a copy in the build folder, so ``make`` still rebuilds
+1.0, 1.1 and 1.2 exactly.
+
+Only u_regs changes:
+
+* Two flops are added on the ungated aclk tree, ``sync_hold`` and
+  ``held_stale``.
+* The start condition gains the ``!sync_hold`` term. Synthesis may have
+  folded the condition into the next state of ``set_pending`` and
+  ``set_in_flight``, so the term goes wherever it was folded, to keep
+  SYNC_BUSY at 1 while writes wait.
+* The capture-start and flag-clear toggles get their new next state.
+* The CTRL read-back gains bit 1, and the ID value changes.
