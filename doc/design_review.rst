@@ -676,3 +676,90 @@ spare flops' clock load is already in place in 1.2.
      - minor
      - each is stated in the procedure and the implementation notes
      - the procedure
+
+Release 1.2 and the plan of release 1.3
+=======================================
+
+Release 1.2 was read as a handed-off change, from its stage, its spare plan,
+its [frozen] table, the spare-cell report and the records R17 to R20. A
+clean ``make signoff`` of its record commit matched the README's 1.2
+figures. That reading found G1 and G2. The plan of release 1.3 was then
+read with the interface, the released register file and the metal-only
+procedure, which found H1 to H6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - G1
+     - the 1.2 bound on nets rerouted was raised from 150 to 300 after R18
+       gave 225, so the goal followed the result
+     - minor
+     - a fix's goals are derived from its patch before its first whole run,
+       and a run that beats the derivation corrects it, with the reason
+     - the 1.3 goals and their derivation (*polar_tx implementation*,
+       section Release 1.3 fix in metal); R21 gave exactly the 39 derived
+   * - G2
+     - the layout picture showed no spare cell
+     - minor
+     - the 1.3 picture marks the spares that the fix uses
+     - ``scripts/spare_picture.py``, the README's picture of 1.3
+   * - H1
+     - the [frozen] check files a via under each layer from its bottom to
+       its top, so every V1 via onto a spare's M1 pin shows as an M1 change
+       and ``layers = ["M1", ...]`` fails every metal fix
+     - serious
+     - the fix's nets that take new V1 vias are listed under except with
+       that reason, and every other net's M1 stays held; the GDS comparison
+       merges each layer, so a via inside a pin is no M1 change and an M1 jog
+       still is
+     - the 1.3 frozen check (36 nets listed); the GDS comparison and its
+       twins (1.2 against 1.1, and a via, a jog and an M8 wire on small
+       layouts)
+   * - H2
+     - a hold cleared with the link lets a transmit reset between the writes
+       of PHASE_GAIN and FREQ_OFFSET release the gain alone, and a CTRL write
+       of 0x3 during that reset reads back 0x1
+     - serious
+     - SYNC_HOLD is reset by the bus reset only; after a transmit reset under
+       the hold the full transfer waits for the release, with the clk_half
+       side at reset values and SYNC_BUSY at 1
+     - the 1.3 testbench's reset cases in a held sequence, and the CTRL write
+       during a transmit reset
+   * - H3
+     - starts and clears travel as toggles, so two written before their
+       transfer cancel: no capture runs while CAP_DONE of the last stays 1,
+       or the flag stays set; the hold makes the window unbounded
+     - serious
+     - events saturate: an event sets its toggle to the opposite of the
+       value sent, which is the held copy, or 0 while a stale mark set by the
+       link clear says the held copies predate it
+     - the 1.3 testbench's double starts and clears, under the hold and
+       within one transfer in flight, and in the first cycle after each reset
+   * - H4
+     - the aclk chain's crossing entry to scan_out named ``u_regs.*``, which
+       no longer matches the chain end once spare flops join it
+     - minor
+     - the entry names the new chain end, ``spare_c03_flop2``
+     - the 1.3 sign-off run's crossings check
+   * - H5
+     - the GDS rule failed on any layer above V6, M7 included, which a fix
+       may use
+     - minor
+     - the comparison fails on V7 and above only
+     - the GDS comparison (an M7 wire passes and an M8 wire fails in its
+       twin)
+   * - H6
+     - synthesis may have folded the start condition into the next state of
+       set_pending and set_in_flight, so that gating one net would let
+       SYNC_BUSY fall while writes wait
+     - minor
+     - the hold goes into both nets that carry the condition, the 1.0
+       complement and the 1.1 true form
+     - the equivalence of the fixed layout's netlist with the patched RTL;
+       the testbench reads SYNC_BUSY through a held sequence

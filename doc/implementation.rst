@@ -1065,3 +1065,200 @@ or a hold repair across a bus: the 64 inputs of a capture memory would need
 over a hundred delay stages, against a few dozen within reach (P11). Such a
 fix is a new base release, built as an ECO on the last routed database with
 new cells, the way 1.1 and 1.2 were, on a full mask set.
+
+Release 1.3 fix in metal
+========================
+
+Release 1.3 (*polar_tx specification*, section Release 1.3) adds SYNC_HOLD
+and saturating starts and clears, and is the first fix made by the
+procedure above. It changes V1 to V6 and M2 to M7 of the 1.2 layout and
+nothing else. ``make metal-handoff`` builds it in ``build/polar_tx_metal/``
+from the 1.2 database, checked against the hand-off checksums
+(``eco/release_1.2.sha256``). The RTL, model and testbench patches are in
+``eco/metal/``, on top of the 1.1 patches, and the 1.0 to 1.2 sources,
+patches and stages are unchanged. Figures below are from run R21 unless
+another run is named.
+
+The patch
+---------
+
+The synthesized 1.2 netlist was read cone by cone around the register file,
+and the patch written by hand as a table of connections
+(``eco/metal/netlist_patch.tsv``), since no tool computes a functional
+patch. It needs two registers and eleven gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - reused 1.2 nets
+   * - SYNC_HOLD, next state: the CTRL write decode of TX_EN with WDATA[1],
+       cleared by the bus reset
+     - ``spare_c03_flop1``, ``spare_c03_inv`` (its true output),
+       ``spare_c03_ao32``
+     - ``_21314_`` (CTRL write or bus reset) and its complement ``_21315_``,
+       ``net1836`` (WDATA[1] past its hold buffers), ``net445`` (not in bus
+       reset)
+   * - start condition, 1.0 form: the complement that feeds the held set,
+       the request toggle and the in-flight flag, ORed with SYNC_HOLD
+     - ``spare_c03_ao21`` (A1 and A2 joined)
+     - ``_05383_`` redriven; the old OR3 keeps its place on a new net
+   * - start condition, 1.1 form: the true form that feeds the held offset
+       and the pending flag, ANDed with the hold's complement
+     - ``spare_c03_oa21`` (A1 and A2 joined)
+     - ``eco11__05450_`` redriven; the old AND3 keeps its place
+   * - stale mark: set by a link clear, kept until a transfer starts
+     - ``spare_c03_flop2``, ``spare_c03_nor2``, ``spare_c03_oa22`` (an OR2)
+     - ``_02625_`` (link clear), ``_05385_`` (the new start condition)
+   * - saturating toggles: the value sent, as NAND of the held copy and the
+       stale mark's complement, takes the place of the toggle's complement in
+       the event term of each toggle's AO33
+     - ``spare_c03_nand2``, ``spare_c03_nand3`` (B and C joined),
+       ``spare_c21_nand2``
+     - the held copies' true outputs ``_21309_``, ``_21248_``, ``_21251_``;
+       pin B3 of ``_36712_``, ``_36638_``, ``_36642_`` moved
+   * - read data: ID bit 0 on the ID decode, CTRL bit 1 on the CTRL decode,
+       each ORed into its bit's register select
+     - ``spare_c21_ao21``, ``spare_c21_ao32``
+     - ``_02662_`` (ID decode), ``eco11__02716_`` (CTRL decode);
+       ``eco11__02750_`` and ``eco11__02765_`` redriven
+   * - aclk chain end: ``s_axi_rdata[23]``, then SYNC_HOLD, then the stale
+       mark, then the scan_out buffer
+     - the two flops' SI and SE
+     - ``_00028_``, ``net38`` (scan enable); ``load_slew1944`` moved to the
+       stale mark's QN
+
+The start condition was folded twice by synthesis (H6): the 1.0 netlist
+computes its complement once for the held set and the flags, and the 1.1
+ECO added a true form for the offset and the pending flag. Both take the
+hold, and the equivalence of the fixed netlist with the patched RTL shows
+that no third copy exists. Every input of a used spare is wired, so no used
+spare keeps a tie. All spares are RVT but the flops, and none needed LVT.
+The plan's figure was one register; the second is the stale mark that the
+saturating toggles need, because the held copies have no reset.
+
+The stage
+---------
+
+``flow/metal_fix.tcl`` reads the 1.2 database, records every net's wire
+code by code and every cell's master, place and orientation, and applies
+the table. A net that loses a pin or changes its driver loses its wire, a
+net that only gains pins keeps it. Every other net is marked fixed for the
+incremental route, which runs on M2 to M7 alone. The stage then fails on
+any router or antenna marker, any cell change, any change to a net outside
+the patch and any M1 wire on a net of the patch, and writes the patched
+netlist (``1_patched.v``, which sign-off takes as files.synth). There is no
+fill step, since no cell moves: the routed database is the final one once
+every clock sink has been compared with 1.2 (``flow/metal_clock_compare.tcl``,
+tolerance 1 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R21
+   * - spares used
+     - 13: cluster 3 (two flops, INV, AO32, AO21, OA21, NOR2, OA22, NAND2,
+       NAND3) and cluster 21 (NAND2, AO21, AO32)
+   * - nets of the patch
+     - 39: 13 new, 14 routed again from nothing (4 redriven, 4 that lost a
+       pin, 6 tie nets), 12 with branches added
+   * - nets held, nets moved outside the patch
+     - 25,602, 0
+   * - router markers, antenna faults, M1 wire
+     - 0, 0, 0
+   * - clock sinks against 1.2, largest change
+     - 1,927 sinks, none lost or new; 0.50 ps at SS, 0.30 ps at FF
+   * - run time of the stage
+     - 1.5 min on 8 threads
+
+Touched paths
+-------------
+
+``scripts/metal_paths.tcl`` reads the worst slack of each group of paths
+that the fix touches, on 1.2 and on 1.3, in the flow's own timing with
+extracted parasitics (func at SS and FF, shift at FF). On 1.2, where the
+spare flops' pins are tied, the SYNC_HOLD group stands for the TX_EN
+register, which shares its decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup SS, 1.2
+     - setup SS, 1.3
+     - hold FF, 1.2
+     - hold FF, 1.3
+   * - AXI read into RDATA[0] (ID bit 0)
+     - +355.1 ps
+     - +288.0 ps
+     - +46.9 ps
+     - +46.9 ps
+   * - AXI read into RDATA[1] (CTRL bit 1)
+     - +353.6 ps
+     - +270.6 ps
+     - +48.0 ps
+     - +48.1 ps
+   * - AXI write into SYNC_HOLD (1.2: into TX_EN)
+     - +488.3 ps
+     - +481.8 ps
+     - +45.2 ps
+     - +47.4 ps
+   * - start condition into the flags
+     - +366.5 ps
+     - +366.6 ps
+     - +33.0 ps
+     - +33.1 ps
+   * - start condition into the held set (66 registers)
+     - +845.1 ps
+     - +739.4 ps
+     - +25.7 ps
+     - +25.7 ps
+   * - event toggles
+     - +468.1 ps
+     - +468.3 ps
+     - +35.0 ps
+     - +38.8 ps
+   * - aclk chain end, new links (shift at FF for hold)
+     - none
+     - +1,642.5 ps
+     - none
+     - +10.7 ps
+
+The read paths lose 67 and 83 ps to the spare stage and its wire, and keep
+over 270 ps. The new chain links hold by 10.7 ps at FF, the least of the
+block, after the 8 ps hold uncertainty.
+
+Limits of the change
+--------------------
+
+The bound on nets rerouted was derived from the patch table before the
+first whole sign-off run (G1): every net that the table names or leaves,
+39 in all, and no neighbour, since every other net is held and the stage
+fails if one moves. R21 met it exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+     - R21
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 0
+     - a fix in metal changes no cell
+     - 0
+   * - nets_rerouted
+     - 39
+     - 13 new nets, 4 redriven, 4 that lose a pin (three toggle complements
+       and the chain net), 12 that gain pins and 6 tie nets
+     - 39
+
+The [frozen] check files every new V1 via under M1 (H1). The nets that
+take one, 36 of the 39, are listed under except with that reason. Three
+nets of the patch (``_21315_``, ``eco11__02716_``, ``net38``) gain branches
+without a new V1 via, and stay off the list, since a name that matches no
+change fails. The GDS comparison merges each layer, so a via inside a pin
+is no M1 change: it finds V1 to V6 and M2 to M7 changed, twelve masks, and
+M1 and every base layer unchanged.
