@@ -75,8 +75,10 @@ export FLOW_ECO_TOOL_OPTIONS := tools/eco_options.tcl
 
 # equivalence of the release 1.3 layout's netlist with the patched RTL
 # 1_patched.v is the 1.2 netlist with the fix's connections, written by the
-# fix's stage. Its registers are free, so SYNC_HOLD and the stale mark are
-# found on the spare flops that hold them.
+# fix's stage. The two spare flops that hold SYNC_HOLD and the stale mark
+# take the RTL registers' names in the job's copy, and scan_mode is held at
+# 0 with scan_en. On the routed netlists of 1.2 and 1.3 eqcheck has found
+# no relation between the registers (exit 2), which fails the target.
 METAL_EQ_DIR = $(METAL_BUILD)/eqcheck
 
 $(METAL_EQ_DIR)/pass: $(METAL_BUILD)/1_patched.v $(METAL_SRC)/patched $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v
@@ -85,6 +87,8 @@ $(METAL_EQ_DIR)/pass: $(METAL_BUILD)/1_patched.v $(METAL_SRC)/patched $(ECO_BUIL
 	gatesyn ref --top $(TOP) -I rtl $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 		--findings $(METAL_EQ_DIR)/in/ref.findings -o $(METAL_EQ_DIR)/in/ref.v $(METAL_RTL) > $(METAL_EQ_DIR)/ref.log 2>&1
 	sed -e '/^    scan_in,$$/{N;s/,\n    scan_out);$$/);/}' -e 's/^ output \[7:0\] scan_out;$$/  wire [7:0] scan_out;/' \
+		-e 's/^ SDFHx1_ASAP7_75t_L spare_c03_flop1 (/ SDFHx1_ASAP7_75t_L \\u_regs.sync_hold$$_DFF_P_  (/' \
+		-e 's/^ SDFHx1_ASAP7_75t_L spare_c03_flop2 (/ SDFHx1_ASAP7_75t_L \\u_regs.held_stale$$_DFF_P_  (/' \
 		$(METAL_BUILD)/1_patched.v > $(METAL_EQ_DIR)/in/net.v
 	cp -r $(BUILD)/synth_stages $(METAL_EQ_DIR)/in/stages_1.0
 	cp -r $(ECO_BUILD)/synth_stages $(METAL_EQ_DIR)/in/stages_1.1
@@ -100,13 +104,15 @@ $(METAL_EQ_DIR)/pass: $(METAL_BUILD)/1_patched.v $(METAL_SRC)/patched $(ECO_BUIL
 	  echo "clock: [$(subst $() ,$(comma) ,$(EQ_CLOCKS))]"; \
 	  echo "hints: ['in/stages_1.1', 'in/stages_1.0']"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
 	} > $(METAL_EQ_DIR)/job.yaml
 	grep -q "^  wire \[7:0\] scan_out;" $(METAL_EQ_DIR)/in/net.v
+	grep -q "u_regs.sync_hold\$$_DFF_P_" $(METAL_EQ_DIR)/in/net.v
+	grep -q "u_regs.held_stale\$$_DFF_P_" $(METAL_EQ_DIR)/in/net.v
 	cd $$(realpath $(METAL_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -2 run.log; exit $$status
 	touch $@
