@@ -597,7 +597,7 @@ picture: $(BUILD)/4_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/reports/4_place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_picture.tcl
 
-CI_STEPS := bench eco-bench ci-flow check-floorplan check-floorplan-fails equivalence early
+CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early
 
 ci:
 	@passed=0; failed=0; \
