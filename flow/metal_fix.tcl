@@ -15,6 +15,8 @@ if {[info exists ::env(FLOW_ECO_TOOL_OPTIONS)] && $::env(FLOW_ECO_TOOL_OPTIONS) 
     source $::env(FLOW_ECO_TOOL_OPTIONS)
 }
 
+file mkdir $build_dir/reports
+
 proc metal_say {text} {
     puts "metal: $text"
 }
