@@ -455,7 +455,7 @@ $(METAL_BUILD)/handoff/$(TOP)_chains.tsv: $(METAL_BUILD)/final.odb scripts/sim_n
 		> $(METAL_BUILD)/logs/9_chains.log 2>&1 || { tail -20 $(METAL_BUILD)/logs/9_chains.log; exit 1; }
 	cp $(METAL_BUILD)/scan/chains.tsv $@
 
-metal-handoff: $(call handoff_views,$(METAL_BUILD)) $(METAL_BUILD)/handoff/$(TOP)_spares.txt \
+metal-handoff: $(METAL_SRC)/patched $(call handoff_views,$(METAL_BUILD)) $(METAL_BUILD)/handoff/$(TOP)_spares.txt \
 		$(METAL_BUILD)/handoff/$(TOP)_chains.tsv $(METAL_BUILD)/reports/spares_used.png
 	@ls $(METAL_BUILD)/handoff
 
