@@ -729,8 +729,8 @@ procedure, which found H1 to H6.
      - SYNC_HOLD is reset by the bus reset only; after a transmit reset under
        the hold the full transfer waits for the release, with the clk_half
        side at reset values and SYNC_BUSY at 1
-     - the 1.3 testbench's reset cases in a held sequence, and the CTRL write
-       during a transmit reset
+     - the 1.3 testbench's resets in a held sequence and the CTRL write
+       during a transmit reset (reset_both)
    * - H3
      - starts and clears travel as toggles, so two written before their
        transfer cancel: no capture runs while CAP_DONE of the last stays 1,
@@ -740,7 +740,9 @@ procedure, which found H1 to H6.
        value sent, which is the held copy, or 0 while a stale mark set by the
        link clear says the held copies predate it
      - the 1.3 testbench's double starts and clears, under the hold and
-       within one transfer in flight, and in the first cycle after each reset
+       within one transfer in flight (capture, store_flow), and starts after
+       each reset (reset_both); copies of the RTL with the 1.1 event rule
+       and without the stale mark fail those runs (record R23)
    * - H4
      - the aclk chain's crossing entry to scan_out named ``u_regs.*``, which
        no longer matches the chain end once spare flops join it

@@ -11,7 +11,11 @@ instances may share ``clk_tx`` and ``tx_rst_n`` with their chain's front
 end, serializer and DCO interface, but each chain needs its own reset
 release rule (see Reset sequence).
 
-Release 1.2 is the current release. It changes no function: it is the 1.1
+Release 1.3 is the current release. It adds the transfer hold (CTRL[1],
+SYNC_HOLD) and saturating capture starts and flag clears, made in metal and
+via layers alone on the spare cells of the 1.2 layout (section Release 1.3
+below). Its figures come from run R23 (``make signoff`` from a clean build).
+Release 1.2 changes no function: it is the 1.1
 layout with spare cells for metal-only fixes and SRAM clock buffers sized
 under a new clock-path transition limit, built as an ECO (section Release
 1.2 below). Its figures come from run R19 (``make signoff`` from a clean
@@ -27,6 +31,37 @@ recorded in the run records (*polar_tx runs*). Figures marked as estimates
 rest on the typical-only views of the SRAM macros. The ports and registers
 are specified in the interface document (*polar_tx interface*), and the
 layout in the implementation notes (*polar_tx implementation*).
+
+Release 1.3
+===========
+
+What changes for the top:
+
+* The masks V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7, and no other.
+  Every base layer, M1, and V7 to M9 are those of 1.2, as the project's GDS
+  comparison of the two layouts shows. No cell is added, removed, resized
+  or moved, fill and decap included.
+* The GDS and every view are new, written from the 1.3 database by ``make
+  metal-handoff`` into ``build/polar_tx_metal/handoff/``, with the GDS in
+  ``build/polar_tx_metal/final.gds``: netlist, parasitics at SS, TT and FF,
+  timing models of both modes at the three corners, the abstract (unchanged
+  in its pins), the chain description (``polar_tx_chains.tsv``) and the spare
+  map (``polar_tx_spares.txt``, with a column that marks the 13 spares that
+  the fix uses).
+* The aclk chain (``scan_out[0]``) is two flops longer, 232 in place of
+  230: SYNC_HOLD and the stale mark of the held copies join its end, ahead
+  of the scan_out buffer. Each adds an inversion, so the chain still does
+  not invert. The top's patterns for that chain must be renewed from the
+  chain description. No other chain changes.
+* Firmware: CTRL[1] is SYNC_HOLD (*polar_tx interface*, section Transfer
+  hold). Firmware uses it only when ID[15:0] is 3 or more (ID reads
+  0x50540003). A start, or a clear of one flag, repeated before its
+  transfer now merges with the first instead of cancelling it.
+
+What does not change: the ports, pins and their order, the abstract's pins,
+the clocks, modes, memories and reset lengths, the clock tree's cells and
+wires (every sink within 0.5 ps of 1.2), the boundary constraints and the
+clock-path transition limit of 1.2.
 
 Release 1.2
 ===========
@@ -72,7 +107,8 @@ What changes for the top:
   to every frequency word before its saturation. It travels with the
   settings transfer like PHASE_GAIN, and the two take effect on the same
   ``dco_fword`` word. Firmware that changes both on one word writes them
-  while SYNC_BUSY is 1 (*polar_tx interface*, section Settings in use).
+  while SYNC_BUSY is 1 in 1.1 and 1.2, and under SYNC_HOLD from 1.3
+  (*polar_tx interface*, section Settings in use).
 * ID reads 0x50540002. ID[15:0] counts register map revisions, 1 in release
   1.0 and 2 in 1.1.
 * No port, pin, clock, mode, memory, reset rule, latency or throughput

@@ -60,6 +60,29 @@ latency or throughput, and no clk_half or clk_tx logic. Firmware written for
 1.1 and 1.2 that writes CTRL[1] as 0 runs unchanged on 1.3, apart from a start
 or clear repeated before its transfer, which no longer cancels the first.
 
+Layout and sign-off
+-------------------
+
+The fix is made in metal and via layers alone on the 1.2 layout, from 11
+spare gates and two spare flops of the clusters beside the register file
+(*polar_tx implementation*, section Release 1.3 fix in metal). The masks
+V1 to V6 and M2 to M7 change, and no other: no cell is added, removed,
+resized or moved, and M1, V7 to M9 and every base layer are those of 1.2.
+SYNC_HOLD and the stale mark of the held copies join the end of the aclk
+chain, which grows from 230 to 232 flops. Run R23 recorded the sign-off of
+all four releases (*polar_tx runs*).
+
+Open items of 1.3, each with its cause:
+
+* the project's own equivalence job ends undecided on the routed netlist,
+  as it does on 1.2's; the sign-off command's RTL comparison of the fixed
+  layout with the patched RTL passed, with 226 of 6,484 compare points
+  resting on 20,000 random cycles,
+* the fix uses two of the four aclk spare flops, one more than planned,
+  for the stale mark that the saturating events need,
+* the new link at the aclk chain's end holds by +10.2 ps at FF, the least
+  of the block.
+
 Release 1.2
 ===========
 

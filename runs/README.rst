@@ -363,6 +363,60 @@ clock reports with the 1.2 transition limit read on both layouts:
      - 5.6 ps (clk_tx to clk_half)
      - 5.2 ps (clk_qtr to clk_half)
 
+Fix runs of release 1.3
+=======================
+
+These runs apply the release 1.3 fix to the 1.2 routed database in metal
+and vias alone (*polar_tx implementation*, section Release 1.3 fix in
+metal). Every run used the 13 spares of the patch table (cluster 3: two
+flops, INV, AO32, AO21, OA21, NOR2, OA22, NAND2, NAND3; cluster 21: NAND2,
+AO21, AO32) and changed V1 to V6 and M2 to M7 only, by the GDS comparison.
+The touched paths' slack before and after is in the implementation notes
+(RDATA[0] and RDATA[1] from +355.1 and +353.6 ps to +288.0 and +270.6 ps at
+SS; the new chain links +10.7 ps at FF in the flow's timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - added / removed / resized / moved
+     - nets rerouted
+     - verdict
+   * - R21
+     - cb059bc
+     - 1.3: the fix stage, GDS, views, sign-off, own checks
+     - +137.0 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0, 0
+     - 3,026.6 um2
+     - 0 / 0 / 0 / 0
+     - 39
+     - SIGNOFF FAIL (the 1.1 testbench on the 1.3 RTL, an except name that
+       matched no change)
+   * - R23
+     - 110247e, the 1.3 part at 2cb3aa5
+     - 1.0, 1.1, 1.2 and 1.3: GDS, views, sign-off, own checks, recorded
+     - +137.0 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0, 0
+     - 3,026.6 um2, 59.0%
+     - 0 / 0 / 0 / 0
+     - 39
+     - SIGNOFF PASS (1.0, 1.1, 1.2 and 1.3); the own equivalence job of
+       1.3 undecided
+
 Records
 =======
 
@@ -426,3 +480,11 @@ Records
    * - R20
      - *R20: release run of 1.2*
      - release 1.2 passes the release bars at 1baac40
+   * - R21
+     - *R21: first layout of release 1.3*
+     - the fix stage holds every other net, the except list names the 36
+       nets with new V1 vias
+   * - R23
+     - *R23: recorded sign-off of releases 1.0 to 1.3*
+     - release 1.3 is signed off, and its figures are recorded; the own
+       equivalence job is undecided on routed netlists

@@ -31,6 +31,22 @@ polar_tx_eco,setup_slack_ns,0.137019
 polar_tx_eco,synth_cells,17692
 polar_tx_eco,timed_endpoints,8338
 polar_tx_eco,wire_length_um,134447
+polar_tx_metal,bench_cycles,18417
+polar_tx_metal,bench_input_samples_per_9_cycles,2
+polar_tx_metal,bench_pa_codes_per_cycle,2
+polar_tx_metal,cell_area_um2,3026.62
+polar_tx_metal,core_area_um2,11328.1
+polar_tx_metal,die_area_um2,13692.6
+polar_tx_metal,excepted_endpoints,284
+polar_tx_metal,exceptions,19
+polar_tx_metal,hold_slack_ns,0.010244
+polar_tx_metal,max_delays_ns,11.8084
+polar_tx_metal,period_ns,0.9042
+polar_tx_metal,power_mw,27.9298
+polar_tx_metal,setup_slack_ns,0.137011
+polar_tx_metal,synth_cells,22049
+polar_tx_metal,timed_endpoints,8346
+polar_tx_metal,wire_length_um,135808
 polar_tx_spare,bench_cycles,18417
 polar_tx_spare,bench_input_samples_per_9_cycles,2
 polar_tx_spare,bench_pa_codes_per_cycle,2
