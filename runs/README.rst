@@ -416,6 +416,18 @@ SS; the new chain links +10.7 ps at FF in the flow's timing).
      - 39
      - SIGNOFF PASS (1.0, 1.1, 1.2 and 1.3); the own equivalence job of
        1.3 undecided
+   * - R24
+     - 784ba8a
+     - 1.3 with the release bars, on R23's layout
+     - +137.0 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0, 0
+     - 3,026.6 um2, 59.0%
+     - 0 / 0 / 0 / 0
+     - 39
+     - SIGNOFF PASS, release (1.3)
 
 Records
 =======
@@ -484,7 +496,7 @@ Records
      - *R21: first layout of release 1.3*
      - the fix stage holds every other net, the except list names the 36
        nets with new V1 vias
-   * - R23
+   * - R23, R24
      - *R23: recorded sign-off of releases 1.0 to 1.3*
      - release 1.3 is signed off, and its figures are recorded; the own
        equivalence job is undecided on routed netlists

@@ -2,6 +2,8 @@
 R23: recorded sign-off of releases 1.0 to 1.3
 =================================================
 
+R24, the release run of 1.3, is the last section.
+
 R23 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
 110247e, with an empty home folder and build folder, on 8 threads. It
 rebuilt 1.0, 1.1 and 1.2, each checked against its hand-off checksums, and
@@ -99,3 +101,16 @@ sign-off command (``--only bench``, outside the repository):
 CI (``.ci/run`` on a clean clone of 110247e with an empty home folder)
 passed its 8 steps in 10 min 3 s, the 1.3 testbench with coverage and
 mutants among them.
+
+R24: release run of 1.3
+=======================
+
+R24 is ``signoff run signoff/polar_tx_metal.toml --release`` in R23's clone,
+moved to the release commit 784ba8a, which differs from 2cb3aa5 in the
+documents and the recorded rows alone. It took 9 min 28 s::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS polar_tx_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open. CI passed its 8 steps on a clean clone of 784ba8a in
+9 min 13 s.
