@@ -27,10 +27,10 @@ puts "eco: $misses misses on the routed layout"
 
 # With nothing to fix the routed layout is passed on unchanged.
 if {$misses == 0} {
-    file copy -force $build_dir/7_route.odb $build_dir/8_eco.odb
-    file copy -force $build_dir/7_route.def $build_dir/8_eco.def
-    file copy -force $build_dir/7_route.odb $build_dir/final.odb
-    file copy -force $build_dir/7_route.def $build_dir/final.def
+    copy_result $build_dir/7_route.odb $build_dir/8_eco.odb
+    copy_result $build_dir/7_route.def $build_dir/8_eco.def
+    copy_result $build_dir/7_route.odb $build_dir/final.odb
+    copy_result $build_dir/7_route.def $build_dir/final.def
     stage_report 8_eco
     exit
 }
@@ -74,8 +74,8 @@ global_connect
 check_supply_pins
 
 save_stage 8_eco
-file copy -force $build_dir/8_eco.odb $build_dir/final.odb
-file copy -force $build_dir/8_eco.def $build_dir/final.def
+copy_result $build_dir/8_eco.odb $build_dir/final.odb
+copy_result $build_dir/8_eco.def $build_dir/final.def
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 puts "eco: [routed_misses] misses after the round"

@@ -14,8 +14,8 @@ global_connect
 check_supply_pins
 
 save_stage 8_eco
-file copy -force $build_dir/8_eco.odb $build_dir/final.odb
-file copy -force $build_dir/8_eco.def $build_dir/final.def
+copy_result $build_dir/8_eco.odb $build_dir/final.odb
+copy_result $build_dir/8_eco.def $build_dir/final.def
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 stage_report 8_eco

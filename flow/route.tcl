@@ -76,8 +76,8 @@ check_supply_pins
 # final.odb and final.def stand for the layout until the ECO stage rewrites
 # them.
 save_stage 7_route
-file copy -force $build_dir/7_route.odb $build_dir/final.odb
-file copy -force $build_dir/7_route.def $build_dir/final.def
+copy_result $build_dir/7_route.odb $build_dir/final.odb
+copy_result $build_dir/7_route.def $build_dir/final.def
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 stage_report 7_route

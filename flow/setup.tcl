@@ -98,3 +98,10 @@ proc save_stage {name} {
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def
 }
+
+# Tcl's file copy gives the copy its source's date cut to whole seconds, so a
+# stage that passes its input on by copy would leave a result older than its
+# stamp, and make would run it again. cp dates the copy now.
+proc copy_result {from to} {
+    exec cp -f $from $to
+}
