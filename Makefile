@@ -21,6 +21,7 @@ SPARE_BUILD := build/polar_tx_spare
 METAL_BUILD := build/polar_tx_metal
 METAL_SRC := $(METAL_BUILD)/src
 METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
+METAL_SYNTH := $(METAL_BUILD)/synth
 
 export FLOW_HOME
 export FLOW_BUILD := $(BUILD)
@@ -40,7 +41,8 @@ FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sd
 	check-placed check-floorplan-fails bench picture ci clean FORCE \
 	cts route eco finish handoff signoff slack own-checks eco-sources eco-synth eco-route eco-handoff \
 	eco-own-checks eco-equivalence eco-bench spare-route spare spare-handoff spare-own-checks \
-	metal-sources metal-bench metal-route metal metal-handoff metal-equivalence metal-own-checks
+	metal-sources metal-bench metal-route metal metal-handoff metal-equivalence metal-own-checks \
+	eco-changes eco-patch-clash-fails change-list-fails metal-reference metal-changes metal-checksums
 
 # Every release's layout and hand-off views: 1.0, then 1.1 and 1.2 as ECOs,
 # and 1.3 as a fix in metal.
@@ -235,22 +237,31 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.sum $(ECO_BUILD)/reference/1_synth.
 eco-synth: $(ECO_BUILD)/1_synth.v
 
 # the patch
-# The two netlists are compared with the new registers cut out, which lists
-# the registers whose next state changed. Their new fan-in cones and the new
-# registers make the patch, which reuses every 1.0 net whose cone is built
-# the same way. 1_patched.v is the 1.0 netlist with the patch applied.
-ECO_DIFF := $(ECO_BUILD)/diff
+# The committed change list names the registers whose next state changed.
+# Their new fan-in cones and the new registers make the patch, which reuses
+# every 1.0 net whose cone is built the same way. 1_patched.v is the 1.0
+# netlist with the patch applied.
+ECO_CHANGES := eco/changes_1.1.txt
 
-$(ECO_DIFF)/changed.txt: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v flow/eco_patch.py tools/eq_changes.py
-	rm -rf $(ECO_DIFF)
-	mkdir -p $(ECO_DIFF)/in
-	python3 flow/eco_patch.py cut $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_DIFF)/in
-	$(call eco_changes,$(ECO_DIFF))
-	@echo "eco: $$(wc -l < $@) registers changed"
-
-$(ECO_BUILD)/eco_patch.txt: $(ECO_DIFF)/changed.txt $(BUILD)/final.def
-	python3 flow/eco_patch.py patch $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $< $(BUILD)/final.def \
+$(ECO_BUILD)/eco_patch.txt: $(ECO_CHANGES) $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/final.def \
+		flow/eco_patch.py
+	python3 flow/eco_patch.py patch $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_CHANGES) $(BUILD)/final.def \
 		$@ $(ECO_BUILD)/1_patched.v
+
+# The change list is made on demand, never in the build, and copied into
+# eco/ by hand when complete.
+eco-changes: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v
+	$(call change_list,$(BUILD)/1_synth.v,$(ECO_BUILD)/1_synth.v,$(BUILD)/synth_stages,$(ECO_BUILD)/synth_stages,$(ECO_BUILD)/changes)
+	grep -v "^#" $(ECO_CHANGES) | diff - $(ECO_BUILD)/changes/changes.txt
+
+# Applied a second time with a layout that lacks the 1.1 cells, the patch
+# would bring cells under names that the patched netlist holds, and must stop.
+eco-patch-clash-fails: $(ECO_BUILD)/1_patched.v
+	mkdir -p $(ECO_BUILD)/clash
+	@if python3 flow/eco_patch.py patch $(ECO_BUILD)/1_patched.v $(ECO_BUILD)/1_synth.v $(ECO_CHANGES) $(BUILD)/final.def \
+		$(ECO_BUILD)/clash/eco_patch.txt $(ECO_BUILD)/clash/1_patched.v 2> $(ECO_BUILD)/clash/patch.log; then \
+		echo "the patch took names that the netlist holds"; exit 1; fi
+	grep "already holds" $(ECO_BUILD)/clash/patch.log
 
 $(ECO_BUILD)/1_patched.v: $(ECO_BUILD)/eco_patch.txt ;
 
@@ -383,6 +394,34 @@ $(METAL_SRC)/patched: $(METAL_SRC)/patched.sum
 
 metal-sources: $(METAL_SRC)/patched
 
+# the 1.3 reference netlist, made without the layout
+# The 1.3 RTL is synthesized with the build choices of 1.1, the registers
+# that it changes are listed against the 1.1 synthesis, and their cones go
+# into the 1.1 patched netlist under names of their own. The fix in metal is
+# proved equal to this netlist, so a wrong connection in its patch table
+# cannot be copied into the reference.
+METAL_CHANGES := eco/metal/changes_1.3.txt
+METAL_TWIN_SWAP := eco13__22208_ A1 B2
+
+$(METAL_SYNTH)/1_synth.sum: $(METAL_SRC)/patched FORCE
+	@$(STAMP) $@ $(METAL_RTL) $(wildcard rtl/*.vh) tools/synth.tcl tools/synth_eco.tcl $(FLOW_COMMON)
+
+$(METAL_SYNTH)/1_synth.v: $(METAL_SYNTH)/1_synth.sum $(ECO_BUILD)/1_synth.v
+	mkdir -p $(METAL_BUILD)/logs
+	$(call eco_synthesize,$(METAL_SYNTH),$(ECO_BUILD)/reports/synth_choices.txt,$(METAL_RTL)) \
+		> $(METAL_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(METAL_BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(METAL_SYNTH)/reports/synth.txt
+
+$(METAL_BUILD)/1_reference.v: $(METAL_CHANGES) $(METAL_SYNTH)/1_synth.v $(ECO_BUILD)/1_patched.v flow/eco_patch.py
+	python3 flow/eco_patch.py patch --prefix eco13_ $(ECO_BUILD)/1_patched.v $(METAL_SYNTH)/1_synth.v $(METAL_CHANGES) - \
+		$(METAL_BUILD)/reference_patch.txt $@
+
+metal-reference: $(METAL_BUILD)/1_reference.v
+
+metal-changes: $(METAL_SYNTH)/1_synth.v $(ECO_BUILD)/1_synth.v
+	$(call change_list,$(ECO_BUILD)/1_synth.v,$(METAL_SYNTH)/1_synth.v,$(ECO_BUILD)/synth_stages,$(METAL_SYNTH)/synth_stages,$(METAL_BUILD)/changes)
+	grep -v "^#" $(METAL_CHANGES) | diff - $(METAL_BUILD)/changes/changes.txt
+
 # the fix on a copy of the 1.2 routed database
 # The rebuilt 1.2 layout must be the one that was handed off, byte for byte.
 $(METAL_BUILD)/0_release_1.2.odb: $(SPARE_BUILD)/final.odb $(SPARE_BUILD)/final.def eco/release_1.2.sha256
@@ -400,7 +439,7 @@ $(METAL_BUILD)/8_metal_route.odb: $(METAL_BUILD)/8_metal_route.sum
 	@grep "^metal:" $(METAL_BUILD)/logs/8_metal_route.log
 	@head -6 $(METAL_BUILD)/reports/8_metal_route_timing.txt
 
-$(METAL_BUILD)/1_patched.v: $(METAL_BUILD)/8_metal_route.odb ;
+$(METAL_BUILD)/8_metal_route.v: $(METAL_BUILD)/8_metal_route.odb ;
 
 metal-route: $(METAL_BUILD)/8_metal_route.odb
 
@@ -445,7 +484,11 @@ $(METAL_BUILD)/handoff/$(TOP)_spares.txt: $(METAL_BUILD)/final.odb $(SPARE_BUILD
 		FNR == 1 { print $$0 "\tuse"; next } { print $$0 "\t" ($$2 in used ? "used" : "free") }' \
 		$(METAL_BUILD)/reports/metal_changes.txt $(SPARE_BUILD)/reports/spare_map.txt > $@
 
-metal-equivalence: $(METAL_EQ_DIR)/pass
+metal-equivalence: $(METAL_EQ_DIR)/pass $(METAL_EQ_TWIN)/fails
+
+# The rebuilt 1.3 layout must be the one that was handed off, byte for byte.
+metal-checksums: $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def
+	sha256sum --quiet -c eco/release_1.3.sha256
 
 # the chain description, with the two flops that the fix adds to the aclk
 # chain
@@ -455,7 +498,7 @@ $(METAL_BUILD)/handoff/$(TOP)_chains.tsv: $(METAL_BUILD)/final.odb scripts/sim_n
 		> $(METAL_BUILD)/logs/9_chains.log 2>&1 || { tail -20 $(METAL_BUILD)/logs/9_chains.log; exit 1; }
 	cp $(METAL_BUILD)/scan/chains.tsv $@
 
-metal-handoff: $(METAL_SRC)/patched $(call handoff_views,$(METAL_BUILD)) $(METAL_BUILD)/handoff/$(TOP)_spares.txt \
+metal-handoff: $(METAL_SRC)/patched $(METAL_BUILD)/1_reference.v metal-checksums $(call handoff_views,$(METAL_BUILD)) $(METAL_BUILD)/handoff/$(TOP)_spares.txt \
 		$(METAL_BUILD)/handoff/$(TOP)_chains.tsv $(METAL_BUILD)/reports/spares_used.png
 	@ls $(METAL_BUILD)/handoff
 
@@ -496,7 +539,7 @@ eco-own-checks: $(ECO_BUILD)/final.odb
 	done; \
 	test $$failed -eq 0
 
-eco-equivalence: $(ECO_EQ_DIR)/pass
+eco-equivalence: $(ECO_EQ_DIR)/pass change-list-fails eco-patch-clash-fails
 
 # The project's own checks on the 1.2 layout, each into a folder and report
 # of its own: the clock report with the transition limit, the spare-cell
@@ -597,7 +640,7 @@ picture: $(BUILD)/4_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/reports/4_place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_picture.tcl
 
-CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early
+CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early change-list-fails
 
 ci:
 	@passed=0; failed=0; \

@@ -2,7 +2,7 @@
 """Functional patch between two synthesized netlists of polar_tx.
 
     eco_patch.py cut OLD.v NEW.v FOLDER
-    eco_patch.py patch OLD.v NEW.v CHANGED.txt LAYOUT.def PATCH.txt PATCHED.v
+    eco_patch.py patch [--prefix PREFIX] OLD.v NEW.v CHANGED.txt LAYOUT.def PATCH.txt PATCHED.v
 
 Both netlists come from the same synthesis script, so registers keep their
 names. 'cut' writes both netlists with the new registers taken out and their
@@ -13,7 +13,9 @@ register, reusing every net whose cone is built the same way in the old
 netlist and whose driver the old layout still holds with the same function,
 and writes it as PATCH.txt for the layout. PATCHED.v is the old
 netlist with the same patch applied, for a check against NEW.v before the
-layout is touched.
+layout is touched. With LAYOUT.def given as -, every old net may be reused.
+New cells and nets take PREFIX (eco11_ by default), and a new name that OLD.v
+already holds stops the patch.
 """
 
 import re
@@ -167,11 +169,36 @@ class Netlist:
     def registers(self):
         return {name for name, (master, pins) in self.instances.items() if is_sequential(master)}
 
+    def rename(self, renames):
+        self.instances = {renames.get(name, name): cell for name, cell in self.instances.items()}
+        self.driver = {net: source if source[0] == "port" else (renames.get(source[0], source[0]), source[1])
+                       for net, source in self.driver.items()}
+        self.loads = defaultdict(list, {net: [(renames.get(name, name), pin) for name, pin in loads]
+                                        for net, loads in self.loads.items()})
+        self.keys = {}
+
+
+def align_registers(old, new):
+    """Synthesis names a register after its RTL name and its flop kind, so a
+    register that gains an enable is renamed. It takes the old name back."""
+    by_rtl_name = defaultdict(list)
+    for name in old.registers():
+        by_rtl_name[name.split("$")[0]].append(name)
+    renames = {}
+    for name in sorted(new.registers() - old.registers()):
+        matches = by_rtl_name.get(name.split("$")[0], [])
+        if len(matches) == 1 and matches[0] not in new.instances:
+            renames[name] = matches[0]
+    if renames:
+        new.rename(renames)
+        print(f"eco: {len(renames)} registers take their old names: {', '.join(sorted(renames.values()))}")
+
 
 def cut(old_path, new_path, folder):
     table = {}
     old = Netlist(old_path, table)
     new = Netlist(new_path, table)
+    align_registers(old, new)
     added = sorted(new.registers() - old.registers())
     lost = sorted(old.registers() - new.registers())
     if lost:
@@ -212,11 +239,13 @@ def layout_cells(def_path):
     return cells
 
 
-def patch(old_path, new_path, changed_path, layout_path, patch_path, patched_path):
+def patch(old_path, new_path, changed_path, layout_path, patch_path, patched_path, prefix=PREFIX):
     table = {}
-    layout = layout_cells(layout_path)
     old = Netlist(old_path, table)
     new = Netlist(new_path, table)
+    align_registers(old, new)
+    layout = layout_cells(layout_path) if layout_path != "-" else \
+        {name: master for name, (master, pins) in old.instances.items()}
     new_registers = sorted(new.registers() - old.registers())
 
     # changed endpoints, as register and pin
@@ -258,7 +287,7 @@ def patch(old_path, new_path, changed_path, layout_path, patch_path, patched_pat
             master = new.instances[name][0]
             function = base_function(master)
             if name in new_registers:
-                spec = f"new:{PREFIX}{net}"
+                spec = f"new:{prefix}{net}"
             elif is_sequential(master):
                 spec = f"pin:{name}/{pin}"
             elif function == "TIELO":
@@ -269,7 +298,7 @@ def patch(old_path, new_path, changed_path, layout_path, patch_path, patched_pat
                 old_net, old_name, old_pin = reusable[new.key(net)]
                 spec = f"pin:{old_name}/{old_pin}"
             else:
-                spec = f"new:{PREFIX}{net}"
+                spec = f"new:{prefix}{net}"
                 cells[name] = master
         netspec[net] = spec
         return spec
@@ -290,6 +319,17 @@ def patch(old_path, new_path, changed_path, layout_path, patch_path, patched_pat
             stack.extend(input_net for pin, input_net in new.instances[name][1].items()
                          if not is_output(pin))
 
+    # A name that the old netlist holds would replace its cell or join its net.
+    taken = set(old.instances) | set(old.driver) | set(old.loads) | set(old.ports)
+    taken |= set(re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(\S+)\s*;", old.header, flags=re.M))
+    created = set(new_registers) | {f"{prefix}{name}" for name in cells}
+    created |= {spec[4:] for spec in netspec.values() if spec.startswith("new:")}
+    for name in new_registers:
+        created |= {f"{prefix}{net}" for pin, net in new.instances[name][1].items() if is_output(pin)}
+    clashes = sorted(created & taken)
+    if clashes:
+        raise SystemExit(f"{old_path} already holds {len(clashes)} names of the patch: {clashes[:5]}")
+
     lines = [f"# generated by flow/eco_patch.py from {old_path} and {new_path}\n"]
     for name in new_registers:
         master, pins = new.instances[name]
@@ -301,13 +341,13 @@ def patch(old_path, new_path, changed_path, layout_path, patch_path, patched_pat
         lines.append(f"register {{{name}}} {master} {{{' '.join(siblings)}}}\n")
         for pin, net in sorted(pins.items()):
             if pin != "CLK":
-                spec = f"new:{PREFIX}{net}" if is_output(pin) else resolve(net)
+                spec = f"new:{prefix}{net}" if is_output(pin) else resolve(net)
                 lines.append(f"connect {{{name}}} {pin} {{{spec}}}\n")
     for name, master in sorted(cells.items()):
-        lines.append(f"cell {{{PREFIX}{name}}} {master}\n")
+        lines.append(f"cell {{{prefix}{name}}} {master}\n")
         for pin, net in sorted(new.instances[name][1].items()):
-            spec = f"new:{PREFIX}{net}" if is_output(pin) else resolve(net)
-            lines.append(f"connect {{{PREFIX}{name}}} {pin} {{{spec}}}\n")
+            spec = f"new:{prefix}{net}" if is_output(pin) else resolve(net)
+            lines.append(f"connect {{{prefix}{name}}} {pin} {{{spec}}}\n")
     for name, pin in changed:
         lines.append(f"reconnect {{{name}}} {pin} {{{resolve(new.instances[name][1][pin])}}}\n")
     open(patch_path, "w").write("".join(lines))
@@ -332,17 +372,17 @@ def patch(old_path, new_path, changed_path, layout_path, patch_path, patched_pat
         connections = {"CLK": old.instances[sibling][1]["CLK"]}
         for pin, net in pins.items():
             if pin != "CLK":
-                connections[pin] = f"{PREFIX}{net}" if is_output(pin) else net_of(resolve(net))
+                connections[pin] = f"{prefix}{net}" if is_output(pin) else net_of(resolve(net))
         instances[name] = (master, connections)
     for name, master in cells.items():
         connections = {}
         for pin, net in new.instances[name][1].items():
-            connections[pin] = f"{PREFIX}{net}" if is_output(pin) else net_of(resolve(net))
-        instances[f"{PREFIX}{name}"] = (master, connections)
+            connections[pin] = f"{prefix}{net}" if is_output(pin) else net_of(resolve(net))
+        instances[f"{prefix}{name}"] = (master, connections)
     for name, pin in changed:
         instances[name][1][pin] = net_of(resolve(new.instances[name][1][pin]))
-    for master, pins in instances.values():
-        wires.update(net for net in pins.values() if net.startswith(PREFIX))
+    for name in list(new_registers) + [f"{prefix}{name}" for name in cells]:
+        wires.update(net for net in instances[name][1].values() if net.startswith(prefix))
     write_netlist(patched_path, old.header, [], sorted(wires), instances)
 
     reused = sum(1 for spec in netspec.values() if spec.startswith("pin:"))
@@ -355,5 +395,7 @@ if __name__ == "__main__":
         cut(*sys.argv[2:5])
     elif len(sys.argv) == 8 and sys.argv[1] == "patch":
         patch(*sys.argv[2:8])
+    elif len(sys.argv) == 10 and sys.argv[1] == "patch" and sys.argv[2] == "--prefix":
+        patch(*sys.argv[4:10], prefix=sys.argv[3])
     else:
         raise SystemExit(__doc__)

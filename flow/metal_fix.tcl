@@ -218,7 +218,7 @@ close $channel
 metal_say "cells added 0, removed 0, resized 0, moved 0; nets rerouted [llength $rerouted] of [llength $touched] in the patch,\
     other nets moved 0"
 
-write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build_dir/1_patched.v
+write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build_dir/8_metal_route.v
 save_stage 8_metal_route
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 stage_report 8_metal_route

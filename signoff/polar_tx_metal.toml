@@ -4,7 +4,7 @@ include = "signoff/polar_tx_metal.limits.toml"
 design = "eco/metal/design.json"
 
 [files]
-synth = "build/polar_tx_metal/1_patched.v"
+synth = "build/polar_tx_metal/1_reference.v"
 def = "build/polar_tx_metal/final.def"
 gds = "build/polar_tx_metal/final.gds"
 
