@@ -42,7 +42,8 @@ FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sd
 	cts route eco finish handoff signoff slack own-checks eco-sources eco-synth eco-route eco-handoff \
 	eco-own-checks eco-equivalence eco-bench spare-route spare spare-handoff spare-own-checks \
 	metal-sources metal-bench metal-route metal metal-handoff metal-equivalence metal-own-checks \
-	eco-changes eco-patch-clash-fails change-list-fails metal-reference metal-changes metal-checksums
+	eco-changes eco-patch-clash-fails change-list-fails metal-reference metal-changes metal-checksums \
+	metal-clock-spacing
 
 # Every release's layout and hand-off views: 1.0, then 1.1 and 1.2 as ECOs,
 # and 1.3 as a fix in metal.
@@ -489,6 +490,27 @@ metal-equivalence: $(METAL_EQ_DIR)/pass $(METAL_EQ_TWIN)/fails
 # The rebuilt 1.3 layout must be the one that was handed off, byte for byte.
 metal-checksums: $(METAL_BUILD)/final.odb $(METAL_BUILD)/final.def
 	sha256sum --quiet -c eco/release_1.3.sha256
+
+# The places where metal lies inside a clock net's non-default spacing, on
+# 1.2 and on 1.3, with each pair's coupling from an SS extraction of 1.3 that
+# keeps every coupling capacitance
+METAL_SPACING := $(METAL_BUILD)/clock_spacing
+
+metal-clock-spacing: $(METAL_BUILD)/final.odb $(SPARE_BUILD)/final.odb scripts/clock_spacing.tcl \
+		scripts/coupling_spef.tcl
+	mkdir -p $(METAL_SPACING)
+	COUPLING_DB=$(METAL_BUILD)/final.odb COUPLING_SPEF=$(METAL_SPACING)/polar_tx_SS_coupling.spef \
+		$(LAYOUT) scripts/coupling_spef.tcl > $(METAL_SPACING)/extract.log 2>&1 \
+		|| { tail -20 $(METAL_SPACING)/extract.log; exit 1; }
+	SPACING_DB=$(SPARE_BUILD)/final.odb SPACING_FIX_NETS=$(METAL_BUILD)/reports/metal_changes.txt \
+		SPACING_OUT=$(METAL_SPACING)/clock_spacing_1.2.tsv $(LAYOUT) scripts/clock_spacing.tcl \
+		> $(METAL_SPACING)/spacing_1.2.log 2>&1 || { tail -20 $(METAL_SPACING)/spacing_1.2.log; exit 1; }
+	SPACING_DB=$(METAL_BUILD)/final.odb SPACING_FIX_NETS=$(METAL_BUILD)/reports/metal_changes.txt \
+		SPACING_SPEF=$(METAL_SPACING)/polar_tx_SS_coupling.spef SPACING_OUT=$(METAL_SPACING)/clock_spacing_1.3.tsv \
+		$(LAYOUT) scripts/clock_spacing.tcl > $(METAL_SPACING)/spacing_1.3.log 2>&1 \
+		|| { tail -20 $(METAL_SPACING)/spacing_1.3.log; exit 1; }
+	@column -t -s '	' $(METAL_SPACING)/clock_spacing_1.3.tsv
+	@column -t -s '	' $(METAL_SPACING)/clock_spacing_1.3_nets.tsv
 
 # the chain description, with the two flops that the fix adds to the aclk
 # chain
