@@ -763,5 +763,135 @@ procedure, which found H1 to H6.
      - minor
      - the hold goes into both nets that carry the condition, the 1.0
        complement and the 1.1 true form
-     - the equivalence of the fixed layout's netlist with the patched RTL;
-       the testbench reads SYNC_BUSY through a held sequence
+     - sign-off's equivalence of the fixed layout with the reference
+       synthesized from the 1.3 RTL (from 1.3.1; in 1.3 with the layout's own
+       netlist, see J2) and its RTL comparison; the testbench reads SYNC_BUSY
+       through a held sequence
+
+Release 1.3 and the plan of release 1.3.1
+=========================================
+
+Release 1.3 was read as a handed-off change: its patches, the netlist patch
+table and the fix stage, the sign-off configuration, the equivalence jobs,
+the GDS comparison, the records R21 to R24 and the notes. The fix itself
+was found sound. A clean ``make signoff`` of 691eee8 passed 1.0 and then
+stopped at 1.1, which found J1, and the reading found J2 to J7. The plan of
+release 1.3.1 was then read against those findings, which found K1 to K6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - J1
+     - the 1.1 ECO derived its change list in the build from an equivalence
+       run that stops at a truncated list and leaves points undecided; under
+       load it listed 24 registers, not 43, so the ECO built another layout
+       and sign-off, the ECO equivalence job and the 1.1 checksum failed
+     - serious
+     - the list is committed (``eco/changes_1.1.txt``) and read by the
+       stage; ``make eco-changes`` makes it on demand and writes it only when
+       nothing is truncated or undecided; ``make eco-equivalence`` proves the
+       netlist patched from it
+     - the generator's three runs and its twin on a truncated report
+       (R25, ``make change-list-fails``); two clean ``make signoff`` runs
+       rebuilding 1.1 and 1.2 to their checksums (R26, R27)
+   * - J2
+     - the 1.3 reference netlist (files.synth) was written from the fixed
+       layout, so sign-off's equivalence check compared the layout with
+       itself; two inputs of a patched AO21 swapped in the patch table would
+       pass it
+     - serious
+     - the reference is the 1.1 patched netlist with the cones of the 74
+       registers that the 1.3 synthesis changes, made by the 1.1 machinery
+       without the layout or the patch table
+     - the 1.3 sign-off runs' equivalence check (R26, R27, R28); that check
+       failed with the AO21's inputs swapped in the table (probe, R25)
+   * - J3
+     - the project's own 1.3 equivalence job compared the routed netlist
+       with the patched RTL, a copy of the command's RTL comparison, and
+       ended undecided on routed netlists, failing ``make signoff`` alone
+     - serious
+     - the job proves the new reference against the 1.3 RTL, with the 1.0,
+       1.1 and 1.3 synthesis stages as hints; its undecided runs stay in R23
+     - ``make metal-equivalence`` and its twin, a reference with two inputs
+       of one new cell swapped (R25, R26, R27)
+   * - J4
+     - R23 was not one run: its 1.3 part ran again after two target fixes
+     - minor
+     - the sign-off of 1.3.1 is one uninterrupted ``make signoff`` from a
+       clean clone with an empty home folder, run twice
+     - R26, R27
+   * - J5
+     - stages reran on dates: the 1.0 ECO stage ran three times in one
+       ``make signoff``, because Tcl's ``file copy`` dated its copied
+       database before the stage's stamp
+     - minor
+     - stages copy with a fresh date; a stage reruns only when its inputs'
+       content changes
+     - a second ``make all`` on a finished build ran nothing (R25); each
+       stage once in the R26 log
+   * - J6
+     - no checksum of 1.3's hand-off was committed
+     - minor
+     - ``eco/release_1.3.sha256`` for ``final.def`` and ``final.odb``, from
+       the handed-off files of R23, checked by ``make metal-handoff``
+     - R26, R27; the rebuilt GDS compared layer by layer with R23's
+   * - J7
+     - the router left 15 places where a clock net's non-default spacing is
+       not kept beside the fix's wires, with no figure for their coupling
+     - minor
+     - each place listed with its clock net, neighbour, parallel run and
+       coupling at SS; the metal-only procedure says what a fix does where
+       the router cannot keep the spacing
+     - ``make metal-clock-spacing`` (R25)
+   * - K1
+     - even the runs that found all 43 registers left 32 points undecided, so
+       a generator bound to end with none could never finish, and the rule
+       would be loosened
+     - serious
+     - the generator takes both syntheses' stages as hints and a budget in
+       steps, and fails when it cannot decide; the record says so, and the
+       committed list rests on the patched netlist's proof
+     - R25 (the 1.1 pair fails, 32 points of ``u_rsmp.pair`` undecided,
+       three times alike); ``make eco-equivalence``
+   * - K2
+     - cutting the 1.1 patched netlist against the 1.3 synthesis compares two
+       mappings of the same logic, the comparison that truncated before
+     - serious
+     - the 1.3 list compares the 1.1 and 1.3 syntheses, which share their
+       build choices, and is applied to the 1.1 patched netlist
+     - the 1.3 generator's runs (complete, 74 registers, R25) and
+       ``make metal-equivalence``
+   * - K3
+     - the patch script fixed the ``eco11_`` prefix and declared every patch
+       wire again, so a second use could replace a 1.1 cell or short two
+       drivers
+     - serious
+     - a prefix argument (``eco11_`` by default), a stop on any new name that
+       the old netlist holds, and wires declared for new nets only; 1.1's
+       patch and patched netlist unchanged byte for byte
+     - ``make eco-patch-clash-fails`` (the 1.1 patch applied again with the
+       1.0 layout stops on 631 names); the 1.1 rebuild against its checksums
+   * - K4
+     - a GDS checksum never repeats, and a checksum taken from a new build
+       shows only that the build repeats
+     - minor
+     - 1.3 is held by ``final.def`` and ``final.odb``, whose checksums come
+       from R23's handed-off files; the GDS is compared by content
+     - R26, R27 and the layer comparison with R23's GDS
+   * - K5
+     - holding scan_mode in the command's configuration would drop the
+       test-clock muxes from the proof
+     - minor
+     - [[inserted]] holds scan_en alone
+     - the 1.3.1 sign-off runs' equivalence check
+   * - K6
+     - the own job's hints covered 1.0 and 1.1 only
+     - minor
+     - the 1.3 synthesis stages join them
+     - ``make metal-equivalence``

@@ -561,6 +561,73 @@ worst output setup slack was 361.9 ps (``pa_code[10]`` at SS). The worst
 setup path in R3 runs through the CORDIC iterations, with 73.4 ps to spare
 at SS.
 
+Repeatable builds
+=================
+
+``make`` must give the handed-off layouts again from committed files, byte
+for byte in ``final.def`` and ``final.odb``, on any machine of this kind and
+on any day. The checksums of 1.0 to 1.3 are in ``eco/release_*.sha256``,
+and each release's stage starts only once the one before it matches. The
+GDS writer stamps the time, so a GDS is compared by content, layer by
+layer, and never by checksum.
+
+Each stage reruns when the checksum of its inputs changes, whatever their
+dates (``scripts/stamp.sh``). Up to 1.3 the 1.0 ECO stage still ran again
+in every ``make`` (*polar_tx design review*, J5). With nothing to repair it
+passes the routed database on by copy, and Tcl's ``file copy`` gives the
+copy the source's date cut to whole seconds. The copy was therefore older
+than the stamp written just before the stage, and make took it as out of
+date. The stages now copy with ``cp``, which dates the copy when it is
+made. The steps after a stage (patch files, GDS, pictures, views, clock
+reports) follow the dates of their inputs, which change only when a stage
+writes them. On a finished build a second ``make all`` ran no stage (0.7 s,
+record R25).
+
+The search of every stage for other results that depend on the run found
+these, each with its cure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - how it depended on the run
+     - cure
+   * - 1.1 change list
+     - an equivalence run with a wall-time budget, whose truncated list was
+       taken as complete: 24 or 43 registers by the machine's load
+     - committed (``eco/changes_1.1.txt``) and proved by
+       ``make eco-equivalence``; the generator runs on demand with a budget
+       in steps and fails on a truncated or undecided result
+   * - 1.3 change list
+     - the same run, on the 1.1 and 1.3 syntheses
+     - committed (``eco/metal/changes_1.3.txt``); the generator is complete
+       on this pair
+   * - databases passed on by copy
+     - dated by the source, cut to the second, so older than the stage's
+       stamp
+     - copies dated when made
+   * - every layout and synthesis step
+     - the threads' count can change placement, routing and mapping
+     - 8 threads everywhere (``THREADS``), at which the checksums were
+       taken; a build at another count is not expected to match
+   * - equivalence proofs (CI, 1.1 ECO, 1.3 reference and its twin)
+     - a wall-time budget of 900 or 1,800 s, against 4 to 40 s of use;
+       under a budget in steps these jobs lose their hints and end
+       undecided (565 points on the 1.1 job)
+     - kept on wall time: only a pass passes, so a loaded machine can stop
+       the build but never change a result
+   * - scripts that write patches, plans and reports
+     - Python's set order changes with the hash seed
+     - every output is written in sorted or file order; the 1.1 patch and
+       the 1.3 reference came out the same under two hash seeds
+   * - GDS
+     - stamped with the time of writing
+     - compared layer by layer (``scripts/gds_compare.py``), never by
+       checksum
+
+No stage reads a seed, the clock or a random source, and the sign-off
+command's random cycles and bench seeds are its own.
+
 Release 1.1 ECO
 ===============
 
@@ -579,12 +646,28 @@ synthesized with the same script, once the 1.0 RTL has been synthesized
 again (it must give the 1.0 netlist byte for byte) to record how its
 operators were built, so that the new netlist builds them alike. The
 mapping of plain logic still differs all over the netlist, so the netlists
-are not compared as text. They are compared by an equivalence run, with the
-48 new registers taken out and their outputs made inputs, so that every
-other register pairs by name. It lists the 43 registers whose next state
-changed: ``s_axi_rdata[15:0]`` (the new read-back and the ID bits),
+are not compared as text. The stage reads the committed change list
+``eco/changes_1.1.txt``: the 43 registers whose next state changed,
+``s_axi_rdata[15:0]`` (the new read-back and the ID bits),
 ``s_axi_rresp[1]``, ``s_axi_bresp[1]``, ``set_pending`` (the new address)
 and ``u_phase.fword[23:0]``.
+
+The list is an input of the stage, like the RTL patch, and is never derived
+during the build. Up to 1.3 the build made it itself, by an equivalence run
+of the two netlists with the 48 new registers cut out and their outputs
+made inputs, so that every other register pairs by name. That run stops at
+a list that it marks as truncated, and leaves 32 points of
+``u_rsmp.pair[63:32]`` undecided, and under load it found only the 24
+registers of ``u_phase.fword`` in some runs. A clean build then patched
+part of the change and the checks stopped it (*polar_tx design review*,
+J1). ``make eco-changes`` now runs that comparison on demand, with the
+stages of both syntheses as hints and a budget of 20 million steps in place
+of wall time, and writes a list only when nothing is truncated, undecided
+or open. On the 1.1 pair it still ends with the list truncated and the same
+32 points undecided (three runs in record R25, each the same), so it fails,
+and the committed list is the 43 registers that run R15 found. What stands
+behind it is ``make eco-equivalence``, the proof of the netlist patched
+from it against the 1.1 RTL, which would fail on a missing register.
 
 ``flow/eco_patch.py`` then copies the new fan-in cone of each changed
 register and new register, up to registers, ports and constants, and stops
@@ -984,31 +1067,36 @@ Choosing spares
 1. Synthesize the fixed RTL and compare it with the 1.2 netlist by an
    equivalence run, as for 1.1. Build the smallest patch, the fewest nets
    whose new function makes the two equivalent, and leave the old gates in
-   place, not a copy of whole cones (P2). The resynthesized netlist serves
-   as files.synth.
-2. Map each new gate onto a spare of its function in the nearest cluster
+   place, not a copy of whole cones (P2).
+2. A fix's reference netlist (files.synth) comes from synthesis of its
+   patched RTL, never from its layout: the changed registers' cones,
+   listed by comparing the synthesis with the last release's and
+   committed, go into the last synthesized reference, and the project's
+   own equivalence job proves the result equal to the patched RTL. The
+   release 1.3 section shows how.
+3. Map each new gate onto a spare of its function in the nearest cluster
    with one free. Other functions are built from the mix: AND2 as NAND2 and
    INV, OR2 as NOR2 and INV, a 2:1 mux as AO32 with A3 joined to A2 (an AO22)
    and an inverter on the select. An input that the function does not use is
    joined to a used input of the same term, never left on its tie (P3).
-3. Flavour and drive are judged by timing, not chosen ahead (P9). Route,
+4. Flavour and drive are judged by timing, not chosen ahead (P9). Route,
    extract and time the fix at SS and FF with RVT spares. A spare 15 um away
    adds a stage and about 30 um of wire, some 40 to 80 ps at SS. Where
    setup fails, take the cluster's LVT inverter, NAND2 or buffer. If it still
    fails, the fix needs the base layers.
-4. A new register takes a spare flop of its own clock domain from the spare
+5. A new register takes a spare flop of its own clock domain from the spare
    map, which gives each flop's leaf, its gate and its insertion at SS and FF
    (P4). Its clock stays on that leaf, whose load 1.2 already carries. It is
    clocked below the root or datapath gate of its domain; a register that
    must follow the register-file or capture gate needs the base layers.
    Check the pairs between ratios on the new paths against the 80 ps cap.
-5. The flop joins the scan chain of its domain at the chain's end, ahead of
+6. The flop joins the scan chain of its domain at the chain's end, ahead of
    the scan_out buffer, so that no other position moves (P5). Its SI and SE
    stubs are cut and wired to the chain's last QN and to scan_en. The chain
    grows by one flop and one inversion: the chain description, the scan
    shift simulation and the top's patterns are renewed, and hold on the new
    link is checked at FF, with a spare buffer in the link where needed.
-6. The spares used are recorded in the fix's spare map.
+7. The spares used are recorded in the fix's spare map.
 
 Which layers change
 -------------------
@@ -1026,6 +1114,15 @@ The route holds every clock net's wiring (P6). As in the 1.1 and 1.2
 stages, every clock net is marked fixed for the incremental route, compared
 code by code with 1.2 afterwards, and every sink's insertion is compared
 with 1.2 at SS and FF in both modes before the fix is accepted.
+
+A fix's route must also keep the clock nets' non-default spacing beside its
+own wires. The router cannot always do so: the clock wires are fixed and
+the pins of a spare can sit inside a clock wire's wider spacing, so the
+router reports the places where it kept only the kit's spacing and goes on.
+Where it does, each place is listed with its clock net, its neighbour, their
+parallel run and the coupling capacitance between them from an extraction
+with coupling at SS, and the clock sinks' insertion is compared as above
+(``make metal-clock-spacing``; record R25 for 1.3).
 
 Holding the base
 ----------------
@@ -1132,8 +1229,8 @@ patch. It needs two registers and eleven gates.
 The start condition was folded twice by synthesis (H6): the 1.0 netlist
 computes its complement once for the held set and the flags, and the 1.1
 ECO added a true form for the offset and the pending flag. Both take the
-hold, and the equivalence of the fixed netlist with the patched RTL shows
-that no third copy exists. Every input of a used spare is wired, so no used
+hold, and sign-off's equivalence of the fixed layout with the reference
+netlist below shows that no third copy exists. Every input of a used spare is wired, so no used
 spare keeps a tie. All spares are RVT but the flops, and none needed LVT.
 The plan's figure was one register; the second is the stale mark that the
 saturating toggles need, because the held copies have no reset.
@@ -1147,8 +1244,8 @@ the table. A net that loses a pin or changes its driver loses its wire, a
 net that only gains pins keeps it. Every other net is marked fixed for the
 incremental route, which runs on M2 to M7 alone. The stage then fails on
 any router or antenna marker, any cell change, any change to a net outside
-the patch and any M1 wire on a net of the patch, and writes the patched
-netlist (``1_patched.v``, which sign-off takes as files.synth). There is no
+the patch and any M1 wire on a net of the patch, and writes the layout's
+netlist (``8_metal_route.v``), which no check takes as its reference. There is no
 fill step, since no cell moves: the routed database is the final one once
 every clock sink has been compared with 1.2 (``flow/metal_clock_compare.tcl``,
 tolerance 1 ps).
@@ -1172,6 +1269,49 @@ tolerance 1 ps).
      - 1,927 sinks, none lost or new; 0.50 ps at SS, 0.30 ps at FF
    * - run time of the stage
      - 1.5 min on 8 threads
+
+Reference netlist
+-----------------
+
+Sign-off proves the fixed layout equal to a reference netlist (files.synth),
+and that reference is made without the layout, from the 1.3 RTL (1.3.1,
+*polar_tx design review*, J2 and J3). Up to 1.3 the reference was the
+netlist that the fix stage wrote from the fixed database, so the check
+compared the layout with itself, and a wrong connection in the patch table
+could only be caught by the RTL comparison.
+
+``make metal-reference`` builds it in three steps:
+
+1. The 1.3 RTL is synthesized with the build choices of the 1.1 synthesis
+   (``build/polar_tx_metal/synth/``). Synthesis names a register after its
+   flop kind too, so the three toggles that gain an enable in 1.3 come out
+   as ``$_DFFE_PP_``; they take their 1.1 names back.
+2. ``make metal-changes`` compares the 1.1 and 1.3 syntheses with the two
+   new registers cut out and lists the 74 registers whose next state
+   changed: the 66 held settings, the three toggles and their held copies,
+   RDATA[1:0], the in-flight and pending flags and the request toggle. That
+   run is complete, nothing truncated or undecided, and gave the same list
+   three times (record R25). The list is committed as
+   ``eco/metal/changes_1.3.txt``.
+3. ``flow/eco_patch.py`` copies those registers' new cones and the two new
+   registers (``u_regs.sync_hold``, ``u_regs.held_stale``) into the 1.1
+   patched netlist, reusing every net whose cone is built alike, with the
+   prefix ``eco13_`` for new cells and nets. It stops on any new name that
+   the netlist already holds::
+
+       eco patch: 74 endpoints changed, 2 new registers, 129 new cells, 186 nets reused
+
+The result is ``build/polar_tx_metal/1_reference.v``. This is the 1.1
+machinery, and it never reads the metal patch table, so a wrong connection
+in the table cannot appear in both. ``make metal-equivalence`` proves the
+reference equal to the 1.3 RTL, with the stages of the 1.0, 1.1 and 1.3
+syntheses as hints, and its twin, the reference with inputs A1 and B2 of
+the new cell ``eco13__22208_`` (RDATA[1]'s read-back) swapped, must be found
+different. Sign-off's equivalence check then proves the 1.3 layout equal
+to the reference register by register, the spare flops under their own
+names, with scan_en held as [[inserted]] says and scan_mode free. Two inputs
+of the AO21 in cluster 21 swapped in the patch table made that check fail
+(probe in record R25).
 
 Touched paths
 -------------

@@ -11,10 +11,14 @@ instances may share ``clk_tx`` and ``tx_rst_n`` with their chain's front
 end, serializer and DCO interface, but each chain needs its own reset
 release rule (see Reset sequence).
 
-Release 1.3 is the current release. It adds the transfer hold (CTRL[1],
+Release 1.3.1 is the current release. For the top it is release 1.3: the
+same GDS content, views, spare map and ID, with the DEF and database
+rebuilt to 1.3's checksums. Only the build and the sign-off record change,
+and the top takes nothing new. Release 1.3 adds the transfer hold (CTRL[1],
 SYNC_HOLD) and saturating capture starts and flag clears, made in metal and
 via layers alone on the spare cells of the 1.2 layout (section Release 1.3
-below). Its figures come from run R23 (``make signoff`` from a clean build).
+below). Its figures come from run R23 (``make signoff`` from a clean build),
+and runs R26 and R27 of 1.3.1 gave the same.
 Release 1.2 changes no function: it is the 1.1
 layout with spare cells for metal-only fixes and SRAM clock buffers sized
 under a new clock-path transition limit, built as an ECO (section Release

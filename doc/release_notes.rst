@@ -2,6 +2,75 @@
 polar_tx release notes
 =========================
 
+Release 1.3.1
+=============
+
+Release 1.3.1 is release 1.3 with a build that repeats and a corrected
+sign-off record. The layout, GDS, views, spare map and ID (0x50540003) are
+those of 1.3: the rebuilt ``final.def`` and ``final.odb`` match the
+checksums of the handed-off 1.3 files, and the rebuilt GDS has the same
+content on every layer. The top takes nothing new. The review findings
+behind it are J1 to J7 and K1 to K6 (*polar_tx design review*, section
+Release 1.3 and the plan of release 1.3.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The 1.1 ECO reads a committed change list (``eco/changes_1.1.txt``,
+       the 43 registers of R15) instead of deriving it in the build.
+       ``make eco-changes`` makes the list on demand and writes it only when
+       nothing is truncated or undecided
+     - J1: the build took the equivalence tool's truncated list as complete,
+       and under load it named 24 registers, so a clean ``make signoff``
+       built another 1.1 layout and stopped. On the 1.1 pair the generator
+       still leaves 32 points undecided and fails; the committed list stands
+       on ``make eco-equivalence``, the proof of the netlist patched from it
+   * - Sign-off proves the 1.3 layout against a reference netlist made from
+       the 1.3 RTL: synthesized with the 1.1 build choices, its 74 changed
+       registers listed (``eco/metal/changes_1.3.txt``) and their cones put
+       into the 1.1 patched netlist
+       (``build/polar_tx_metal/1_reference.v``)
+     - J2: the reference was the netlist written from the fixed layout, so
+       the check compared the layout with itself. A swap of two inputs in
+       the patch table now fails it
+   * - ``make metal-equivalence`` proves that reference against the 1.3 RTL,
+       with the 1.0, 1.1 and 1.3 synthesis stages as hints, and a twin with
+       two inputs of one new cell swapped must be found different
+     - J3: the job compared the routed netlist with the RTL, which the
+       command's RTL check already does, and ended undecided on routed
+       netlists, which failed ``make signoff`` alone. Its undecided runs
+       stay in record R23
+   * - ``eco_patch.py`` takes a prefix for new names (``eco11_`` by
+       default, ``eco13_`` for the reference) and stops on any new name that
+       the netlist already holds
+     - K3: a second use on the 1.1 patched netlist could replace a 1.1 cell
+       or short two drivers. The 1.1 patch is unchanged byte for byte
+   * - ``eco/release_1.3.sha256`` holds the checksums of 1.3's
+       ``final.def`` and ``final.odb``, and ``make metal-handoff`` checks the
+       rebuilt layout against them
+     - J6, K4: only 1.0 to 1.2 were held. The checksums come from the files
+       handed off in R23. The GDS is stamped with the time of writing and is
+       compared layer by layer
+   * - Stages copy their results with ``cp``, which dates the copy when it
+       is made
+     - J5: Tcl's ``file copy`` dated the copy like its source, cut to whole
+       seconds, so the 1.0 ECO database was older than its stamp and the
+       stage ran three times in one ``make signoff``
+   * - ``make metal-clock-spacing`` lists the places where metal lies inside
+       a clock net's non-default spacing, with the coupling at SS, and the
+       metal-only procedure gains two rules: a fix's reference comes from
+       synthesis of its patched RTL, and its route keeps the clock spacing
+       or the places are measured
+     - J7: the router kept only the kit's spacing at places beside the
+       fix's wires, with no figure for their coupling
+   * - The fix stage's netlist of the layout is now ``8_metal_route.v``
+     - it is no longer anyone's reference
+
+The sign-off of 1.3.1 is two uninterrupted ``make signoff`` runs from clean
+clones with an empty home folder, R26 and R27 (*polar_tx runs*).
+
 Release 1.3
 ===========
 

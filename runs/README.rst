@@ -428,6 +428,46 @@ SS; the new chain links +10.7 ps at FF in the flow's timing).
      - 0 / 0 / 0 / 0
      - 39
      - SIGNOFF PASS, release (1.3)
+   * - R25
+     - 8620c3d to 8a33ce2, working build
+     - change lists, the 1.3 reference and its proofs, a probe with a swapped
+       patch-table input, clock spacing
+     - as R23
+     - 0
+     - as R23
+     - 0
+     - 0, 0
+     - as R23
+     - 0 / 0 / 0 / 0
+     - 39
+     - the 1.1 generator fails (32 points undecided), the 1.3 one is
+       complete; the probe fails sign-off's equivalence check as it must
+   * - R26
+     - 8a33ce2
+     - 1.0, 1.1, 1.2 and 1.3 from a clean clone: GDS, views, sign-off, own
+       checks, recorded
+     - +137.0 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0, 0
+     - 3,026.6 um2, 59.0%
+     - 0 / 0 / 0 / 0
+     - 39
+     - SIGNOFF PASS (1.0, 1.1, 1.2 and 1.3), ``make signoff`` passed
+   * - R27
+     - 8a33ce2
+     - as R26, from another clean clone
+     - +137.0 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0, 0
+     - 3,026.6 um2, 59.0%
+     - 0 / 0 / 0 / 0
+     - 39
+     - SIGNOFF PASS (1.0, 1.1, 1.2 and 1.3), ``make signoff`` passed, the
+       same checksums as R26
 
 Records
 =======
@@ -500,3 +540,11 @@ Records
      - *R23: recorded sign-off of releases 1.0 to 1.3*
      - release 1.3 is signed off, and its figures are recorded; the own
        equivalence job is undecided on routed netlists
+   * - R25
+     - *R25: change lists, the 1.3 reference and probes*
+     - the committed change lists, the 1.3 reference netlist and its twin,
+       the clock-spacing places
+   * - R26, R27
+     - *R26 and R27: recorded sign-off of release 1.3.1*
+     - release 1.3.1 is signed off, its build repeats, and its figures are
+       recorded

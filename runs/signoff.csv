@@ -44,7 +44,7 @@ polar_tx_metal,max_delays_ns,11.8084
 polar_tx_metal,period_ns,0.9042
 polar_tx_metal,power_mw,27.9298
 polar_tx_metal,setup_slack_ns,0.137011
-polar_tx_metal,synth_cells,22049
+polar_tx_metal,synth_cells,17823
 polar_tx_metal,timed_endpoints,8346
 polar_tx_metal,wire_length_um,135808
 polar_tx_spare,bench_cycles,18417
