@@ -825,7 +825,7 @@ release 1.3.1 was then read against those findings, which found K1 to K6.
      - minor
      - the sign-off of 1.3.1 is one uninterrupted ``make signoff`` from a
        clean clone with an empty home folder, run twice
-     - R26, R27
+     - R26, R27, R28
    * - J5
      - stages reran on dates: the 1.0 ECO stage ran three times in one
        ``make signoff``, because Tcl's ``file copy`` dated its copied

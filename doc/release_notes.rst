@@ -68,8 +68,10 @@ Release 1.3 and the plan of release 1.3.1).
    * - The fix stage's netlist of the layout is now ``8_metal_route.v``
      - it is no longer anyone's reference
 
-The sign-off of 1.3.1 is two uninterrupted ``make signoff`` runs from clean
-clones with an empty home folder, R26 and R27 (*polar_tx runs*).
+The sign-off of 1.3.1 is three uninterrupted ``make signoff`` runs from
+clean clones with an empty home folder, R26 and R27 at 8a33ce2 and R28 at
+the release commit 4854d23, which gave the same checksums, and the release
+run R29 (*polar_tx runs*).
 
 Release 1.3
 ===========

@@ -468,6 +468,31 @@ SS; the new chain links +10.7 ps at FF in the flow's timing).
      - 39
      - SIGNOFF PASS (1.0, 1.1, 1.2 and 1.3), ``make signoff`` passed, the
        same checksums as R26
+   * - R28
+     - 4854d23
+     - as R26, from a clean clone of the release commit
+     - +137.0 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0, 0
+     - 3,026.6 um2, 59.0%
+     - 0 / 0 / 0 / 0
+     - 39
+     - SIGNOFF PASS (1.0, 1.1, 1.2 and 1.3), ``make signoff`` passed, the
+       same checksums as R26
+   * - R29
+     - 4854d23
+     - 1.3.1 with the release bars, on R28's layout
+     - +137.0 ps
+     - 0
+     - +10.2 ps (FF)
+     - 0
+     - 0, 0
+     - 3,026.6 um2, 59.0%
+     - 0 / 0 / 0 / 0
+     - 39
+     - SIGNOFF PASS, release (1.3.1)
 
 Records
 =======
@@ -544,7 +569,7 @@ Records
      - *R25: change lists, the 1.3 reference and probes*
      - the committed change lists, the 1.3 reference netlist and its twin,
        the clock-spacing places
-   * - R26, R27
-     - *R26 and R27: recorded sign-off of release 1.3.1*
+   * - R26 to R29
+     - *R26 to R29: recorded sign-off of release 1.3.1*
      - release 1.3.1 is signed off, its build repeats, and its figures are
        recorded

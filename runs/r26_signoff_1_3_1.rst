@@ -1,6 +1,9 @@
-===============================================
-R26 and R27: recorded sign-off of release 1.3.1
-===============================================
+==============================================
+R26 to R29: recorded sign-off of release 1.3.1
+==============================================
+
+R28, the same run on the release commit, and R29, the release run, are the
+last section.
 
 R26 and R27 are each one uninterrupted ``make signoff SIGNOFF_FLAGS=--record``
 from a clean clone of 8a33ce2, with an empty home folder and build folder,
@@ -110,4 +113,26 @@ changes on M1 and 39 nets rerouted. Every own check and twin passed on the
 four layouts.
 
 Nothing failed in either run. Not run: a crosstalk analysis (the clock
-spacing figures are in record R25), and the release run, which is R28.
+spacing figures are in record R25).
+
+Release 1.3.1
+=============
+
+R28 is the same ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of the release commit 4854d23, with an empty home folder, on 8 threads. It
+ended with exit 0 after 40 min 35 s, with the four verdicts of R26
+(28, 29, 29 and 29 checks passed), every own check, twin and equivalence
+job passed, and each stage run once. Its 29 checksums equal R26's and R27's,
+and its recorded figures equal the committed ones, so ``runs/signoff.csv``
+was left unchanged.
+
+R29 is ``signoff run signoff/polar_tx_metal.toml --release`` at 4854d23 in
+R28's clone::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  frozen       13 of 13 items passed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS polar_tx_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open and the pending list is empty. It took 8 min 57 s.
