@@ -17,6 +17,11 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 check_placement -verbose
+
+# spare clusters, where the settings name a script for them
+if {$spare_script ne ""} {
+    source $spare_script
+}
 global_connect
 check_supply_pins
 

@@ -72,6 +72,8 @@ set clock_layers M5-M7
 
 # placement
 set place_density 0.64
+# No spare cells in the 1.0 flow: 1.2 adds them as an ECO.
+set spare_script ""
 
 # modes and corners from the clock tree on
 set fast_corner FF
@@ -79,6 +81,8 @@ set mode_constraints {
     func constraints/polar_tx_func.sdc
     shift constraints/polar_tx_shift.sdc
 }
+# read after each mode's own
+set mode_extra_constraints {}
 
 # clock tree
 # Clock buffers come from the first flavour. Wires of the tree are estimated

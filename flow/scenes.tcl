@@ -29,6 +29,9 @@ proc read_modes {} {
     foreach mode [dict keys $::mode_constraints] {
         utl::teeStringBegin
         read_sdc -mode $mode [dict get $::mode_constraints $mode]
+        foreach file $::mode_extra_constraints {
+            read_sdc -mode $mode $file
+        }
         set messages [utl::teeStringEnd]
         if {[regexp -line {^.*(not found|does nothing).*$} $messages unmatched]} {
             error "constraints of $mode: $unmatched"

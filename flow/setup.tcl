@@ -7,6 +7,10 @@ if {[info exists ::env(FLOW_THREADS)]} {
     set threads $::env(FLOW_THREADS)
 }
 source flow/polar_tx.cfg.tcl
+# A derivative's settings are read over those of 1.x.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 set_thread_count $threads
 set flavour_tags [string map {SLVT SL LVT L RVT R} $vt_flavours]
 
