@@ -73,7 +73,12 @@ dict for {macro entries} $macro_nets {
         }
     }
     set name [string map {. _} $macro]_clock
-    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+    set master [$nearest getMaster]
+    set macro_master [[[$block findInst $macro] getMaster] getName]
+    if {[dict exists $macro_clock_buffers $macro_master]} {
+        set master [[ord::get_db] findMaster [dict get $macro_clock_buffers $macro_master]]
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     foreach iterm [$buffer getITerms] {

@@ -96,6 +96,9 @@ set clock_wire_layer M5
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set macro_clock_pins {clk wclk rclk}
+# Each macro's clock buffer copies the nearest leaf buffer, unless a size is
+# named here for its master.
+set macro_clock_buffers {}
 set clock_rule_layers M5:M7
 
 # balancing of exchanging groups
