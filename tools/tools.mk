@@ -32,13 +32,14 @@ EQ_LIBS = $(foreach flavour,$(VT_FLAVOURS),\
 EQ_CLOCKS = clk_tx aclk scan_clk
 comma = ,
 
-$(EQ_DIR)/pass: $(BUILD)/3_global_place.odb $(BUILD)/1_synth.v tools/eq_netlist.tcl
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
+# $(call placed_equivalence,FOLDER,BUILD FOLDER,RTL FILES)
+define placed_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	gatesyn ref --top $(TOP) -I rtl $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
-	EQ_NETLIST=$(EQ_DIR)/in/net.v $(LAYOUT) tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
-	cp -r $(BUILD)/synth_stages $(EQ_DIR)/in/stages
+		--findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
+	FLOW_BUILD=$(2) EQ_NETLIST=$(1)/in/net.v $(LAYOUT) tools/eq_netlist.tcl > $(1)/netlist.log 2>&1
+	cp -r $(2)/synth_stages $(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -56,10 +57,21 @@ $(EQ_DIR)/pass: $(BUILD)/3_global_place.odb $(BUILD)/1_synth.v tools/eq_netlist.
 	  echo "budget_wall_s: 900"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
-	} > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	} > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -5 run.log; exit $$status
-	touch $@
+	touch $(1)/pass
+endef
+
+$(EQ_DIR)/pass: $(BUILD)/3_global_place.odb $(BUILD)/1_synth.v tools/eq_netlist.tcl
+	$(call placed_equivalence,$(EQ_DIR),$(BUILD),$(RTL))
+
+# release 2.0: its placed netlist against the 1.3 RTL
+COMPACT_EQ_DIR = $(COMPACT_BUILD)/eqcheck
+
+$(COMPACT_EQ_DIR)/pass: $(COMPACT_BUILD)/3_global_place.odb $(COMPACT_BUILD)/1_synth.v $(METAL_SRC)/patched \
+		tools/eq_netlist.tcl
+	$(call placed_equivalence,$(COMPACT_EQ_DIR),$(COMPACT_BUILD),$(METAL_RTL))
 
 # options of the layout tool's own, read by flow/tool_options.tcl
 export FLOW_TOOL_OPTIONS := tools/layout_options.tcl
