@@ -23,6 +23,10 @@ METAL_SRC := $(METAL_BUILD)/src
 METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
 METAL_SYNTH := $(METAL_BUILD)/synth
 
+# release 2.0, the 1.3 function in the 4:3 slot, built from synthesis
+COMPACT_BUILD := build/polar_tx_compact
+COMPACT_SETTINGS := flow/polar_tx_compact.cfg.tcl
+
 export FLOW_HOME
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS = $(THREADS)
@@ -43,7 +47,9 @@ FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sd
 	eco-own-checks eco-equivalence eco-bench spare-route spare spare-handoff spare-own-checks \
 	metal-sources metal-bench metal-route metal metal-handoff metal-equivalence metal-own-checks \
 	eco-changes eco-patch-clash-fails change-list-fails metal-reference metal-changes metal-checksums \
-	metal-clock-spacing
+	metal-clock-spacing compact-synth compact-floorplan compact-global-place compact-place compact-cts \
+	compact-route compact-trials compact-handoff compact-views compact-own-checks compact-checksums compact-equivalence \
+	compact-early compact-check-floorplan compact-check-placed compact-check-floorplan-fails
 
 # Every release's layout and hand-off views: 1.0, then 1.1 and 1.2 as ECOs,
 # and 1.3 as a fix in metal.
@@ -529,6 +535,120 @@ metal-bench: $(METAL_SRC)/patched
 	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants \
 		--out $(SIGNOFF_OUT)/$(TOP)_metal_bench
 
+# Release 2.0: the 1.3 function in the 4:3 slot, a full implementation from
+# synthesis of the 1.3 RTL with the flow of 1.0 and settings of its own
+COMPACT_LAYOUT = FLOW_BUILD=$(COMPACT_BUILD) FLOW_SETTINGS=$(COMPACT_SETTINGS) $(LAYOUT)
+COMPACT_COMMON := $(FLOW_COMMON) $(COMPACT_SETTINGS)
+COMPACT_SPARE_FILES :=
+
+$(COMPACT_BUILD)/1_synth.sum: $(METAL_SRC)/patched FORCE
+	@$(STAMP) $@ $(METAL_RTL) $(wildcard rtl/*.vh) tools/synth.tcl $(FLOW_COMMON)
+
+$(COMPACT_BUILD)/1_synth.v: $(COMPACT_BUILD)/1_synth.sum
+	mkdir -p $(COMPACT_BUILD)/logs
+	$(call synthesize,$(COMPACT_BUILD),$(METAL_RTL)) > $(COMPACT_BUILD)/logs/1_synth.log 2>&1 \
+		|| { tail -20 $(COMPACT_BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(COMPACT_BUILD)/reports/synth.txt
+
+compact-synth: $(COMPACT_BUILD)/1_synth.v
+
+# $(call compact_stage,STAGE,INPUT,SCRIPT,FILES,SUMMARY COMMAND)
+define compact_stage
+$(COMPACT_BUILD)/$(1).sum: $(COMPACT_BUILD)/$(2) FORCE
+	@$$(STAMP) $$@ $$< $(3) $(4) $$(COMPACT_COMMON)
+
+$(COMPACT_BUILD)/$(1).odb: $(COMPACT_BUILD)/$(1).sum
+	$$(COMPACT_LAYOUT) $(3) > $(COMPACT_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(COMPACT_BUILD)/logs/$(1).log; exit 1; }
+	@$(5)
+
+$(COMPACT_BUILD)/$(1).def: $(COMPACT_BUILD)/$(1).odb ;
+endef
+
+$(eval $(call compact_stage,2_floorplan,1_synth.v,flow/compact_floorplan.tcl,\
+	flow/compact_pins.tcl flow/compact_pdn.tcl flow/scan.tcl,grep -E "^(floorplan|pdn):" $(COMPACT_BUILD)/logs/2_floorplan.log))
+$(eval $(call compact_stage,3_global_place,2_floorplan.odb,flow/global_place.tcl,flow/scan.tcl,\
+	grep "^scan chain" $(COMPACT_BUILD)/logs/3_global_place.log))
+$(eval $(call compact_stage,4_place,3_global_place.odb,flow/place.tcl,$(COMPACT_SPARE_FILES),\
+	head -8 $(COMPACT_BUILD)/reports/place_timing.txt))
+$(eval $(call compact_stage,5_cts,4_place.odb,flow/cts.tcl,flow/balance.tcl flow/clock_nets.tcl \
+	constraints/polar_tx_clock_transition.sdc $(LATE_COMMON),head -6 $(COMPACT_BUILD)/reports/5_cts_timing.txt))
+$(eval $(call compact_stage,7_route,5_cts.odb,flow/route.tcl,$(LATE_COMMON),\
+	head -6 $(COMPACT_BUILD)/reports/7_route_timing.txt))
+$(eval $(call compact_stage,8_eco,7_route.odb,flow/eco.tcl,$(LATE_COMMON),\
+	head -6 $(COMPACT_BUILD)/reports/8_eco_timing.txt))
+
+compact-floorplan: $(COMPACT_BUILD)/2_floorplan.odb
+compact-global-place: $(COMPACT_BUILD)/3_global_place.odb
+compact-place: $(COMPACT_BUILD)/4_place.odb
+compact-cts: $(COMPACT_BUILD)/5_cts.odb
+compact-route: $(COMPACT_BUILD)/7_route.odb
+
+$(COMPACT_BUILD)/final.odb $(COMPACT_BUILD)/final.def: $(COMPACT_BUILD)/8_eco.odb ;
+$(eval $(call layout_views,$(COMPACT_BUILD),$(COMPACT_BUILD)/8_eco.odb,$(SPARE_SDC)))
+
+# floorplan and scan targets of 2.0, with its own outline figures and the
+# serializer pins held to the 1.0 layout's places
+COMPACT_CHECK = CHECK_SETTINGS=$(COMPACT_SETTINGS) CHECK_PIN_REFERENCE=$(BUILD)/2_floorplan.def
+
+compact-check-floorplan: $(COMPACT_BUILD)/2_floorplan.def $(COMPACT_BUILD)/3_global_place.def $(BUILD)/2_floorplan.def
+	$(COMPACT_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_BUILD)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
+	$(COMPACT_CHECK) CHECK_STAGE=global CHECK_DEF=$(COMPACT_BUILD)/3_global_place.def $(OPENROAD) scripts/check_floorplan.tcl
+
+compact-check-placed: $(COMPACT_BUILD)/4_place.def $(BUILD)/2_floorplan.def
+	$(COMPACT_CHECK) CHECK_STAGE=placed CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The macro-gap rule must fail once a delay line is moved within a row piece
+# of the other.
+compact-check-floorplan-fails: $(COMPACT_BUILD)/2_floorplan.def $(BUILD)/2_floorplan.def
+	mkdir -p $(COMPACT_BUILD)/floorplan_macro_gap
+	awk -f tests/cases/floorplan_macro_gap/shift_delay_line.awk $< > $(COMPACT_BUILD)/floorplan_macro_gap/2_floorplan.def
+	@if $(COMPACT_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_BUILD)/floorplan_macro_gap/2_floorplan.def \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(COMPACT_BUILD)/floorplan_macro_gap/check.log 2>&1; then \
+		echo "the floorplan check passed a delay line moved within a row piece of the other"; exit 1; fi
+	grep "^FAIL macro_gap" $(COMPACT_BUILD)/floorplan_macro_gap/check.log
+
+# The 2.0 layout must rebuild to the checksums of the one handed off.
+compact-checksums: $(COMPACT_BUILD)/final.odb $(COMPACT_BUILD)/final.def
+	sha256sum --quiet -c eco/release_2.0.sha256
+
+compact-views: $(call handoff_views,$(COMPACT_BUILD))
+
+compact-handoff: $(METAL_SRC)/patched compact-checksums compact-views
+	@ls $(COMPACT_BUILD)/handoff
+
+# equivalence of the placed netlist with the 1.3 RTL
+compact-equivalence: $(COMPACT_EQ_DIR)/pass
+
+# early sign-off on the placed DEF
+compact-early: $(COMPACT_BUILD)/3_global_place.def
+	signoff run signoff/$(TOP)_compact.toml --early $< --out $(SIGNOFF_OUT)/$(TOP)_compact_early
+
+# the trials of the two capture-row arrangements, each to global routing of
+# the placed layout in a folder of its own
+COMPACT_TRIALS := north south
+COMPACT_TRIAL = build/polar_tx_compact_trial
+TRIAL_ADJUSTMENT := $(shell sed -n 's/^set route_adjustment //p' flow/polar_tx.cfg.tcl)
+
+compact-trials: $(foreach trial,$(COMPACT_TRIALS),$(COMPACT_TRIAL)/$(trial)/reports/trial.txt)
+
+$(COMPACT_TRIAL)/%/reports/trial.txt: $(COMPACT_BUILD)/1_synth.v flow/compact_trial.tcl flow/compact_floorplan.tcl \
+		flow/compact_pins.tcl flow/compact_pdn.tcl $(COMPACT_COMMON) scripts/layout_picture.tcl scripts/congestion_map.py
+	rm -rf $(COMPACT_TRIAL)/$*
+	mkdir -p $(COMPACT_TRIAL)/$*/logs
+	cp $(COMPACT_BUILD)/1_synth.v $(COMPACT_TRIAL)/$*/
+	sed 's/^set capture_arrangement .*/set capture_arrangement $*/' $(COMPACT_SETTINGS) > $(COMPACT_TRIAL)/$*/settings.tcl
+	for stage in 2_floorplan:compact_floorplan 3_global_place:global_place 4_place:place 6_trial:compact_trial; do \
+		FLOW_BUILD=$(COMPACT_TRIAL)/$* FLOW_SETTINGS=$(COMPACT_TRIAL)/$*/settings.tcl $(LAYOUT) flow/$${stage#*:}.tcl \
+			> $(COMPACT_TRIAL)/$*/logs/$${stage%%:*}.log 2>&1 || { tail -20 $(COMPACT_TRIAL)/$*/logs/$${stage%%:*}.log; exit 1; }; \
+	done
+	PICTURE_DEF=$(COMPACT_TRIAL)/$*/4_place.def PICTURE_PNG=$(COMPACT_TRIAL)/$*/reports/4_place.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) scripts/layout_picture.tcl > $(COMPACT_TRIAL)/$*/logs/picture.log 2>&1
+	python3 scripts/congestion_map.py $(COMPACT_TRIAL)/$*/6_trial.guide $(COMPACT_TRIAL)/$*/6_trial.def \
+		$(COMPACT_TRIAL)/$*/reports/congestion.png --wires-only --adjustment $(TRIAL_ADJUSTMENT) \
+		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) --summary $(COMPACT_TRIAL)/$*/reports/congestion.txt
+	@cat $@ $(COMPACT_TRIAL)/$*/reports/congestion.txt
+
 # sign-off
 # The project's own measurements run after the sign-off command. Each entry
 # of OWN_CHECKS is a make target.
@@ -595,12 +715,30 @@ metal-own-checks: $(METAL_BUILD)/final.odb
 	done; \
 	test $$failed -eq 0
 
+# The project's own checks on the 2.0 layout, each into a folder and report
+# of its own: those of 1.3 with the spare report on spares placed in the flow,
+# and the floorplan and scan check with 2.0's figures.
+COMPACT_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS) \
+	compact-check-floorplan compact-check-placed compact-check-floorplan-fails
+COMPACT_OWN := OWN_DB=$(COMPACT_BUILD)/final.odb OWN_OUT=build/own_checks_compact RESET_RTL="$(METAL_RTL)" \
+	CROSSING_RST=runs/crossing_report_compact.rst MODEL_VIEWS=$(COMPACT_BUILD)/handoff \
+	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_compact CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
+	SPARE_START=
+
+compact-own-checks: $(COMPACT_BUILD)/final.odb
+	@failed=0; \
+	for check in $(COMPACT_OWN_CHECKS); do \
+		echo "== $$check, 2.0 layout"; \
+		$(MAKE) --no-print-directory $(COMPACT_OWN) $$check || { failed=$$((failed + 1)); echo "== $$check failed"; }; \
+	done; \
+	test $$failed -eq 0
+
 # Every release is built again from nothing: 1.0 through its ECO stage to
 # GDS and the hand-off views, the 1.1 ECO on the 1.0 layout, the 1.2 ECO on
 # the 1.1 layout, and the 1.3 fix on the 1.2 layout. Each gets the whole sign-off run and the project's own
 # checks, and a failure of any fails the target.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD)
 	$(MAKE) --no-print-directory handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -615,6 +753,10 @@ signoff:
 	signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_metal || status=1; \
 	$(MAKE) --no-print-directory metal-equivalence || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-handoff || exit 1; \
+	signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_compact || status=1; \
+	$(MAKE) --no-print-directory compact-equivalence || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	exit $$status
 
 slack: $(BUILD)/final.def
@@ -662,7 +804,8 @@ picture: $(BUILD)/4_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/reports/4_place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_picture.tcl
 
-CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early change-list-fails
+CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early change-list-fails \
+	compact-global-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence compact-early
 
 ci:
 	@passed=0; failed=0; \
@@ -675,5 +818,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal build/own_checks_compact $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
 		$(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(TOP)_slack

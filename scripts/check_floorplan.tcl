@@ -1,6 +1,24 @@
 # Floorplan and scan targets of polar_tx, held against a DEF of the flow
 
 source flow/polar_tx.cfg.tcl
+# A derivative's settings are read over those of 1.x, as the flow reads them.
+# Settings that fix the die outline are those of release 2.0, which has its
+# own outline figures and macro places.
+set compact 0
+if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
+    source $::env(CHECK_SETTINGS)
+    set compact [info exists die_width]
+}
+if {$compact} {
+    foreach name {die_aspect die_aspect_tolerance die_area_limit start_utilization start_utilization_tolerance
+            placeable_fill placeable_fill_tolerance placed_fill_limit} {
+        if {![info exists $name]} {
+            error "the settings give no $name"
+        }
+    }
+    set planned [dict create die_width $die_width die_height $die_height \
+        core_width $core_width core_height $core_height]
+}
 set def_file $::env(CHECK_DEF)
 # The stage tells what the DEF holds: floorplan, global (cells placed
 # globally, chains stitched) or placed (cells legal).
@@ -49,10 +67,36 @@ set die_width [expr {$die_urx - $die_llx}]
 set die_height [expr {$die_ury - $die_lly}]
 
 # outline
-# The core height moves in 2.16 um steps, which allows the ratio 2.5%.
-rule outline [expr {abs($core_width / $core_height - $aspect_ratio) <= 0.025 * $aspect_ratio
-    && abs($die_width / $die_height - $aspect_ratio) <= 0.025 * $aspect_ratio}] \
-    [format "core %.2f x %.2f, die %.2f x %.2f, not %.2f:1" $core_width $core_height $die_width $die_height $aspect_ratio]
+if {$compact} {
+    lassign $die_aspect long short
+    set ratio [expr {double($long) / $short}]
+    rule outline [expr {abs($die_width / $die_height - $ratio) <= $die_aspect_tolerance * $ratio
+        && abs($die_width - [dict get $planned die_width]) <= 1e-3
+        && abs($die_height - [dict get $planned die_height]) <= 1e-3}] \
+        [format "die %.3f x %.3f (%.4f:1), not %.3f x %.3f at %s:%s within %.0f%%" $die_width $die_height \
+            [expr {$die_width / $die_height}] [dict get $planned die_width] [dict get $planned die_height] \
+            $long $short [expr {100.0 * $die_aspect_tolerance}]]
+    set die_area [expr {$die_width * $die_height}]
+    rule die_area [expr {$die_area <= $die_area_limit}] [format "%.1f um2, over %.1f" $die_area $die_area_limit]
+    set margins [list [expr {$core_llx - $die_llx}] [expr {$die_urx - $core_urx}] \
+        [expr {$core_lly - $die_lly}] [expr {$die_ury - $core_ury}]]
+    set margins_ok 1
+    foreach margin $margins planned_margin [list $core_side_margin $core_side_margin $core_margin $core_margin] {
+        if {abs($margin - $planned_margin) > 1e-3} {
+            set margins_ok 0
+        }
+    }
+    rule core_margins [expr {$margins_ok && abs($core_width - [dict get $planned core_width]) <= 1e-3
+        && abs($core_height - [dict get $planned core_height]) <= 1e-3}] \
+        [format "core %.3f x %.3f with margins %s (west east south north), not %.3f x %.3f with %.2f and %.2f" \
+            $core_width $core_height [lmap margin $margins { format %.3f $margin }] \
+            [dict get $planned core_width] [dict get $planned core_height] $core_side_margin $core_margin]
+} else {
+    # The core height moves in 2.16 um steps, which allows the ratio 2.5%.
+    rule outline [expr {abs($core_width / $core_height - $aspect_ratio) <= 0.025 * $aspect_ratio
+        && abs($die_width / $die_height - $aspect_ratio) <= 0.025 * $aspect_ratio}] \
+        [format "core %.2f x %.2f, die %.2f x %.2f, not %.2f:1" $core_width $core_height $die_width $die_height $aspect_ratio]
+}
 
 # instances by kind
 set macros {}
@@ -75,11 +119,87 @@ foreach inst [$block getInsts] {
 
 # utilization
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && $compact} {
+    set low [expr {100.0 * ($start_utilization - $start_utilization_tolerance)}]
+    set high [expr {100.0 * ($start_utilization + $start_utilization_tolerance)}]
+    rule starting_utilization [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "%.2f%%, outside %.1f%% to %.1f%%" $utilization $low $high]
+} elseif {$stage eq "floorplan"} {
     rule starting_utilization [expr {abs($utilization - 100.0 * $core_utilization) <= 1.0}] \
         [format "%.2f%%, not %.0f%% within a point" $utilization [expr {100.0 * $core_utilization}]]
 } else {
     puts [format "NOTE utilization after placement %.2f%% without taps" $utilization]
+}
+
+# placeable fill
+# The placeable area is what the rows cover, less the soft blockages over
+# them. Blockages can overlap, so each row counts the union of their parts
+# inside it.
+proc union_area {boxes} {
+    set edges {}
+    foreach box $boxes {
+        lappend edges [lindex $box 1] [lindex $box 3]
+    }
+    set edges [lsort -real -unique $edges]
+    set area 0.0
+    foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+        set spans {}
+        foreach box $boxes {
+            lassign $box llx lly urx ury
+            if {$lly <= $bottom + 1e-6 && $ury >= $top - 1e-6} {
+                lappend spans [list $llx $urx]
+            }
+        }
+        set covered 0.0
+        set reach -1e9
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span left right
+            set left [expr {max($left, $reach)}]
+            if {$right > $left} {
+                set covered [expr {$covered + $right - $left}]
+                set reach $right
+            }
+        }
+        set area [expr {$area + $covered * ($top - $bottom)}]
+    }
+    return $area
+}
+
+if {$compact} {
+    set soft_boxes {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            lappend soft_boxes [box_um [$blockage getBBox]]
+        }
+    }
+    set placeable 0.0
+    foreach row [$block getRows] {
+        lassign [box_um [$row getBBox]] row_llx row_lly row_urx row_ury
+        set inside {}
+        foreach box $soft_boxes {
+            lassign $box llx lly urx ury
+            set llx [expr {max($llx, $row_llx)}]
+            set lly [expr {max($lly, $row_lly)}]
+            set urx [expr {min($urx, $row_urx)}]
+            set ury [expr {min($ury, $row_ury)}]
+            if {$urx > $llx && $ury > $lly} {
+                lappend inside [list $llx $lly $urx $ury]
+            }
+        }
+        set placeable [expr {$placeable + ($row_urx - $row_llx) * ($row_ury - $row_lly) - [union_area $inside]}]
+    }
+    set fill [expr {100.0 * $cell_area / $placeable}]
+    puts [format "NOTE placeable fill %.2f%%: %.1f um2 of cells in %.1f um2 of rows outside soft blockages" \
+        $fill $cell_area $placeable]
+    if {$stage eq "floorplan"} {
+        set low [expr {100.0 * ($placeable_fill - $placeable_fill_tolerance)}]
+        set high [expr {100.0 * ($placeable_fill + $placeable_fill_tolerance)}]
+        rule placeable_fill [expr {$fill >= $low && $fill <= $high}] \
+            [format "%.2f%%, outside %.1f%% to %.1f%%" $fill $low $high]
+    } elseif {$stage eq "placed"} {
+        rule placed_fill [expr {$fill <= 100.0 * $placed_fill_limit}] \
+            [format "%.2f%%, over %.1f%%" $fill [expr {100.0 * $placed_fill_limit}]]
+    }
 }
 
 # macro places and the way their pins face
@@ -156,19 +276,76 @@ rule delay_line_place [expr {[lsort -unique $line_faces] eq "west"
 
 set captures [lsort -real -index 1 [lmap inst $captures { list $inst {*}[box_um [$inst getBBox]] }]]
 set faces [lmap entry $captures { pin_face [lindex $entry 0] }]
-set flush 1
-foreach entry $captures {
-    if {abs([lindex $entry 4] - $core_ury) > 1e-3} {
-        set flush 0
+if {$compact} {
+    # The floorplan puts every macro on an M4 track, so flush means within
+    # one M4 pitch of the core edge. The row spans the core when its end
+    # halos reach both core edges, leaving no strip of rows at either end.
+    set pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+    set flush 1
+    foreach entry $captures {
+        lassign $entry inst llx lly urx ury
+        switch $capture_arrangement {
+            north { set offset [expr {$core_ury - $ury}] }
+            south { set offset [expr {$lly - $core_lly}] }
+            default { error "unknown capture arrangement $capture_arrangement" }
+        }
+        if {abs($offset) > $pitch + 1e-3} {
+            set flush 0
+        }
     }
+    set row_start [lindex $captures 0 1]
+    set row_end [lindex $captures end 3]
+    set spans_core [expr {$row_start - $macro_halo <= $core_llx + 1e-3 && $row_end + $macro_halo >= $core_urx - 1e-3}]
+    rule capture_place [expr {$flush && $faces eq {east west east west} && $spans_core}] \
+        "faces $faces, flush with the $capture_arrangement edge $flush, row from x $row_start to $row_end"
+} else {
+    set flush 1
+    foreach entry $captures {
+        if {abs([lindex $entry 4] - $core_ury) > 1e-3} {
+            set flush 0
+        }
+    }
+    set row_end [lindex $captures end 3]
+    rule capture_place [expr {$flush && $faces eq {east west east west} && $core_urx - $row_end < 1.0}] \
+        "faces $faces, flush with the north edge $flush, row ends at x $row_end"
 }
-set row_end [lindex $captures end 3]
-rule capture_place [expr {$flush && $faces eq {east west east west} && $core_urx - $row_end < 1.0}] \
-    "faces $faces, flush with the north edge $flush, row ends at x $row_end"
 foreach pair {0 2} {
     set gap [expr {[lindex $captures [expr {$pair + 1}] 1] - [lindex $captures $pair 3]}]
     rule capture_channel_$pair [expr {$gap >= $capture_channel - 1e-3}] \
         [format "%.2f um between the pins of a facing pair, under %.1f" $gap $capture_channel]
+}
+
+# macro gaps
+# Halos that face each other across a gap, and a halo and the core edge,
+# must touch or leave at least one row piece between them. A narrower gap
+# keeps no rows or taps, and no buffer can cross it.
+if {$compact} {
+    set grown [lmap inst $macros {
+        lassign [box_um [$inst getBBox]] llx lly urx ury
+        list [$inst getName] [expr {$llx - $macro_halo}] [expr {$lly - $macro_halo}] \
+            [expr {$urx + $macro_halo}] [expr {$ury + $macro_halo}]
+    }]
+    set narrow {}
+    for {set index 0} {$index < [llength $grown]} {incr index} {
+        lassign [lindex $grown $index] name llx lly urx ury
+        foreach edge {west east} gap [list [expr {$llx - $core_llx}] [expr {$core_urx - $urx}]] {
+            if {$gap > 1e-3 && $gap < $min_row_length - 1e-3} {
+                lappend narrow [format "the halo of %s and the %s core edge %.3f um apart" $name $edge $gap]
+            }
+        }
+        foreach second [lrange $grown [expr {$index + 1}] end] {
+            lassign $second other other_llx other_lly other_urx other_ury
+            if {min($ury, $other_ury) - max($lly, $other_lly) <= 1e-3} {
+                continue
+            }
+            set gap [expr {max($other_llx - $urx, $llx - $other_urx)}]
+            if {$gap > 1e-3 && $gap < $min_row_length - 1e-3} {
+                lappend narrow [format "the halos of %s and %s %.3f um apart" $name $other $gap]
+            }
+        }
+    }
+    rule macro_gap [expr {![llength $narrow]}] \
+        "[join $narrow {, }], under the [format %.1f $min_row_length] um row piece"
 }
 
 # keep-outs
@@ -281,7 +458,51 @@ rule pin_sides [expr {![llength $wrong]}] "[llength $wrong] pins off their side,
 proc span {values} {
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
-if {![llength $wrong]} {
+if {![llength $wrong] && $compact} {
+    # The PA serializer abuts the east edge, so every pa_* and dco_* pin
+    # keeps its distance from the south-east corner in the 1.0 layout, read
+    # from that layout's DEF.
+    set reference [open $::env(CHECK_PIN_REFERENCE)]
+    set text [read $reference]
+    close $reference
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> reference_units
+    regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> ref_llx ref_lly ref_urx ref_ury
+    set moved {}
+    set found 0
+    foreach {match name x y} [regexp -all -inline {\- (\S+) \+ NET [^;]*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $text] {
+        if {![string match pa_* $name] && ![string match dco_* $name]} {
+            continue
+        }
+        incr found
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend moved "$name missing"
+            continue
+        }
+        lassign [pin_centre $bterm] px py
+        set reference_x [expr {double($ref_urx - $x) / $reference_units}]
+        set reference_y [expr {double($y - $ref_lly) / $reference_units}]
+        if {abs($die_urx - $px - $reference_x) > 1e-3 || abs($py - $die_lly - $reference_y) > 1e-3} {
+            lappend moved [format "%s at %.3f um from the south edge, 1.0 %.3f" $name [expr {$py - $die_lly}] $reference_y]
+        }
+    }
+    rule serializer_pins [expr {$found == 38 && ![llength $moved]}] \
+        "$found pa_* and dco_* pins in the 1.0 layout, [llength $moved] moved, such as [lindex $moved 0]"
+    if {[llength $store] && [llength $captures]} {
+        lassign [box_um [[lindex $store 0] getBBox]] llx lly urx ury
+        set capture_low [tcl::mathfunc::min {*}[lmap entry $captures { lindex $entry 2 }]]
+        set capture_high [tcl::mathfunc::max {*}[lmap entry $captures { lindex $entry 4 }]]
+        if {$ury <= $capture_low} {
+            set room [list [expr {$ury + $macro_halo}] [expr {$capture_low - $macro_halo}]]
+        } else {
+            set room [list [expr {$capture_high + $macro_halo}] [expr {$lly - $macro_halo}]]
+        }
+        lassign [span [dict get $spans fe_*]] fe_low fe_high
+        rule pins_west [expr {$fe_low >= [lindex $room 0] - 1e-3 && $fe_high <= [lindex $room 1] + 1e-3}] \
+            [format "fe_* from y %.3f to %.3f, the halos of the input store and the capture row leave %.3f to %.3f" \
+                $fe_low $fe_high {*}$room]
+    }
+} elseif {![llength $wrong]} {
     lassign [span [dict get $spans dco_*]] dco_low dco_high
     lassign [span [dict get $spans pa_*]] pa_low pa_high
     rule pins_east [expr {$dco_low >= $die_height / 3 && $dco_high <= 2 * $die_height / 3 && $pa_high < $dco_low}] \
@@ -292,6 +513,8 @@ if {![llength $wrong]} {
         rule pins_west [expr {$fe_low >= $lly - 40.0 && $fe_high <= $ury + 40.0}] \
             "fe_* from y $fe_low to $fe_high, the input store from $lly to $ury"
     }
+}
+if {![llength $wrong]} {
     set clock_x [lindex [dict get $spans clk_tx] 0]
     rule pins_south [expr {abs($clock_x - $die_width / 2) <= 0.1 * $die_width}] "clk_tx at x $clock_x"
 }

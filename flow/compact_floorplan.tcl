@@ -1,0 +1,342 @@
+# Floorplan of the 4:3 slot: outline, macros, rows and taps, pins, power
+# grid, scan swap
+
+set stage_input 1_synth.v
+source flow/setup.tcl
+source flow/scan.tcl
+
+proc microns {dbu} {
+    return [$::block dbuToMicrons $dbu]
+}
+
+proc snap {value grid {origin 0.0}} {
+    return [expr {$origin + round(($value - $origin) / $grid) * $grid}]
+}
+
+proc snap_down {value grid {origin 0.0}} {
+    return [expr {$origin + floor(($value - $origin) / $grid + 1e-9) * $grid}]
+}
+
+# cell area with scan twins
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+set twin_names {}
+foreach {flop scan} $scan_flop_pairs {
+    foreach tag $flavour_tags {
+        dict set twin_names ${flop}_ASAP7_75t_$tag ${scan}_ASAP7_75t_$tag
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $twin_names [$master getName]]} {
+        set master [$db findMaster [dict get $twin_names [$master getName]]]
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+    }
+}
+
+# outline
+set core_llx $core_side_margin
+set core_lly $core_margin
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+if {abs($die_width - $core_width - 2 * $core_side_margin) > 1e-6
+        || abs($die_height - $core_height - 2 * $core_margin) > 1e-6} {
+    error "the outline settings disagree"
+}
+puts [format "floorplan: %d cells of %.1f um2 with scan twins, macros %.1f um2" $cell_count $cell_area $macro_area]
+puts [format "floorplan: die %.3f x %.3f um (%.1f um2, %.4f:1), core %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
+    $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# macros by kind
+set store {}
+set lines {}
+set captures {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeregfile_64x64 { lappend store $inst }
+        fakeregfile_128x64 { lappend lines $inst }
+        fakeram_256x64 { lappend captures $inst }
+    }
+}
+if {[llength $store] != 1 || [llength $lines] != 2 || [llength $captures] != 4} {
+    error "expected 1 input store, 2 delay lines and 4 capture memories"
+}
+set captures [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $captures]
+set lines [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lines]
+if {[string match *phase* [[lindex $lines 0] getName]]} {
+    set lines [lreverse $lines]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# Every fakeram and fakeregfile pin lies on M4 on the macro's left edge, so R0
+# faces the pins west and MY faces them east. A macro's y is a multiple of the
+# M4 pitch, which puts its pins on the tracks.
+set m4_pitch 0.048
+set placed {}
+proc put_macro {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    dict set ::placed [$inst getName] [list $x $y $orient]
+}
+proc on_site {x} {
+    return [expr {$::core_llx + ceil(($x - $::core_llx) / $::site_width - 1e-9) * $::site_width}]
+}
+
+lassign [macro_size $store] store_width store_height
+lassign [macro_size [lindex $captures 0]] capture_width capture_height
+lassign [macro_size [lindex $lines 0]] line_width line_height
+set soft_boxes {}
+
+# capture row
+# Two facing pairs span the core from edge to edge, so that no strip too
+# narrow for rows is left at either end, and the facing channels take what
+# the memories leave. In the north arrangement the pairs stand back to back;
+# in the south one their halos touch, which leaves a gap without rows under
+# the clock and test pins.
+if {$capture_arrangement eq "north"} {
+    set joint $macro_spacing
+    set capture_y [snap_down [expr {$core_ury - $capture_height}] $m4_pitch]
+} elseif {$capture_arrangement eq "south"} {
+    set joint [expr {2 * $macro_halo}]
+    set capture_y [expr {ceil($core_lly / $m4_pitch - 1e-9) * $m4_pitch}]
+} else {
+    error "unknown capture arrangement $capture_arrangement"
+}
+set channel [snap_down [expr {($core_width - 4 * $capture_width - $joint - $site_width) / 2}] $site_width]
+set channel_rule [snap [expr {max($capture_channel, $min_row_length + 2 * $macro_halo + 1.0)}] $site_width]
+if {$channel < $channel_rule} {
+    error [format "capture channels of %.2f um, under %.2f" $channel $channel_rule]
+}
+set capture_x $core_llx
+set x $capture_x
+foreach inst $captures orient {MY R0 MY R0} {
+    put_macro $inst $x $capture_y $orient
+    set x [expr {$x + $capture_width}]
+    if {$orient eq "MY"} {
+        lappend soft_boxes [list $x $capture_y [expr {$x + $pin_channel_depth}] [expr {$capture_y + $capture_height}]]
+        lappend soft_boxes [list [expr {$x + $channel - $pin_channel_depth}] $capture_y [expr {$x + $channel}] \
+            [expr {$capture_y + $capture_height}]]
+        set x [expr {$x + $channel}]
+    } elseif {$capture_arrangement eq "north"} {
+        set x [on_site [expr {$x + $joint}]]
+    } else {
+        set x [expr {$core_llx + floor(($x + $joint - $core_llx) / $site_width + 1e-9) * $site_width}]
+    }
+}
+set row_width [expr {$x - $joint - $capture_x}]
+if {$capture_x + $row_width > $core_urx + 1e-6} {
+    error "the capture row overruns the core"
+}
+puts [format "floorplan: %s capture row %.2f um from x %.2f at y %.2f, channels %.2f um" \
+    $capture_arrangement $row_width $capture_x $capture_y $channel]
+
+# input store in a west corner, with the front-end pins between it and the
+# capture row, and delay lines in the east, pins west toward the CORDIC
+if {$capture_arrangement eq "north"} {
+    set capture_bottom [expr {$capture_y - $macro_halo}]
+    set store_y [expr {ceil($core_lly / $m4_pitch - 1e-9) * $m4_pitch}]
+    set line_y [snap [expr {($core_lly + $capture_bottom - $line_height) / 2}] $m4_pitch]
+} else {
+    set store_y [snap_down [expr {$core_ury - $store_height}] $m4_pitch]
+    set line_y [snap_down [expr {$core_ury - $line_height}] $m4_pitch]
+}
+put_macro $store $core_llx $store_y MY
+lappend soft_boxes [list [expr {$core_llx + $store_width}] $store_y \
+    [expr {$core_llx + $store_width + $pin_channel_depth}] [expr {$store_y + $store_height}]]
+
+# The delay lines sit side by side with 1.0's channels, the second one a
+# channel short of the east edge.
+set line_x [on_site [expr {$core_urx - 2 * $line_width - 2 * $channel_rule}]]
+set line_x [expr {$line_x - $site_width}]
+put_macro [lindex $lines 0] $line_x $line_y R0
+put_macro [lindex $lines 1] [on_site [expr {$line_x + $line_width + $channel_rule}]] $line_y R0
+foreach inst $lines {
+    lassign [dict get $placed [$inst getName]] x y
+    lappend soft_boxes [list [expr {$x - $pin_channel_depth}] $y $x [expr {$y + $line_height}]]
+}
+
+# macro legality
+set boxes {}
+foreach inst [concat $store $lines $captures] {
+    set box [$inst getBBox]
+    set llx [microns [$box xMin]]
+    set lly [microns [$box yMin]]
+    set urx [microns [$box xMax]]
+    set ury [microns [$box yMax]]
+    if {$llx < $core_llx - 1e-6 || $lly < $core_lly - 1e-6 || $urx > $core_urx + 1e-6 || $ury > $core_ury + 1e-6} {
+        error "macro [$inst getName] lies outside the core"
+    }
+    if {[$inst getOrient] ne [lindex [dict get $placed [$inst getName]] 2]} {
+        error "macro [$inst getName] is [$inst getOrient]"
+    }
+    foreach other $boxes {
+        lassign $other name ollx olly ourx oury
+        if {$llx < $ourx - 1e-6 && $ollx < $urx - 1e-6 && $lly < $oury - 1e-6 && $olly < $ury - 1e-6} {
+            error "macros [$inst getName] and $name overlap"
+        }
+    }
+    lappend boxes [list [$inst getName] $llx $lly $urx $ury]
+    $inst setPlacementStatus FIRM
+}
+
+# halo gaps
+# Two halos side by side either touch or leave a row piece that gets taps,
+# since a narrower gap is a wall that no buffer can cross.
+foreach first $boxes {
+    foreach second $boxes {
+        lassign $first name_a allx ally aurx aury
+        lassign $second name_b bllx blly burx bury
+        if {$allx >= $bllx || $ally >= $bury + 2 * $macro_halo || $blly >= $aury + 2 * $macro_halo} {
+            continue
+        }
+        set gap [expr {$bllx - $aurx - 2 * $macro_halo}]
+        if {$gap > 1e-6 && $gap < $min_row_length} {
+            error [format "halos of %s and %s leave %.2f um" $name_a $name_b $gap]
+        }
+    }
+}
+
+# soft blockages in front of the macro pins
+foreach box $soft_boxes {
+    lassign $box x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block \
+        [$block micronsToDbu $x1] [$block micronsToDbu $y1] \
+        [$block micronsToDbu $x2] [$block micronsToDbu $y2]]
+    $blockage setSoft
+}
+
+# rows, halos and taps
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_length
+
+check_constraints
+scan_swap
+
+# placeable area and its centroid
+# The placeable area is what the rows cover less the soft-blocked pin
+# channels, counted on a 0.27 um grid.
+set step 0.27
+set placeable_points 0
+set sum_x 0.0
+set sum_y 0.0
+foreach row [$block getRows] {
+    lassign [list [microns [[$row getBBox] xMin]] [microns [[$row getBBox] yMin]] \
+        [microns [[$row getBBox] xMax]]] x1 y x2
+    set y [expr {$y + $step / 2}]
+    for {set x [expr {$x1 + $step / 2}]} {$x < $x2} {set x [expr {$x + $step}]} {
+        set blocked 0
+        foreach box $soft_boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} {
+            incr placeable_points
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+}
+set placeable [expr {$placeable_points * $step * $step}]
+set centroid_x [expr {$sum_x / $placeable_points}]
+set centroid_y [expr {$sum_y / $placeable_points}]
+puts [format "floorplan: placeable area %.1f um2, centroid at (%.2f, %.2f) um" $placeable $centroid_x $centroid_y]
+
+# clock roots
+# The three trees start in u_clkrst, which stands just north of the clk_tx
+# pin, under the centroid of the placeable area where their sinks gather, or
+# in the south arrangement just north of the gap in the capture row. Its
+# cells and those on the clock paths from clk_tx and scan_clk to the root
+# gates stay in a box there.
+if {$capture_arrangement eq "north"} {
+    set clock_x [snap $centroid_x 0.384]
+    set root_y $core_lly
+} else {
+    set clock_x [snap [expr {$core_llx + 2 * $capture_width + $channel + $joint / 2}] 0.384]
+    set root_y [expr {$capture_y + $capture_height + $macro_halo}]
+}
+set roots {}
+foreach inst [$block getInsts] {
+    if {[string match u_clkrst.* [$inst getName]]} {
+        dict set roots [$inst getName] $inst
+    }
+}
+set nets [list [[$block findBTerm clk_tx] getNet] [[$block findBTerm scan_clk] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $roots [$inst getName]] || [[$inst getMaster] isSequential]} {
+            continue
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set roots [$inst getName] $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+set root_box [list [expr {$clock_x - $clock_root_width / 2}] $root_y \
+    [expr {$clock_x + $clock_root_width / 2}] [expr {$root_y + $clock_root_height}]]
+set region [odb::dbRegion_create $block clock_roots]
+odb::dbBox_create $region {*}[lmap value $root_box { $block micronsToDbu $value }]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region clock_roots]
+dict for {name inst} $roots {
+    $group addInst $inst
+}
+puts [format "floorplan: %d clock root cells in %.2f x %.2f um at x %.2f" [dict size $roots] \
+    $clock_root_width $clock_root_height $clock_x]
+
+source flow/compact_pins.tcl
+source flow/compact_pdn.tcl
+
+# checks
+check_supply_pins
+utl::teeStringBegin
+check_power_grid -net VDD
+check_power_grid -net VSS
+set grid_messages [utl::teeStringEnd]
+if {[regexp -line {^.*(nconnected|not connected).*$} $grid_messages found]} {
+    error "power grid: $found"
+}
+
+# starting utilization and placeable fill
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_WELLTAP"} {
+        set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set cell_only [expr {$placed_area - $macro_area}]
+puts [format "floorplan: starting utilization %.2f%% without taps" \
+    [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+puts [format "floorplan: placeable area %.1f um2, filled %.2f%% by %.1f um2 of cells" \
+    $placeable [expr {100.0 * $cell_only / $placeable}] $cell_only]
+
+save_stage 2_floorplan
