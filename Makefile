@@ -612,7 +612,22 @@ compact-check-floorplan-fails: $(COMPACT_BUILD)/2_floorplan.def $(BUILD)/2_floor
 compact-checksums: $(COMPACT_BUILD)/final.odb $(COMPACT_BUILD)/final.def
 	sha256sum --quiet -c eco/release_2.0.sha256
 
-compact-views: $(call handoff_views,$(COMPACT_BUILD))
+# the chain description, with the spare flops off the chains, and the spare
+# map for the top
+$(COMPACT_BUILD)/handoff/$(TOP)_chains.tsv: $(COMPACT_BUILD)/final.odb scripts/sim_netlist.tcl
+	mkdir -p $(COMPACT_BUILD)/handoff
+	SIM_DB=$< SIM_OUT=$(COMPACT_BUILD)/scan SIM_OFF_CHAIN='spare_c*_flop*' $(LAYOUT) scripts/sim_netlist.tcl \
+		> $(COMPACT_BUILD)/logs/9_chains.log 2>&1 || { tail -20 $(COMPACT_BUILD)/logs/9_chains.log; exit 1; }
+	cp $(COMPACT_BUILD)/scan/chains.tsv $@
+
+$(COMPACT_BUILD)/handoff/$(TOP)_spares.txt: $(COMPACT_BUILD)/final.odb scripts/spare_map.tcl
+	mkdir -p $(COMPACT_BUILD)/handoff
+	SPARE_DB=$< SPARE_MAP=$@ $(LAYOUT) scripts/spare_map.tcl > $(COMPACT_BUILD)/logs/9_spares.log 2>&1 \
+		|| { tail -20 $(COMPACT_BUILD)/logs/9_spares.log; exit 1; }
+	@grep "^spare map:" $(COMPACT_BUILD)/logs/9_spares.log
+
+compact-views: $(call handoff_views,$(COMPACT_BUILD)) $(COMPACT_BUILD)/handoff/$(TOP)_chains.tsv \
+	$(COMPACT_BUILD)/handoff/$(TOP)_spares.txt
 
 compact-handoff: $(METAL_SRC)/patched compact-checksums compact-views
 	@ls $(COMPACT_BUILD)/handoff

@@ -661,3 +661,50 @@ Only u_regs changes:
   SYNC_BUSY at 1 while writes wait.
 * The capture-start and flag-clear toggles get their new next state.
 * The CTRL read-back gains bit 1, and the ID value changes.
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.3 block for the next transceiver, which keeps two
+transmit chains and gives each modulator a 4:3 slot of at most 11,900 um2 of
+die, 13% less than the 13,692.6 um2 of the 1.x outline. It is the level
+``polar_tx_compact``, with the top module ``polar_tx``, and its RTL is the 1.3
+RTL exactly as make writes it (the 1.1 and 1.3 patches applied to a copy),
+with TAPS 5 and ID 0x50540003. Function, clocks, modes, ports and their
+sides, port budgets, insertion and skew caps, the clock transition limit,
+signal layers and the SLVT cap are those of release 1.3. It is laid out
+again from synthesis with the flow of 1.0, not as an ECO, and the 1.x
+releases stay as they were handed off.
+
+Its outline replaces the 54% starting utilization of 1.0 and is fixed before
+the first layout run. The figures are derived in the implementation notes
+(*polar_tx implementation*, section Release 2.0 outline):
+
+==========================  =============================================
+Figure                      Requirement
+==========================  =============================================
+Die                         123.822 x 92.880 um, 11,500.6 um2 (at most
+                            11,900 um2), 4:3 within 1%
+Core                        118.422 x 90.720 um
+Margins                     2.70 um at the sides, 1.08 um top and bottom
+Starting utilization        58% within one point: the floorplan's cells,
+                            each flop at its scan twin's area, and the
+                            macros over the core
+Placeable fill              51% within two points at the floorplan, at most
+                            70% once placed: cell area over the rows that
+                            lie outside the soft-blocked pin channels
+==========================  =============================================
+
+The PA serializer abuts the east edge, so every ``pa_*`` and ``dco_*`` pin
+keeps its 1.x distance from the south-east corner. The other pins keep their
+sides.
+
+The static IR drop of 3% for the hierarchy is split: the block takes at most
+1.5% per rail at the workload's power and the top the other 1.5%. Spare cells
+are placed in the flow by the rules of release 1.2: about 2% of the logic
+cells in clusters of the design's own mix, every logic cell within 15 um of a
+complete cluster, at least four spare flops in each clock domain, and every
+input on a tie stub of its own.
+
+The testbench, its two patches and its vectors are those of release 1.3.1
+and do not change for this release.

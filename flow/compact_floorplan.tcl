@@ -300,6 +300,15 @@ while {[llength $nets]} {
         }
     }
 }
+# The box is twice as wide as tall and holds its cells at the fill that the
+# settings give, since no other cell is placed in it.
+set root_area 0.0
+dict for {name inst} $roots {
+    set master [$inst getMaster]
+    set root_area [expr {$root_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set clock_root_height [expr {ceil(sqrt($root_area / $clock_root_fill / 2) / $row_height) * $row_height}]
+set clock_root_width [expr {ceil(2 * $clock_root_height / $site_width) * $site_width}]
 set root_box [list [expr {$clock_x - $clock_root_width / 2}] $root_y \
     [expr {$clock_x + $clock_root_width / 2}] [expr {$root_y + $clock_root_height}]]
 set region [odb::dbRegion_create $block clock_roots]
@@ -309,8 +318,8 @@ set group [odb::dbGroup_create $region clock_roots]
 dict for {name inst} $roots {
     $group addInst $inst
 }
-puts [format "floorplan: %d clock root cells in %.2f x %.2f um at x %.2f" [dict size $roots] \
-    $clock_root_width $clock_root_height $clock_x]
+puts [format "floorplan: %d clock root cells of %.1f um2 in %.2f x %.2f um at x %.2f" [dict size $roots] \
+    $root_area $clock_root_width $clock_root_height $clock_x]
 
 source flow/compact_pins.tcl
 source flow/compact_pdn.tcl

@@ -33,8 +33,8 @@ set placed_fill_limit 0.70
 set capture_arrangement north
 
 # clock roots
-set clock_root_width 21.6
-set clock_root_height 10.8
+# share of the root box that u_clkrst's cells fill
+set clock_root_fill 0.5
 
 # pins
 # The PA serializer abuts the east edge, so every pa_* and dco_* pin keeps
