@@ -94,6 +94,16 @@ dict for {macro entries} $macro_nets {
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     puts "macro clock: $macro from [$feed getName], beside [$nearest getName]"
+
+    # A clock gate that drives macro buffers itself may need a larger size
+    # for their load and wire, which the tree builder never saw.
+    set feed_driver [net_driver $feed]
+    if {$macro_feed_gate ne "" && $feed_driver ne "NULL" && [is_clock_gate $feed_driver]
+            && [[$feed_driver getMaster] getName] ne $macro_feed_gate} {
+        puts "macro clock: [$feed_driver getName] from [[$feed_driver getMaster] getName] to $macro_feed_gate"
+        $feed_driver swapMaster [[ord::get_db] findMaster $macro_feed_gate]
+        set_dont_touch [$feed_driver getName]
+    }
 }
 detailed_placement
 

@@ -99,6 +99,8 @@ set macro_clock_pins {clk wclk rclk}
 # Each macro's clock buffer copies the nearest leaf buffer, unless a size is
 # named here for its master.
 set macro_clock_buffers {}
+# size of a clock gate that drives macro clock buffers itself, none in 1.x
+set macro_feed_gate ""
 set clock_rule_layers M5:M7
 
 # balancing of exchanging groups
