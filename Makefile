@@ -539,7 +539,7 @@ metal-bench: $(METAL_SRC)/patched
 # synthesis of the 1.3 RTL with the flow of 1.0 and settings of its own
 COMPACT_LAYOUT = FLOW_BUILD=$(COMPACT_BUILD) FLOW_SETTINGS=$(COMPACT_SETTINGS) $(LAYOUT)
 COMPACT_COMMON := $(FLOW_COMMON) $(COMPACT_SETTINGS)
-COMPACT_SPARE_FILES :=
+COMPACT_SPARE_FILES := flow/compact_spares.tcl flow/spare_plan.py
 
 $(COMPACT_BUILD)/1_synth.sum: $(METAL_SRC)/patched FORCE
 	@$(STAMP) $@ $(METAL_RTL) $(wildcard rtl/*.vh) tools/synth.tcl $(FLOW_COMMON)
@@ -589,7 +589,8 @@ $(eval $(call layout_views,$(COMPACT_BUILD),$(COMPACT_BUILD)/8_eco.odb,$(SPARE_S
 
 # floorplan and scan targets of 2.0, with its own outline figures and the
 # serializer pins held to the 1.0 layout's places
-COMPACT_CHECK = CHECK_SETTINGS=$(COMPACT_SETTINGS) CHECK_PIN_REFERENCE=$(BUILD)/2_floorplan.def
+COMPACT_CHECK = CHECK_SETTINGS=$(COMPACT_SETTINGS) CHECK_PIN_REFERENCE=$(BUILD)/2_floorplan.def \
+	CHECK_OFF_CHAIN='spare_c*_flop*'
 
 compact-check-floorplan: $(COMPACT_BUILD)/2_floorplan.def $(COMPACT_BUILD)/3_global_place.def $(BUILD)/2_floorplan.def
 	$(COMPACT_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_BUILD)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
@@ -652,7 +653,8 @@ $(COMPACT_TRIAL)/%/reports/trial.txt: $(COMPACT_BUILD)/1_synth.v flow/compact_tr
 	rm -rf $(COMPACT_TRIAL)/$*
 	mkdir -p $(COMPACT_TRIAL)/$*/logs
 	cp $(COMPACT_BUILD)/1_synth.v $(COMPACT_TRIAL)/$*/
-	sed 's/^set capture_arrangement .*/set capture_arrangement $*/' $(COMPACT_SETTINGS) > $(COMPACT_TRIAL)/$*/settings.tcl
+	sed -e 's/^set capture_arrangement .*/set capture_arrangement $*/' -e 's/^set spare_script .*/set spare_script ""/' \
+		$(COMPACT_SETTINGS) > $(COMPACT_TRIAL)/$*/settings.tcl
 	for stage in 2_floorplan:compact_floorplan 3_global_place:global_place 4_place:place 6_trial:compact_trial; do \
 		FLOW_BUILD=$(COMPACT_TRIAL)/$* FLOW_SETTINGS=$(COMPACT_TRIAL)/$*/settings.tcl $(LAYOUT) flow/$${stage#*:}.tcl \
 			> $(COMPACT_TRIAL)/$*/logs/$${stage%%:*}.log 2>&1 || { tail -20 $(COMPACT_TRIAL)/$*/logs/$${stage%%:*}.log; exit 1; }; \
@@ -738,7 +740,7 @@ COMPACT_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_
 COMPACT_OWN := OWN_DB=$(COMPACT_BUILD)/final.odb OWN_OUT=build/own_checks_compact RESET_RTL="$(METAL_RTL)" \
 	CROSSING_RST=runs/crossing_report_compact.rst MODEL_VIEWS=$(COMPACT_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_compact CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
-	SPARE_START=
+	SPARE_START= SPARE_SETTINGS=$(COMPACT_SETTINGS)
 
 compact-own-checks: $(COMPACT_BUILD)/final.odb
 	@failed=0; \

@@ -90,6 +90,9 @@ set macro_clock_buffers {
     fakeregfile_128x64 BUFx16f_ASAP7_75t_L
     fakeram_256x64 BUFx8_ASAP7_75t_L
 }
+# The capture gate drives the four capture buffers along the whole north
+# edge itself, which at its own size left 122 ps at their inputs at SS.
+set macro_feed_gate ICGx8DC_ASAP7_75t_SL
 
 # power grid
 # M7 straps as near 10.8 um apart as a whole number of pitches across the
@@ -100,7 +103,57 @@ set strap_target_pitch 10.8
 set place_density 0.72
 
 # spares
-set spare_script ""
+# Spare clusters go in after detailed placement, by the rules of release 1.2.
+set spare_script flow/compact_spares.tcl
+# The mix is 1.2's: the 2.0 netlist leads with the same functions (full
+# adders, inverters, AO32, OA332, AO332, OA22, AO21, OA21, XOR2, NOR2, MAJ).
+set spare_gates {
+    fa1 FAx1_ASAP7_75t_R
+    fa2 FAx1_ASAP7_75t_R
+    maj MAJx2_ASAP7_75t_R
+    ao32 AO32x1_ASAP7_75t_R
+    oa332 OA332x1_ASAP7_75t_R
+    ao332 AO332x1_ASAP7_75t_R
+    ao21 AO21x1_ASAP7_75t_R
+    oa22 OA22x2_ASAP7_75t_R
+    oa21 OA21x2_ASAP7_75t_R
+    inv INVx1_ASAP7_75t_R
+    buf BUFx2_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nand3 NAND3x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    nor3 NOR3x1_ASAP7_75t_R
+    xor2 XOR2x2_ASAP7_75t_R
+    xnor2 XNOR2x2_ASAP7_75t_R
+    inv_lvt INVx1_ASAP7_75t_L
+    nand2_lvt NAND2x1_ASAP7_75t_L
+    buf_lvt BUFx2_ASAP7_75t_L
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 24
+set spare_reach 15.0
+# The plan also covers points 1 um apart on every other row, and a cell can
+# sit up to 0.57 um from the nearest point, so the plan keeps 0.6 um short.
+set spare_plan_reach 14.4
+set spare_site_step 1.0
+set spare_centre_reach 12.0
+set spare_cluster_range {20 40}
+set spare_min_flops 4
+set spare_domains {clk_tx clk_half clk_qtr aclk}
+set spare_pin_keepout 6.0
+set spare_leaf_gates {
+    none
+    u_clkrst.u_gate_tx.u_icg
+    u_clkrst.u_gate_half.u_icg
+    u_clkrst.u_gate_qtr.u_icg
+    u_clkrst.u_gate_tx_dp.u_icg
+    u_clkrst.u_gate_half_dp.u_icg
+    u_clkrst.u_gate_qtr_dp.u_icg
+}
+# Only aclk may take spare flops above every gate. The ungated clk_tx net
+# clocks the dividers, whose edges set the phase of the divided clocks.
+set spare_ungated_domains {aclk}
 
 # constraints read after each mode's own from the clock tree on
 set mode_extra_constraints {constraints/polar_tx_clock_transition.sdc}

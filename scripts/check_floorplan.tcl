@@ -615,15 +615,28 @@ if {$stage ne "floorplan"} {
         return [lsort [lmap clock $clocks { get_name $clock }]]
     }
 
+    # Spare flops stand off the chains, where a caller names them.
+    set off_chain ""
+    if {[info exists ::env(CHECK_OFF_CHAIN)]} {
+        set off_chain $::env(CHECK_OFF_CHAIN)
+    }
     set scan_flops {}
     set plain_flops {}
+    set spare_flops 0
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
+        if {$off_chain ne "" && [string match $off_chain [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         if {[string match SDFH* $name]} {
             dict set scan_flops [$inst getName] 0
         } elseif {[string match DFF* $name] || [string match SDFL* $name]} {
             lappend plain_flops [$inst getName]
         }
+    }
+    if {$off_chain ne ""} {
+        puts "NOTE $spare_flops flops named $off_chain left off the chains"
     }
     rule all_flops_scan [expr {![llength $plain_flops]}] "[llength $plain_flops] flops without scan, such as [lindex $plain_flops 0]"
 

@@ -229,29 +229,35 @@ model-check-optimistic-fails:
 		$(OWN_OUT)/model_optimistic/report.txt
 
 # spare cells
-# These judge the 1.2 layout only, so they stay out of OWN_CHECK_TARGETS.
+# These judge a layout with spares, so they stay out of OWN_CHECK_TARGETS.
 SPARE_CHECK_TARGETS := spare-report
 SPARE_CHECK_FAILS := spare-report-fails
 
 .PHONY: $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS)
 
 # The 1.1 layout that the ECO started from, whose clock wiring the spares
-# must keep clear of
+# must keep clear of. A layout whose spares were placed in the flow has no
+# such layout, so it sets SPARE_START empty and names the settings file that
+# it was built with in SPARE_SETTINGS.
 SPARE_START ?= $(ECO_BUILD)/final.odb
+SPARE_SETTINGS ?=
 
 spare-report:
 	@mkdir -p $(OWN_OUT)
-	@SPARE_DB=$(OWN_DB) SPARE_START=$(SPARE_START) SPARE_REPORT=$(OWN_OUT)/spare_report.txt $(LAYOUT) scripts/spare_report.tcl \
-		> $(OWN_OUT)/spare_report.log 2>&1; status=$$?; tail -1 $(OWN_OUT)/spare_report.log; exit $$status
+	@SPARE_DB=$(OWN_DB) SPARE_START=$(SPARE_START) SPARE_SETTINGS=$(SPARE_SETTINGS) SPARE_REPORT=$(OWN_OUT)/spare_report.txt \
+		$(LAYOUT) scripts/spare_report.tcl > $(OWN_OUT)/spare_report.log 2>&1; status=$$?; tail -1 $(OWN_OUT)/spare_report.log; exit $$status
 
 # The report must fail on the reach rule once the cluster nearest the middle
 # of the block is taken out. On the 1.2 layout that leaves a judged cell
 # about 24 um from a complete cluster, against 14.9 um with every cluster,
-# so the line is matched from 20 um on.
+# so the line is matched from 20 um on. Spares placed in the flow carry
+# dont_touch, which the edit lifts first on such a layout.
+SPARE_CLUSTER_OUT = tests/cases/$(if $(SPARE_START),spare_cluster_out,spare_cluster_out_placed)/cluster_out.tcl
+
 spare-report-fails:
 	@mkdir -p $(OWN_OUT)/spare_bad
-	@if SPARE_DB=$(OWN_DB) SPARE_START=$(SPARE_START) SPARE_REPORT=$(OWN_OUT)/spare_bad/spare_report.txt \
-		SPARE_EDIT=tests/cases/spare_cluster_out/cluster_out.tcl \
+	@if SPARE_DB=$(OWN_DB) SPARE_START=$(SPARE_START) SPARE_SETTINGS=$(SPARE_SETTINGS) \
+		SPARE_REPORT=$(OWN_OUT)/spare_bad/spare_report.txt SPARE_EDIT=$(SPARE_CLUSTER_OUT) \
 		$(LAYOUT) scripts/spare_report.tcl > $(OWN_OUT)/spare_bad/spare_report.log 2>&1; then \
 		echo "the spare report passed a block with a cluster taken out"; exit 1; fi
 	@grep "^cluster [0-9]* taken out" $(OWN_OUT)/spare_bad/spare_report.log

@@ -1,7 +1,11 @@
-# Spare-cell report of release 1.2, judged on its layout and the 1.1 layout it started from
+# Spare-cell report, judged on a layout and, for an ECO, the layout it started from
 
 source flow/polar_tx.cfg.tcl
 source flow/polar_tx_spare.cfg.tcl
+# A layout built with other spare settings names them, read over those of 1.2.
+if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
+    source $::env(SPARE_SETTINGS)
+}
 
 # Every shape of a routed net is a node, a via with a box on each of its
 # layers, and each pin with its own shapes. Shapes touch when they share a
@@ -135,23 +139,28 @@ proc stop {message} {
 }
 
 # start layout
-if {![info exists ::env(SPARE_START)] || $::env(SPARE_START) eq ""} {
-    stop "no start layout given (SPARE_START)"
-}
-set start_file $::env(SPARE_START)
-if {![file exists $start_file]} {
-    stop "no start layout $start_file"
+# Spares placed in the flow, ahead of the clock tree, have no earlier layout
+# to keep clear of, so SPARE_START is left empty and the rules that compare
+# with it are not judged.
+set start_file ""
+if {[info exists ::env(SPARE_START)]} {
+    set start_file $::env(SPARE_START)
 }
 set start_shapes [file rootname $report_file]_start_clock_m2.txt
-set start_log [file rootname $report_file]_start.log
 file delete $start_shapes
-set ::env(SPARE_START_SHAPES) $start_shapes
-set start_status [catch {
-    exec [info nameofexecutable] -threads 1 -no_splash -exit [info script] >& $start_log
-}]
-unset ::env(SPARE_START_SHAPES)
-if {$start_status || ![file exists $start_shapes]} {
-    stop "the clock wiring of $start_file could not be read, see $start_log"
+if {$start_file ne ""} {
+    if {![file exists $start_file]} {
+        stop "no start layout $start_file"
+    }
+    set start_log [file rootname $report_file]_start.log
+    set ::env(SPARE_START_SHAPES) $start_shapes
+    set start_status [catch {
+        exec [info nameofexecutable] -threads 1 -no_splash -exit [info script] >& $start_log
+    }]
+    unset ::env(SPARE_START_SHAPES)
+    if {$start_status || ![file exists $start_shapes]} {
+        stop "the clock wiring of $start_file could not be read, see $start_log"
+    }
 }
 
 # fix mode: the spare ties of the layout that the fix started from
@@ -273,6 +282,11 @@ if {[info exists ::env(SPARE_EDIT)] && $::env(SPARE_EDIT) ne ""} {
 }
 if {$fix_mode} {
     say "fix mode: a metal-only fix on the spares of [file tail $fix_start_file] ($fix_start_file)"
+}
+if {$start_file eq ""} {
+    say "NOTE no start layout (SPARE_START empty): the spares were placed before the clock tree, so there is no\
+        earlier layout and no earlier clock wiring to keep clear of. clock_m2 is not judged, and flop rooms are\
+        found without clock wiring."
 }
 say ""
 
@@ -493,22 +507,42 @@ for {set head 0} {$head < [llength $queue]} {incr head} {
     }
 }
 
+# Buffers do not vote on a cluster's domain. Where spares are placed in the
+# flow, the clock tree and the repairs add buffers later, on whichever net
+# needs them, and in a sparse channel they could turn a cluster away from the
+# domain that its flop was given.
 set domain_cells {}
 set served {}
+set voted {}
+set buffer_master {}
 foreach inst $logic {
     set name [$inst getName]
     set domain [expr {[dict exists $domain_of $name] ? [dict get $domain_of $name] : "none"}]
     dict incr domain_cells $domain
-    if {[dict exists $nearest_of $name]} {
-        dict incr served [list [dict get $nearest_of $name] $domain]
+    if {![dict exists $nearest_of $name]} {
+        continue
+    }
+    dict incr served [list [dict get $nearest_of $name] $domain]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $buffer_master $master]} {
+        dict set buffer_master $master [get_property [lindex [get_lib_cells $master] 0] is_buffer]
+    }
+    if {![dict get $buffer_master $master]} {
+        dict incr voted [list [dict get $nearest_of $name] $domain]
     }
 }
 set cluster_domain {}
 dict for {index info} $cluster_info {
-    set counts {}
+    set total 0
     dict for {key count} $served {
-        lassign $key served_index domain
-        if {$served_index == $index} {
+        if {[lindex $key 0] == $index} {
+            incr total $count
+        }
+    }
+    set counts {}
+    dict for {key count} $voted {
+        lassign $key voted_index domain
+        if {$voted_index == $index} {
             dict set counts $domain $count
         }
     }
@@ -519,7 +553,7 @@ dict for {index info} $cluster_info {
         }
     }
     dict set cluster_domain $index [expr {$best eq "" ? "none" : $best}]
-    dict set cluster_info $index served [tcl::mathop::+ 0 {*}[dict values $counts]]
+    dict set cluster_info $index served $total
 }
 
 # spare flops
@@ -596,6 +630,8 @@ dict for {index entries} $clusters {
             dict lappend leaf_flops $leaf_name $name
             if {$gate ni $spare_leaf_gates} {
                 lappend wrong_gate "$name under $gate"
+            } elseif {$gate eq "none" && [info exists spare_ungated_domains] && $domain ni $spare_ungated_domains} {
+                lappend wrong_gate "$name under no gate on $domain"
             }
         }
         if {$domain ne [dict get $cluster_domain $index]} {
@@ -667,6 +703,7 @@ set read_outputs {}
 set output_count 0
 set net_cache {}
 set tie_net_count 0
+set unrouted_nets {}
 set pin_state {}
 set pin_net {}
 set output_net {}
@@ -754,7 +791,12 @@ dict for {index entries} $clusters {
             set tie_node [dict get $pin_node "[$tie getName]/L"]
             set whole [reached $adjacent $tie_node {}]
             if {![dict exists $whole [dict get $pin_node $pin]]} {
-                lappend open_pins "$pin (no wire to [$tie getName])"
+                if {[$net getWire] eq "NULL"} {
+                    lappend open_pins "$pin ([$net getName] is not routed)"
+                    dict set unrouted_nets [$net getName] 1
+                } else {
+                    lappend open_pins "$pin (no wire to [$tie getName])"
+                }
                 dict set pin_state [$inst getName] [$mterm getName] open
                 continue
             }
@@ -826,32 +868,34 @@ foreach inst [$block getInsts] {
 # Spares keep clear of the clock wiring that stood when they were placed.
 # The branches that the ECO routed to the spare flops came after and do not
 # count.
-set channel [open $start_shapes]
-set start_lines [split [string trimright [read $channel] \n] \n]
-close $channel
-if {[lindex $start_lines 0] ne [list dbu $dbu]} {
-    error "$start_shapes: [lindex $start_lines 0] where the layout has dbu $dbu"
-}
-if {[lindex $start_lines end 0] ne "end" || [lindex $start_lines end 1] != [llength $start_lines] - 2} {
-    error "$start_shapes: cut short or unreadable at its end"
-}
-if {[llength $start_lines] == 2} {
-    error "$start_file has no clock wiring on M2"
-}
 set bin [expr {5 * $dbu}]
 set clock_m2 {}
 set start_m2 {}
 set start_nets {}
-foreach line [lrange $start_lines 1 end-1] {
-    if {[llength $line] != 5} {
-        error "$start_shapes: unreadable line $line"
+if {$start_file ne ""} {
+    set channel [open $start_shapes]
+    set start_lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    if {[lindex $start_lines 0] ne [list dbu $dbu]} {
+        error "$start_shapes: [lindex $start_lines 0] where the layout has dbu $dbu"
     }
-    lassign $line name x1 y1 x2 y2
-    lappend start_m2 [list $x1 $y1 $x2 $y2]
-    dict set start_nets $name 1
-    for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
-        for {set line_index [expr {$y1 / $bin}]} {$line_index <= $y2 / $bin} {incr line_index} {
-            dict lappend clock_m2 "$column $line_index" [list $name $x1 $y1 $x2 $y2]
+    if {[lindex $start_lines end 0] ne "end" || [lindex $start_lines end 1] != [llength $start_lines] - 2} {
+        error "$start_shapes: cut short or unreadable at its end"
+    }
+    if {[llength $start_lines] == 2} {
+        error "$start_file has no clock wiring on M2"
+    }
+    foreach line [lrange $start_lines 1 end-1] {
+        if {[llength $line] != 5} {
+            error "$start_shapes: unreadable line $line"
+        }
+        lassign $line name x1 y1 x2 y2
+        lappend start_m2 [list $x1 $y1 $x2 $y2]
+        dict set start_nets $name 1
+        for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+            for {set line_index [expr {$y1 / $bin}]} {$line_index <= $y2 / $bin} {incr line_index} {
+                dict lappend clock_m2 "$column $line_index" [list $name $x1 $y1 $x2 $y2]
+            }
         }
     }
 }
@@ -1067,7 +1111,8 @@ dict for {index info} $cluster_info {
         [dict get $info flops] [dict get $info ties] [expr {[dict get $info complete] ? "yes" : "no"}] \
         [dict get $info served] [dict get $cluster_domain $index]]
 }
-say "centre: mean of the cluster's cell centres; served: logic cells nearest to the centre"
+say "centre: mean of the cluster's cell centres; served: logic cells nearest to the centre; domain: that of most\
+    of the served cells other than buffers"
 rule clusters [expr {[dict size $clusters] > 0 && [llength $incomplete] == 0 && [llength $strays] == 0}] \
     [none_found [dict size $clusters] "spare clusters" "[dict size $clusters] clusters,\
     [llength $complete_clusters] complete, [llength $incomplete] incomplete,\
@@ -1079,8 +1124,8 @@ say ""
 say "reach"
 say [format "logic cells: %d placed (%d unplaced left out)" [llength $logic] $unplaced_logic]
 say [format "flop rooms: %d stretches of a row with room for %s (%.2f um), clear of every cell but fill,\
-    decap and spares, of the macro halos and pin strips, and of the start layout's clock M2" \
-    $room_count $spare_flop [um $flop_width]]
+    decap and spares, of the macro halos and pin strips%s" $room_count $spare_flop [um $flop_width] \
+    [expr {$start_file eq "" ? "" : ", and of the start layout's clock M2"}]]
 if {[llength $cramped]} {
     say [format "cramped: %d logic cells have no flop room within %.1f um, so no complete cluster can lie\
         within reach of them. They are left out of the reach rule and must have a complete cluster within\
@@ -1213,7 +1258,8 @@ if {$fix_mode} {
 }
 list_faults [concat $untied $foreign]
 rule tie_stubs [expr {$tie_net_count > 0 && [llength $open_pins] == 0 && [llength $uncut] == 0}] \
-    [none_found $tie_net_count "tie nets of spare inputs" "$tied_inputs inputs on $tie_net_count routed tie nets,\
+    [none_found $tie_net_count "tie nets of spare inputs" "$tied_inputs inputs on $tie_net_count\
+    [expr {[dict size $unrouted_nets] ? "tie nets, [dict size $unrouted_nets] of them not routed" : "routed tie nets"}],\
     [llength $open_pins] open, [llength $uncut] that other pins hang on[first_of [concat $open_pins $uncut]]"]
 list_faults [concat $open_pins $uncut]
 if {!$fix_mode} {
@@ -1384,7 +1430,9 @@ say [format "%-36s %8s %8s %8s %8s  %s" macro x1 y1 x2 y2 "pin edges"]
 foreach line $macro_lines {
     say $line
 }
-say "[llength $start_m2] M2 shapes of [dict size $start_nets] clock nets in the start layout [file tail $start_file]"
+if {$start_file ne ""} {
+    say "[llength $start_m2] M2 shapes of [dict size $start_nets] clock nets in the start layout [file tail $start_file]"
+}
 rule placement [expr {$spare_count > 0 && [llength $unplaced] == 0 && [llength $off_row] == 0}] \
     [none_found $spare_count spares "$spare_count spares, [llength $unplaced] unplaced,\
     [llength $off_row] off the rows[first_of [concat $unplaced $off_row]]"]
@@ -1393,9 +1441,11 @@ rule macro_keepouts [expr {$spare_count > 0 && [llength $in_zone] == 0}] \
     [none_found $spare_count spares "[llength $in_zone] spares in a macro halo of $macro_halo um or a pin strip\
     of $spare_pin_keepout um[first_of $in_zone]"]
 list_faults $in_zone
-rule clock_m2 [expr {$spare_count > 0 && [llength $under_clock] == 0}] \
-    [none_found $spare_count spares "[llength $under_clock] spares under M2 of the start layout's clock network[first_of $under_clock]"]
-list_faults $under_clock
+if {$start_file ne ""} {
+    rule clock_m2 [expr {$spare_count > 0 && [llength $under_clock] == 0}] \
+        [none_found $spare_count spares "[llength $under_clock] spares under M2 of the start layout's clock network[first_of $under_clock]"]
+    list_faults $under_clock
+}
 say ""
 
 } message options]
