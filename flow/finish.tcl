@@ -4,6 +4,9 @@ if {[info exists ::env(FLOW_BUILD)]} {
     set build_dir $::env(FLOW_BUILD)
 }
 source flow/polar_tx.cfg.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 set_thread_count $threads
 set lib_dir $platform_dir/lib/NLDM
 set handoff_dir $build_dir/handoff
@@ -205,7 +208,7 @@ proc shift_table {lines offset first_row_only} {
 # safer: input setup and hold arcs take the guard on top of their share,
 # and outputs take it on their late arcs and lose it on their early ones
 # (the groups with an sdf_cond), so that setup and hold both get harder.
-set timer_guard 5.0
+set timer_guard $model_timer_guard
 
 # shifted copy of the model
 set input [open $model_file.raw]

@@ -112,6 +112,10 @@ set balance_rounds 6
 set setup_margin 80.0
 set hold_margin 16.0
 
+# hand-off views
+# guard (ps) by which every check of a timing model is made harder
+set model_timer_guard 5.0
+
 # routing
 # Signals stay on M1 to M7, so the transceiver top owns M8 and M9.
 set route_bottom_layer M2
