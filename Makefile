@@ -165,7 +165,7 @@ handoff_views = $(1)/final.gds $(1)/reports/final.png $(1)/handoff/$(TOP).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(TOP)_$(mode)_$(corner).lib))
 
-# $(call layout_views,FOLDER,FINAL STAGE DATABASE[,EXTRA CONSTRAINTS])
+# $(call layout_views,FOLDER,FINAL STAGE DATABASE[,EXTRA CONSTRAINTS[,SETTINGS]])
 define layout_views
 $(1)/final.gds: $(2) scripts/gds_merge.py
 	$$(PYTHON_EXE) scripts/gds_merge.py $(1)/final.def $$@ --lyt $$(PLATFORM)/KLayout/asap7.lyt \
@@ -178,18 +178,19 @@ $(1)/reports/final.png: $(2) scripts/layout_picture.tcl
 		$$(OPENROAD) scripts/layout_picture.tcl > $(1)/logs/9_picture.log 2>&1
 
 $(1)/handoff/$(TOP).lef: $(2) flow/finish.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP)_$(mode).sdc) $(3)
-	FLOW_BUILD=$(1) FINISH_EXTRA_SDC="$(3)" $$(LAYOUT) flow/finish.tcl > $(1)/logs/9_views.log 2>&1 \
+	FLOW_BUILD=$(1) FLOW_SETTINGS="$(4)" FINISH_EXTRA_SDC="$(3)" $$(LAYOUT) flow/finish.tcl > $(1)/logs/9_views.log 2>&1 \
 		|| { tail -20 $(1)/logs/9_views.log; exit 1; }
 
 $(1)/handoff/model_%.sdc: $(1)/handoff/$(TOP).lef ;
 
 $(1)/handoff/$(TOP)_%.spef: $(2) flow/finish.tcl
-	FLOW_BUILD=$(1) FINISH_CORNER=$$* $$(LAYOUT) flow/finish.tcl > $(1)/logs/9_spef_$$*.log 2>&1 \
+	FLOW_BUILD=$(1) FLOW_SETTINGS="$(4)" FINISH_CORNER=$$* $$(LAYOUT) flow/finish.tcl > $(1)/logs/9_spef_$$*.log 2>&1 \
 		|| { tail -20 $(1)/logs/9_spef_$$*.log; exit 1; }
 
 $(1)/handoff/$(TOP)_%.lib: $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(TOP)_$(corner).spef) \
 		$(foreach mode,$(HANDOFF_MODES),$(1)/handoff/model_$(mode).sdc)
-	part=$$*; FLOW_BUILD=$(1) FINISH_MODE=$$$${part%_*} FINISH_CORNER=$$$${part#*_} FINISH_EXTRA_SDC="$(3)" \
+	part=$$*; FLOW_BUILD=$(1) FLOW_SETTINGS="$(4)" FINISH_MODE=$$$${part%_*} FINISH_CORNER=$$$${part#*_} \
+		FINISH_EXTRA_SDC="$(3)" \
 		$$(LAYOUT) flow/finish.tcl \
 		> $(1)/logs/9_model_$$*.log 2>&1 || { tail -20 $(1)/logs/9_model_$$*.log; exit 1; }
 	@grep "^model " $(1)/logs/9_model_$$*.log
@@ -585,7 +586,9 @@ compact-cts: $(COMPACT_BUILD)/5_cts.odb
 compact-route: $(COMPACT_BUILD)/7_route.odb
 
 $(COMPACT_BUILD)/final.odb $(COMPACT_BUILD)/final.def: $(COMPACT_BUILD)/8_eco.odb ;
-$(eval $(call layout_views,$(COMPACT_BUILD),$(COMPACT_BUILD)/8_eco.odb,$(SPARE_SDC)))
+$(eval $(call layout_views,$(COMPACT_BUILD),$(COMPACT_BUILD)/8_eco.odb,$(SPARE_SDC),$(COMPACT_SETTINGS)))
+$(COMPACT_BUILD)/handoff/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(COMPACT_BUILD)/handoff/$(TOP)_$(corner).spef): \
+	$(COMPACT_SETTINGS)
 
 # floorplan and scan targets of 2.0, with its own outline figures and the
 # serializer pins held to the 1.0 layout's places
@@ -740,7 +743,7 @@ COMPACT_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_
 COMPACT_OWN := OWN_DB=$(COMPACT_BUILD)/final.odb OWN_OUT=build/own_checks_compact RESET_RTL="$(METAL_RTL)" \
 	CROSSING_RST=runs/crossing_report_compact.rst MODEL_VIEWS=$(COMPACT_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_compact CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
-	SPARE_START= SPARE_SETTINGS=$(COMPACT_SETTINGS)
+	SPARE_START= SPARE_SETTINGS=$(COMPACT_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_compact.tsv
 
 compact-own-checks: $(COMPACT_BUILD)/final.odb
 	@failed=0; \

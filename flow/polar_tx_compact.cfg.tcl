@@ -157,3 +157,9 @@ set spare_ungated_domains {aclk}
 
 # constraints read after each mode's own from the clock tree on
 set mode_extra_constraints {constraints/polar_tx_clock_transition.sdc}
+
+# hand-off views
+# Without the guard the model read up to 6.1 ps more slack than sign-off
+# (tx_rst_n setup in shift at SS), against 2.5 ps on 1.1, so the guard is
+# 8 ps and the model check's limits rise with it.
+set model_timer_guard 8.0
