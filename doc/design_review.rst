@@ -895,3 +895,87 @@ release 1.3.1 was then read against those findings, which found K1 to K6.
      - minor
      - the 1.3 synthesis stages join them
      - ``make metal-equivalence``
+
+The plan of release 2.0
+=======================
+
+The plan of release 2.0, the 1.3 function in the next transceiver's 4:3
+slot, was read against the requirements before the first layout run. The
+reading worked the outline, the floorplan and the limits through and found
+L1 to L7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - L1
+     - the plan's example outline (a 112.5 x 86.4 um core with 1.0's
+       margins) gives a die of 11,923.7 um2, over the slot, and 112.5 um is
+       off the site grid; no 86.4 um core with 1.0's margins is 4:3 within
+       1% and within 11,900 um2
+     - serious
+     - the outline is derived on the placeable area with margins of 2.70 um
+       at the sides and 1.08 um top and bottom: a die of 123.822 x 92.880 um
+       (11,500.6 um2, 4:3 within 0.02%) around a core of 118.422 x 90.720 um
+     - the floorplan check (outline, die area, margins) and the sign-off
+       goals on die area and core size
+   * - L2
+     - the plan's 62% fill counted the soft-blocked pin channels as
+       placeable; outside them a core with 1.0's margins would be filled to
+       about 91%
+     - serious
+     - the outline is sized on the placeable area (rows outside the soft
+       blockages) and its fill is a requirement of the specification: 51%
+       within two points at the floorplan, at most 70% once placed
+     - the floorplan check's fill rules, and the congestion of each trial
+       at global route (R30)
+   * - L3
+     - a trial with one capture pair in the north-east and one in the
+       south-west left 2 to 10 um between their halos, a wall without rows
+       or taps across the standard-cell area
+     - serious
+     - that trial is dropped; the trials are the capture row along the north
+       edge and along the south edge; any two halos touch or leave a 14 um
+       row piece, which the floorplan script stops on and the floorplan
+       check holds, also between a halo and the core edge
+     - ``make compact-check-floorplan-fails`` (a delay line moved to 11 um
+       from the other fails ``macro_gap``)
+   * - L4
+     - reworking 1.0's floorplan scripts for the derivative would move 1.0's
+       capture row (its 19.0 um channel follows from no rule of the plan)
+       and rerun the whole 1.x chain
+     - serious
+     - the derivative's floorplan, pins and grid are scripts of their own;
+       another 1.x stage script changes only through a setting whose
+       default is 1.x's (settings file, spare script, extra constraints,
+       macro clock buffer sizes, the gate size of a macro feed)
+     - ``make signoff``, which rebuilds 1.0 to 1.3 to their checksums before
+       2.0
+   * - L5
+     - the derivative's limits held 1.0's 54% starting utilization, which it
+       cannot meet, and left 3% of IR drop to the block alone
+     - serious
+     - the specification states 2.0's own outline figures and the floorplan
+       check holds them; the locked limits give the block 1.5% of drop and
+       the integration notes give the top the other 1.5%
+     - the floorplan check and the sign-off IR check
+   * - L6
+     - pins placed by query on a shorter east edge would move against the
+       abutting PA serializer
+     - minor
+     - every ``pa_*`` and ``dco_*`` pin is placed at its 1.0 distance from
+       the south-east corner, and the floorplan check compares each with the
+       1.0 layout's DEF
+     - the floorplan check's ``serializer_pins`` rule
+   * - L7
+     - the plan gave the east stack of capture row and delay lines as the
+       reason to leave 1.0's arrangement, while it fits
+     - minor
+     - the reason is the north edge: the capture row and the AXI band need
+       about 150 um together against 118 um
+     - none needed

@@ -1402,3 +1402,258 @@ without a new V1 via, and stay off the list, since a name that matches no
 change fails. The GDS comparison merges each layer, so a via inside a pin
 is no M1 change: it finds V1 to V6 and M2 to M7 changed, twelve masks, and
 M1 and every base layer unchanged.
+
+Release 2.0 in the 4:3 slot
+===========================
+
+Release 2.0 (level ``polar_tx_compact``) is the 1.3 RTL laid out again from
+synthesis in the next transceiver's slot of at most 11,900 um2. It runs the
+1.0 flow with settings of its own, ``flow/polar_tx_compact.cfg.tcl``, which
+every stage reads over ``flow/polar_tx.cfg.tcl`` when ``FLOW_SETTINGS``
+names it. Its floorplan, pins and power grid are scripts of its own
+(``flow/compact_floorplan.tcl``, ``compact_pins.tcl``, ``compact_pdn.tcl``),
+and the spare clusters come in through ``flow/compact_spares.tcl`` at the
+end of the placement stage. The build is in ``build/polar_tx_compact``, and
+``make compact-handoff`` makes its views. Unless a figure names another
+run, the figures here come from run R31 (*polar_tx runs*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - script
+   * - synthesis of the 1.3 RTL
+     - ``compact-synth``
+     - tool layer (``tools/``)
+   * - floorplan, pins, power grid, scan swap
+     - ``compact-floorplan``
+     - ``flow/compact_floorplan.tcl``
+   * - global placement, scan stitching
+     - ``compact-global-place``
+     - ``flow/global_place.tcl``
+   * - repair, detailed placement, spare clusters
+     - ``compact-place``
+     - ``flow/place.tcl``, ``flow/compact_spares.tcl``
+   * - clock tree, balancing, repair
+     - ``compact-cts``
+     - ``flow/cts.tcl``
+   * - routing, repair, ECO, GDS and views
+     - ``compact-route``, ``compact-handoff``
+     - ``flow/route.tcl``, ``flow/eco.tcl``, ``flow/finish.tcl``
+
+The 1.x stage scripts changed only through settings whose default is the
+1.x behaviour, and 1.0 to 1.3 still rebuild to their checksums (run R32, and
+the rebuilds of run R31 after each settings commit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - read by
+     - 1.x
+     - 2.0
+   * - ``FLOW_SETTINGS``, a settings file read over 1.x's
+     - ``flow/setup.tcl``, ``flow/finish.tcl``
+     - none
+     - ``flow/polar_tx_compact.cfg.tcl``
+   * - ``spare_script``, run after detailed placement
+     - ``flow/place.tcl``
+     - none
+     - ``flow/compact_spares.tcl``
+   * - ``mode_extra_constraints``, read after each mode's own
+     - ``flow/scenes.tcl``
+     - none
+     - the clock-path transition limit of 1.2
+   * - ``macro_clock_buffers``, a macro clock buffer's size by master
+     - ``flow/cts.tcl``
+     - a copy of the nearest leaf buffer
+     - BUFx16f on the register files, BUFx8 on the capture RAMs
+   * - ``macro_feed_gate``, the size of a clock gate that drives macro
+       buffers itself
+     - ``flow/cts.tcl``
+     - none
+     - ICGx8DC
+   * - ``model_timer_guard``
+     - ``flow/finish.tcl``
+     - 5 ps
+     - 8 ps
+   * - ``place_density``
+     - ``flow/global_place.tcl``
+     - 0.64
+     - 0.72
+
+Release 2.0 outline
+-------------------
+
+The outline is sized on the placeable area, the core less the macros with
+their halos and the soft-blocked pin channels, because only that area takes
+the logic. 1.0's margins (4.32 um top and bottom, 6.48 um at the sides)
+held 17% of its die and nothing but pins, so they give way. The first
+synthesis of the 1.3 RTL gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - how
+   * - standard cells
+     - 17,458
+     - synthesized netlist
+   * - cell area with scan twins
+     - 2,628.2 um2
+     - flops counted as SDFH
+   * - macro area
+     - 3,604.8 um2
+     - as in 1.0
+   * - core
+     - 118.422 x 90.720 um (10,743.2 um2)
+     - 2,193 sites and 42 steps of 2.16 um; both edges on the 0.108 um grid
+       that the sites and the M1 and M3 tracks share
+   * - margins
+     - 2.70 um at the sides, 1.08 um top and bottom
+     - four rows top and bottom; 25 steps of 0.108 um at the sides, the
+       nearest to 4:3
+   * - die
+     - 123.822 x 92.880 um, 11,500.6 um2
+     - 1.3331:1, 0.02% from 4:3, 399 um2 under the slot
+   * - starting utilization
+     - 58.02%
+     - (2,628.2 + 3,604.8) / 10,743.2
+   * - placeable area
+     - 5,113.1 um2
+     - rows outside the soft blockages, as the floorplan check counts it
+   * - placeable fill
+     - 51.4% at the floorplan, 58.2% on the final layout
+     - 2,628.2 um2, then 2,976.9 um2 with spares, tree and hold buffers
+
+The core height keeps 1.0's step of 2.16 um, where the rows and the M4
+tracks of the macro pins meet. The plan's example, a core of 118.422 x
+90.720 um in a die of 123.84 x 92.88 um, had side margins of 2.709 um, off
+the 0.108 um grid; 2.70 um keeps the core's west edge on it, for a die 18 nm
+narrower. The plan expected about 4,600 um2 of placeable area and a fill of
+66% with 1.0's soft blockage over each whole capture channel. Here the
+capture row spans the core, its channels are wider, and only a 6 um strip in
+front of each pin face is soft-blocked, as for the other macros, which gives
+5,113 um2 and 58% once placed.
+
+The outline figures are requirements of the specification (*polar_tx
+specification*, section Release 2.0), the settings give them, and the
+floorplan check holds them (``make compact-check-floorplan`` and
+``compact-check-placed``).
+
+Release 2.0 floorplan
+---------------------
+
+1.0's arrangement does not fit the north edge: its capture row with channels
+(105 um) and the AXI band (41.5 um) need about 150 um there, against 118 um.
+The macros were placed again from the data flow, and two arrangements were
+tried at global route (run R30): the capture row along the north edge and
+along the south edge. The north arrangement was chosen, with shorter AXI and
+capture nets, less congestion and more slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - pins face
+   * - capture memories (4 x fakeram_256x64)
+     - a row flush with the north edge from the west to the east edge of the
+       core, in two facing pairs with 25.70 um channels (y 49.776 um)
+     - the channel of their pair
+   * - input store (fakeregfile_64x64)
+     - the south-west corner (x 2.70, y 1.104 um)
+     - east
+   * - delay lines (2 x fakeregfile_128x64)
+     - side by side in the east, midway below the capture row, with 1.0's
+       19.008 um channel, the second a channel short of the east edge
+     - west, toward the CORDIC
+
+A row that spans the core leaves no strip narrower than a row piece at
+either end, and the channels take what the four memories leave. Any two
+halos that face each other across a gap either touch or leave at least a
+14 um row piece, and so do a halo and the core's edge; the floorplan script
+stops on a narrower gap, and the floorplan check has a rule for it with a
+failing case (``make compact-check-floorplan-fails``). The delay lines'
+halos are 15.02 um apart. Soft blockages 6 um deep stand in front of every
+pin face.
+
+The pins keep their 1.x sides. Every ``pa_*`` and ``dco_*`` pin stands at
+its 1.0 distance from the south-east corner, placed one by one from a table
+in the settings, so the abutting serializer's pins line up as before; the
+floorplan check compares each with the 1.0 layout's DEF. The front-end band
+lies on the west edge between the input store and the capture row's halo,
+with five M4 tracks a pin (0.24 um), since 16.7 um is all there is. The AXI
+band starts at the core's west edge on the north edge, above the west
+capture memory and its channel, and its nets cross the memory on M5 and up.
+Clock, reset and test are on the south edge, with ``clk_tx`` under
+u_clkrst.
+
+Release 2.0 clock roots
+-----------------------
+
+The three trees start in u_clkrst, so it stands just north of the ``clk_tx``
+pin. The pin's place is the centroid of the placeable area (x 61.44 um),
+which the floorplan can derive before any cell is placed. Its cells, and the
+test-clock muxes and buffers between ``clk_tx`` and ``scan_clk`` and the root
+gates, are kept in a box of 6.53 x 3.24 um there, twice their area, through
+an inclusive region. Placed freely, the root gate went 46 um east of the pin,
+and the shift-mode clk_tx insertion came to 358.6 ps against the cap of
+350 ps (run R31, first pass). On the final layout the trees' sinks have
+their centre of gravity at (69.7, 36.1) um, 8 um east of the box and 34 um
+north of it.
+
+The macros' clock buffers take the sizes that release 1.2 found for their
+load (BUFx16f on the register files, BUFx8 on the capture RAMs), where a
+copy of the nearest leaf buffer left the delay lines' clock pins at 122 ps
+against the 100 ps limit. The capture gate drives the four capture buffers
+along the whole north edge itself, which at its own size (ICGx2) left their
+inputs at 122 ps; it is set to ICGx8DC and held there against repair.
+
+Release 2.0 power grid
+----------------------
+
+The grid keeps 1.0's layer plan: M1 and M2 rails, an M5 and M6 mesh at
+5.4 um, M4 and M5 over the macros, and M7 straps as the supply pins. The M7
+strap pitch is the one nearest 10.8 um that fits a whole number of pairs
+across the core: 11 pairs at 10.752 um. The sign-off drop is 0.75% per rail
+against the block's share of 1.5% (1.09% in 1.x).
+
+Release 2.0 spares and scan
+---------------------------
+
+The spare clusters are placed after detailed placement and before the tree,
+by 1.2's rules and with 1.2's mix and planner (``flow/spare_plan.py``). The
+stage finds every logic cell's domain, plans the clusters over the free
+sites so that every logic cell and every point of the rows 1 um apart lies
+within 14.4 um of a complete cluster, places and ties them, hangs each
+spare flop on the clock net of its domain below the gates that 1.2 allows,
+and legalizes only the new cells. The spares are then fixed in place, since
+the tree stage's legalizer moved some into the pin strips. The rows of the
+pin strips are what take the share to 3.0% of the logic cells: hold and
+macro clock buffers land there later, up to 20 um from a cluster planned on
+the logic alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+   * - clusters, spares and ties
+     - 26 clusters, 550 spares (520 gates, 30 flops) and 78 ties
+   * - share of the logic cells
+     - 3.0% of 18,507 (about 2% asked, 2.7% in 1.2)
+   * - spare flops by domain
+     - clk_tx 4, clk_half 12, clk_qtr 9, aclk 5
+   * - worst distance to a complete cluster, final layout
+     - 14.56 um (limit 15 um)
+
+The tree builds the spare flops in as ordinary sinks. The spare report runs
+on 2.0 without a start layout, since there is no earlier clock wiring to
+keep clear of, and its twin takes out the cluster nearest the middle.
+
+The eight chains are stitched by location, one domain each, as in 1.0: aclk
+232 flops, clk_half 251, 251, 251 and 250, clk_qtr 234 and 233, clk_tx 186.
+The spare flops stay off the chains.

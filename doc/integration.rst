@@ -2,16 +2,19 @@
 polar_tx integration notes
 ===========================
 
-polar_tx is a hard block of 144.072 x 95.040 um in ASAP7, and the
-transceiver carries two instances of it, one for each transmit chain. The
-two instances are identical, down to the ID register, so firmware tells them
-apart by their bus address. Each instance has its own clock, reset,
-AXI4-Lite and scan pins, and the top wires them per transmit chain. Both
+polar_tx is a hard block of 144.072 x 95.040 um in ASAP7 (123.822 x
+92.880 um in release 2.0), and the transceiver carries two instances of it,
+one for each transmit chain. The two instances are identical, down to the ID
+register, so firmware tells them apart by their bus address. Each instance
+has its own clock, reset, AXI4-Lite and scan pins, and the top wires them
+per transmit chain. Both
 instances may share ``clk_tx`` and ``tx_rst_n`` with their chain's front
 end, serializer and DCO interface, but each chain needs its own reset
 release rule (see Reset sequence).
 
-Release 1.3.1 is the current release. For the top it is release 1.3: the
+Release 2.0 is the block for the next transceiver's 4:3 slot (section
+Release 2.0 below), and release 1.3.1 stays the release for the present
+one. For the top, release 1.3.1 is release 1.3: the
 same GDS content, views, spare map and ID, with the DEF and database
 rebuilt to 1.3's checksums. Only the build and the sign-off record change,
 and the top takes nothing new. Release 1.3 adds the transfer hold (CTRL[1],
@@ -35,6 +38,94 @@ recorded in the run records (*polar_tx runs*). Figures marked as estimates
 rest on the typical-only views of the SRAM macros. The ports and registers
 are specified in the interface document (*polar_tx interface*), and the
 layout in the implementation notes (*polar_tx implementation*).
+
+Release 2.0
+===========
+
+Release 2.0 (``polar_tx_compact``) is the block of the next transceiver,
+which keeps two transmit chains and gives each modulator a 4:3 slot of at
+most 11,900 um2. It has the function, registers, ID (0x50540003), ports,
+clocks, modes, port budgets and reset rules of release 1.3, and the top
+drives it as it drives 1.3. It is laid out again from synthesis, so its
+views, pin map and supply pins are its own, and its spare map lists spares
+of its own. Release 1.3.1 stays the release for the present transceiver.
+The figures of this section come from run R32.
+
+The die is 123.822 x 92.880 um (11,500.6 um2, 4:3 within 0.02%) around a
+core of 118.422 x 90.720 um, with margins of 2.70 um at the sides and
+1.08 um top and bottom. Signals stay on M2 to M7, and M8 and M9 belong to
+the top over the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``fe_data[63:0]``, ``fe_valid``
+     - west
+     - M4
+     - y 31.12 to 40.14
+   * - ``dco_fword[23:0]``, ``dco_valid``
+     - east
+     - M4
+     - y 43.79 to 46.38, each pin as in 1.x
+   * - ``pa_code[11:0]``, ``pa_valid``
+     - east
+     - M4
+     - y 21.32 to 22.76, each pin as in 1.x
+   * - ``s_axi_*``
+     - north
+     - M5
+     - x 2.80 to 41.68
+   * - ``aresetn``
+     - north
+     - M5
+     - x 33.13
+   * - ``aclk``
+     - north
+     - M5
+     - x 44.17
+   * - ``tx_rst_n``
+     - south
+     - M5
+     - x 60.49
+   * - ``clk_tx``
+     - south
+     - M5
+     - x 61.55
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - south
+     - M5
+     - x 62.22, 62.32, 66.64
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - x 62.41 to 69.23, 65.10 to 65.96
+
+Every ``pa_*`` and ``dco_*`` pin keeps its 1.x distance from the south-east
+corner, so the abutting PA serializer's pins line up as before. The supply
+pins are M7 straps 0.544 um wide over the full core height (y 1.071 to
+91.809 um), 11 for VDD with centres at x 4.468 to 111.988 um and 11 for VSS
+at x 3.700 to 111.220 um, each at a pitch of 10.752 um. The top should strap
+across them on M8.
+
+The static IR drop of 3% per rail for the hierarchy is split from the
+start: the block takes at most 1.5% and the top the other 1.5%, from its
+supply to the block's M7 pins. The block's own drop with ideal supplies at
+its M7 pins is 0.75% per rail (an estimate, since each SRAM is taken to draw
+2 mW), within its share. The power of one instance at TT over the sustained
+workload is 27.86 mW, of which 22.29 mW is the SRAMs (an estimate).
+
+The views are those of 1.3, made for the new layout: GDS, LEF, Liberty for
+each mode (func, shift) and corner (SS, TT, FF), netlist, SPEF for each
+corner, SDC for each mode, chain description and spare map, in
+``build/polar_tx_compact/handoff``. The timing models carry a guard of 8 ps
+on every check (5 ps in 1.x), and the model check found none reading more
+slack than sign-off. The eight scan chains keep 1.x's ports and domains, with
+their own lengths (aclk 232 flops, clk_half 251, 251, 251 and 250, clk_qtr
+234 and 233, clk_tx 186); the chain description gives each flop.
 
 Release 1.3
 ===========

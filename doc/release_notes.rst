@@ -2,6 +2,62 @@
 polar_tx release notes
 =========================
 
+Release 2.0
+===========
+
+Release 2.0 is the 1.3 function for the next transceiver's 4:3 slot of at
+most 11,900 um2, as the level ``polar_tx_compact``. Its RTL is the 1.3 RTL
+exactly as make writes it for 1.3, with TAPS 5 and ID 0x50540003, and the
+testbench, its patches and its vectors are those of 1.3.1. It is a full
+implementation from synthesis with the 1.0 flow and settings of its own, not
+an ECO. Release 1.3.1 stays the release for the present transceiver, and
+``make`` still rebuilds 1.0 to 1.3 to their checksums. The review findings
+behind it are L1 to L7 (*polar_tx design review*, section The plan of
+release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - A die of 123.822 x 92.880 um (11,500.6 um2) around a core of
+       118.422 x 90.720 um, with margins of 2.70 um at the sides and 1.08 um
+       top and bottom; 58.02% starting utilization, the placeable area
+       filled to 51.4% at the floorplan and 58.2% on the final layout
+     - the slot; L1, L2: the outline is sized on the placeable area, and
+       1.0's margins give way
+   * - The capture row along the north edge, spanning the core in two facing
+       pairs with 25.70 um channels; the input store in the south-west
+       corner; the delay lines midway below the row in the east
+     - L7: 1.0's row and the AXI band need 150 um of north edge against
+       118 um. Of the two trials at global route the north arrangement had
+       the shorter AXI and capture nets and less congestion (R30)
+   * - Floorplan, pins and power grid of its own; 1.x stage scripts changed
+       only through settings with 1.x's defaults
+     - L4: 1.0 to 1.3 must rebuild to their checksums
+   * - Every ``pa_*`` and ``dco_*`` pin at its 1.x distance from the
+       south-east corner
+     - L6: the PA serializer abuts the east edge
+   * - u_clkrst kept just north of the ``clk_tx`` pin, at the placeable
+       area's centroid
+     - placed freely its root gate went 46 um east, and clk_tx insertion in
+       shift at SS reached 358.6 ps against 350 ps (R31)
+   * - The macros' clock buffers at 1.2's sizes, and the capture gate at
+       ICGx8DC
+     - the clock-path transition limit of 1.2 holds from the first tree
+   * - Spare clusters placed after detailed placement by 1.2's rules
+     - a fix in metal needs them; 26 clusters, 3.0% of the logic cells
+   * - Timing models with a guard of 8 ps (5 ps in 1.x)
+     - without it a model read 6.1 ps more slack than sign-off at
+       ``tx_rst_n`` in shift at SS
+   * - The block's IR drop limit is 1.5% per rail, the top's share the other
+       1.5%
+     - L5: the drops of the levels add within 3%
+   * - The floorplan check holds 2.0's outline figures, the macro-gap rule
+       and the serializer pins, and fails on a delay line moved within a row
+       piece of the other
+     - L3, L5, L6
+
 Release 1.3.1
 =============
 

@@ -494,6 +494,79 @@ SS; the new chain links +10.7 ps at FF in the flow's timing).
      - 39
      - SIGNOFF PASS, release (1.3.1)
 
+Runs of release 2.0
+===================
+
+These runs lay out the 1.3 RTL in the 4:3 slot from synthesis (*polar_tx
+implementation*, section Release 2.0 in the 4:3 slot). Area is the
+standard-cell area and the utilization of the core with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - verdict
+   * - R30 north
+     - 33eb572
+     - trial: placement and global route, no tree or spares
+     - +153.8 ps (clk_tx, placed), +34.1 ps (clk_half, global route)
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - not recorded (18,931 cells)
+     - chosen
+   * - R30 south
+     - 33eb572
+     - as R30 north
+     - +146.3 ps (clk_tx, placed), +28.9 ps (clk_half, global route)
+     - 0
+     - not timed
+     - 0, tightest area 108%
+     - not routed
+     - not recorded (19,046 cells)
+     - not chosen
+   * - R31 first
+     - 71ac703
+     - GDS, views, sign-off, clock report
+     - +141.3 ps
+     - 0
+     - +14.5 ps (FF)
+     - 0
+     - 0, 0
+     - 2,921.4 um2, 61.2%
+     - SIGNOFF FAIL (record row only); clock report FAIL (clk_tx insertion
+       in shift, 358.6 ps)
+   * - R31 last
+     - f68d36d, views of bcd2cfc
+     - GDS, views, sign-off, own checks
+     - +140.5 ps
+     - 0
+     - +14.0 ps (FF)
+     - 0
+     - 0, 0
+     - 2,976.9 um2, 61.7%
+     - SIGNOFF FAIL (record row only); every own check passed
+   * - R32
+     - bcd2cfc
+     - 1.0 to 1.3 and 2.0 from a clean clone: GDS, views, sign-off, own
+       checks, recorded
+     - +140.5 ps
+     - 0
+     - +14.0 ps (FF)
+     - 0
+     - 0, 0
+     - 2,976.9 um2, 61.7%
+     - SIGNOFF PASS (1.0, 1.1, 1.2, 1.3 and 2.0), ``make signoff`` passed
+
 Records
 =======
 
@@ -573,3 +646,16 @@ Records
      - *R26 to R29: recorded sign-off of release 1.3.1*
      - release 1.3.1 is signed off, its build repeats, and its figures are
        recorded
+   * - R30
+     - *R30: the two capture-row arrangements of 2.0, at global route*
+     - the capture row along the north edge, for shorter AXI and capture
+       nets and less congestion
+   * - R31
+     - *R31: first layouts and closure of release 2.0*
+     - u_clkrst kept above the clock pin, 1.2's macro clock buffer sizes, the
+       capture gate sized for its buffers, spares in the flow, an 8 ps model
+       guard
+   * - R32, R33
+     - *R32 and R33: recorded sign-off and release run of release 2.0*
+     - release 2.0 is signed off, its layout repeats from a clean clone, and
+       its figures are recorded

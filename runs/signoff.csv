@@ -15,6 +15,22 @@ polar_tx,setup_slack_ns,0.137069
 polar_tx,synth_cells,17259
 polar_tx,timed_endpoints,8146
 polar_tx,wire_length_um,126984
+polar_tx_compact,bench_cycles,18417
+polar_tx_compact,bench_input_samples_per_9_cycles,2
+polar_tx_compact,bench_pa_codes_per_cycle,2
+polar_tx_compact,cell_area_um2,2976.87
+polar_tx_compact,core_area_um2,10743.2
+polar_tx_compact,die_area_um2,11500.6
+polar_tx_compact,excepted_endpoints,284
+polar_tx_compact,exceptions,19
+polar_tx_compact,hold_slack_ns,0.014025
+polar_tx_compact,max_delays_ns,11.8084
+polar_tx_compact,period_ns,0.9042
+polar_tx_compact,power_mw,27.8619
+polar_tx_compact,setup_slack_ns,0.14053
+polar_tx_compact,synth_cells,17458
+polar_tx_compact,timed_endpoints,8346
+polar_tx_compact,wire_length_um,117461
 polar_tx_eco,bench_cycles,18417
 polar_tx_eco,bench_input_samples_per_9_cycles,2
 polar_tx_eco,bench_pa_codes_per_cycle,2
