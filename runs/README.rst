@@ -566,6 +566,16 @@ standard-cell area and the utilization of the core with the macros.
      - 0, 0
      - 2,976.9 um2, 61.7%
      - SIGNOFF PASS (1.0, 1.1, 1.2, 1.3 and 2.0), ``make signoff`` passed
+   * - R33
+     - 40e4d3e
+     - 2.0 with the release bars, on R32's layout
+     - +140.5 ps
+     - 0
+     - +14.0 ps (FF)
+     - 0
+     - 0, 0
+     - 2,976.9 um2, 61.7%
+     - SIGNOFF PASS, release (2.0)
 
 Records
 =======

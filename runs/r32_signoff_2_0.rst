@@ -73,12 +73,21 @@ The sign-off command's notes on 2.0 are those of 1.3: the mutant survivors
 cycles; estimates for the SRAM paths, the power and the IR drop.
 
 CI on a clean clone of bcd2cfc with an empty home folder, side by side with
-R32: 14 passed, 0 failed, in 10 min 42 s.
+R32: 14 passed, 0 failed, in 10 min 42 s; on a clean clone of the release
+commit 40e4d3e, 14 passed in 9 min 57 s.
 
 R33
 ===
 
 R33 ran ``signoff run signoff/polar_tx_compact.toml --release`` in R32's
-clone, moved forward to the release commit, which adds only documents,
-records, the layout picture and R32's rows of ``runs/signoff.csv``. Its
-result is in the run table (*polar_tx runs*).
+clone, moved forward to the release commit 40e4d3e, which adds only
+documents, records, the layout picture and R32's rows of
+``runs/signoff.csv`` to bcd2cfc. It ended ``SIGNOFF PASS`` with 29 checks
+passed, the record compared (18 of 18 items), and frozen, antenna, rebuilt,
+levels and faults not applicable, in 6 min 50 s. Nothing was open, and no
+pending list exists.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS polar_tx_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
