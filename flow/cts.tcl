@@ -14,16 +14,50 @@ source flow/report.tcl
 set port_buffer [insert_buffer -net [[[$block findBTerm scan_clk] getNet] getName] \
     -buffer_cell $clock_port_buffer -buffer_name scan_clk_port_buffer -net_name scan_clk_port]
 
+# SRAM clock gates
+# With gate sizes named in macro_clock_gates, a clock gate that drives one
+# clock pin of such a macro and nothing else is that pin's own gate. The gate,
+# not the pin, is taken off its clock before the tree, and fed from the tree
+# after it. None is named for 1.x and 2.0.
+set gated_macro_pins {}
+set macro_gates {}
+if {[llength $macro_clock_gates]} {
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![[$inst getMaster] isBlock] || ![dict exists $macro_clock_gates $master_name]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getName] ni $macro_clock_pins || $net eq "NULL"} {
+                continue
+            }
+            set gate [net_driver $net]
+            if {$gate eq "NULL" || ![is_clock_gate $gate] || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            set gate_clock [$gate findITerm CLK]
+            lappend macro_gates $gate $iterm [[$gate_clock getNet] getName]
+            dict set gated_macro_pins [$inst getName]/[[$iterm getMTerm] getName] 1
+            $gate_clock disconnect
+        }
+    }
+    puts "macro clock gates: [expr {[llength $macro_gates] / 3}] taken off their clocks"
+}
+
 # SRAM clock pins
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of their registers, so they are taken off before the tree and hung on
-# the register tree after it.
+# the register tree after it. A pin behind a gate of its own stays on it.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
+        if {[dict exists $gated_macro_pins [$inst getName]/[[$iterm getMTerm] getName]]} {
+            continue
+        }
         if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
             lappend macro_clocks $iterm [[$iterm getNet] getName]
             $iterm disconnect
@@ -105,7 +139,50 @@ dict for {macro entries} $macro_nets {
         set_dont_touch [$feed_driver getName]
     }
 }
+
+# SRAM clock gates on the register tree
+# Each gate takes the place of its pin's buffer: fed from the net above the
+# nearest leaf buffer of its clock, beside the pin, at the size named for the
+# macro's master, kept from repair and fixed once legalized.
+foreach {gate iterm net_name} $macro_gates {
+    if {![dict exists $leaves $net_name]} {
+        dict set leaves $net_name [leaf_nets_below [$block findNet $net_name]]
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest NULL
+    set best 1e18
+    foreach leaf [dict get $leaves $net_name] {
+        lassign [[net_driver $leaf] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest [net_driver $leaf]
+        }
+    }
+    if {$nearest eq "NULL"} {
+        error "macro clock gate [$gate getName]: no leaf buffer below $net_name"
+    }
+    set feed NULL
+    foreach leaf_iterm [$nearest getITerms] {
+        if {[$leaf_iterm isInputSignal]} {
+            set feed [$leaf_iterm getNet]
+        }
+    }
+    set macro [$iterm getInst]
+    set cell [dict get $macro_clock_gates [[$macro getMaster] getName]]
+    $gate swapMaster [[ord::get_db] findMaster $cell]
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    set_dont_touch [$gate getName]
+    set_dont_touch [[[$gate findITerm GCLK] getNet] getName]
+    puts "macro clock gate: [$macro getName]/[[$iterm getMTerm] getName] by [$gate getName] ($cell)\
+        from [$feed getName], beside [$nearest getName]"
+}
 detailed_placement
+foreach {gate iterm net_name} $macro_gates {
+    $gate setPlacementStatus FIRM
+}
 
 # trunk rule
 # Trunks run on M5 and above at twice the spacing. The width stays, because

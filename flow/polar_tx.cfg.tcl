@@ -101,6 +101,10 @@ set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffers {}
 # size of a clock gate that drives macro clock buffers itself, none in 1.x
 set macro_feed_gate ""
+# Sizes of the clock gates in front of single macro clock pins, by the
+# macro's master. A named master's gated pins take their gate in place of a
+# buffer (flow/cts.tcl). None in 1.x and 2.0, whose macro pins have no gate.
+set macro_clock_gates {}
 set clock_rule_layers M5:M7
 
 # balancing of exchanging groups
