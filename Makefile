@@ -27,6 +27,12 @@ METAL_SYNTH := $(METAL_BUILD)/synth
 COMPACT_BUILD := build/polar_tx_compact
 COMPACT_SETTINGS := flow/polar_tx_compact.cfg.tcl
 
+# release 2.1, power recovery in the 2.0 slot, built from synthesis
+LP_BUILD := build/polar_tx_low_power
+LP_SRC := $(LP_BUILD)/src
+LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL))
+LP_SETTINGS := flow/polar_tx_low_power.cfg.tcl
+
 export FLOW_HOME
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS = $(THREADS)
@@ -49,7 +55,9 @@ FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sd
 	eco-changes eco-patch-clash-fails change-list-fails metal-reference metal-changes metal-checksums \
 	metal-clock-spacing compact-synth compact-floorplan compact-global-place compact-place compact-cts \
 	compact-route compact-trials compact-handoff compact-views compact-own-checks compact-checksums compact-equivalence \
-	compact-early compact-check-floorplan compact-check-placed compact-check-floorplan-fails
+	compact-early compact-check-floorplan compact-check-placed compact-check-floorplan-fails \
+	lp-sources lp-synth lp-floorplan lp-global-place lp-place lp-cts lp-route lp-views lp-handoff lp-checksums \
+	lp-equivalence lp-early lp-check-floorplan lp-check-placed lp-check-floorplan-fails
 
 # Every release's layout and hand-off views: 1.0, then 1.1 and 1.2 as ECOs,
 # and 1.3 as a fix in metal.
@@ -668,6 +676,129 @@ $(COMPACT_TRIAL)/%/reports/trial.txt: $(COMPACT_BUILD)/1_synth.v flow/compact_tr
 		$(COMPACT_TRIAL)/$*/reports/congestion.png --wires-only --adjustment $(TRIAL_ADJUSTMENT) \
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) --summary $(COMPACT_TRIAL)/$*/reports/congestion.txt
 	@cat $@ $(COMPACT_TRIAL)/$*/reports/congestion.txt
+
+# Release 2.1: power recovery in the 2.0 slot, the 1.3 RTL with a patch of
+# its own (packed delay lines and a clock gate for each register-file clock
+# pin), a full implementation from synthesis with 2.0's outline and flow
+LP_PATCHES := $(wildcard eco/low_power/*.patch)
+
+$(LP_SRC)/patched.sum: $(METAL_SRC)/patched FORCE
+	@mkdir -p $(LP_SRC)
+	@$(STAMP) $@ $(METAL_SRC)/patched.sum $(LP_PATCHES)
+
+$(LP_SRC)/patched: $(LP_SRC)/patched.sum
+	rm -rf $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb $(LP_SRC)/
+	for patch in $(LP_PATCHES); do \
+		patch -d $(LP_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+lp-sources: $(LP_SRC)/patched
+
+LP_LAYOUT = FLOW_BUILD=$(LP_BUILD) FLOW_SETTINGS=$(LP_SETTINGS) $(LAYOUT)
+LP_COMMON := $(FLOW_COMMON) $(COMPACT_SETTINGS) $(LP_SETTINGS)
+
+$(LP_BUILD)/1_synth.sum: $(LP_SRC)/patched FORCE
+	@$(STAMP) $@ $(LP_RTL) $(wildcard rtl/*.vh) tools/synth.tcl $(FLOW_COMMON)
+
+$(LP_BUILD)/1_synth.v: $(LP_BUILD)/1_synth.sum
+	mkdir -p $(LP_BUILD)/logs
+	$(call synthesize,$(LP_BUILD),$(LP_RTL)) > $(LP_BUILD)/logs/1_synth.log 2>&1 \
+		|| { tail -20 $(LP_BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(LP_BUILD)/reports/synth.txt
+
+lp-synth: $(LP_BUILD)/1_synth.v
+
+# $(call lp_stage,STAGE,INPUT,SCRIPT,FILES,SUMMARY COMMAND)
+define lp_stage
+$(LP_BUILD)/$(1).sum: $(LP_BUILD)/$(2) FORCE
+	@$$(STAMP) $$@ $$< $(3) $(4) $$(LP_COMMON)
+
+$(LP_BUILD)/$(1).odb: $(LP_BUILD)/$(1).sum
+	$$(LP_LAYOUT) $(3) > $(LP_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(LP_BUILD)/logs/$(1).log; exit 1; }
+	@$(5)
+
+$(LP_BUILD)/$(1).def: $(LP_BUILD)/$(1).odb ;
+endef
+
+$(eval $(call lp_stage,2_floorplan,1_synth.v,flow/compact_floorplan.tcl,\
+	flow/compact_pins.tcl flow/compact_pdn.tcl flow/scan.tcl,grep -E "^(floorplan|pdn):" $(LP_BUILD)/logs/2_floorplan.log))
+$(eval $(call lp_stage,3_global_place,2_floorplan.odb,flow/global_place.tcl,flow/scan.tcl,\
+	grep "^scan chain" $(LP_BUILD)/logs/3_global_place.log))
+$(eval $(call lp_stage,4_place,3_global_place.odb,flow/place.tcl,$(COMPACT_SPARE_FILES),\
+	head -8 $(LP_BUILD)/reports/place_timing.txt))
+$(eval $(call lp_stage,5_cts,4_place.odb,flow/cts.tcl,flow/balance.tcl flow/clock_nets.tcl \
+	constraints/polar_tx_clock_transition.sdc $(LATE_COMMON),grep "^macro clock gate" $(LP_BUILD)/logs/5_cts.log; \
+	head -6 $(LP_BUILD)/reports/5_cts_timing.txt))
+$(eval $(call lp_stage,7_route,5_cts.odb,flow/route.tcl,$(LATE_COMMON),\
+	head -6 $(LP_BUILD)/reports/7_route_timing.txt))
+$(eval $(call lp_stage,8_eco,7_route.odb,flow/eco.tcl,$(LATE_COMMON),\
+	head -6 $(LP_BUILD)/reports/8_eco_timing.txt))
+
+lp-floorplan: $(LP_BUILD)/2_floorplan.odb
+lp-global-place: $(LP_BUILD)/3_global_place.odb
+lp-place: $(LP_BUILD)/4_place.odb
+lp-cts: $(LP_BUILD)/5_cts.odb
+lp-route: $(LP_BUILD)/7_route.odb
+
+$(LP_BUILD)/final.odb $(LP_BUILD)/final.def: $(LP_BUILD)/8_eco.odb ;
+$(eval $(call layout_views,$(LP_BUILD),$(LP_BUILD)/8_eco.odb,$(SPARE_SDC),$(LP_SETTINGS)))
+$(LP_BUILD)/handoff/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(LP_BUILD)/handoff/$(TOP)_$(corner).spef): \
+	$(COMPACT_SETTINGS) $(LP_SETTINGS)
+
+# The floorplan check holds 2.1's own figures and compares the outline, every
+# macro, every signal pin and every supply pin with the 2.0 floorplan.
+LP_CHECK = CHECK_SETTINGS=$(LP_SETTINGS) CHECK_PIN_REFERENCE=$(BUILD)/2_floorplan.def \
+	CHECK_LAYOUT_REFERENCE=$(COMPACT_BUILD)/2_floorplan.def CHECK_OFF_CHAIN='spare_c*_flop*'
+
+lp-check-floorplan: $(LP_BUILD)/2_floorplan.def $(LP_BUILD)/3_global_place.def $(BUILD)/2_floorplan.def \
+		$(COMPACT_BUILD)/2_floorplan.def
+	$(LP_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(LP_BUILD)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
+	$(LP_CHECK) CHECK_STAGE=global CHECK_DEF=$(LP_BUILD)/3_global_place.def $(OPENROAD) scripts/check_floorplan.tcl
+
+lp-check-placed: $(LP_BUILD)/4_place.def $(BUILD)/2_floorplan.def $(COMPACT_BUILD)/2_floorplan.def
+	$(LP_CHECK) CHECK_STAGE=placed CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a 2.1 floorplan with one signal pin off its 2.0
+# place.
+lp-check-floorplan-fails: $(LP_BUILD)/2_floorplan.def $(BUILD)/2_floorplan.def $(COMPACT_BUILD)/2_floorplan.def
+	mkdir -p $(LP_BUILD)/floorplan_pin_moved
+	awk -f tests/cases/floorplan_pin_moved/move_pin.awk $< > $(LP_BUILD)/floorplan_pin_moved/2_floorplan.def
+	@if $(LP_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(LP_BUILD)/floorplan_pin_moved/2_floorplan.def \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(LP_BUILD)/floorplan_pin_moved/check.log 2>&1; then \
+		echo "the floorplan check passed a signal pin off its 2.0 place"; exit 1; fi
+	grep "^FAIL reference_pins" $(LP_BUILD)/floorplan_pin_moved/check.log
+
+lp-checksums: $(LP_BUILD)/final.odb $(LP_BUILD)/final.def
+	cd $(LP_BUILD) && sha256sum -c $(CURDIR)/eco/release_2.1.sha256
+
+# the chain description and the spare map for the top
+$(LP_BUILD)/handoff/$(TOP)_chains.tsv: $(LP_BUILD)/final.odb scripts/sim_netlist.tcl
+	mkdir -p $(LP_BUILD)/handoff
+	SIM_DB=$< SIM_OUT=$(LP_BUILD)/scan SIM_OFF_CHAIN='spare_c*_flop*' $(LAYOUT) scripts/sim_netlist.tcl \
+		> $(LP_BUILD)/logs/9_chains.log 2>&1 || { tail -20 $(LP_BUILD)/logs/9_chains.log; exit 1; }
+	cp $(LP_BUILD)/scan/chains.tsv $@
+
+$(LP_BUILD)/handoff/$(TOP)_spares.txt: $(LP_BUILD)/final.odb scripts/spare_map.tcl
+	mkdir -p $(LP_BUILD)/handoff
+	SPARE_DB=$< SPARE_MAP=$@ $(LAYOUT) scripts/spare_map.tcl > $(LP_BUILD)/logs/9_spares.log 2>&1 \
+		|| { tail -20 $(LP_BUILD)/logs/9_spares.log; exit 1; }
+	@grep "^spare map:" $(LP_BUILD)/logs/9_spares.log
+
+lp-views: $(call handoff_views,$(LP_BUILD)) $(LP_BUILD)/handoff/$(TOP)_chains.tsv \
+	$(LP_BUILD)/handoff/$(TOP)_spares.txt
+
+lp-handoff: $(LP_SRC)/patched lp-checksums lp-views
+	@ls $(LP_BUILD)/handoff
+
+# equivalence of the placed netlist with the 2.1 RTL
+lp-equivalence: $(LP_EQ_DIR)/pass
+
+# early sign-off on the placed DEF
+lp-early: $(LP_BUILD)/3_global_place.def
+	signoff run signoff/$(TOP)_low_power.toml --early $< --out $(SIGNOFF_OUT)/$(TOP)_low_power_early
 
 # sign-off
 # The project's own measurements run after the sign-off command. Each entry
