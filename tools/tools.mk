@@ -73,5 +73,11 @@ $(COMPACT_EQ_DIR)/pass: $(COMPACT_BUILD)/3_global_place.odb $(COMPACT_BUILD)/1_s
 		tools/eq_netlist.tcl
 	$(call placed_equivalence,$(COMPACT_EQ_DIR),$(COMPACT_BUILD),$(METAL_RTL))
 
+# release 2.1: its placed netlist against the 2.1 RTL
+LP_EQ_DIR = $(LP_BUILD)/eqcheck
+
+$(LP_EQ_DIR)/pass: $(LP_BUILD)/3_global_place.odb $(LP_BUILD)/1_synth.v $(LP_SRC)/patched tools/eq_netlist.tcl
+	$(call placed_equivalence,$(LP_EQ_DIR),$(LP_BUILD),$(LP_RTL))
+
 # options of the layout tool's own, read by flow/tool_options.tcl
 export FLOW_TOOL_OPTIONS := tools/layout_options.tcl
