@@ -561,6 +561,394 @@ rule routing_layers [expr {![llength $too_high] && ![llength $high_shapes]
     && [lsort -unique $supply_pin_layers] eq "M7"}] \
     "layers above M7: [lsort -unique $too_high] [lrange $high_shapes 0 2], supply pins on [lsort -unique $supply_pin_layers]"
 
+# layout of the released outline
+# A release built in an earlier release's outline must match that release's
+# floorplan DEF in die, rows, macros and every pin, so the top only exchanges
+# views. The DEF is read as text, and a statement of a compared section that
+# does not parse fails the rules that use it instead of being passed over.
+if {[info exists ::env(CHECK_LAYOUT_REFERENCE)] && $::env(CHECK_LAYOUT_REFERENCE) ne ""} {
+    set layout_file $::env(CHECK_LAYOUT_REFERENCE)
+    set layout_rules {reference_outline reference_macros reference_pins reference_supply_pins}
+    set mismatches [dict create]
+    foreach name $layout_rules {
+        dict set mismatches $name {}
+    }
+    proc mismatch {rules message} {
+        foreach name $rules {
+            dict lappend ::mismatches $name $message
+        }
+    }
+
+    set layout_text ""
+    if {[catch {
+        set channel [open $layout_file]
+        set layout_text [read $channel]
+        close $channel
+    } message]} {
+        mismatch $layout_rules "cannot read $layout_file: $message"
+    }
+    set layout_lines [split $layout_text \n]
+
+    # units
+    # Reference distances are scaled to database units, which must be a
+    # whole multiple of the DEF units.
+    set dbu [$block getDbUnitsPerMicron]
+    set layout_scale 0
+    set statements [lsearch -all -inline -regexp $layout_lines {^\s*UNITS\M}]
+    if {[llength $statements] == 1
+            && [regexp {^\s*UNITS DISTANCE MICRONS ([1-9][0-9]*) ;\s*$} [lindex $statements 0] -> units]
+            && $dbu % $units == 0} {
+        set layout_scale [expr {$dbu / $units}]
+    } else {
+        mismatch $layout_rules "units not read from [llength $statements] UNITS statements at $dbu per um"
+    }
+
+    proc layout_dbu {value} {
+        if {![regexp {^-?[0-9]+$} $value]} {
+            error "$value is not a distance"
+        }
+        scan $value %d number
+        return [expr {$number * $::layout_scale}]
+    }
+
+    # Reads "( x y )" at the front of a token list, and returns the point
+    # followed by the tokens left.
+    proc layout_point {tokens} {
+        lassign $tokens open x y close
+        if {$open ne "(" || $close ne ")"} {
+            error "no point at \"[lrange $tokens 0 3]\""
+        }
+        return [list [layout_dbu $x] [layout_dbu $y] [lrange $tokens 4 end]]
+    }
+
+    # The statements of a section, as token lists. The section must occur
+    # once, and hold as many statements as its header declares, at least one.
+    proc section_statements {text section} {
+        set headers [regexp -all -inline -line -indices "^\\s*$section (0|\[1-9\]\[0-9\]*) ;\\s*\$" $text]
+        set footers [regexp -all -inline -line -indices "^\\s*END $section\\s*\$" $text]
+        if {[llength $headers] != 2 || [llength $footers] != 1} {
+            error "[expr {[llength $headers] / 2}] $section headers and [llength $footers] ends"
+        }
+        lassign $headers header count_range
+        lassign $footers footer
+        set declared [string range $text {*}$count_range]
+        if {[lindex $footer 0] < [lindex $header 1]} {
+            error "END $section comes before the header"
+        }
+        set statements {}
+        set statement {}
+        foreach token [regexp -all -inline {\S+} [string range $text [lindex $header 1]+1 [lindex $footer 0]-1]] {
+            if {$token eq ";"} {
+                lappend statements $statement
+                set statement {}
+            } else {
+                lappend statement $token
+            }
+        }
+        if {[llength $statement]} {
+            error "$section ends inside the statement \"[lrange $statement 0 5]\""
+        }
+        if {![string is digit -strict $declared] || [llength $statements] != $declared} {
+            error "$section declares $declared entries and holds [llength $statements]"
+        }
+        if {![llength $statements]} {
+            error "$section holds no entries"
+        }
+        return $statements
+    }
+
+    # The value after a keyword must be a plain token.
+    proc attribute_value {attributes keyword} {
+        set value [lindex $attributes 0]
+        if {$value eq "" || $value in {+ ( ) ;}} {
+            error "+ $keyword has no value"
+        }
+        return $value
+    }
+
+    proc differences {checked reference {describe ""}} {
+        set found {}
+        foreach name [lsort -unique [concat [dict keys $checked] [dict keys $reference]]] {
+            if {![dict exists $checked $name]} {
+                lappend found "$name missing"
+            } elseif {![dict exists $reference $name]} {
+                lappend found "$name not in the reference"
+            } elseif {[dict get $checked $name] eq [dict get $reference $name]} {
+                continue
+            } elseif {$describe eq ""} {
+                lappend found "$name {[dict get $checked $name]}, reference {[dict get $reference $name]}"
+            } else {
+                lappend found "$name [$describe [dict get $checked $name] [dict get $reference $name]]"
+            }
+        }
+        return $found
+    }
+
+    proc enclose {extent box} {
+        if {![llength $extent]} {
+            return $box
+        }
+        lassign $extent llx lly urx ury
+        lassign $box box_llx box_lly box_urx box_ury
+        return [list [expr {min($llx, $box_llx)}] [expr {min($lly, $box_lly)}] \
+            [expr {max($urx, $box_urx)}] [expr {max($ury, $box_ury)}]]
+    }
+
+    # die area
+    set die_box [$block getDieArea]
+    set checked_die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+    set statements [lsearch -all -inline -regexp $layout_lines {^\s*DIEAREA\M}]
+    if {[llength $statements] != 1} {
+        mismatch reference_outline "[llength $statements] DIEAREA statements"
+    } elseif {[catch {
+        set tokens [lrange [regexp -all -inline {\S+} [lindex $statements 0]] 1 end]
+        lassign [layout_point $tokens] first_x first_y tokens
+        lassign [layout_point $tokens] second_x second_y tokens
+        if {[llength $tokens] != 1 || [lindex $tokens 0] ne ";"} {
+            error "more than two points or no closing ;"
+        }
+        set layout_die [list $first_x $first_y $second_x $second_y]
+    } message]} {
+        mismatch reference_outline "DIEAREA not read: $message"
+    } elseif {$checked_die ne $layout_die} {
+        mismatch reference_outline "die $checked_die, reference $layout_die"
+    }
+
+    # rows
+    set site_sizes [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach site [$lib getSites] {
+            dict set site_sizes [$site getName] [list [$site getWidth] [$site getHeight]]
+        }
+    }
+    set checked_extent {}
+    set checked_sites {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set checked_extent [enclose $checked_extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        lappend checked_sites [[$row getSite] getName]
+    }
+    set layout_extent {}
+    set layout_sites {}
+    foreach statement [lsearch -all -inline -regexp $layout_lines {^\s*ROW\M}] {
+        if {[catch {
+            if {![regexp {^\s*ROW \S+ (\S+) (\S+) (\S+) (N|S|FN|FS) DO ([1-9][0-9]*) BY ([1-9][0-9]*) STEP (\S+) (\S+) ;\s*$} \
+                    $statement -> site x y orient columns rows step_x step_y]} {
+                error "not a row of unrotated sites with DO, BY and STEP"
+            }
+            if {![dict exists $site_sizes $site]} {
+                error "site $site is in no library read"
+            }
+            lassign [dict get $site_sizes $site] width height
+            set x [layout_dbu $x]
+            set y [layout_dbu $y]
+            set box [list $x $y [expr {$x + ($columns - 1) * [layout_dbu $step_x] + $width}] \
+                [expr {$y + ($rows - 1) * [layout_dbu $step_y] + $height}]]
+            set layout_extent [enclose $layout_extent $box]
+            lappend layout_sites $site
+        } message]} {
+            mismatch reference_outline "row not read ($message): [string trim $statement]"
+        }
+    }
+    if {![llength $layout_sites]} {
+        mismatch reference_outline "the reference holds no rows"
+    }
+    if {[llength $checked_sites] != [llength $layout_sites] || $checked_extent ne $layout_extent
+            || [lsort -unique $checked_sites] ne [lsort -unique $layout_sites]} {
+        mismatch reference_outline "[llength $checked_sites] rows of [lsort -unique $checked_sites] over $checked_extent,\
+            reference [llength $layout_sites] of [lsort -unique $layout_sites] over $layout_extent"
+    }
+
+    # macros
+    set orientations {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+    set block_masters [dict create]
+    set layout_macros [dict create]
+    if {[catch {
+        foreach statement [section_statements $layout_text COMPONENTS] {
+            set attributes [lassign $statement dash name master]
+            if {$dash ne "-" || $master eq ""} {
+                error "\"[lrange $statement 0 5]\" is not a component"
+            }
+            if {![dict exists $block_masters $master]} {
+                set found [[ord::get_db] findMaster $master]
+                if {$found eq "NULL"} {
+                    error "master $master of $name is in no library read"
+                }
+                dict set block_masters $master [$found isBlock]
+            }
+            set place unplaced
+            while {[llength $attributes]} {
+                set attributes [lassign $attributes plus keyword]
+                if {$plus ne "+"} {
+                    error "$name has \"$plus\" where an attribute begins"
+                }
+                switch -- $keyword {
+                    PLACED - FIXED - COVER {
+                        lassign [layout_point $attributes] x y attributes
+                        set attributes [lassign $attributes orient]
+                        if {![dict exists $orientations $orient]} {
+                            error "$name has the orientation \"$orient\""
+                        }
+                        set place [list $x $y [dict get $orientations $orient]]
+                    }
+                    UNPLACED {}
+                    SOURCE - WEIGHT - REGION - EEQMASTER - MASKSHIFT {
+                        attribute_value $attributes $keyword
+                        set attributes [lrange $attributes 1 end]
+                    }
+                    default {
+                        error "$name has + $keyword, which is not read"
+                    }
+                }
+            }
+            if {[dict get $block_masters $master]} {
+                dict set layout_macros $name [list $master {*}$place]
+            }
+        }
+    } message]} {
+        mismatch reference_macros "COMPONENTS not read: $message"
+    } elseif {![dict size $layout_macros]} {
+        mismatch reference_macros "the reference holds no macros"
+    }
+    set checked_macros [dict create]
+    foreach inst $macros {
+        set place unplaced
+        if {[$inst isPlaced]} {
+            set place [list {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set checked_macros [$inst getName] [list [[$inst getMaster] getName] {*}$place]
+    }
+    foreach difference [differences $checked_macros $layout_macros] {
+        mismatch reference_macros $difference
+    }
+
+    # pins
+    # Every port is kept as its shapes in absolute coordinates. Only pins
+    # placed upright are read, which is how the flow writes them.
+    proc pin_port {name shapes origin} {
+        if {![llength $shapes] || ![llength $origin]} {
+            error "$name has a port without shapes or without a place"
+        }
+        lassign $origin x y
+        return [lsort [lmap shape $shapes {
+            lassign $shape layer first_x first_y second_x second_y
+            list $layer [expr {$x + min($first_x, $second_x)}] [expr {$y + min($first_y, $second_y)}] \
+                [expr {$x + max($first_x, $second_x)}] [expr {$y + max($first_y, $second_y)}]
+        }]]
+    }
+
+    set layout_signal_pins [dict create]
+    set layout_supply_pins [dict create]
+    if {[catch {
+        foreach statement [section_statements $layout_text PINS] {
+            set attributes [lassign $statement dash name]
+            if {$dash ne "-" || $name eq ""} {
+                error "\"[lrange $statement 0 5]\" is not a pin"
+            }
+            set direction none
+            set use SIGNAL
+            set ports {}
+            set shapes {}
+            set origin {}
+            while {[llength $attributes]} {
+                set attributes [lassign $attributes plus keyword]
+                if {$plus ne "+"} {
+                    error "$name has \"$plus\" where an attribute begins"
+                }
+                switch -- $keyword {
+                    NET - DIRECTION - USE - SUPPLYSENSITIVITY - GROUNDSENSITIVITY {
+                        set value [attribute_value $attributes $keyword]
+                        set attributes [lrange $attributes 1 end]
+                        switch -- $keyword {
+                            DIRECTION { set direction $value }
+                            USE { set use $value }
+                        }
+                    }
+                    SPECIAL {}
+                    PORT {
+                        if {[llength $shapes] || [llength $origin]} {
+                            lappend ports [pin_port $name $shapes $origin]
+                        }
+                        set shapes {}
+                        set origin {}
+                    }
+                    LAYER {
+                        set layer [attribute_value $attributes $keyword]
+                        lassign [layout_point [lrange $attributes 1 end]] first_x first_y attributes
+                        lassign [layout_point $attributes] second_x second_y attributes
+                        lappend shapes [list $layer $first_x $first_y $second_x $second_y]
+                    }
+                    PLACED - FIXED - COVER {
+                        lassign [layout_point $attributes] x y attributes
+                        set attributes [lassign $attributes orient]
+                        if {$orient ne "N"} {
+                            error "$name is placed $orient"
+                        }
+                        set origin [list $x $y]
+                    }
+                    default {
+                        error "$name has + $keyword, which is not read"
+                    }
+                }
+            }
+            lappend ports [pin_port $name $shapes $origin]
+            if {$use in {POWER GROUND}} {
+                dict set layout_supply_pins $name [lsort $ports]
+            } else {
+                dict set layout_signal_pins $name [list $direction [lsort $ports]]
+            }
+        }
+    } message]} {
+        mismatch {reference_pins reference_supply_pins} "PINS not read: $message"
+    }
+    if {![dict size $layout_signal_pins]} {
+        mismatch reference_pins "the reference holds no signal pins"
+    }
+    if {![dict size $layout_supply_pins]} {
+        mismatch reference_supply_pins "the reference holds no supply pins"
+    }
+
+    set checked_signal_pins [dict create]
+    set checked_supply_pins [dict create]
+    foreach bterm [$block getBTerms] {
+        set ports [lsort [lmap bpin [$bterm getBPins] {
+            lsort [lmap box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                list [expr {$layer eq "NULL" ? "via" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }]
+        }]]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            dict set checked_supply_pins [$bterm getName] $ports
+        } else {
+            dict set checked_signal_pins [$bterm getName] [list [$bterm getIoType] $ports]
+        }
+    }
+    foreach difference [differences $checked_signal_pins $layout_signal_pins] {
+        mismatch reference_pins $difference
+    }
+    # A supply pin holds every strap, so only the shapes that differ are named.
+    proc strap_changes {checked reference} {
+        set checked_shapes [concat {*}$checked]
+        set layout_shapes [concat {*}$reference]
+        set added [lmap shape $checked_shapes { expr {$shape in $layout_shapes ? [continue] : $shape} }]
+        set dropped [lmap shape $layout_shapes { expr {$shape in $checked_shapes ? [continue] : $shape} }]
+        return "with [llength $checked] ports of [llength $checked_shapes] shapes, reference [llength $reference]\
+            of [llength $layout_shapes], [llength $added] shapes not in the reference such as {[lindex $added 0]},\
+            [llength $dropped] missing such as {[lindex $dropped 0]}"
+    }
+    foreach difference [differences $checked_supply_pins $layout_supply_pins strap_changes] {
+        mismatch reference_supply_pins $difference
+    }
+
+    puts [format "NOTE reference %s: %d rows, %d macros, %d signal pins, %d supply pins" $layout_file \
+        [llength $layout_sites] [dict size $layout_macros] [dict size $layout_signal_pins] [dict size $layout_supply_pins]]
+    foreach name $layout_rules {
+        set found [dict get $mismatches $name]
+        rule $name [expr {![llength $found]}] \
+            "[llength $found] differences (database units), such as [join [lrange $found 0 2] {; }]"
+    }
+}
+
 # scan chains
 if {$stage ne "floorplan"} {
     set lib_dir $platform_dir/lib/NLDM
