@@ -29,6 +29,36 @@ proc pin_band_around {edge names middle {spacing 0.384}} {
 }
 
 # front end, west, between the input store and the capture row
+# A derivative that keeps the pins of a released layout places each from
+# that layout's pin table, and the bands below are left out.
+if {$pin_table ne ""} {
+    set table [open $pin_table]
+    set placed {}
+    foreach line [split [read $table] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign [split $line "\t"] name layer x y width height
+        if {[$::block findBTerm $name] eq "NULL"} {
+            error "pin table $pin_table names $name, which the netlist lacks"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        lappend placed $name
+    }
+    close $table
+    set missing {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+            lappend missing [$bterm getName]
+        }
+    }
+    if {[llength $missing]} {
+        error "pin table $pin_table lacks [llength $missing] pins, such as [lindex $missing 0]"
+    }
+    puts "pins: [llength $placed] at the places of $pin_table"
+    return
+}
+
 set fe_names [port_names {fe_data* fe_valid}]
 set fe_length [expr {[llength $fe_names] * $fe_pin_spacing}]
 if {$capture_arrangement eq "north"} {

@@ -52,6 +52,8 @@ set tap_distance 25
 # pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# A derivative that keeps a released layout's pins names its pin table here.
+set pin_table ""
 
 # power grid
 set rail_width 0.018
