@@ -248,9 +248,14 @@ foreach {label master} [list {*}$spare_gates flop $spare_flop tie $spare_tie] {
 }
 close $channel
 
+# The plan gives a cluster the domain of the row points it serves, and the
+# flops below take theirs from the nearest logic cells, as the spare report
+# judges them. The two can differ at a domain's edge, so a derivative may
+# plan more flops a domain than the rule asks for.
+set plan_min_flops [expr {[info exists spare_plan_min_flops] ? $spare_plan_min_flops : $spare_min_flops}]
 lassign $spare_cluster_range first_count last_count
 puts [exec python3 flow/spare_plan.py $spare_dir/cover.tsv $spare_dir/free.tsv $spare_dir/mix.tsv \
-    $spare_dir/clusters.tsv $spare_dir/places.tsv $spare_plan_reach $spare_centre_reach $spare_min_flops \
+    $spare_dir/clusters.tsv $spare_dir/places.tsv $spare_plan_reach $spare_centre_reach $plan_min_flops \
     $first_count $last_count $spare_tie_fanout $site_width $row_height]
 
 # cells at their planned places

@@ -4,12 +4,17 @@
 source flow/polar_tx_compact.cfg.tcl
 
 # outline
-# The packing adds cells, so the starting utilization and placeable fill are
-# restated from 2.1's first synthesis (specification, section Release 2.1).
-set start_utilization 0.58
+# The packing adds about 70 um2 of cells, so the starting utilization and
+# placeable fill are restated from 2.1's first synthesis, 58.67% and 52.76%
+# (specification, section Release 2.1).
+set start_utilization 0.587
 set start_utilization_tolerance 0.01
-set placeable_fill 0.51
+set placeable_fill 0.528
 set placeable_fill_tolerance 0.02
+
+# pins
+# Every signal pin stays at its 2.0 place, so the top only exchanges views.
+set pin_table flow/polar_tx_compact_pins.tsv
 
 # clock tree
 # Every register-file clock pin has a clock gate of its own. The gate takes
@@ -19,3 +24,11 @@ set macro_clock_gates {
     fakeregfile_64x64 ICGx8DC_ASAP7_75t_SL
     fakeregfile_128x64 ICGx8DC_ASAP7_75t_SL
 }
+
+# spares
+# With the pins at their 2.0 places, one of the three clusters that the plan
+# counts to aclk by their row points lies among 19 clk_qtr and 5 aclk cells,
+# and that cluster is also the roomiest for a second flop. Planned for four or
+# five flops a domain, aclk kept three. The plan therefore asks for six, which
+# gives each aclk cluster a second flop, and the rule stays four.
+set spare_plan_min_flops 6
