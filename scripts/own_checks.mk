@@ -250,7 +250,8 @@ spare-report:
 # The report must fail on the reach rule once the cluster nearest the middle
 # of the block is taken out. On the 1.2 layout that leaves a judged cell
 # about 24 um from a complete cluster, against 14.9 um with every cluster,
-# so the line is matched from 20 um on. Spares placed in the flow carry
+# and on the 2.1 layout 19.1 um, so the line is matched from 15 um on, the
+# limit that the check holds. Spares placed in the flow carry
 # dont_touch, which the edit lifts first on such a layout.
 SPARE_CLUSTER_OUT = tests/cases/$(if $(SPARE_START),spare_cluster_out,spare_cluster_out_placed)/cluster_out.tcl
 
@@ -261,5 +262,5 @@ spare-report-fails:
 		$(LAYOUT) scripts/spare_report.tcl > $(OWN_OUT)/spare_bad/spare_report.log 2>&1; then \
 		echo "the spare report passed a block with a cluster taken out"; exit 1; fi
 	@grep "^cluster [0-9]* taken out" $(OWN_OUT)/spare_bad/spare_report.log
-	grep "^FAIL reach: \([2-9][0-9]\|[1-9][0-9][0-9]\)\.[0-9]* um at [^ ]*, limit [0-9.]*, [1-9][0-9]* of [0-9]* judged logic cells over" \
+	grep "^FAIL reach: \(1[5-9]\|[2-9][0-9]\|[1-9][0-9][0-9]\)\.[0-9]* um at [^ ]*, limit [0-9.]*, [1-9][0-9]* of [0-9]* judged logic cells over" \
 		$(OWN_OUT)/spare_bad/spare_report.txt
