@@ -708,3 +708,85 @@ input on a tie stub of its own.
 
 The testbench, its two patches and its vectors are those of release 1.3.1
 and do not change for this release.
+
+Release 2.1
+===========
+
+Release 2.1 recovers power in the 2.0 slot. It is the level
+``polar_tx_low_power``, with the top module ``polar_tx``, TAPS 5 and ID
+0x50540003, and its RTL is the 1.3 RTL with one more patch of its own, applied
+by make to a copy as the 1.1 and 1.3 patches are. Function, register map,
+clocks, modes, ports, port budgets, caps, skew limits, the clock transition
+limit, IR drop, the SLVT cap and the spare rules are those of release 2.0. Its
+ports behave exactly as 2.0's, cycle for cycle, for every delay setting, a
+new delay setting, gaps in the input valid, and both resets.
+
+In 2.0 every register-file clock pin toggles on every cycle of its clock, and
+the kit's view charges each pin about 2.7 pJ a cycle whether or not its port
+is enabled. 2.1 therefore accesses the delay-line memories once per word of
+samples, and clocks each register-file pin only in the cycles that access its
+port.
+
+Delay lines. The amplitude line packs three 17-bit samples into a 64-bit word
+(lanes 0 to 2, bits 0 to 50) and uses 43 of its 128 words. The phase line
+packs four 16-bit samples (lanes 0 to 3) and uses 32 words. A write pointer of
+word and lane counts valid samples. Each valid sample also enters a history
+of the samples before it (two for amplitude, three for phase), and the sample
+of the last lane is written together with the history, lane 0 the oldest. The
+read pointer trails the write pointer by the delay. The word of a lane-0
+sample is read when that sample is due, and the macro holds its read data
+until its next read, so the other lanes of that word are taken from the same
+read through a lane multiplexer in front of the read-sample register. The
+read-sample register, the bypass registers and the valid pipeline are
+those of 2.0, so the latency is exactly 2.0's. In particular the phase path
+keeps its 5 clk_half cycles from the registered read sample to ``dco_fword``.
+
+A word is complete one sample before its read, and never the word being
+written, when the delay is at least the lane count. Delays of 0 to 2
+(amplitude) and 0 to 3 (phase) are served from the history and the input
+sample through the two bypass registers, and while a line's delay is in that
+range its memory is neither written nor read. With the delay in memory range,
+each port of a line is accessed once per three (amplitude) or four (phase)
+valid samples.
+
+Register-file clocks. Each clock pin of the delay lines and of the input
+store has a clock gate of its own inside the memory wrapper. Its enable is
+the port's own write or read enable, which comes from registers launched one
+edge earlier: the delay lines' ports on their packed slots, the input store's
+write port on each stored word and its read port on each take. The test pin
+of each gate is ``scan_en``, as for every other gate. The capture memories
+keep their gate.
+
+The rule that a clock gate's enable is forced on while its domain is in reset
+applies to every gate in front of flops, so every synchronously reset flop
+sees edges in reset. The register-file gates drive only macros, and a reset
+issues no memory access, so they stay shut while their domain is in reset.
+
+Clock tree. Each register-file gate takes the place of its pin's 2.0 clock
+buffer. It stands beside the pin, is fed from the net above the nearest leaf
+buffer of its clock, and is sized per macro (ICGx8DC unless a smaller gate
+gives at most 60 ps of transition at the pin at SS). The six register-file
+clock pins are sinks of their domain for the insertion and transition rules.
+
+Outline. Die, core, macro places, every signal pin and every M7 supply pin
+are exactly 2.0's, so the top only exchanges views. The packing adds about
+70 um2 of cells, so the starting utilization and the placeable fill are
+restated from 2.1's first synthesis:
+
+==========================  =============================================
+Figure                      Requirement
+==========================  =============================================
+Starting utilization        58.7% within one point (2.0: 58%)
+Placeable fill              52.8% within two points at the floorplan
+                            (2.0: 51%), at most 70% once placed
+==========================  =============================================
+
+Power. Over the sustained workload at TT, with the 2 mW per macro that the
+limits assume, the block draws at most 23.5 mW. The workload's delays are 5
+(amplitude) and 3 (phase), so its phase line is served from the history. The
+same limit holds for the figure with both lines served from memory, which is
+stated from the per-instance power of the workload run with the phase line's
+register-file clock pins at their packed access rate.
+
+The testbench, its two patches and its vectors are those of release 1.3.1
+and do not change for this release.
