@@ -81,3 +81,7 @@ $(LP_EQ_DIR)/pass: $(LP_BUILD)/3_global_place.odb $(LP_BUILD)/1_synth.v $(LP_SRC
 
 # options of the layout tool's own, read by flow/tool_options.tcl
 export FLOW_TOOL_OPTIONS := tools/layout_options.tcl
+
+# simulator threads of the differential simulation (scripts/diff.mk), pinned
+# to one for the run and one for the build, so seeds can run side by side
+SIM_THREADS = --threads 1 --build-threads 1
