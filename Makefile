@@ -41,6 +41,7 @@ include tools/tools.mk
 include tools/eco.mk
 include scripts/own_checks.mk
 include scripts/metal_checks.mk
+include scripts/diff.mk
 
 # Each stage reruns when the checksum of its inputs changes, whatever the
 # dates of the files.
@@ -57,7 +58,7 @@ FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sd
 	compact-route compact-trials compact-handoff compact-views compact-own-checks compact-checksums compact-equivalence \
 	compact-early compact-check-floorplan compact-check-placed compact-check-floorplan-fails \
 	lp-sources lp-synth lp-floorplan lp-global-place lp-place lp-cts lp-route lp-views lp-handoff lp-checksums \
-	lp-equivalence lp-early lp-check-floorplan lp-check-placed lp-check-floorplan-fails
+	lp-equivalence lp-early lp-check-floorplan lp-check-placed lp-check-floorplan-fails lp-own-checks
 
 # Every release's layout and hand-off views: 1.0, then 1.1 and 1.2 as ECOs,
 # and 1.3 as a fix in metal.
@@ -604,11 +605,11 @@ COMPACT_CHECK = CHECK_SETTINGS=$(COMPACT_SETTINGS) CHECK_PIN_REFERENCE=$(BUILD)/
 	CHECK_OFF_CHAIN='spare_c*_flop*'
 
 compact-check-floorplan: $(COMPACT_BUILD)/2_floorplan.def $(COMPACT_BUILD)/3_global_place.def $(BUILD)/2_floorplan.def
-	$(COMPACT_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_BUILD)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
-	$(COMPACT_CHECK) CHECK_STAGE=global CHECK_DEF=$(COMPACT_BUILD)/3_global_place.def $(OPENROAD) scripts/check_floorplan.tcl
+	$(COMPACT_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_BUILD)/2_floorplan.def $(LAYOUT) scripts/check_floorplan.tcl
+	$(COMPACT_CHECK) CHECK_STAGE=global CHECK_DEF=$(COMPACT_BUILD)/3_global_place.def $(LAYOUT) scripts/check_floorplan.tcl
 
 compact-check-placed: $(COMPACT_BUILD)/4_place.def $(BUILD)/2_floorplan.def
-	$(COMPACT_CHECK) CHECK_STAGE=placed CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
+	$(COMPACT_CHECK) CHECK_STAGE=placed CHECK_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl
 
 # The macro-gap rule must fail once a delay line is moved within a row piece
 # of the other.
@@ -616,7 +617,7 @@ compact-check-floorplan-fails: $(COMPACT_BUILD)/2_floorplan.def $(BUILD)/2_floor
 	mkdir -p $(COMPACT_BUILD)/floorplan_macro_gap
 	awk -f tests/cases/floorplan_macro_gap/shift_delay_line.awk $< > $(COMPACT_BUILD)/floorplan_macro_gap/2_floorplan.def
 	@if $(COMPACT_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_BUILD)/floorplan_macro_gap/2_floorplan.def \
-		$(OPENROAD) scripts/check_floorplan.tcl > $(COMPACT_BUILD)/floorplan_macro_gap/check.log 2>&1; then \
+		$(LAYOUT) scripts/check_floorplan.tcl > $(COMPACT_BUILD)/floorplan_macro_gap/check.log 2>&1; then \
 		echo "the floorplan check passed a delay line moved within a row piece of the other"; exit 1; fi
 	grep "^FAIL macro_gap" $(COMPACT_BUILD)/floorplan_macro_gap/check.log
 
@@ -724,7 +725,7 @@ $(LP_BUILD)/$(1).def: $(LP_BUILD)/$(1).odb ;
 endef
 
 $(eval $(call lp_stage,2_floorplan,1_synth.v,flow/compact_floorplan.tcl,\
-	flow/compact_pins.tcl flow/compact_pdn.tcl flow/scan.tcl,grep -E "^(floorplan|pdn):" $(LP_BUILD)/logs/2_floorplan.log))
+	flow/compact_pins.tcl flow/compact_pdn.tcl flow/scan.tcl flow/polar_tx_compact_pins.tsv,grep -E "^(floorplan|pdn|pins):" $(LP_BUILD)/logs/2_floorplan.log))
 $(eval $(call lp_stage,3_global_place,2_floorplan.odb,flow/global_place.tcl,flow/scan.tcl,\
 	grep "^scan chain" $(LP_BUILD)/logs/3_global_place.log))
 $(eval $(call lp_stage,4_place,3_global_place.odb,flow/place.tcl,$(COMPACT_SPARE_FILES),\
@@ -755,11 +756,11 @@ LP_CHECK = CHECK_SETTINGS=$(LP_SETTINGS) CHECK_PIN_REFERENCE=$(BUILD)/2_floorpla
 
 lp-check-floorplan: $(LP_BUILD)/2_floorplan.def $(LP_BUILD)/3_global_place.def $(BUILD)/2_floorplan.def \
 		$(COMPACT_BUILD)/2_floorplan.def
-	$(LP_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(LP_BUILD)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
-	$(LP_CHECK) CHECK_STAGE=global CHECK_DEF=$(LP_BUILD)/3_global_place.def $(OPENROAD) scripts/check_floorplan.tcl
+	$(LP_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(LP_BUILD)/2_floorplan.def $(LAYOUT) scripts/check_floorplan.tcl
+	$(LP_CHECK) CHECK_STAGE=global CHECK_DEF=$(LP_BUILD)/3_global_place.def $(LAYOUT) scripts/check_floorplan.tcl
 
 lp-check-placed: $(LP_BUILD)/4_place.def $(BUILD)/2_floorplan.def $(COMPACT_BUILD)/2_floorplan.def
-	$(LP_CHECK) CHECK_STAGE=placed CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
+	$(LP_CHECK) CHECK_STAGE=placed CHECK_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl
 
 # The check must fail on a 2.1 floorplan with one signal pin off its 2.0
 # place.
@@ -767,7 +768,7 @@ lp-check-floorplan-fails: $(LP_BUILD)/2_floorplan.def $(BUILD)/2_floorplan.def $
 	mkdir -p $(LP_BUILD)/floorplan_pin_moved
 	awk -f tests/cases/floorplan_pin_moved/move_pin.awk $< > $(LP_BUILD)/floorplan_pin_moved/2_floorplan.def
 	@if $(LP_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(LP_BUILD)/floorplan_pin_moved/2_floorplan.def \
-		$(OPENROAD) scripts/check_floorplan.tcl > $(LP_BUILD)/floorplan_pin_moved/check.log 2>&1; then \
+		$(LAYOUT) scripts/check_floorplan.tcl > $(LP_BUILD)/floorplan_pin_moved/check.log 2>&1; then \
 		echo "the floorplan check passed a signal pin off its 2.0 place"; exit 1; fi
 	grep "^FAIL reference_pins" $(LP_BUILD)/floorplan_pin_moved/check.log
 
@@ -884,12 +885,30 @@ compact-own-checks: $(COMPACT_BUILD)/final.odb
 	done; \
 	test $$failed -eq 0
 
+# The project's own checks on the 2.1 layout, each into a folder and report
+# of its own: those of 2.0 with 2.1's settings, RTL and floorplan figures.
+LP_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS) \
+	lp-check-floorplan lp-check-placed lp-check-floorplan-fails
+LP_OWN := OWN_DB=$(LP_BUILD)/final.odb OWN_OUT=build/own_checks_low_power RESET_RTL="$(LP_RTL)" \
+	CROSSING_RST=runs/crossing_report_low_power.rst MODEL_VIEWS=$(LP_BUILD)/handoff \
+	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_low_power CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
+	SPARE_START= SPARE_SETTINGS=$(LP_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_compact.tsv
+
+lp-own-checks: $(LP_BUILD)/final.odb
+	@failed=0; \
+	for check in $(LP_OWN_CHECKS); do \
+		echo "== $$check, 2.1 layout"; \
+		$(MAKE) --no-print-directory $(LP_OWN) $$check || { failed=$$((failed + 1)); echo "== $$check failed"; }; \
+	done; \
+	test $$failed -eq 0
+
 # Every release is built again from nothing: 1.0 through its ECO stage to
 # GDS and the hand-off views, the 1.1 ECO on the 1.0 layout, the 1.2 ECO on
-# the 1.1 layout, and the 1.3 fix on the 1.2 layout. Each gets the whole sign-off run and the project's own
-# checks, and a failure of any fails the target.
+# the 1.1 layout, the 1.3 fix on the 1.2 layout, and 2.0 and 2.1 from
+# synthesis. Each gets the whole sign-off run and the project's own checks,
+# and a failure of any fails the target.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD)
 	$(MAKE) --no-print-directory handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -908,6 +927,12 @@ signoff:
 	signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_compact || status=1; \
 	$(MAKE) --no-print-directory compact-equivalence || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory lp-handoff || exit 1; \
+	signoff run signoff/$(TOP)_low_power.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_low_power || status=1; \
+	$(MAKE) --no-print-directory lp-equivalence || status=1; \
+	$(MAKE) --no-print-directory lp-diff-full || status=1; \
+	$(MAKE) --no-print-directory lp-diff-fails || status=1; \
+	$(MAKE) --no-print-directory lp-own-checks || status=1; \
 	exit $$status
 
 slack: $(BUILD)/final.def
@@ -927,18 +952,18 @@ early: $(BUILD)/3_global_place.def
 
 # floorplan and scan targets
 check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_global_place.def
-	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
-	CHECK_STAGE=global CHECK_DEF=$(BUILD)/3_global_place.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def $(LAYOUT) scripts/check_floorplan.tcl
+	CHECK_STAGE=global CHECK_DEF=$(BUILD)/3_global_place.def $(LAYOUT) scripts/check_floorplan.tcl
 
 check-placed: $(BUILD)/4_place.def
-	CHECK_STAGE=placed CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl
 
 # The check must fail on a capture memory turned away from its pair.
 check-floorplan-fails: $(BUILD)/3_global_place.def
 	mkdir -p $(BUILD)/floorplan_bad
 	sed -f tests/cases/floorplan_bad/turn_capture.sed $< > $(BUILD)/floorplan_bad/3_global_place.def
 	@if CHECK_STAGE=global CHECK_DEF=$(BUILD)/floorplan_bad/3_global_place.def \
-		$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad/check.log 2>&1; then \
+		$(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad/check.log 2>&1; then \
 		echo "the floorplan check passed a capture memory turned away from its pair"; exit 1; fi
 	grep "^FAIL capture_place" $(BUILD)/floorplan_bad/check.log
 
@@ -956,7 +981,8 @@ picture: $(BUILD)/4_place.def
 		$(OPENROAD) scripts/layout_picture.tcl
 
 CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early change-list-fails \
-	compact-global-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence compact-early
+	compact-global-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence compact-early \
+	lp-global-place lp-check-floorplan lp-check-floorplan-fails lp-equivalence lp-early lp-diff lp-diff-fails
 
 ci:
 	@passed=0; failed=0; \
@@ -969,5 +995,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal build/own_checks_compact $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal build/own_checks_compact build/own_checks_low_power $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
 		$(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(TOP)_slack
