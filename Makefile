@@ -58,7 +58,8 @@ FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sd
 	compact-route compact-trials compact-handoff compact-views compact-own-checks compact-checksums compact-equivalence \
 	compact-early compact-check-floorplan compact-check-placed compact-check-floorplan-fails \
 	lp-sources lp-synth lp-floorplan lp-global-place lp-place lp-cts lp-route lp-views lp-handoff lp-checksums \
-	lp-equivalence lp-early lp-check-floorplan lp-check-placed lp-check-floorplan-fails lp-own-checks
+	lp-equivalence lp-early lp-check-floorplan lp-check-placed lp-check-floorplan-fails lp-own-checks \
+	lp-power-table power-table-fails lp-gate-sizes
 
 # Every release's layout and hand-off views: 1.0, then 1.1 and 1.2 as ECOs,
 # and 1.3 as a fix in metal.
@@ -797,6 +798,31 @@ lp-handoff: $(LP_SRC)/patched lp-checksums lp-views
 # equivalence of the placed netlist with the 2.1 RTL
 lp-equivalence: $(LP_EQ_DIR)/pass
 
+# Transition at each register-file clock pin with its gate at every ICG
+# size, on the routed layout at SS, from which the gate sizes were chosen
+lp-gate-sizes: $(LP_BUILD)/final.odb scripts/gate_sizes.tcl
+	mkdir -p build/own_checks_low_power
+	TIMING_DB=$< TIMING_MODE=func TIMING_CORNER=SS FLOW_SETTINGS=$(LP_SETTINGS) \
+		GATE_SIZES_REPORT=build/own_checks_low_power/gate_sizes.tsv $(LAYOUT) scripts/gate_sizes.tcl \
+		> build/own_checks_low_power/gate_sizes.log 2>&1 || { tail -5 build/own_checks_low_power/gate_sizes.log; exit 1; }
+	@grep "^gate sizes:" build/own_checks_low_power/gate_sizes.log
+
+# Power by unit and kind from the sign-off run's per-instance power, and the
+# figure with both delay lines served from memory. Both must be within the
+# specification's 23.5 mW (section Release 2.1).
+LP_POWER_LIMIT := 23.5
+
+lp-power-table:
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/$(TOP)_low_power --phase-from-memory --limit $(LP_POWER_LIMIT) \
+		--rst $(SIGNOFF_OUT)/$(TOP)_low_power/power_table.rst
+
+# The table must refuse a per-instance power file with a cut line.
+power-table-fails:
+	@mkdir -p build
+	@if python3 scripts/power_table.py tests/cases/power_table_bad > build/power_table_bad.log 2>&1; then \
+		echo "the power table passed a cut per-instance power file"; exit 1; fi
+	grep "instances.tsv line 6" build/power_table_bad.log
+
 # early sign-off on the placed DEF
 lp-early: $(LP_BUILD)/3_global_place.def
 	signoff run signoff/$(TOP)_low_power.toml --early $< --out $(SIGNOFF_OUT)/$(TOP)_low_power_early
@@ -929,10 +955,13 @@ signoff:
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	$(MAKE) --no-print-directory lp-handoff || exit 1; \
 	signoff run signoff/$(TOP)_low_power.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_low_power || status=1; \
+	$(MAKE) --no-print-directory lp-power-table || status=1; \
+	$(MAKE) --no-print-directory power-table-fails || status=1; \
 	$(MAKE) --no-print-directory lp-equivalence || status=1; \
 	$(MAKE) --no-print-directory lp-diff-full || status=1; \
 	$(MAKE) --no-print-directory lp-diff-fails || status=1; \
 	$(MAKE) --no-print-directory lp-own-checks || status=1; \
+	$(MAKE) --no-print-directory lp-gate-sizes || status=1; \
 	exit $$status
 
 slack: $(BUILD)/final.def
@@ -982,7 +1011,8 @@ picture: $(BUILD)/4_place.def
 
 CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early change-list-fails \
 	compact-global-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence compact-early \
-	lp-global-place lp-check-floorplan lp-check-floorplan-fails lp-equivalence lp-early lp-diff lp-diff-fails
+	lp-global-place lp-check-floorplan lp-check-floorplan-fails lp-equivalence lp-early lp-diff lp-diff-fails \
+	power-table-fails
 
 ci:
 	@passed=0; failed=0; \

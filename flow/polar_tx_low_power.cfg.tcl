@@ -19,10 +19,13 @@ set pin_table flow/polar_tx_compact_pins.tsv
 # clock tree
 # Every register-file clock pin has a clock gate of its own. The gate takes
 # the place of the pin's 2.0 buffer, at the size named here for the macro's
-# master.
+# master. On the layout with ICGx8DC, ICGx4 gave 54.0 and 57.3 ps at the
+# pins of the two masters at SS and ICGx5 45.3 and 48.5 ps, against the aim
+# of 60 ps (scripts/gate_sizes.tcl). ICGx5 keeps 10 ps of that aim for a
+# layout that moves.
 set macro_clock_gates {
-    fakeregfile_64x64 ICGx8DC_ASAP7_75t_SL
-    fakeregfile_128x64 ICGx8DC_ASAP7_75t_SL
+    fakeregfile_64x64 ICGx5_ASAP7_75t_SL
+    fakeregfile_128x64 ICGx5_ASAP7_75t_SL
 }
 
 # spares
