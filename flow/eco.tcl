@@ -21,12 +21,18 @@ proc routed_misses {} {
     return $misses
 }
 
+# spare tie stubs, mended on a derivative that asks for it
+set tie_stub_changes 0
+if {$tie_stub_repair} {
+    source flow/tie_stubs.tcl
+}
+
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set misses [routed_misses]
 puts "eco: $misses misses on the routed layout"
 
 # With nothing to fix the routed layout is passed on unchanged.
-if {$misses == 0} {
+if {$misses == 0 && $tie_stub_changes == 0} {
     copy_result $build_dir/7_route.odb $build_dir/8_eco.odb
     copy_result $build_dir/7_route.def $build_dir/8_eco.def
     copy_result $build_dir/7_route.odb $build_dir/final.odb

@@ -128,6 +128,9 @@ set route_bottom_layer M2
 set route_top_layer M7
 set route_adjustment 0.25
 set pin_column_reach 0.1
+# The ECO stage mends spare inputs that the router reached through another
+# input's pin (flow/tie_stubs.tcl). Off in 1.x and 2.0.
+set tie_stub_repair 0
 # Every flavour needs its own fillers, since each implant layer must be
 # closed along the row.
 set fill_cells {}
