@@ -736,8 +736,8 @@ $(eval $(call lp_stage,5_cts,4_place.odb,flow/cts.tcl,flow/balance.tcl flow/cloc
 	head -6 $(LP_BUILD)/reports/5_cts_timing.txt))
 $(eval $(call lp_stage,7_route,5_cts.odb,flow/route.tcl,$(LATE_COMMON),\
 	head -6 $(LP_BUILD)/reports/7_route_timing.txt))
-$(eval $(call lp_stage,8_eco,7_route.odb,flow/eco.tcl,$(LATE_COMMON),\
-	head -6 $(LP_BUILD)/reports/8_eco_timing.txt))
+$(eval $(call lp_stage,8_eco,7_route.odb,flow/eco.tcl,flow/tie_stubs.tcl $(LATE_COMMON),\
+	grep "^tie stubs:" $(LP_BUILD)/logs/8_eco.log; head -6 $(LP_BUILD)/reports/8_eco_timing.txt))
 
 lp-floorplan: $(LP_BUILD)/2_floorplan.odb
 lp-global-place: $(LP_BUILD)/3_global_place.odb

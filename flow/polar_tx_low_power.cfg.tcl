@@ -35,3 +35,9 @@ set macro_clock_gates {
 # five flops a domain, aclk kept three. The plan therefore asks for six, which
 # gives each aclk cluster a second flop, and the rule stays four.
 set spare_plan_min_flops 6
+
+# routing
+# On the first layout with the ICGx5 gates, the router reached one spare flop
+# input (spare_c22_flop1/D) through the pin of a spare full adder's input on
+# the same tie, so a metal fix could not cut that adder input alone.
+set tie_stub_repair 1
