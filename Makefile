@@ -774,7 +774,7 @@ lp-check-floorplan-fails: $(LP_BUILD)/2_floorplan.def $(BUILD)/2_floorplan.def $
 	grep "^FAIL reference_pins" $(LP_BUILD)/floorplan_pin_moved/check.log
 
 lp-checksums: $(LP_BUILD)/final.odb $(LP_BUILD)/final.def
-	cd $(LP_BUILD) && sha256sum -c $(CURDIR)/eco/release_2.1.sha256
+	sha256sum --quiet -c eco/release_2.1.sha256
 
 # the chain description and the spare map for the top
 $(LP_BUILD)/handoff/$(TOP)_chains.tsv: $(LP_BUILD)/final.odb scripts/sim_netlist.tcl
@@ -918,7 +918,7 @@ LP_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS
 LP_OWN := OWN_DB=$(LP_BUILD)/final.odb OWN_OUT=build/own_checks_low_power RESET_RTL="$(LP_RTL)" \
 	CROSSING_RST=runs/crossing_report_low_power.rst MODEL_VIEWS=$(LP_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_low_power CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
-	SPARE_START= SPARE_SETTINGS=$(LP_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_compact.tsv
+	SPARE_START= SPARE_SETTINGS=$(LP_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_low_power.tsv
 
 lp-own-checks: $(LP_BUILD)/final.odb
 	@failed=0; \
