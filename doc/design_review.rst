@@ -979,3 +979,84 @@ L1 to L7.
      - the reason is the north edge: the capture row and the AXI band need
        about 150 um together against 118 um
      - none needed
+
+The plan of release 2.1
+=======================
+
+The plan of release 2.1, power recovery in the 2.0 slot, was read against
+the requirements before the RTL change, across operation, mode changes,
+budgets and the physical side, and found P1 to P6. The reading of release
+2.0 as a handed-off block found N1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - P1
+     - 2.0's clock-tree stage takes every SRAM clock pin off its net and
+       hangs a buffer above the nearest leaf below that net; with a gate on
+       the pin the net has no leaf, and a widened search would put a
+       register file's ``wclk`` and ``rclk`` on one buffer; the wrapper's
+       ICGx2 gives over 100 ps at the pin at SS
+     - serious
+     - a clock-tree setting (``macro_clock_gates``, none for 1.x and 2.0)
+       takes the gates off instead of the pins and feeds each from the net
+       above the nearest leaf of its clock, beside its pin, sized per
+       master, fixed and held against repair; ICGx5 from the table of
+       every size on the routed layout
+     - the stage log's six gates and feeds, the clock report's insertion
+       and transition rules at the six pins, ``make lp-gate-sizes``, and
+       1.0 to 2.0 rebuilt to their checksums in ``make signoff``
+   * - P2
+     - 2.0's windows of 58% plus one point and 51% plus two points leave
+       only about 100 um2 for the cells that the packing adds
+     - minor
+     - 2.1 keeps 2.0's outline and places, and the specification restates
+       the starting utilization (58.7%) and fill (52.8%) from 2.1's first
+       synthesis
+     - the floorplan check with 2.1's figures, and its comparison of the
+       outline, macros, signal pins and supply pins with the 2.0 floorplan
+       (``make lp-check-floorplan-fails``: a pin moved by one slot fails)
+   * - P3
+     - the plan gave the phase path as within 5 clk_half cycles and left
+       open whether the packing adds a word register
+     - minor
+     - the latency stays 2.0's exactly: the lane multiplexer feeds the
+       existing read-sample register from the macro's held read data
+     - the differential simulation of the 2.0 and 2.1 RTL at every port on
+       every clock edge (``make lp-diff``, ``make lp-diff-full``)
+   * - P4
+     - a later macro clock was said to ease the paths out of the macro; it
+       tightens setup out of it and hold into it
+     - minor
+     - the text is corrected; hold repair takes the packed write data
+     - hold at FF in the sign-off run and the hold buffer count in the
+       record
+   * - P5
+     - the rule that every clock gate is forced on in reset contradicts
+       gates that open only on an access
+     - minor
+     - the rule covers gates in front of flops; the register-file gates
+       drive only macros and a reset issues no access (specification,
+       section Release 2.1)
+     - the four-state reset simulation on 2.1
+   * - P6
+     - the workload's phase delay of 3 is served from registers, so the
+       measured power leaves out the phase line's memory
+     - minor
+     - the record states the workload figure and the figure with both
+       lines served from memory, and both must be within 23.5 mW
+     - ``make lp-power-table`` (the power table with ``--limit``)
+   * - N1
+     - the floorplan and scan check ran on OpenROAD, and no record showed
+       the layout tool failing at it
+     - minor
+     - the check runs on the layout tool, which gave the same lines on 1.0
+       and 2.0 and their failing cases; only the pictures stay on OpenROAD,
+       since the layout tool draws none
+     - the tools notes' table of which tool runs each step
