@@ -1,5 +1,6 @@
 # Transition at each register-file clock pin of a routed layout with its
-# clock gate at every ICG size, at one mode and corner
+# clock gate at every ICG size, and the clock arrival with the gate as laid
+# out, at one mode and corner
 #
 # TIMING_DB, TIMING_MODE and TIMING_CORNER as for scripts/load_timing.tcl, and
 # GATE_SIZES_REPORT for the table. Each gate is swapped in place, so the
@@ -42,8 +43,8 @@ if {[llength $gates] == 0} {
 }
 
 set channel [open $::env(GATE_SIZES_REPORT) w]
-puts $channel "# transition (ps) at each register-file clock pin, $mode $corner, parasitics $parasitics"
-puts $channel "pin\tgate\t[join $candidates \t]"
+puts $channel "# transition (ps) at each register-file clock pin for each gate size, and its rise arrival (ps) with the gate as laid out, $mode $corner, parasitics $parasitics"
+puts $channel "pin\tgate\t[join $candidates \t]\trise arrival"
 set worst {}
 foreach entry $gates {
     lassign $entry gate pin macro_master
@@ -61,6 +62,7 @@ foreach entry $gates {
     set kept_cell [lindex [split $kept /] end]
     replace_cell [get_cells $gate] $kept_cell
     dict set kept_size $macro_master [regsub {_ASAP7_75t_.*} $kept_cell {}]
+    lappend row [format %.1f [get_property [get_pins $pin] arrival_max_rise]]
     puts $channel [join $row \t]
 }
 foreach macro_master [lsort -unique [lmap entry $gates { lindex $entry 2 }]] {
