@@ -1657,3 +1657,117 @@ keep clear of, and its twin takes out the cluster nearest the middle.
 The eight chains are stitched by location, one domain each, as in 1.0: aclk
 232 flops, clk_half 251, 251, 251 and 250, clk_qtr 234 and 233, clk_tx 186.
 The spare flops stay off the chains.
+
+Release 2.1 in the 2.0 slot
+===========================
+
+Release 2.1 (level ``polar_tx_low_power``) is the 1.3 RTL with the patch
+``eco/low_power/rtl.patch``, laid out from synthesis in 2.0's outline with
+2.0's stage scripts. Its settings, ``flow/polar_tx_low_power.cfg.tcl``, read
+2.0's first and then set what differs. The build is in
+``build/polar_tx_low_power``, ``make lp-handoff`` makes its views, and the
+targets are those of 2.0 with the prefix ``lp-``. Unless a figure names
+another run, the figures here come from run R36 (*polar_tx runs*), and the
+layouts that led to it are in record R35.
+
+The patch
+---------
+
+The patch changes the delay-line wrappers and lines, the input store's
+wrapper, and one gate enable in u_clkrst (*polar_tx specification*, section
+Release 2.1). Each delay line keeps its 2.0 registers for the read sample,
+bypass and valid pipeline, and adds a word and lane pointer for writing and
+reading, a history of two (amplitude) or three (phase) samples, and a lane
+register in front of the multiplexer. The read pointer is the write pointer
+less the delay, divided into words and lanes by the constant lane count
+(three or four). Each memory wrapper puts a ``clock_gate`` in front of
+``wclk`` and ``rclk`` with the port's enable and ``scan_en`` on its test pin.
+The clk_tx root gate in u_clkrst is held open while ``tx_rst_n`` is low,
+because its enable flop powers up unknown (record R35).
+
+Synthesis gives 17,919 cells and 1,982 registers (2.0: 17,458 and 1,888).
+The packed write data are 115 bits wide (51 and 64) against 33, and their
+paths into the macros take hold buffers: 1,940 on the final layout against
+2.0's 1,538.
+
+Outline and pins
+----------------
+
+Die, core, rows, macro places, halos, blockages and the grid come from 2.0's
+floorplan and grid scripts with 2.0's settings, so they are 2.0's. The pins
+do not: 2.0 places its bands by query, and with 2.1's netlist 164 of the 232
+signal pins moved inside their bands. 2.1 therefore places every signal pin
+from a table of 2.0's final DEF (``flow/polar_tx_compact_pins.tsv``, written
+by ``scripts/pin_table.py``), with its layer, centre and size. The floorplan
+check compares 2.1's floorplan with 2.0's: the outline and rows, every
+macro's place and orientation, every signal pin's shapes and every supply
+pin's shapes (rules ``reference_*``), and ``make lp-check-floorplan-fails``
+moves ``fe_valid`` by one slot (0.096 um) and must fail. The starting
+utilization is 58.70% and the placeable fill 52.84% at the floorplan
+(restated in the specification as 58.7% within a point and 52.8% within two
+points, from the first synthesis), and the fill is 56.71% once placed.
+
+Register-file clock gates
+-------------------------
+
+2.0's tree stage takes every SRAM clock pin off its net before the tree and
+hangs a sized buffer above the nearest leaf after it. With a gate in front
+of the pin that net has no leaf below it. Under the setting
+``macro_clock_gates`` (a gate size for each macro master, none for 1.x and
+2.0) the stage takes the gate's ``CLK`` off instead, when the gate drives a
+single clock pin of a named master. After the tree it feeds each gate from
+the net above the nearest leaf buffer of its clock, places it at its pin for
+the legalizer, gives it the named size, and holds the gate and its output
+net with dont_touch and the gate FIRM. The stage log names the six gates and
+their feeds. The capture memories keep 2.0's handling.
+
+The size came from ``make lp-gate-sizes``, which swaps each gate through
+every ICG size on the routed layout and reads the transition at its pin at
+SS. ICGx4 was the smallest within the 60 ps aim (57.3 ps at worst on layout
+B), and ICGx5 was taken to keep some 10 ps of the aim for a layout that
+moves. On the final layout the six pins see 45.0 to 46.5 ps at SS, and
+their clocks rise 310.7 to 314.1 ps after ``clk_tx`` (func, SS, with the
+late derate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - read by
+     - 1.x and 2.0
+     - 2.1
+   * - ``macro_clock_gates``, a gate size by macro master
+     - ``flow/cts.tcl``
+     - none
+     - ICGx5 on both register files
+   * - ``pin_table``, every signal pin from a table
+     - ``flow/compact_pins.tcl``
+     - none
+     - 2.0's pins
+   * - ``spare_plan_min_flops``, spare flops a domain for the plan
+     - ``flow/compact_spares.tcl``
+     - the rule's 4
+     - 6
+   * - ``tie_stub_repair``, spare inputs reached through another input's
+       pin mended after routing
+     - ``flow/eco.tcl``, ``flow/tie_stubs.tcl``
+     - off
+     - on
+
+Each setting's default keeps the 1.x and 2.0 stages as they were, and
+``make signoff`` rebuilds 1.0 to 2.0 to their checksums before 2.1.
+
+Spares and ties
+---------------
+
+With the pins at their 2.0 places, one of the three clusters that the
+spare plan counts to aclk by its row points lies among clk_qtr cells, and
+the stage, which takes a cluster's domain from its nearest logic cells,
+gave aclk three flops. The plan therefore asks for six a domain, and the
+rule stays four: 26 clusters, 554 spares and 79 ties (2.9% of 19,080 logic
+cells), with aclk 6, clk_tx 6, clk_half 11 and clk_qtr 11 flops, and every
+judged logic cell within 14.13 um of a complete cluster on the final
+layout. After routing, the ECO stage looks for spare inputs that the router
+reached through another spare input's pin on the same tie, which a metal
+fix could not cut apart, and moves the carrying input to its cluster's
+nearest other tie. On the final layout it found none.

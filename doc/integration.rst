@@ -12,8 +12,10 @@ instances may share ``clk_tx`` and ``tx_rst_n`` with their chain's front
 end, serializer and DCO interface, but each chain needs its own reset
 release rule (see Reset sequence).
 
-Release 2.0 is the block for the next transceiver's 4:3 slot (section
-Release 2.0 below), and release 1.3.1 stays the release for the present
+Release 2.1 is the block for the next transceiver's 4:3 slot, with the
+outline, pins and supply pins of release 2.0 and less power (section
+Release 2.1 below). Release 2.0 is the same slot's first block (section
+Release 2.0), and release 1.3.1 stays the release for the present
 one. For the top, release 1.3.1 is release 1.3: the
 same GDS content, views, spare map and ID, with the DEF and database
 rebuilt to 1.3's checksums. Only the build and the sign-off record change,
@@ -38,6 +40,55 @@ recorded in the run records (*polar_tx runs*). Figures marked as estimates
 rest on the typical-only views of the SRAM macros. The ports and registers
 are specified in the interface document (*polar_tx interface*), and the
 layout in the implementation notes (*polar_tx implementation*).
+
+Release 2.1
+===========
+
+Release 2.1 (``polar_tx_low_power``) is the block of the next transceiver's
+4:3 slot with the function, registers, ID (0x50540003), ports, clocks,
+modes, port budgets and reset rules of releases 1.3 and 2.0, and about 5.5 mW
+less power. Its die, core, every signal pin and every M7 supply pin are
+2.0's, so the top exchanges views and nothing else. The figures of this
+section come from run R36.
+
+What changes for the top:
+
+* Every view is new, written from the 2.1 layout by ``make lp-handoff`` into
+  ``build/polar_tx_low_power/handoff``, with the GDS in
+  ``build/polar_tx_low_power/final.gds``: netlist, SPEF for SS, TT and FF,
+  timing models for each mode and corner, each written in a session of its
+  own, SDC for each mode, chain description and spare map. The abstract has
+  2.0's pins, in 2.0's places.
+* Power. At TT over the sustained workload the block draws 22.39 mW
+  (2.0: 27.86 mW), of which 14.0 mW is the 2 mW per SRAM that the limits
+  assume. With both delay lines served from memory (a phase delay of 4 or
+  more) it draws 23.12 mW. The figures rest on the SRAMs' typical-only views
+  and are estimates.
+* IR drop. The block's own static drop is 0.58% per rail with ideal supplies
+  at its M7 pins (2.0: 0.75%), within its 1.5% share, and the top keeps the
+  other 1.5%.
+* Clocks. The register files are clocked through gates of their own, so
+  their clock pins toggle only on accesses. The SRAM clock pins rise 310.7
+  to 314.1 ps after ``clk_tx`` at SS (func, late derate), and the insertion
+  caps of 350 and 420 ps hold (clk_tx 314.0 ps, clk_half 320.8 ps, clk_qtr
+  314.1 ps at SS in func).
+* Timing models. They carry 2.0's 8 ps guard, and the model check found none
+  reading more slack than sign-off. The output checks at SS read up to
+  20.3 ps less slack than sign-off (2.0: 17.7 ps), so the top sees that much
+  pessimism there.
+* Scan chains. The eight chains keep their ports and domains, with the
+  lengths that the chain description gives for this netlist.
+* Spare map. It lists 2.1's own spares (26 clusters, 554 spares and 79
+  ties).
+
+What does not change: the function, registers and ID, the ports and their
+pins, the supply pins, the outline, the clocks, modes and port budgets, the
+clock-path transition limit and the reset rules. At power-up the clk_tx root
+gate is now held open while ``tx_rst_n`` is low, so a reset applied at
+power-up reaches the domains on the edges that the specification gives
+whatever state the gate's enable flop powers up in. The 1.x and 2.0 blocks
+keep the older behaviour, where that flop powering up at 0 makes the
+power-up reset reach ``pa_*`` one clk_tx edge late.
 
 Release 2.0
 ===========

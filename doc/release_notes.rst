@@ -2,6 +2,64 @@
 polar_tx release notes
 =========================
 
+Release 2.1
+===========
+
+Release 2.1 is the 1.3 and 2.0 function in the 2.0 slot with less power, as
+the level ``polar_tx_low_power``. Its RTL is the 1.3 RTL with one patch of
+its own, with TAPS 5 and ID 0x50540003, and the testbench, its patches and
+its vectors are those of 1.3.1. It is laid out from synthesis in exactly
+2.0's outline, macro places, signal pins and supply pins, with 2.0's flow
+and settings and a few settings of its own. Over the sustained workload at
+TT it draws 22.39 mW against 2.0's 27.86 mW (run R36). ``make`` still
+rebuilds 1.0 to 1.3 and 2.0 to their checksums. The review findings behind
+it are P1 to P6 and N1 (*polar_tx design review*, section The plan of
+release 2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The delay lines pack three amplitude or four phase samples per
+       64-bit word (43 and 32 words), and serve delays of 0 to 2 and 0 to 3
+       from a history of registers, with the memory then idle
+     - each access moved one sample in a 64-bit word, and the kit charges
+       every clock edge at a register-file pin; the latency and every port
+       stay 2.0's (P3)
+   * - A clock gate of its own at each register-file clock pin, enabled on
+       its port's accesses, at ICGx5, in place of 2.0's pin buffer
+     - the SRAM clock pins were 7.4 of the design's own 13.9 mW (R34); P1:
+       2.0's tree stage could not take a gated pin, so a setting does
+   * - The clock-gate rule in reset covers gates in front of flops; the
+       register-file gates stay shut in reset
+     - P5: a reset issues no memory access
+   * - The clk_tx root gate is held open while ``tx_rst_n`` is low
+     - its enable flop powers up unknown, and at 0 a power-up reset reached
+       ``pa_*`` one edge late (gate simulation, R35)
+   * - Every signal pin placed from 2.0's pin table; the floorplan check
+       compares the outline, macros, signal pins and supply pins with 2.0's
+       floorplan
+     - the top only exchanges views; 2.0's band placement moved 164 pins
+       with 2.1's netlist (R35)
+   * - Starting utilization 58.7% and placeable fill 52.8% restated
+     - P2: the packing adds about 70 um2 of cells
+   * - Six spare flops a domain planned, four still the rule
+     - one cluster that the plan counts to aclk lies among clk_qtr cells
+       (R35)
+   * - Spare inputs reached through another spare input's pin are mended
+       after routing
+     - a metal fix must be able to cut each input alone (R35)
+   * - The model check of 2.1 holds seven output checks at SS at 24 ps
+     - the 2.1 models read up to 20.3 ps less slack there; pessimistic,
+       cause not traced (R35)
+   * - The floorplan and scan check runs on the layout tool
+     - N1: the open tool stood in without a recorded failure
+   * - A differential simulation of the 2.0 and 2.1 RTL at every port on
+       every clock edge, and the power table by unit and kind
+     - the port behaviour must equal 2.0's; P6: the power must hold with
+       both lines served from memory
+
 Release 2.0
 ===========
 
