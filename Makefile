@@ -960,6 +960,8 @@ signoff:
 	$(MAKE) --no-print-directory lp-equivalence || status=1; \
 	$(MAKE) --no-print-directory lp-diff-full || status=1; \
 	$(MAKE) --no-print-directory lp-diff-fails || status=1; \
+	$(MAKE) --no-print-directory lp-diff-line || status=1; \
+	$(MAKE) --no-print-directory lp-diff-line-fails || status=1; \
 	$(MAKE) --no-print-directory lp-own-checks || status=1; \
 	$(MAKE) --no-print-directory lp-gate-sizes || status=1; \
 	exit $$status
@@ -1012,7 +1014,7 @@ picture: $(BUILD)/4_place.def
 CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early change-list-fails \
 	compact-global-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence compact-early \
 	lp-global-place lp-check-floorplan lp-check-floorplan-fails lp-equivalence lp-early lp-diff lp-diff-fails \
-	power-table-fails
+	power-table-fails lp-diff-line lp-diff-line-fails
 
 ci:
 	@passed=0; failed=0; \

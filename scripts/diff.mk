@@ -72,3 +72,36 @@ lp-diff-fails: $(METAL_SRC)/patched $(LP_SRC)/patched
 		|| { tail -20 $(DIFF_BUILD)/fault/short_$(DIFF_SEED).log; \
 		     echo "lp-diff-fails: the run with $(DIFF_FAULT) failed, but printed no '$(DIFF_FAULT_EXPECT)'"; exit 1; }
 	grep "DIFF FAIL" $(DIFF_BUILD)/fault/short_$(DIFF_SEED).log
+
+# The delay lines alone, 2.0's against 2.1's, with gaps in the line's input
+# valid, which the ports cannot give once the resampler runs.
+DIFF_LINE_BENCH := tests/diff/align_line_diff_tb.sv
+DIFF_LINE_OLD = $(addprefix $(METAL_SRC)/rtl/,polar_tx_align_line.v mem_delay_line.v)
+DIFF_LINE_NEW = $(addprefix rtl/,polar_tx_align_line.v mem_delay_line.v clock_gate.v)
+
+# $(call diff_line,FOLDER): the log in FOLDER/line.log
+diff_line = $(SIMULATION) $(SIM_THREADS) $(DIFF_LINE_OLD) $(addprefix $(1)/,$(DIFF_LINE_NEW)) \
+	$(METAL_SRC)/rtl/macro_models/fakeregfile_128x64.v tb/cells/ICGx2_ASAP7_75t_R.v $(DIFF_LINE_BENCH) \
+	$(SIM_TOP) align_line_diff_tb +seed=$(DIFF_SEED) > $(1)/line.log 2>&1
+
+.PHONY: lp-diff-line lp-diff-line-fails
+
+lp-diff-line: $(METAL_SRC)/patched $(LP_SRC)/patched
+	$(call diff_sources,$(DIFF_BUILD)/line)
+	@$(call diff_line,$(DIFF_BUILD)/line); status=$$?; grep "^LINE SUMMARY\|^MISMATCH" $(DIFF_BUILD)/line/line.log; \
+		if [ $$status -ne 0 ] || ! grep -q "^LINE PASS" $(DIFF_BUILD)/line/line.log; then \
+			tail -5 $(DIFF_BUILD)/line/line.log; echo "lp-diff-line: failed, see $(DIFF_BUILD)/line/line.log"; exit 1; fi
+	@echo "LINE PASS"
+
+# The line comparison must fail on a 2.1 line whose write pointer moves on
+# every cycle, valid or not, which the ports never show, since the line's
+# input valid has no gap once the resampler runs.
+DIFF_LINE_FAULT ?= tests/cases/diff_packing_fault/pointer_without_valid.patch
+
+lp-diff-line-fails: $(METAL_SRC)/patched $(LP_SRC)/patched
+	$(call diff_sources,$(DIFF_BUILD)/line_fault,$(DIFF_LINE_FAULT))
+	@if $(call diff_line,$(DIFF_BUILD)/line_fault); then \
+		echo "lp-diff-line-fails: the line comparison passed the 2.1 RTL with $(DIFF_LINE_FAULT)"; exit 1; fi
+	@grep -q "^LINE START" $(DIFF_BUILD)/line_fault/line.log \
+		|| { tail -20 $(DIFF_BUILD)/line_fault/line.log; echo "lp-diff-line-fails: the run did not start"; exit 1; }
+	grep -m 3 "^MISMATCH\|LINE FAIL" $(DIFF_BUILD)/line_fault/line.log
