@@ -1725,7 +1725,7 @@ The size came from ``make lp-gate-sizes``, which swaps each gate through
 every ICG size on the routed layout and reads the transition at its pin at
 SS. ICGx4 was the smallest within the 60 ps aim (57.3 ps at worst on layout
 B), and ICGx5 was taken to keep some 10 ps of the aim for a layout that
-moves. On the final layout the six pins see 45.0 to 46.5 ps at SS, and
+moves. On the final layout the six pins see 45.2 to 46.5 ps at SS, and
 their clocks rise 310.7 to 314.1 ps after ``clk_tx`` (func, SS, with the
 late derate).
 

@@ -760,7 +760,12 @@ keep their gate.
 The rule that a clock gate's enable is forced on while its domain is in reset
 applies to every gate in front of flops, so every synchronously reset flop
 sees edges in reset. The register-file gates drive only macros, and a reset
-issues no memory access, so they stay shut while their domain is in reset.
+issues no memory access, so they stay shut while their domain is in reset. The
+clk_tx root gate counts as a gate in front of flops: it is held open while
+``tx_rst_n`` is low, so a reset applied at power-up reaches every domain on
+the edges given in section Reset sequencing, whatever state the gate's
+enable flop powers up in. In 1.x and 2.0 that flop powering up at 0 made the
+first clk_tx edge of such a reset go missing.
 
 Clock tree. Each register-file gate takes the place of its pin's 2.0 clock
 buffer. It stands beside the pin, is fed from the net above the nearest leaf

@@ -577,6 +577,101 @@ standard-cell area and the utilization of the core with the macros.
      - 2,976.9 um2, 61.7%
      - SIGNOFF PASS, release (2.0)
 
+Runs of release 2.1
+===================
+
+These runs lay out the 2.1 RTL from synthesis in 2.0's outline (*polar_tx
+implementation*, section Release 2.1 in the 2.0 slot). Layouts A to E were
+made in the working build (record R35). Area is the standard-cell area and
+the utilization of the core with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - verdict
+   * - R34
+     - R32's sign-off folder
+     - the power of 2.0 by unit and kind
+     - (R32)
+     - (R32)
+     - (R32)
+     - (R32)
+     - (R32)
+     - (R32)
+     - 27.86 mW, of which 7.38 mW at the SRAM clock pins
+   * - R35 A
+     - 48a2721
+     - GDS, views, sign-off, own checks
+     - +138.1 ps
+     - 0
+     - +8.5 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,084.0 um2, 62.7%
+     - SIGNOFF FAIL (record row only); floorplan check FAIL (164 pins off
+       their 2.0 places)
+   * - R35 B
+     - 7d3daf2
+     - GDS, views, sign-off
+     - +156.7 ps
+     - 0
+     - +14.3 ps (FF)
+     - 0
+     - 0, 0
+     - not recorded
+     - SIGNOFF FAIL (record row only)
+   * - R35 C
+     - 33e70e8
+     - GDS, views, sign-off, own checks
+     - +145.8 ps
+     - 0
+     - +12.8 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,086.7 um2, 62.8%
+     - SIGNOFF FAIL (record row only); spare report and model check FAIL
+   * - R35 D
+     - 8de6601
+     - GDS, views, sign-off, own checks
+     - +145.8 ps
+     - 0
+     - +16.1 ps (FF)
+     - 0
+     - 0, 0
+     - not recorded
+     - SIGNOFF FAIL (gate simulation, record row); model check FAIL
+   * - R35 E
+     - 6054be3, d983c2f
+     - GDS, views, sign-off, own checks
+     - +136.8 ps
+     - 0
+     - +8.0 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,092.5 um2, 62.8%
+     - SIGNOFF FAIL (record row only); every own check passed
+   * - R36
+     - 21d0b81
+     - 1.0 to 1.3, 2.0 and 2.1 from a clean clone: GDS, views, sign-off,
+       own checks, recorded
+     - +136.8 ps
+     - 0
+     - +8.0 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,092.5 um2, 62.8%
+     - SIGNOFF PASS (1.0, 1.1, 1.2, 1.3, 2.0 and 2.1), ``make signoff``
+       passed
+
 Records
 =======
 
@@ -669,3 +764,16 @@ Records
      - *R32 and R33: recorded sign-off and release run of release 2.0*
      - release 2.0 is signed off, its layout repeats from a clean clone, and
        its figures are recorded
+   * - R34
+     - *R34: power of release 2.0 by unit and kind*
+     - the SRAM clock pins are 7.38 of the design's own 13.86 mW, charged on
+       every edge whether the port is enabled or not
+   * - R35
+     - *R35: first layouts and closure of release 2.1*
+     - pins from 2.0's table, six spare flops planned, ICGx5 gates, tie-stub
+       mending, the root gate held open in a power-up reset, 2.1's own
+       model-check list
+   * - R36 to R38
+     - *R36 to R38: recorded sign-off and release run of release 2.1*
+     - release 2.1 is signed off, 1.0 to 2.0 rebuild to their checksums,
+       its layout repeats from a clean clone, and its figures are recorded

@@ -9,9 +9,10 @@ by a letter below, and each was run through the sign-off command, whose only
 failure on a clean layout was ``record``, since the record had no row for the
 new level yet.
 
-Before any layout, the 2.1 RTL was compared with the 1.3 line by a unit
-testbench (not committed) over every delay, valid gaps, resets and delay
-changes, with no difference, and the locked testbench passed 17 of 17 on the
+Before any layout, the 2.1 line was compared with the 1.3 line by a unit
+testbench over every delay, valid gaps, resets and delay changes, with no
+difference (a scratch bench at first, committed later as ``make
+lp-diff-line``), and the locked testbench passed 17 of 17 on the
 2.1 RTL with coverage and mutants through the sign-off command (3 min). The
 first synthesis gave 17,918 cells and 1,982 registers, against 2.0's 17,465
 and 1,888.

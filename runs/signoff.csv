@@ -47,6 +47,22 @@ polar_tx_eco,setup_slack_ns,0.137019
 polar_tx_eco,synth_cells,17692
 polar_tx_eco,timed_endpoints,8338
 polar_tx_eco,wire_length_um,134447
+polar_tx_low_power,bench_cycles,18417
+polar_tx_low_power,bench_input_samples_per_9_cycles,2
+polar_tx_low_power,bench_pa_codes_per_cycle,2
+polar_tx_low_power,cell_area_um2,3092.52
+polar_tx_low_power,core_area_um2,10743.2
+polar_tx_low_power,die_area_um2,11500.6
+polar_tx_low_power,excepted_endpoints,284
+polar_tx_low_power,exceptions,19
+polar_tx_low_power,hold_slack_ns,0.007966
+polar_tx_low_power,max_delays_ns,11.8084
+polar_tx_low_power,period_ns,0.9042
+polar_tx_low_power,power_mw,22.3929
+polar_tx_low_power,setup_slack_ns,0.136801
+polar_tx_low_power,synth_cells,17919
+polar_tx_low_power,timed_endpoints,8898
+polar_tx_low_power,wire_length_um,122400
 polar_tx_metal,bench_cycles,18417
 polar_tx_metal,bench_input_samples_per_9_cycles,2
 polar_tx_metal,bench_pa_codes_per_cycle,2
