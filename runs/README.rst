@@ -671,6 +671,27 @@ the utilization of the core with the macros.
      - 3,092.5 um2, 62.8%
      - SIGNOFF PASS (1.0, 1.1, 1.2, 1.3, 2.0 and 2.1), ``make signoff``
        passed
+   * - R37
+     - c61f1a4
+     - as R36, from a clean clone of the release commit
+     - +136.8 ps
+     - 0
+     - +8.0 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,092.5 um2, 62.8%
+     - SIGNOFF PASS (1.0, 1.1, 1.2, 1.3, 2.0 and 2.1), ``make signoff``
+       passed, figures equal to R36's
+   * - R38
+     - c61f1a4
+     - 2.1 with the release bars, on R37's layout
+     - +136.8 ps
+     - 0
+     - +8.0 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,092.5 um2, 62.8%
+     - SIGNOFF PASS, release (2.1)
 
 Records
 =======

@@ -66,6 +66,29 @@ difference over every delay on both lines with gaps in the line's input
 valid, and its fault (a pointer that moves without a valid sample, which the
 port-level simulation passes) failed it.
 
+R37 and R38
+===========
+
+R37 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of the
+release commit c61f1a4, with an empty home folder, on 8 threads: 56 min
+52 s, exit 0. c61f1a4 adds to 21d0b81 the line comparison and the gate sizes
+report's arrival column, which change no layout, and the documents. The
+verdicts were R36's (1.0, 2.0 and 2.1 ``SIGNOFF PASS`` with 28 checks, 1.1,
+1.2 and 1.3 with 29), every checksum matched, every own check, job and
+simulation passed, the line comparison passed and failed its fault, and the
+recorded figures came out equal, so ``runs/signoff.csv`` and the crossing
+reports were unchanged in the clone.
+
+R38 is ``signoff run signoff/polar_tx_low_power.toml --release`` in R37's
+clone: ``SIGNOFF PASS``, 29 checks passed (frozen, antenna, rebuilt, levels
+and faults not applicable), the goals 8 of 8 (power 22.393 mW against
+23.5 mW among them), the record compared 18 of 18, nothing open, in 7 min
+10 s.
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed with 22
+steps in 11 min 47 s at 21d0b81 beside R36, and with 24 steps in 11 min 11 s
+at c61f1a4 beside R37.
+
 Figures of 2.1
 ==============
 
