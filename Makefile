@@ -42,6 +42,7 @@ include tools/eco.mk
 include scripts/own_checks.mk
 include scripts/metal_checks.mk
 include scripts/diff.mk
+include scripts/power_up.mk
 
 # Each stage reruns when the checksum of its inputs changes, whatever the
 # dates of the files.
@@ -962,6 +963,8 @@ signoff:
 	$(MAKE) --no-print-directory lp-diff-fails || status=1; \
 	$(MAKE) --no-print-directory lp-diff-line || status=1; \
 	$(MAKE) --no-print-directory lp-diff-line-fails || status=1; \
+	$(MAKE) --no-print-directory lp-power-up || status=1; \
+	$(MAKE) --no-print-directory power-up-erratum || status=1; \
 	$(MAKE) --no-print-directory lp-own-checks || status=1; \
 	$(MAKE) --no-print-directory lp-gate-sizes || status=1; \
 	exit $$status
@@ -1014,7 +1017,7 @@ picture: $(BUILD)/4_place.def
 CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early change-list-fails \
 	compact-global-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence compact-early \
 	lp-global-place lp-check-floorplan lp-check-floorplan-fails lp-equivalence lp-early lp-diff lp-diff-fails \
-	power-table-fails lp-diff-line lp-diff-line-fails
+	power-table-fails lp-diff-line lp-diff-line-fails lp-power-up power-up-erratum
 
 ci:
 	@passed=0; failed=0; \
