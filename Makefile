@@ -915,7 +915,7 @@ compact-own-checks: $(COMPACT_BUILD)/final.odb
 # The project's own checks on the 2.1 layout, each into a folder and report
 # of its own: those of 2.0 with 2.1's settings, RTL and floorplan figures.
 LP_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS) \
-	lp-check-floorplan lp-check-placed lp-check-floorplan-fails
+	lp-check-floorplan lp-check-placed lp-check-floorplan-fails clock-thresholds-fails
 LP_OWN := OWN_DB=$(LP_BUILD)/final.odb OWN_OUT=build/own_checks_low_power RESET_RTL="$(LP_RTL)" \
 	CROSSING_RST=runs/crossing_report_low_power.rst MODEL_VIEWS=$(LP_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_low_power CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \

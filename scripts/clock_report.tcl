@@ -391,13 +391,8 @@ set kind_worst {}
 set kind_over {}
 foreach pin $tree_pins {
     set sta_pin [sta::find_pin $pin]
-    set slew [get_property $sta_pin slew_max]
-    set slews [dict create rise [get_property $sta_pin slew_max_rise] fall [get_property $sta_pin slew_max_fall]]
-    foreach value [list $slew {*}[dict values $slews]] {
-        if {![string is double -strict $value]} {
-            error "no slew at $pin"
-        }
-    }
+    set slews [dict create rise [pin_transition $sta_pin rise] fall [pin_transition $sta_pin fall]]
+    set slew [tcl::mathfunc::max {*}[dict values $slews]]
     if {$slew > $worst_slew} {
         set worst_slew $slew
         set worst_slew_pin $pin
@@ -446,11 +441,11 @@ if {[dict size $slew_limit]} {
 } else {
     set limit_text "the constraints set no clock-path limit"
 }
-lappend lines [format "clock-tree slew: %d pins, worst %.1f ps at %s, %s" \
+lappend lines [format "clock-tree slew, 10%% to 90%%: %d pins, worst %.1f ps at %s, %s" \
     [llength $tree_pins] $worst_slew $worst_slew_pin $limit_text]
 
 # worst slew by pin kind and clock
-lappend lines "worst slew by pin kind and clock, ps (limit rise/fall where they differ)"
+lappend lines "worst slew by pin kind and clock, ps between 10% and 90% (limit rise/fall where they differ)"
 lappend lines [format "%-9s %-9s %6s %8s %7s %6s  %s" kind clock pins worst limit over "worst pin"]
 set clock_order [concat [lmap clock [all_clocks] { get_name $clock }] none]
 foreach kind {buffer gate mux sram register} {

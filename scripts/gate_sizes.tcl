@@ -54,7 +54,7 @@ foreach entry $gates {
     set row [list $pin $gate]
     foreach candidate $candidates {
         replace_cell [get_cells $gate] ${candidate}_ASAP7_75t_$flavour
-        set slew [get_property [get_pins $pin] slew_max]
+        set slew [tcl::mathfunc::max [pin_transition [get_pins $pin] rise] [pin_transition [get_pins $pin] fall]]
         lappend row [format %.1f $slew]
         set key [list $macro_master $candidate]
         dict set worst $key [expr {[dict exists $worst $key] ? max([dict get $worst $key], $slew) : $slew}]

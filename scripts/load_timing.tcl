@@ -83,6 +83,48 @@ if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
     set parasitics "estimated from placement"
 }
 
+# transition thresholds
+# The timer gives the transition at a pin between the slew thresholds of that
+# pin's own library: 10% and 90% of the swing for the standard cells, 20% and
+# 80% for the SRAM models. A report that compares pins with each other or
+# with one limit scales every figure to 10% and 90% first, which reads an
+# SRAM pin's edge a third slower than its own library does.
+set transition_span 80.0
+set library_spans {}
+
+proc library_span {file} {
+    if {[dict exists $::library_spans $file]} {
+        return [dict get $::library_spans $file]
+    }
+    set channel [open $file rb]
+    if {[string match *.gz $file]} {
+        zlib push gunzip $channel
+    }
+    set head [read $channel 200000]
+    close $channel
+    set span {}
+    foreach direction {rise fall} {
+        if {![regexp "slew_lower_threshold_pct_$direction\\s*:\\s*(\[0-9.\]+)" $head - lower]
+            || ![regexp "slew_upper_threshold_pct_$direction\\s*:\\s*(\[0-9.\]+)" $head - upper]} {
+            error "$file gives no slew thresholds for $direction"
+        }
+        dict set span $direction [expr {$upper - $lower}]
+    }
+    dict set ::library_spans $file $span
+    return $span
+}
+
+# Late transition (ps) of one edge at an instance pin, between 10% and 90%
+proc pin_transition {sta_pin direction} {
+    set slew [get_property $sta_pin slew_max_$direction]
+    if {![string is double -strict $slew]} {
+        error "no $direction slew at [get_full_name $sta_pin]"
+    }
+    set cell [get_property [get_property $sta_pin instance] liberty_cell]
+    set span [dict get [library_span [get_property $cell filename]] $direction]
+    return [expr {$slew * $::transition_span / $span}]
+}
+
 # trees
 # A sink belongs to the tree of the last root gate above it. The division
 # counter sits on the clk_tx root ahead of the gates and forms the root group.

@@ -13,7 +13,7 @@ OWN_DB ?= $(or $(firstword $(wildcard $(BUILD)/final.odb $(BUILD)/5_cts.odb)),$(
 RESET_RTL ?= $(RTL)
 CROSSING_RST ?= runs/crossing_report.rst
 
-.PHONY: $(OWN_CHECK_TARGETS) $(OWN_CHECK_FAILS) simulation-options
+.PHONY: $(OWN_CHECK_TARGETS) $(OWN_CHECK_FAILS) clock-thresholds-fails simulation-options
 
 # One timing session for each mode and corner, since a generated clock's
 # latency mixes corners when several are loaded.
@@ -52,15 +52,25 @@ clock-report-fails:
 	grep "^FAIL clock_slew_shift_SS" $(OWN_OUT)/clock_bad/report.txt
 
 # The report must fail on the 1.0 layout under the clock-path limit of 1.2,
-# because the clock buffer of the phase delay line's SRAM reads about 162 ps
-# at SS against 100 ps on clk_half.
+# because the clock buffer of the phase delay line's SRAM and the SRAM's two
+# clock pins read about 162 ps at SS against 100 ps on clk_half.
 clock-transition-fails:
 	$(call timing_parts,scripts/clock_report.tcl,$(OWN_OUT)/clock_transition,CLOCK_PART,.txt,constraints/polar_tx_clock_transition.sdc)
 	@if CLOCK_PARTS=$(call own_parts,$(OWN_OUT)/clock_transition,.txt) CLOCK_REPORT=$(OWN_OUT)/clock_transition/report.txt \
 		$(TCLSH) scripts/clock_report.tcl; then \
 		echo "the clock report passed a clock tree over the clock-path limit"; exit 1; fi
-	grep "^FAIL clock_slew_func_SS: [0-9]* pins over the limit: u_align_u_phase_u_memory_u_macro_clock_buffer/Y [0-9.]* ps over 100" \
+	grep "^FAIL clock_slew_func_SS: 3 pins over the limit: u_align.u_phase.u_memory.u_macro/wclk [0-9.]* ps over 100, u_align.u_phase.u_memory.u_macro/rclk [0-9.]* ps over 100, u_align_u_phase_u_memory_u_macro_clock_buffer/Y [0-9.]* ps over 100" \
 		$(OWN_OUT)/clock_transition/report.txt
+
+# The report must count both SRAM clock pins of the 2.1 input store over a
+# clock-path limit of 55 ps at func SS. Their own library reads them between
+# 20% and 80% of the swing, 46.5 ps, and the limit means 10% to 90%, 62.0 ps.
+clock-thresholds-fails:
+	$(call timing_parts,scripts/clock_report.tcl,$(OWN_OUT)/clock_thresholds,CLOCK_PART,.txt,$(subst $() ,$(comma),$(strip $(CLOCK_EXTRA_SDC) tests/cases/clock_sram_thresholds/limit_55.sdc)),func_SS)
+	@if CLOCK_PARTS=$(OWN_OUT)/clock_thresholds/func_SS.txt CLOCK_REPORT=$(OWN_OUT)/clock_thresholds/report.txt \
+		$(TCLSH) scripts/clock_report.tcl; then \
+		echo "the clock report passed SRAM clock pins over a 55 ps limit"; exit 1; fi
+	grep -E "^sram +clk_qtr +2 +[0-9.]+ +55 +2 +u_in.u_store.u_macro/" $(OWN_OUT)/clock_thresholds/report.txt
 
 # SLVT share
 slvt-share:
