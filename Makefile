@@ -919,7 +919,7 @@ LP_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS
 LP_OWN := OWN_DB=$(LP_BUILD)/final.odb OWN_OUT=build/own_checks_low_power RESET_RTL="$(LP_RTL)" \
 	CROSSING_RST=runs/crossing_report_low_power.rst MODEL_VIEWS=$(LP_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_low_power CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
-	SPARE_START= SPARE_SETTINGS=$(LP_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_low_power.tsv
+	SPARE_START= SPARE_SETTINGS=$(LP_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_compact.tsv
 
 lp-own-checks: $(LP_BUILD)/final.odb
 	@failed=0; \
