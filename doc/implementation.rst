@@ -505,6 +505,38 @@ any::
     gds_merge: kept as abstracts: fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64
     gds_merge: 212080 vias in the GDS, 212080 in the DEF
 
+Layout pictures
+===============
+
+Every release's views target draws its final DEF into ``reports/final.png``
+of its build folder. ``scripts/layout_picture.tcl`` reads the kit's LEFs
+and the DEF into OpenROAD and saves the image without the supply nets, with
+``QT_QPA_PLATFORM=offscreen``. For release 1.3, ``make metal`` also draws
+the 1.3 GDS with ``scripts/spare_picture.py``, which reads the spare map
+and marks the spares that the fix uses. It writes the whole die to
+``reports/spares_used.png`` and the region around the used spares to
+``reports/spares_used_zoom.png``. The pictures of the release notes are
+copies of these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - release and run
+     - copy of
+   * - ``doc/polar_tx_layout.png``
+     - 1.3, R23
+     - ``build/polar_tx_metal/reports/spares_used.png``
+   * - ``doc/polar_tx_spares_used.png``
+     - 1.3, R23
+     - ``build/polar_tx_metal/reports/spares_used_zoom.png``
+   * - ``doc/polar_tx_compact_layout.png``
+     - 2.0, R32
+     - ``build/polar_tx_compact/reports/final.png``
+   * - ``doc/polar_tx_low_power_layout.png``
+     - 2.1, R36
+     - ``build/polar_tx_low_power/reports/final.png``
+
 Hand-off views
 ==============
 
@@ -517,6 +549,74 @@ corners loaded the fast model took the slow corner's clock-to-output. The
 models are built from the functional constraints without the driving cells
 of the ports, which the model would otherwise count into every arc. The
 transceiver integration notes (*polar_tx integration notes*) list the views.
+
+Release 1.3's views come from its fix database and have the names of 1.0's,
+in its own build folder, with the chain description and the spare map
+beside them. The folders of the 1.x releases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - releases 1.3 and 1.3.1 (current)
+     - release 1.2
+     - releases 1.1 and 1.0
+   * - GDS
+     - ``build/polar_tx_metal/final.gds`` (``make metal``)
+     - ``build/polar_tx_spare/final.gds`` (``make spare``)
+     - ``build/polar_tx_eco/final.gds`` (``make eco``),
+       ``build/polar_tx/final.gds`` (``make finish``)
+   * - abstract, netlist without taps and fill, constraints per mode
+     - ``build/polar_tx_metal/handoff/polar_tx.lef``, ``polar_tx.v``,
+       ``polar_tx_func.sdc``, ``polar_tx_shift.sdc`` (``make metal-handoff``)
+     - ``build/polar_tx_spare/handoff/`` (``make spare-handoff``)
+     - ``build/polar_tx_eco/handoff/``, ``build/polar_tx/handoff/``
+   * - parasitics per corner
+     - ``build/polar_tx_metal/handoff/polar_tx_{SS,TT,FF}.spef``
+     - ``build/polar_tx_spare/handoff/``
+     - as above
+   * - timing models, func and shift at SS, TT and FF
+     - ``build/polar_tx_metal/handoff/polar_tx_{func,shift}_{SS,TT,FF}.lib``
+     - ``build/polar_tx_spare/handoff/``
+     - as above
+   * - scan chain description
+     - ``build/polar_tx_metal/handoff/polar_tx_chains.tsv``
+     - none
+     - none
+   * - spare map
+     - ``build/polar_tx_metal/handoff/polar_tx_spares.txt``, with the spares
+       used marked
+     - ``build/polar_tx_spare/handoff/polar_tx_spares.txt``
+     - none
+   * - boundary constraints for the top
+     - ``constraints/polar_tx_boundary.sdc``, committed
+     - the same file
+     - the same file
+
+``make`` builds the views of all four 1.x releases. Releases 2.0 and 2.1
+have views of the same names, in ``build/polar_tx_compact/`` (``make
+compact-handoff``) and ``build/polar_tx_low_power/`` (``make lp-handoff``):
+the GDS, the abstract, the netlist without taps and fill, the constraints
+per mode, the parasitics per corner, the timing models per mode and corner,
+the chain description (``polar_tx_chains.tsv``) and the spare map
+(``polar_tx_spares.txt``) in ``handoff/``.
+
+Sign-off figures
+================
+
+The targets tables of the release notes take their figures from the
+sign-off run, except for these, which come from the project's own reports
+on the final layout:
+
+* insertion delay, skew, the spreads of exchanging pairs and the clock-path
+  transition from the clock report, which judges the caps on the
+  late-derated arrivals,
+* the spare figures from the spare-cell report,
+* the timing model figures from the model check,
+* on 2.1, the transition and arrival at the register-file clock pins from
+  the gate sizes report (``make lp-gate-sizes``), and the power with both
+  delay lines served from memory from the power table (``make
+  lp-power-table``, record R36).
 
 Timing budgets
 ==============
@@ -627,6 +727,153 @@ these, each with its cure:
 
 No stage reads a seed, the clock or a random source, and the sign-off
 command's random cycles and bench seeds are its own.
+
+Build targets
+=============
+
+The test command, which CI runs, is ``make ci``. It runs the testbench with
+coverage and mutants through the sign-off command, the release 1.1
+testbench on the patched RTL, the release 1.3 testbench with coverage and
+mutants on its patched RTL, the flow from synthesis through global
+placement, the floorplan and scan check together with a case it must fail,
+the equivalence check of the placed netlist against the RTL, the early
+sign-off on the placed DEF, and the change-list check on a truncated
+report, which it must refuse. For release 2.0 it runs the flow from
+synthesis through global placement, the floorplan and scan check with
+2.0's figures and its macro-gap case, the equivalence check of the placed
+netlist against the 1.3 RTL, and the early sign-off on the placed DEF. For
+release 2.1 it runs the same four steps on the 2.1 RTL, with the floorplan
+compared with 2.0's and a pin moved by one slot that the check must fail,
+the short form of the differential simulation of the 2.0 and 2.1 RTL with a
+packing fault that it must find, the comparison of the delay lines alone
+with its pointer fault, the power table on a cut per-instance power
+file, which it must refuse, and the power-up test on the 2.1 RTL and on the
+1.3 RTL, where it must fail as the erratum of the released levels. That
+makes 26 steps. The flow stops on a
+constraint that matches nothing, an unconstrained endpoint, a misplaced
+macro or an unconnected supply pin.
+
+The other targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make place``
+     - synthesis through detailed placement
+   * - ``make``
+     - the GDS and views of releases 1.0, 1.1, 1.2 and 1.3 (2.0 with
+       ``make compact-handoff``, 2.1 with ``make lp-handoff``)
+   * - ``make signoff``
+     - a clean build of 1.0 through its ECO stage, GDS and views, the
+       sign-off command and the project's own checks, then the same for the
+       release 1.1 ECO on that layout, with the equivalence of its netlist,
+       for the release 1.2 ECO on the 1.1 layout, for the release 1.3
+       fix on the 1.2 layout, with the proof of its reference netlist, and
+       for releases 2.0 and 2.1 from synthesis, with 2.1's equivalence job,
+       differential simulation, power table, power-up test and gate sizes,
+       and the power-up erratum on the 1.3 RTL; each of 1.0 to
+       2.1 must match its hand-off checksums, and it fails if any release
+       fails
+   * - ``make lp-handoff``
+     - release 2.1 from synthesis of its RTL, and its GDS, views, chain
+       description and spare map in ``build/polar_tx_low_power/``, checked
+       against its hand-off checksums
+   * - ``make lp-own-checks``
+     - the project's own checks on the 2.1 layout, as for 2.0, with the
+       floorplan compared with 2.0's and its moved-pin case, and the clock
+       report under a 55 ps limit that must count the input store's SRAM
+       clock pins over it, in
+       ``build/own_checks_low_power/`` and
+       ``runs/crossing_report_low_power.rst``
+   * - ``make lp-diff``, ``make lp-diff-full``, ``make lp-diff-fails``
+     - the differential simulation of the 2.0 and 2.1 RTL: 26 delays with
+       one seed, every delay 0 to 127 on both lines with ten seeds, and the
+       packing fault of ``tests/cases/diff_packing_fault`` that it must find
+       (``DIFF_FAULT`` names another)
+   * - ``make lp-diff-line``, ``make lp-diff-line-fails``
+     - the delay lines of 2.0 and 2.1 compared alone, with gaps in the
+       line's input valid, and the fault of
+       ``tests/cases/diff_packing_fault/pointer_without_valid.patch`` (a
+       write pointer that moves without a valid sample), which it must find
+   * - ``make lp-power-table``
+     - the power of 2.1's sign-off run by unit and kind, with the figure
+       for both delay lines served from memory, each held to 23.5 mW
+   * - ``make lp-power-up``, ``make power-up-erratum``
+     - the RTL from power-up in four states with ``u_clkrst.root_enable``
+       at 0 and at 1 and a reset held from power-up, ``pa_*`` idle from A+3
+       and ``dco_*`` by A+5: 2.1 must pass both, and 1.3 must pass at 1 and
+       fail at 0 on ``pa_*`` at A+3, the erratum of 1.0 to 1.3.1 and 2.0
+   * - ``make lp-gate-sizes``
+     - the transition at each register-file clock pin of 2.1 for every
+       gate size, between 10% and 90% of the swing, and its clock arrival
+   * - ``make compact-handoff``
+     - release 2.0 from synthesis of the 1.3 RTL, and its GDS, views, chain
+       description and spare map in ``build/polar_tx_compact/``, checked
+       against its hand-off checksums
+   * - ``make compact-own-checks``
+     - the project's own checks on the 2.0 layout, with the spare-cell
+       report and its twin and the floorplan and scan check with 2.0's
+       figures and its macro-gap case, in ``build/own_checks_compact/`` and
+       ``runs/crossing_report_compact.rst``
+   * - ``make compact-trials``
+     - the two capture-row arrangements of 2.0 to global route, with their
+       timing, wire lengths, congestion maps and pictures, in
+       ``build/polar_tx_compact_trial/``
+   * - ``make metal-handoff``
+     - the release 1.3 fix on the 1.2 layout, and release 1.3's GDS, views,
+       chain description, spare map and pictures in ``build/polar_tx_metal/``
+   * - ``make metal-bench``
+     - the release 1.3 testbench on its patched RTL, with coverage and
+       mutants, through the sign-off command
+   * - ``make metal-own-checks``
+     - the project's own checks on the 1.3 layout, with the GDS comparison
+       against 1.2, the spare-cell report's fix mode and their twins, in
+       ``build/own_checks_metal/`` and ``runs/crossing_report_metal.rst``
+   * - ``make metal-reference``
+     - the 1.3 reference netlist: the 1.3 RTL synthesized with the 1.1 build
+       choices, and the cones of the committed change list put into the 1.1
+       patched netlist (``build/polar_tx_metal/1_reference.v``)
+   * - ``make metal-equivalence``
+     - the project's own equivalence job of the 1.3 reference netlist with
+       the patched RTL, and its twin, a reference with two inputs of one new
+       cell swapped, which must be found different
+   * - ``make eco-changes``, ``make metal-changes``
+     - the change lists of 1.1 and 1.3, made on demand and compared with the
+       committed ones; each fails when the comparison leaves anything
+       truncated or undecided, which the 1.1 one does
+   * - ``make metal-clock-spacing``
+     - the places where the 1.3 fix's wires lie inside a clock net's
+       non-default spacing, with their coupling at SS
+   * - ``make spare-handoff``
+     - the release 1.2 ECO on the 1.1 layout, and release 1.2's GDS, views
+       and spare map in ``build/polar_tx_spare/``
+   * - ``make spare-own-checks``
+     - the project's own checks on the 1.2 layout, with the transition limit
+       and the spare-cell report and its twin, in ``build/own_checks_spare/``
+       and ``runs/crossing_report_spare.rst``
+   * - ``make eco-handoff``
+     - the patches applied, the patched RTL synthesized, the ECO on the 1.0
+       layout, and release 1.1's GDS and views in ``build/polar_tx_eco/``
+   * - ``make eco-bench``
+     - the release 1.1 testbench on the patched RTL, through the sign-off
+       command
+   * - ``make eco-equivalence``
+     - the project's own proof of the 1.1 netlist patched from the committed
+       change list against the 1.1 RTL, with the change-list check and the
+       patch-name clash case, which must fail
+   * - ``make eco-own-checks``
+     - the project's own checks on the ECO layout, in
+       ``build/own_checks_eco/`` and ``runs/crossing_report_eco.rst``
+   * - ``make handoff``
+     - the GDS and the hand-off views, in ``build/polar_tx/handoff/``
+   * - ``make own-checks``
+     - the project's own measurements (clock tree, SLVT share, scan shift,
+       reset simulation, crossing report, model check), each with a case it
+       must fail
+   * - ``make slack``
+     - the sign-off timing and electrical checks alone, on the last layout
 
 Release 1.1 ECO
 ===============
@@ -833,6 +1080,15 @@ every other cell locked and moves to the nearest legal site. The store's
 buffer sits among full rows and moved 8.8 um, so its SRAM pins read 56.8 ps
 where the stage, sizing on the 1.1 wiring, had estimated 43.9 ps. The two
 nets of each resized buffer are routed again.
+
+The SRAM pin figures in this table are in the SRAM model's own thresholds,
+20% and 80% of the swing, which is how the timer gives a pin of that
+library, while the outputs and the flops' 60 ps are between 10% and 90%.
+The stage compared the two as given. Read between 10% and 90%, as the clock
+report does since run R39, the store's pins take 75.8 ps on 1.2 and 1.3,
+over the 60 ps aim and within the 100 ps limit, and the other SRAM pins
+49.3 to 52.9 ps (*polar_tx integration notes*, section Clocks). The stage
+is part of the 1.2 build and stays as it is.
 
 The SRAMs' clock pins now arrive earlier. At SS in func the phase line's pins
 moved from 383.9 to 331.1 ps, the amplitude line's from 353.7 to 333.3 ps
@@ -1727,7 +1983,12 @@ SS. ICGx4 was the smallest within the 60 ps aim (57.3 ps at worst on layout
 B), and ICGx5 was taken to keep some 10 ps of the aim for a layout that
 moves. On the final layout the six pins see 45.2 to 46.5 ps at SS, and
 their clocks rise 310.7 to 314.1 ps after ``clk_tx`` (func, SS, with the
-late derate).
+late derate). These transitions are in the SRAM model's thresholds, 20% and
+80% of the swing. Scaled to 10% and 90%, as the report does since run R39,
+the six pins read 60.2 to 62.0 ps with ICGx5 and up to 73.6 ps with ICGx4, and
+ICGx5p33DC is the smallest size within 60 ps at every pin (54.6 to 56.4 ps).
+The layout keeps ICGx5, 2.0 ps over the aim at worst and within the 100 ps
+limit.
 
 .. list-table::
    :header-rows: 1

@@ -71,11 +71,14 @@ What changes for the top:
   their clock pins toggle only on accesses. The SRAM clock pins rise 310.7
   to 314.1 ps after ``clk_tx`` at SS (func, late derate), and the insertion
   caps of 350 and 420 ps hold (clk_tx 314.0 ps, clk_half 320.8 ps, clk_qtr
-  314.1 ps at SS in func).
+  314.1 ps at SS in func). Their rising edges take 60.2 to 62.0 ps between
+  10% and 90% of the swing at SS (45.2 to 46.5 ps between 20% and 80%, the
+  SRAM model's own thresholds), against the clock-path limit of 100 ps.
 * Timing models. They carry 2.0's 8 ps guard, and the model check found none
-  reading more slack than sign-off. The output checks at SS read up to
-  20.3 ps less slack than sign-off (2.0: 17.7 ps), so the top sees that much
-  pessimism there.
+  reading more slack than sign-off and every check within 2.0's limits. The
+  output checks at SS read up to 17.97 ps less slack than sign-off (2.0:
+  17.7 ps), so the top sees that much pessimism there (section Timing
+  models and boundary constraints gives its parts).
 * Scan chains. The eight chains keep their ports and domains, with the
   lengths that the chain description gives for this netlist.
 * Spare map. It lists 2.1's own spares (26 clusters, 554 spares and 79
@@ -87,8 +90,7 @@ clock-path transition limit and the reset rules. At power-up the clk_tx root
 gate is now held open while ``tx_rst_n`` is low, so a reset applied at
 power-up reaches the domains on the edges that the specification gives
 whatever state the gate's enable flop powers up in. The 1.x and 2.0 blocks
-keep the older behaviour, where that flop powering up at 0 makes the
-power-up reset reach ``pa_*`` one clk_tx edge late.
+keep the older behaviour, the erratum of section Reset sequence.
 
 Release 2.0
 ===========
@@ -178,6 +180,11 @@ slack than sign-off. The eight scan chains keep 1.x's ports and domains, with
 their own lengths (aclk 232 flops, clk_half 251, 251, 251 and 250, clk_qtr
 234 and 233, clk_tx 186); the chain description gives each flop.
 
+Release 2.0 has the power-up erratum of 1.x (section Reset sequence): with
+``u_clkrst.root_enable`` at 0 at power-up, a reset applied from power-up
+makes ``pa_*`` idle on A+4 and ``dco_*`` on A+5 or A+6. Release 2.1, which
+replaces 2.0 in this slot, does not have it.
+
 Release 1.3
 ===========
 
@@ -208,6 +215,11 @@ What does not change: the ports, pins and their order, the abstract's pins,
 the clocks, modes, memories and reset lengths, the clock tree's cells and
 wires (every sink within 0.5 ps of 1.2), the boundary constraints and the
 clock-path transition limit of 1.2.
+
+The power-up erratum of section Reset sequence applies to 1.3 and 1.3.1, as
+to every release before 2.1: with ``u_clkrst.root_enable`` at 0 at
+power-up, a reset applied from power-up makes ``pa_*`` idle on A+4 and
+``dco_*`` on A+5 or A+6, one edge later than specified.
 
 Release 1.2
 ===========
@@ -454,14 +466,55 @@ project's clock report reads the latest sinks at SS, with that derate, at
 pair between ratios differs by 11.0 ps. The top should balance against the
 views of the build it integrates.
 
+Clock-path transitions are given between 10% and 90% of the swing, the
+standard cells' thresholds, against the limit of 100 ps (90 ps on clk_tx)
+from release 1.2 on. The timer gives a pin's transition between the slew
+thresholds of that pin's own library, and the SRAM models measure theirs
+between 20% and 80%, so an SRAM clock pin reads a quarter faster there than
+the edge that drives it. The project's clock report and gate sizes report
+scale every pin to 10% and 90% since run R39. Before that their SRAM rows
+were in the SRAM model's thresholds, and the records and release notes up
+to R38 quote them so. One rising edge at func SS on 2.1, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - as the timer gives it
+     - 10% to 90%
+   * - ``u_in.u_store.u_write_gate.u_icg/GCLK``, the gate's output (ICGx5,
+       10% to 90%)
+     - 61.2
+     - 61.2
+   * - ``u_in.u_store.u_macro/wclk``, its only load (SRAM model, 20% to
+       80%, 0.5 fF of wire away)
+     - 46.5
+     - 62.0
+
+The 61.2 ps at the gate's output is the transition of the driver's waveform
+into the net's pi model, which the effective-capacitance delay calculation
+gives at a driver pin (its table value at the effective 23.1 of 25.5 fF is
+53.1 ps). The SRAM pin's 62.0 ps is that edge after the wire. In the same
+scale the SRAM clock pins read at most 75.8 ps on 1.3.1 (the input store,
+56.8 ps in the model's thresholds, behind a buffer at 55.4 ps), 54.0 ps on
+2.0 and 62.0 ps on 2.1, all within the limit. 1.2 sized its SRAM clock
+buffers, and 2.1 its register-file gates, for 60 ps at the SRAM pins as the
+model gives them. Read between 10% and 90%, the input store's pins of 1.3.1
+miss that aim by 15.8 ps and the six register-file pins of 2.1 by 0.2 to
+2.0 ps. The aim is the slowest flop clock pin of the 1.1 tree, not a limit.
+
 Timing models and boundary constraints
 ======================================
 
 A model times every port against the block's clock pins, ``clk_tx`` and
 ``aclk`` in func and ``scan_clk`` in shift. It carries the insertion of each
-clock pin, so the top should time the instances with propagated clocks. The
-block's 5% OCV derates are already inside the arcs. Ports that the netlist
-leaves unconnected have no arc: ``s_axi_araddr[1:0]``,
+clock pin, so the top should time the instances with propagated clocks.
+The arcs hold the block's nominal delays, because the view writer leaves out
+the 5% OCV derates of the block's constraints. A top that derates the
+model's arcs as it derates its own cells reads the block as our sign-off
+does, and one that does not still reads less slack than our sign-off at
+every check (section Output checks against sign-off below). Ports that the
+netlist leaves unconnected have no arc: ``s_axi_araddr[1:0]``,
 ``s_axi_awaddr[1:0]``, ``s_axi_wdata[31:16]`` and ``s_axi_wstrb[3:2]``.
 
 Our constraints time ``fe_*`` on clk_qtr and ``dco_*`` on clk_half. The
@@ -611,6 +664,64 @@ The 1.0 models of R8, written before this change, read up to 27.6 ps more
 input slack than sign-off and 241 ps more at ``aresetn``. Since the view
 writer changed, a rebuild of 1.0 writes its models the 1.1 way too.
 
+Output checks against sign-off
+------------------------------
+
+The model check reads every output check of a model at most 18 ps below our
+sign-off (2.0 and 2.1), 10 ps of band and the 8 ps guard. At SS the setup
+checks of ``pa``, ``dco`` and ``s_axi_out`` and the hold check of
+``scan_out`` come close to that: up to 17.7 ps on 2.0 and 17.97 ps on 2.1.
+Run R39 traced it on ``pa_code[6]`` (rising) in func at SS on the 2.1 views,
+the sign-off path beside the model check's top, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - sign-off
+     - top with the model
+   * - ``clk_tx`` port driver
+     - 24.8
+     - 23.5
+   * - clock tree, flop and output buffer to the port
+     - 431.0, derated
+     - 423.2, the arc (415.2 nominal and the 8.0 guard)
+   * - data arrival
+     - 455.8
+     - 446.7
+   * - capturing clock: edge, then arrival
+     - 904.2 + 301.9, the late arrival at the reference register
+       ``u_dsm.error2_sum[1]``
+     - 904.2 + 275.0, the mean arrival there, as the neighbour's latency
+   * - uncertainty, output delay
+     - -27.1, -360.0
+     - -27.1, -360.0
+   * - slack
+     - 363.2
+     - 345.4
+
+The model reads 17.8 ps less. Sign-off counts an output budget from the late
+arrival at the reference register and the top from the mean, which costs
+the model half the register's early-to-late spread, 26.9 ps (248.1 to
+301.9 ps). The arc leaves out the 5% OCV derate, 20.8 ps in the model's
+favour (the layout tool reads the path at 436.3 ps derated and 415.5 ps
+without). The layout tool reads the path 5.3 ps slower than sign-off (1.8 ps
+of it in extraction), the driver of the model check's top is 1.3 ps faster
+and the arc's table 0.3 ps, and the guard takes 8.0 ps. On 2.0
+``pa_code[2]`` splits the same way (29.7, 23.1, 3.7, 1.4 and 8.0 ps, 17.0 ps
+in all). TT and FF stay inside the 10 ps band. The part beyond the guard
+does not come from the view stage. The share comes from where sign-off and
+a top count an output budget from, and the one term of the view stage, the
+derate that the arcs leave out, is in the model's favour, so writing it in
+would make the model read about 21 ps less, not more. The views therefore
+stay as released. A top that derates the model's arcs reads that further
+21 ps less at these checks at SS.
+
+Record R35 gave 19.3 to 20.3 ps at these checks on the 2.1 layouts C to E.
+The released 2.1 layout does not read so: its model check in R37, and on
+the working build of layout E with the same checksums, reads 10.8 to
+17.97 ps, so 2.1 is held to 2.0's limits again and no view changes.
+
 Port budgets
 ============
 
@@ -743,6 +854,52 @@ In a four-state simulation of the netlist the divided flops are unknown
 until their first pulse after power-up, so ``dco_*`` are unknown until R+5
 and known from then on. Silicon divides from its power-up state and is
 unaffected.
+
+Erratum of 1.0 to 1.3.1 and 2.0: power-up
+-----------------------------------------
+
+In releases 1.0 to 1.3.1 and 2.0 the clk_tx root gate takes its enable from
+``u_clkrst.root_enable``, a flop without reset that loads 1 on every
+``clk_tx`` edge. It powers up unknown. When it powers up at 0, the gate drops
+the first ``clk_tx`` edge, so a reset that is low from power-up runs one edge
+late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - specified
+     - with ``root_enable`` at 0 at power-up
+   * - ``pa_*`` idle
+     - A+3
+     - A+4
+   * - ``dco_*`` idle
+     - A+4 or A+5
+     - A+5 or A+6
+   * - R and every edge after it
+     - as in the table above
+     - unchanged
+
+The flop leaves 0 on the first edge and stays at 1, so the condition arises
+only at power-up and after a scan load, since the flop is on scan chain 7
+(``u_clkrst.root_enable$_DFF_P_`` in the chain descriptions of 1.3 and 2.0).
+A scan pattern that loads it with 0 also holds the next capture edge of the
+clk_tx domain, which the pattern generator sees in the netlist. A top that
+holds the serializer and the DCO interface in the shared reset, as the
+reset rule above asks, needs no action: both ports are unknown at power-up
+until they go idle, the neighbours read neither before R, and with the
+minimum length of 8 cycles they are idle by A+6, before R. A top that reads
+``pa_*`` or ``dco_*`` during a power-up reset, or after a scan test, must
+wait for A+4 and A+6. Release 2.1 holds the root gate open while
+``tx_rst_n`` is low and meets the table above in every case.
+
+``make power-up-erratum`` shows the erratum on the 1.3 RTL, the function of
+1.0 to 1.3.1 and 2.0: with the flop at 0 the run fails because ``pa_*`` are
+not idle after A+3 (they are from A+4), and with the flop at 1 it passes.
+``make lp-power-up`` passes on the 2.1 RTL with the flop at 0 and at 1. Both
+are four-state runs of the RTL from power-up, in CI and in ``make
+signoff``. The gate simulations of the released layouts did not show the
+erratum, because none of their random start states drew a 0 for that flop.
 
 Scan
 ====

@@ -50,15 +50,228 @@ release 2.1).
    * - Spare inputs reached through another spare input's pin are mended
        after routing
      - a metal fix must be able to cut each input alone (R35)
-   * - The model check of 2.1 holds seven output checks at SS at 24 ps
-     - the 2.1 models read up to 20.3 ps less slack there; pessimistic,
-       cause not traced (R35)
+   * - The model check of 2.1 held seven output checks at SS at 24 ps; since
+       R39 it holds 2.1 to 2.0's list
+     - R35 read up to 20.3 ps less slack there; the released layout reads up
+       to 17.97 ps, within 2.0's 18 ps, for causes traced in R39
    * - The floorplan and scan check runs on the layout tool
      - N1: the open tool stood in without a recorded failure
    * - A differential simulation of the 2.0 and 2.1 RTL at every port on
        every clock edge, and the power table by unit and kind
      - the port behaviour must equal 2.0's; P6: the power must hold with
        both lines served from memory
+
+The patch is ``eco/low_power/rtl.patch`` (*polar_tx specification*,
+section Release 2.1). Because the die, core, macro places, signal pins and
+supply pins are 2.0's, the top only exchanges views (*polar_tx
+implementation*, section Release 2.1 in the 2.0 slot). 2.1 replaces 2.0 in
+the 4:3 slot.
+
+Layout and sign-off
+-------------------
+
+.. image:: polar_tx_low_power_layout.png
+   :width: 600
+   :alt: routed layout of polar_tx release 2.1 in run R36
+
+The routed layout of 2.1 in run R36, in 2.0's outline and macro places,
+with the capture row along the north edge, the input store in the
+south-west corner and the two delay lines in the east
+(``build/polar_tx_low_power/reports/final.png``, ``make lp-handoff``).
+
+Run R36 is one uninterrupted ``make signoff`` with ``--record``, from a
+clean clone of 21d0b81 with an empty home folder, on 8 threads (56 min
+42 s). It rebuilt 1.0, 1.1, 1.2, 1.3 and 2.0 byte for byte against their
+hand-off checksums, then 2.1 against its own, and ended ``SIGNOFF PASS`` for
+all six, with 28 checks passed for 1.0, 2.0 and 2.1 and 29 each for 1.1,
+1.2 and 1.3. Every own check with its twin, every equivalence job, the
+differential simulation and its fault, and the power table passed, so
+``make signoff`` passed as a whole. The figures below are 2.1's from R36
+beside 2.0's from R32, and ``runs/signoff.csv`` records them. The power of
+2.0 by unit and kind is in record R34, the layouts that led to 2.1 in R35,
+and 2.1's power table in R36.
+
+Release 2.1 is commit c61f1a4. R37, the same ``make signoff`` from a clean
+clone of c61f1a4, passed as a whole in 56 min 52 s with the same verdicts,
+checksums and recorded figures. The release run R38 (the sign-off command
+with the release bars on the 2.1 configuration, in R37's clone) ended
+``SIGNOFF PASS`` with 29 checks passed, the record compared (18 of 18) and
+nothing open. The pending lists are empty. CI passed on a clean clone of
+c61f1a4 in 11 min 11 s (24 steps, beside R37).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.1, R36
+     - release 2.0, R32
+   * - power over the workload at TT, with 2 mW per SRAM
+     - 23.5 mW (goal of 2.1)
+     - 22.39 mW; 23.12 mW with both delay lines served from memory
+     - 27.86 mW
+   * - setup slack, func, SS / TT / FF
+     - 0 ps or more
+     - +136.8 / +241.6 / +281.5 ps
+     - +140.5 / +265.8 / +307.1 ps
+   * - hold slack, func, SS / TT / FF
+     - 0 ps or more
+     - +38.3 / +23.4 / +13.0 ps
+     - +30.8 / +23.2 / +14.0 ps
+   * - setup and hold slack, shift, SS / TT / FF
+     - 0 ps or more
+     - setup +5.24 / +5.38 / +5.46 ns, hold +38.3 / +17.7 / +8.0 ps
+     - setup +5.17 / +5.35 / +5.44 ns, hold +30.8 / +23.2 / +14.0 ps
+   * - clock-path transition at every tree pin, SS and FF, both modes
+     - 10% of the period, at most 100 ps (90 ps on clk_tx)
+     - 61.2 ps worst (``u_in.u_store.u_write_gate.u_icg/GCLK``, SS); the
+       six SRAM clock pins behind their gates 45.2 to 46.5 ps at SS in the
+       SRAM model's 20% to 80%, 60.2 to 62.0 ps between 10% and 90% (R39),
+       which makes ``u_in.u_store.u_macro/wclk`` the worst pin
+     - 76.9 ps worst; the SRAM clock pins 40.5 ps at most
+   * - insertion delay with the 5% late derate, SS / FF, func (shift)
+     - 350 ps clk_tx, 420 ps divided
+     - clk_tx 314.0 / 181.7 ps (318.4 / 184.1), clk_half 320.8 / 186.6 ps
+       (325.1 / 188.9), clk_qtr 314.1 / 180.2 ps (318.5 / 182.5); the six
+       SRAM clock pins 310.7 to 314.1 ps at SS
+     - clk_tx 332.2 / 188.0 ps, clk_half 334.4 / 193.1 ps, clk_qtr 321.1 /
+       184.7 ps
+   * - skew within a domain, SS
+     - 80 ps
+     - clk_tx 9.6, clk_half 37.7, clk_qtr 12.5, aclk 8.4 ps
+     - clk_tx 16.6, clk_half 25.4, clk_qtr 11.3, aclk 14.1 ps
+   * - skew between exchanging ratios, every pair
+     - 80 ps, aim 60 ps
+     - 31.2 ps worst pair (clk_tx to clk_half, SS)
+     - 20.4 ps worst pair
+   * - static IR drop per rail
+     - 1.5% in the block
+     - 0.58% (estimate)
+     - 0.75% (estimate)
+   * - outline
+     - 2.0's die, core, macros, signal and supply pins; 58.7% starting
+       utilization within a point, placeable fill 52.8% within two points,
+       at most 70% placed
+     - 2.0's, each compared with 2.0's floorplan; 58.70%, 52.84% at the
+       floorplan and 56.71% placed
+     - 58.02%, 51.4% and 58.2%
+   * - hold buffers
+     - none
+     - 1,940
+     - 1,538
+   * - scan chains
+     - 8, one domain each, balanced
+     - aclk 232, clk_half 275 / 275 / 275 / 272, clk_qtr 234 / 233, clk_tx
+       186; every chain shifted in simulation
+     - aclk 232, clk_half 251 / 251 / 251 / 250, clk_qtr 234 / 233, clk_tx
+       186
+   * - spare cells
+     - about 2%, every logic cell within 15 um of a complete cluster, four
+       flops a domain, inputs on tie stubs of their own
+     - 26 clusters, 554 spares and 79 ties, 2.9%; 14.13 um worst; clk_tx 6,
+       clk_half 11, clk_qtr 11, aclk 6 flops
+     - 26 clusters, 550 spares and 78 ties, 3.0%; 14.56 um worst
+   * - synthesized cells, SLVT share
+     - 40,000, 35%
+     - 17,919, 3.8%
+     - 17,458, 5.1%
+   * - input samples per 9 clk_tx cycles, PA codes per clk_tx cycle
+     - 2.0, 2.0
+     - 2.0, 2.0
+     - 2.0, 2.0
+   * - mutants caught on the 1.3 testbench, all / control
+     - 85% / 70%
+     - 96.7% (29 of 30) / 100%
+     - 90% (27 of 30) / 100%
+   * - line and branch coverage of the 1.3 testbench
+     - 90%
+     - 100% and 98.73%
+     - 100% and 98.95%
+   * - differential simulation of the 2.0 and 2.1 RTL, every port on every
+       clock edge
+     - no difference
+     - none, over every delay 0 to 127 on both lines with 10 seeds; the
+       packing fault fails it
+     - (none)
+   * - router markers, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+   * - timing models against sign-off, both modes, SS / TT / FF
+     - never more slack than sign-off (1 ps rounding)
+     - none over sign-off; output checks at SS up to 17.97 ps below it,
+       within 2.0's listed 18 ps (R37, R39; R35 and R36 quoted 20.3 ps)
+     - none over sign-off, within the listed limits
+   * - sign-off verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS`` (1.0 to 1.3, 2.0 and 2.1), ``make signoff`` passed
+     - ``SIGNOFF PASS``
+
+Where each figure comes from is given in *polar_tx implementation*,
+section Sign-off figures.
+
+Open and weak points of 2.1, each with its cause in the records R35 and
+R36:
+
+* the output checks of the timing models at SS read up to 17.97 ps less
+  slack than sign-off, about 10 ps beyond the guard; R39 traced it to the
+  reference register's clock spread, which sign-off counts from the late
+  arrival and a top from the mean, less the OCV derate that the arcs leave
+  out (*polar_tx integration notes*, section Output checks against
+  sign-off); it is pessimism, and the views stay as released,
+* the 1.x and 2.0 blocks keep the power-up behaviour that 2.1 fixes, now an
+  erratum of those releases (*polar_tx specification*, section Reset
+  sequencing): with the clk_tx root gate's enable flop powering up at 0, a
+  reset applied at power-up reaches ``pa_*`` one edge late; their gate
+  simulations passed with every seed, so none drew that state, and ``make
+  power-up-erratum`` shows it on the 1.3 RTL,
+* inside the delay lines the input valid has no gaps once the resampler
+  runs, so the differential simulation at the ports cannot reach a gap in
+  the middle of a word; the comparison of the lines alone (``make
+  lp-diff-line``) covers such gaps, and a pointer fault that the port-level
+  simulation passes fails it,
+* no sign-off mutant survived in the new logic, so none was carried to the
+  differential simulation; the one survivor, the datapath enable with
+  ``tx_on`` stuck at 1, is 1.3's,
+* the power with both lines from memory is derived from the workload's
+  per-instance power with the phase line's clock-pin power at 3/4 of the
+  amplitude line's; no workload with a phase delay of 4 or more was run
+  through the power check,
+* the spare plan asks for six flops a domain so that aclk keeps four, which
+  adds flops in the other domains; the spares are 2.9% of the logic cells
+  against about 2%, for the reason given for 2.0,
+* the register-file gates are ICGx5, chosen for the 60 ps aim on the SRAM
+  model's 20% to 80% reading; between 10% and 90% their pins read 60.2 to
+  62.0 ps, up to 2.0 ps over the aim and within the 100 ps limit, and
+  ICGx5p33DC would meet it (R39),
+* the open points of 2.0 that concern the flow stand for 2.1: u_clkrst at
+  the placeable centroid, the 8 ps model guard, the sign-off RTL comparison
+  leaving 215 compare points to random cycles, no crosstalk analysis, and
+  the SRAM paths, power and IR drop as estimates on typical-only views.
+
+After the release
+-----------------
+
+Run R39 read 2.1 as handed off and changed no layout, view, RTL of a
+released level or limit. The checksums of every release stay as they were.
+
+* The power-up behaviour of 1.0 to 1.3.1 and 2.0 is written as an erratum
+  of those releases, and a four-state RTL test from power-up with the root
+  gate's enable flop at 0 runs in CI and ``make signoff``: it passes on the
+  2.1 RTL and fails on the 1.3 RTL, with ``pa_*`` idle from A+4
+  (``make lp-power-up``, ``make power-up-erratum``).
+* The output checks of the 2.1 models at SS were traced on ``pa_code[6]``,
+  and the released views read at most 17.97 ps below sign-off, so 2.1's
+  model check is held to 2.0's list again. No release 2.1.1 was needed.
+* The clock report and the gate sizes report scale every transition to 10%
+  and 90% of the swing. The SRAM models give their pins between 20% and
+  80%, which made a gate's output read 15 ps slower than the SRAM pin that
+  it alone drives. A case with a 55 ps limit must count both input-store
+  SRAM pins over it.
+* The README became a short hand-off page, and its release sections moved
+  here and into the implementation notes.
+
+.. TODO R40
 
 Release 2.0
 ===========
@@ -115,6 +328,155 @@ release 2.0).
        and the serializer pins, and fails on a delay line moved within a row
        piece of the other
      - L3, L5, L6
+
+The die of 11,500.6 um2 is 16% smaller than 1.x's. Release 2.0 is commit
+40e4d3e, and release 2.1 has since replaced it in the 4:3 slot with views
+only.
+
+Layout and sign-off
+-------------------
+
+.. image:: polar_tx_compact_layout.png
+   :width: 600
+   :alt: routed layout of polar_tx release 2.0 in run R32
+
+The routed layout of 2.0 in run R32, with the capture row along the north
+edge, the input store in the south-west corner and the two delay lines in
+the east (``build/polar_tx_compact/reports/final.png``, ``make
+compact-handoff``).
+
+Run R32 is one uninterrupted ``make signoff`` with ``--record``, from a
+clean clone of bcd2cfc with an empty home folder, on 8 threads (51 min
+57 s). It rebuilt 1.0, 1.1, 1.2 and 1.3 byte for byte against their
+hand-off checksums, then 2.0 against its own, and ended ``SIGNOFF PASS`` for
+all five, with 28 checks passed for 1.0 and 2.0 and 29 each for 1.1, 1.2
+and 1.3. Every own check with its twin and every equivalence job passed, so
+``make signoff`` passed as a whole. The figures below are 2.0's from R32,
+and ``runs/signoff.csv`` records them. The trials of the two capture-row
+arrangements are in record R30 and the closure in R31.
+
+The release run R33 (the sign-off command with the release bars on the 2.0
+configuration, in R32's clone moved to 40e4d3e) ended ``SIGNOFF PASS`` with
+29 checks passed, the record compared and nothing open. CI passed on a
+clean clone of 40e4d3e in 9 min 57 s (14 steps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.0, R32
+   * - setup slack, func, SS / TT / FF
+     - 0 ps or more
+     - +140.5 / +265.8 / +307.1 ps
+   * - hold slack, func, SS / TT / FF
+     - 0 ps or more
+     - +30.8 / +23.2 / +14.0 ps
+   * - setup and hold slack, shift, SS / TT / FF
+     - 0 ps or more
+     - setup +5.17 / +5.35 / +5.44 ns, hold +30.8 / +23.2 / +14.0 ps
+   * - clock-path transition at every tree pin, SS and FF, both modes
+     - 10% of the period, at most 100 ps (90 ps on clk_tx)
+     - 76.9 ps worst (``u_clkrst.u_gate_qtr.u_icg/CLK``, shift SS); the
+       SRAM clock pins 40.5 ps at most
+   * - insertion delay from the clock pin with the 5% late derate, clk_tx
+       sinks, SS / FF, func and shift
+     - 350 ps
+     - 332.2 / 188.0 ps in func, 335.7 / 189.7 ps in shift
+   * - insertion delay with the late derate, divided sinks, SS / FF
+     - 420 ps
+     - clk_half 334.4 / 193.1 ps (shift 337.9 / 194.7), clk_qtr 321.1 /
+       184.7 ps (shift 324.6 / 186.3)
+   * - skew within a domain, SS
+     - 80 ps
+     - clk_tx 16.6, clk_half 25.4, clk_qtr 11.3, aclk 14.1 ps
+   * - skew between exchanging ratios, every pair
+     - 80 ps, aim 60 ps
+     - 20.4 ps worst pair (clk_qtr to clk_tx, SS)
+   * - static IR drop per rail
+     - 1.5% in the block, the top's share the other 1.5%
+     - 0.75% (estimate)
+   * - outline
+     - die at most 11,900 um2, 4:3 within 1%; the specification's core,
+       margins, 58% starting utilization within a point, placeable fill
+       51% within two points, at most 70% placed
+     - die 123.822 x 92.880 um (11,500.6 um2, 1.3331:1), core 118.422 x
+       90.720 um, margins 2.70 and 1.08 um, 58.02%, 51.4% at the floorplan
+       and 58.2% on the final layout
+   * - spare cells
+     - about 2% of the logic cells, every logic cell within 15 um of a
+       complete cluster, four flops a domain, inputs on tie stubs
+     - 26 clusters, 550 spares and 78 ties, 3.0%; 14.56 um worst; clk_tx 4,
+       clk_half 12, clk_qtr 9, aclk 5 flops; 1,650 inputs on 78 tie nets
+   * - scan chains
+     - 8, one domain each, balanced
+     - aclk 232, clk_half 251 / 251 / 251 / 250, clk_qtr 234 / 233, clk_tx
+       186 flops; every chain shifted in simulation
+   * - synthesized cells
+     - 40,000
+     - 17,458 (21,324 placed with taps excluded)
+   * - SLVT share
+     - 35% of cells
+     - 5.1%
+   * - input samples per 9 clk_tx cycles, PA codes per clk_tx cycle
+     - 2.0, 2.0
+     - 2.0, 2.0
+   * - mutants caught on the 1.3 testbench, all / control
+     - 85% / 70%
+     - 90% (27 of 30) / 100%
+   * - line and branch coverage of the 1.3 testbench
+     - 90%
+     - 100% and 98.95%
+   * - router markers, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+   * - timing models against sign-off, both modes, SS / TT / FF
+     - never more slack than sign-off (1 ps rounding)
+     - none over sign-off, every group within 10 ps below it or within its
+       listed limit (8 ps guard)
+   * - sign-off verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS`` (1.0, 1.1, 1.2, 1.3 and 2.0), ``make signoff``
+       passed
+
+Where each figure comes from is given in *polar_tx implementation*,
+section Sign-off figures.
+
+Open and weak points of 2.0, each with its cause in the records R30 to R32
+and the implementation notes (*polar_tx implementation*, section Release
+2.0 in the 4:3 slot):
+
+* the spares are 3.0% of the logic cells against about 2%: the rule holds
+  over the pin strips, where hold and SRAM clock buffers land after the
+  plan, and that takes more clusters (1.2 ended at 2.7%),
+* u_clkrst stands at the placeable area's centroid (x 61.4 um), the place
+  the floorplan can derive before any cell is placed; the trees' sinks have
+  their centre of gravity 8 um east of it and 34 um north, and the caps
+  hold with 14.3 ps (clk_tx, shift SS) and more to spare,
+* the timing models carry an 8 ps guard, 3 ps more than 1.x's, since
+  without it a model read 6.1 ps more slack than sign-off at ``tx_rst_n`` in
+  shift at SS; the top sees that much more pessimism,
+* the three mutants that 1.3's testbench misses stay (the datapath enable
+  with ``tx_on`` stuck at 1, and two SRAM clock pins inverted); the
+  testbench is locked for this release, so no test was added,
+* the sign-off command's RTL comparison leaves 216 of 6,484 compare points
+  to 20,000 random cycles, in the arithmetic units, as in 1.3,
+* the new rules of the floorplan check (outline, die area, margins, fills,
+  serializer pins, macro gaps) were each seen to fail once on a changed
+  input, but only the macro-gap rule has a committed failing case,
+* the spare report judges no clock wiring on 2.0, since there is no start
+  layout, and its ``tie_stubs`` rule fails before the route stage, so it is
+  judged on the final layout only,
+* the congestion map of the trials counts route guides and reads higher
+  than the router; it compares the trials, it is no absolute figure,
+* no crosstalk analysis was run, and the SRAM paths, power and IR drop are
+  estimates on the kit's typical-only views, as in 1.x,
+* erratum, as in 1.x: with ``u_clkrst.root_enable`` at 0 at power-up, a
+  reset applied from power-up makes ``pa_*`` idle on A+4 and ``dco_*`` on
+  A+5 or A+6 (*polar_tx integration notes*, section Reset sequence); 2.1,
+  which replaces 2.0, does not have it,
+* the SRAM clock pins' 40.5 ps given before R39 is the SRAM model's own
+  20% to 80% reading; between 10% and 90% they read up to 54.0 ps.
 
 Release 1.3.1
 =============
@@ -182,10 +544,194 @@ Release 1.3 and the plan of release 1.3.1).
    * - The fix stage's netlist of the layout is now ``8_metal_route.v``
      - it is no longer anyone's reference
 
-The sign-off of 1.3.1 is three uninterrupted ``make signoff`` runs from
-clean clones with an empty home folder, R26 and R27 at 8a33ce2 and R28 at
-the release commit 4854d23, which gave the same checksums, and the release
-run R29 (*polar_tx runs*).
+Release 1.3.1 is commit 4854d23 and stays the release for the present
+transceiver. It carries 1.3's transfer hold and saturating capture starts
+and flag clears, made in metal and via layers alone on 11 spare gates and
+two spare flops in two clusters of the 1.2 layout (section Release 1.3). The
+build now reruns a stage only when the content of its inputs changes
+(*polar_tx implementation*, section Repeatable builds).
+
+Sign-off
+--------
+
+Runs R26 and R27 are each one uninterrupted ``make signoff`` with
+``--record``, from a clean clone of 8a33ce2 with an empty home folder, on 8
+threads (44 min each). Each rebuilt releases 1.0, 1.1, 1.2 and 1.3 byte for
+byte against their hand-off checksums and ended ``SIGNOFF PASS`` for all
+four, with 28 checks passed for 1.0 and 29 each for 1.1, 1.2 and 1.3. Every
+own check with its twin and every equivalence job passed, so ``make
+signoff`` passed as a whole, and the two runs gave the same checksums for
+the four layouts and every 1.3 view (record R26). The rebuilt 1.3 GDS has
+the same content as the handed-off one on all 39 layers. The figures below
+are 1.3.1's from R26, which ``runs/signoff.csv`` records, and they equal
+1.3's of R23. Figures that rest on the SRAMs' typical-only timing view are
+estimates (every path through the SRAMs, power and IR drop).
+
+R28, the same ``make signoff`` from a clean clone of the release commit
+4854d23, passed as a whole in 40 min 35 s with the same verdicts and
+checksums. The release run R29 (the sign-off command with the release bars
+on the 1.3 configuration, in R28's clone) ended ``SIGNOFF PASS`` with 30
+checks passed, the record compared and nothing open. The pending list is
+empty. CI passed on a clean clone of 4854d23 in 8 min 58 s.
+
+Releases 1.0, 1.1, 1.2 and 1.3 stay signed off as they were: 1.0 by run R8
+and the release run R9 at 036f144, 1.1 by R15 and R16 at 23e32e2, 1.2 by R19
+and R20 at 1baac40, and 1.3 by R23 and R24 at 784ba8a. ``make`` still
+rebuilds all four byte for byte in their DEF and database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.3.1, R26
+   * - setup slack, func, SS / TT / FF
+     - 0 ps or more
+     - +137.0 / +274.0 / +310.3 ps
+   * - hold slack, func, SS / TT / FF
+     - 0 ps or more
+     - +32.1 / +18.2 / +10.2 ps (1.2: +35.6 / +21.9 / +13.6; the least is
+       the new link at the aclk chain's end)
+   * - setup and hold slack, shift, SS / FF
+     - 0 ps or more
+     - setup +5.08 / +5.40 ns, hold +32.1 / +10.2 ps
+   * - clock-path transition at every tree pin, SS and FF, both modes
+     - 10% of the period, at most 100 ps (90 ps on clk_tx)
+     - 81.6 ps worst (``clkbuf_0_clk_tx/A``, clk_tx, func SS); the SRAM
+       clock pins 56.8 ps at most, as in 1.2
+   * - insertion delay from the clock pin with the 5% late derate, clk_tx
+       sinks, SS / FF
+     - 350 ps
+     - 344.1 / 194.5 ps latest sink, as in 1.2
+   * - insertion delay with the late derate, divided sinks, SS / FF
+     - 420 ps
+     - 405.3 / 231.5 ps latest sink; clk_qtr 360.3 / 211.0 ps; every sink
+       within 0.5 ps of 1.2
+   * - skew within a domain, SS
+     - 80 ps
+     - clk_tx 3.8, clk_half 62.5, clk_qtr 18.8, aclk 17.0 ps
+   * - skew between exchanging ratios, every pair
+     - 80 ps, aim 60 ps
+     - 5.1 ps worst pair (58.3 ps with the OCV derates and no common-path
+       credit)
+   * - slew at register clock pins, TT
+     - 60 ps
+     - 36.3 ps (a spare flop's clock pin)
+   * - spare cells used by the fix
+     - no input open, no used spare on its ties only, every free spare tied
+     - 13 of 571 (cluster 3: two flops, INV, AO32, AO21, OA21, NOR2, OA22,
+       NAND2, NAND3; cluster 21: NAND2, AO21, AO32), all RVT but the flops;
+       558 free, 2 spare flops left on aclk
+   * - static IR drop per rail
+     - 3% for the whole hierarchy
+     - 1.09% in the block (estimate)
+   * - outline
+     - die 13,690 to 13,695 um2, 54% starting utilization, 3:2
+     - die 144.072 x 95.040 um (13,692.6 um2), core 131.112 x 86.400 um,
+       unchanged from 1.0
+   * - synthesized cells
+     - 40,000
+     - 17,823 in the 1.3 reference netlist (the 1.1 patched netlist with the
+       1.3 cones)
+   * - SLVT share
+     - 35% of cells
+     - 5.8%
+   * - input samples per 9 clk_tx cycles, PA codes per clk_tx cycle
+     - 2.0, 2.0
+     - 2.0, 2.0
+   * - mutants caught on the 1.3 testbench, all / control
+     - 85% / 70%
+     - 90% (27 of 30) / 100% (20 of 20)
+   * - line and branch coverage of the 1.3 testbench
+     - 90%
+     - 100% and 98.95%
+   * - router markers, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+   * - size of the change: cells added / removed / resized / moved, nets
+       rerouted
+     - 0 / 0 / 0 / 0, 39 (the fix's own goals, derived from its patch)
+     - 0 / 0 / 0 / 0, 39
+   * - layers changed against 1.2, each merged
+     - V1 to V6 and M2 to M7 only
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7; M1, V7 to M9 and
+       every base layer unchanged
+   * - timing models against sign-off, both modes, SS / TT / FF
+     - never more slack than sign-off (1 ps rounding)
+     - none over sign-off, every group within 10 ps below it or within its
+       listed limit
+   * - sign-off verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS`` (1.0, 1.1, 1.2 and 1.3), ``make signoff`` passed
+
+Where each figure comes from is given in *polar_tx implementation*,
+section Sign-off figures. The 1.3 layout has the 22,049 placed cells of 1.2, in their
+places. The fix's route held every other net, 25,602 of them, and the clock
+trees' cells and wires, and every 1.2 clock sink kept its insertion within
+0.5 ps at SS and FF in both modes (the fix's clock sink comparison). The
+AXI reads into RDATA[0] and RDATA[1] keep +288.0 and +270.6 ps at SS (1.2:
++355.1 and +353.6 ps), and the other touched paths are listed in the
+implementation notes (*polar_tx implementation*, section Release 1.3 fix in
+metal).
+
+Open and weak points of 1.3.1, each listed with its cause in the run
+records, these notes and the design review:
+
+* the 1.1 change-list generator (``make eco-changes``) cannot complete: on
+  the 1.0 and 1.1 syntheses the comparison stays truncated with 32 points of
+  ``u_rsmp.pair`` undecided, three runs alike (record R25). The committed
+  list is R15's 43 registers, and it stands on ``make eco-equivalence``, the
+  proof of the netlist patched from it against the 1.1 RTL. The 1.3
+  generator completes,
+* the sign-off command's RTL comparison of 1.3 leaves 226 of 6,484 compare
+  points to 20,000 random cycles, all in ``u_cordic``, ``u_dsm``,
+  ``u_interp``, ``u_phase`` and ``u_rsmp``; none lies in the register file,
+  where every register that 1.3 changes sits,
+* the proofs of the ECO netlists keep a wall-time budget (1,800 s, against
+  about 20 s of use), since under a budget in steps they end undecided; a
+  loaded machine can stop the build there, never change a result,
+* no mutant of the sign-off command landed in the new logic (SYNC_HOLD, the
+  stale mark and the event rule); by hand, the 1.3 RTL with the 1.1 event
+  rule fails the 1.3 testbench in its capture and store_flow runs, and the
+  1.3 RTL without the stale mark fails it in reset_both (record R23),
+* a start or clear written while a transmit reset still clears the link
+  (TX_IN_RESET reads 1) is dropped, as in 1.1; the testbench requires it
+  to be kept only once STATUS has shown TX_IN_RESET at 0,
+* the plan named one new register; the saturating starts and clears need a
+  second, the stale mark of the held copies, so the fix uses two of the four
+  aclk spare flops and leaves two,
+* the new link at the aclk chain's end holds by +10.2 ps at FF, the least
+  of the block (1.2: +13.6 ps elsewhere),
+* three nets of the patch gain branches without a new V1 via, so the
+  [frozen] except list names 36 of its 39 nets,
+* metal lies inside a clock net's non-default spacing at 12 places on 1.3,
+  five of them beside the fix's new branches with 0.019 fF of coupling at
+  most, and seven as in 1.2 (up to 2.8 fF, 15% of a leaf's wire); the
+  kit's spacing rules pass and no crosstalk was measured (R25,
+  ``make metal-clock-spacing``),
+* carried over from 1.2: four logic cells in the top row beside the first
+  capture memory's halo have no whole cluster within 15 um (15.08 to
+  15.40 um), and the spares are 2.7% of the logic cells, not about 2%,
+* sign-off's electrical check, given the transition limit on the 1.1
+  layout, passed the 162 ps at the phase line's SRAM clock buffer, so the
+  limit rests on the project's clock report, which failed that layout,
+* as in 1.1 and 1.2: the longest scan chain is 251 flops, the clk_tx tree
+  has 5.9 ps left to its cap with derate, the models carry a 5 ps guard,
+  and the 1.1 ECO's synthesized netlist is the 1.0 netlist with the patch,
+  proved against the patched RTL by the project's own equivalence job,
+* the SRAM paths, the power and the IR drop are estimates on the kit's
+  typical-only view, and the balancing step of the clock tree has never had
+  to add a buffer,
+* erratum, as in every release before 2.1: with ``u_clkrst.root_enable`` at
+  0 at power-up, a reset applied from power-up makes ``pa_*`` idle on A+4
+  and ``dco_*`` on A+5 or A+6, one edge later than specified; R and all
+  after it are unchanged, and a top that holds its neighbours in the shared
+  reset needs no action (*polar_tx integration notes*, section Reset
+  sequence; ``make power-up-erratum``, record R39),
+* the input store's SRAM clock pins read 75.8 ps at SS between 10% and 90%
+  of the swing, over the 60 ps aim for which 1.2 sized their buffer and
+  within the 100 ps limit; the 56.8 ps given for them before R39 is the
+  SRAM model's own 20% to 80% reading.
 
 Release 1.3
 ===========
@@ -256,6 +802,21 @@ resized or moved, and M1, V7 to M9 and every base layer are those of 1.2.
 SYNC_HOLD and the stale mark of the held copies join the end of the aclk
 chain, which grows from 230 to 232 flops. Run R23 recorded the sign-off of
 all four releases (*polar_tx runs*).
+
+.. image:: polar_tx_layout.png
+   :width: 600
+   :alt: routed layout of polar_tx release 1.3 in run R23, with the spares that the fix uses marked
+
+The routed layout of 1.3 in run R23, with the input store at the west
+edge, the four capture memories along the north edge and the two delay
+lines in the east. The 13 spare cells that the fix uses are marked in red,
+in the register file's corner at the north-west, which the second picture
+shows. Both are written from the 1.3 GDS by ``scripts/spare_picture.py``
+(``make metal``).
+
+.. image:: polar_tx_spares_used.png
+   :width: 600
+   :alt: the register file's corner of release 1.3 in run R23, with the 13 spares used marked
 
 Open items of 1.3, each with its cause:
 
@@ -475,6 +1036,7 @@ section After RTL freeze).
 Open items
 ==========
 
-No sign-off item is open. The weaknesses that stay are listed in the
-README and in the integration notes (*polar_tx integration notes*, section
-What the sign-off did not check).
+No sign-off item is open. The weaknesses that stay are listed with each
+release above, under its open points, and in the integration notes
+(*polar_tx integration notes*, section What the sign-off did not check).
+The README sums up those of the two current releases, 1.3.1 and 2.1.

@@ -162,6 +162,21 @@ R+15 starts the sequence again. One on R+16 to R+18 lets the domains run one
 or two of their own cycles with transmission off, because the shadows and
 ``tx_request`` still hold their reset values, before they enter reset again.
 
+Power-up in releases 1.0 to 1.3.1 and 2.0 (erratum). In these releases the
+clk_tx root gate's enable is the root register alone. The register has no
+reset and powers up unknown. When it powers up at 0, the gate drops the
+first clk_tx edge, the register loads 1 on that edge, and every later edge
+passes. A reset that is low from power-up is then sampled first on A+1, so
+``release`` clears on A+2, the clk_tx flops and ``pa_*`` are cleared on A+4
+instead of A+3, and the clk_half flops and ``dco_*`` on the second clk_half
+pulse after A+2 (A+5 or A+6 instead of A+4 or A+5). R and every edge after
+it are as given above, because the gate passes every edge from A+1 on. The
+register can be at 0 again only after a scan load (it is on scan chain 7),
+so a reset applied after a scan test can show the same delay. Release 2.1
+holds the gate open while ``tx_rst_n`` is low (section Release 2.1), and
+``make lp-power-up`` and ``make power-up-erratum`` show both behaviours on
+the RTL.
+
 Every memory access is a full-period access, so a reset never corrupts a
 memory word. A capture that runs at A keeps writing pairs on clk_half pulses
 until u_cap is cleared on A+4 or A+5. The pairs written until then are
@@ -770,8 +785,11 @@ first clk_tx edge of such a reset go missing.
 Clock tree. Each register-file gate takes the place of its pin's 2.0 clock
 buffer. It stands beside the pin, is fed from the net above the nearest leaf
 buffer of its clock, and is sized per macro (ICGx8DC unless a smaller gate
-gives at most 60 ps of transition at the pin at SS). The six register-file
-clock pins are sinks of their domain for the insertion and transition rules.
+gives at most 60 ps of transition at the pin at SS, as the SRAM model gives
+it, between 20% and 80% of the swing). The six register-file clock pins are
+sinks of their domain for the insertion and transition rules, where every
+transition counts between 10% and 90%: ICGx5 gives them 60.2 to 62.0 ps
+there (run R39).
 
 Outline. Die, core, macro places, every signal pin and every M7 supply pin
 are exactly 2.0's, so the top only exchanges views. The packing adds about
