@@ -682,8 +682,8 @@ Release 1.2 and the plan of release 1.3
 
 Release 1.2 was read as a handed-off change, from its stage, its spare plan,
 its [frozen] table, the spare-cell report and the records R17 to R20. A
-clean ``make signoff`` of its record commit matched the README's 1.2
-figures. That reading found G1 and G2. The plan of release 1.3 was then
+clean ``make signoff`` of its record commit matched the 1.2 figures then
+in the README (now in the release notes). That reading found G1 and G2. The plan of release 1.3 was then
 read with the interface, the released register file and the metal-only
 procedure, which found H1 to H6.
 
@@ -708,7 +708,8 @@ procedure, which found H1 to H6.
      - the layout picture showed no spare cell
      - minor
      - the 1.3 picture marks the spares that the fix uses
-     - ``scripts/spare_picture.py``, the README's picture of 1.3
+     - ``scripts/spare_picture.py``, the picture of 1.3 in the release
+       notes (section Release 1.3)
    * - H1
      - the [frozen] check files a via under each layer from its bottom to
        its top, so every V1 via onto a spare's M1 pin shows as an M1 change
@@ -1060,3 +1061,75 @@ budgets and the physical side, and found P1 to P6. The reading of release
        and 2.0 and their failing cases; only the pictures stay on OpenROAD,
        since the layout tool draws none
      - the tools notes' table of which tool runs each step
+
+Review of release 2.1
+=====================
+
+Release 2.1 was read as a handed-off block, with one clean ``make signoff``
+of the commit that adds its records beside the reading, and found Q1 to Q4.
+No layout, RTL of a released level or limit changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - Q1
+     - the README had 794 lines and four pictures, opened with 1.3's layout
+       and ran through every release with its own targets table
+     - minor
+     - a README of about 200 lines with the release for each slot (1.3.1
+       and 2.1) and their commits, one picture of 2.1 and one targets table
+       of both; each release's section, figures, pictures and open points
+       moved into the release notes, the make targets and the figure
+       sources into the implementation notes
+     - a scratch comparison of every figure, commit, run, target and path
+       of the old README with the documents (404 items, none missing, and
+       a changed copy with four missing items failed it); the README as
+       landed
+   * - Q2
+     - in 1.0 to 1.3.1 and 2.0 ``u_clkrst.root_enable`` powers up unknown,
+       and at 0 the clk_tx root gate drops the first edge, so a reset
+       from power-up makes ``pa_*`` idle on A+4; only 2.1's section said
+       so, and no released test showed it
+     - minor
+     - an erratum of those releases in the specification (section Reset
+       sequencing), the integration notes (section Reset sequence, and the
+       sections of 1.3 and 2.0) and the README; a four-state RTL test from
+       power-up with the flop at 0
+     - ``make lp-power-up`` passes on the 2.1 RTL with the flop at 0 and 1;
+       ``make power-up-erratum`` needs the 1.3 RTL to pass at 1 and to fail
+       at 0 on ``pa_*`` at A+3; both in CI and ``make signoff`` (R39, R40)
+   * - Q3
+     - the 2.1 models were said to read 19.3 to 20.3 ps less slack than
+       sign-off at the output checks at SS, 2.0 up to 17.7 ps, cause not
+       traced
+     - minor
+     - traced on ``pa_code[6]``: sign-off counts the budget from the late
+       arrival at the reference register and the top from the mean
+       (26.9 ps), less the OCV derate that the arcs leave out (20.8 ps),
+       the layout tool's timer and extraction (5.3 ps), driver and table
+       (1.6 ps) and the 8 ps guard; the released views read at most
+       17.97 ps, so 2.1 is held to 2.0's list again and no view changed;
+       the integration notes no longer say that the derate is inside the
+       arcs
+     - the model check of 2.1 with 2.0's list in ``make signoff`` (R40);
+       the side-by-side path in the integration notes, section Output
+       checks against sign-off
+   * - Q4
+     - the clock report gave 61.2 ps at a register-file gate's output and
+       46.5 ps at the SRAM pin that it alone drives
+     - minor
+     - both are the rising edge at func SS by the same calculation; the
+       timer gives each pin between its own library's slew thresholds,
+       20% and 80% for the SRAM models; the clock report and gate sizes
+       report now scale every pin to 10% and 90% (62.0 ps at that pin),
+       and the notes give the figures in both scales
+     - ``clock-thresholds-fails``: a 55 ps limit on the divided clocks must
+       count both input-store SRAM pins of 2.1 over it, which the old
+       report did not; the 1.0 case under 1.2's limit now also counts the
+       phase line's SRAM pins

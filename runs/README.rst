@@ -692,6 +692,18 @@ the utilization of the core with the macros.
      - 0, 0
      - 3,092.5 um2, 62.8%
      - SIGNOFF PASS, release (2.1)
+   * - R39
+     - 395a698
+     - 2.1 read as handed off on R37's layouts: power-up test, model trace,
+       clock report in one transition scale; no layout built
+     - +136.8 ps
+     - 0
+     - +8.0 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,092.5 um2, 62.8%
+     - no sign-off run; every changed own check passed, and each new case
+       failed as it must
 
 Records
 =======
@@ -798,3 +810,9 @@ Records
      - *R36 to R38: recorded sign-off and release run of release 2.1*
      - release 2.1 is signed off, 1.0 to 2.0 rebuild to their checksums,
        its layout repeats from a clean clone, and its figures are recorded
+   * - R39
+     - *R39: the 2.1 hand-off read again, power-up erratum, models, clocks*
+     - 1.x and 2.0 miss A+3 by one edge when the root gate's enable flop
+       powers up at 0; the models' output checks at SS lose the reference
+       spread less the derate the arcs leave out; SRAM pins read in their
+       own 20% to 80%
