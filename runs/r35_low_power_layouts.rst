@@ -156,7 +156,9 @@ slack than sign-off on C to E, against 11.8 to 17.7 ps on 2.0 and a limit of
 is safe for the top, and TT and FF stay within the band. The part beyond
 the guard, about 12 ps, was not traced. 2.1 has its own list,
 ``scripts/model_check_expected_low_power.tsv``, which holds these seven
-checks at 24 ps; on E the model check passed, none over sign-off.
+checks at 24 ps; on E the model check passed, none over sign-off. (R39 found
+the released layout E at 17.97 ps at most, held 2.1 to 2.0's list again and
+removed that file.)
 
 Layout E
 ========
