@@ -709,7 +709,8 @@ without). The layout tool reads the path 5.3 ps slower than sign-off (1.8 ps
 of it in extraction), the driver of the model check's top is 1.3 ps faster
 and the arc's table 0.3 ps, and the guard takes 8.0 ps. On 2.0
 ``pa_code[2]`` splits the same way (29.7, 23.1, 3.7, 1.4 and 8.0 ps, 17.0 ps
-in all). TT and FF stay inside the 10 ps band. The part beyond the guard
+in all). At TT and FF the parts are smaller, and 2.1's output checks stay
+within 15.6 ps. The part beyond the guard
 does not come from the view stage. The share comes from where sign-off and
 a top count an output budget from, and the one term of the view stage, the
 derate that the arcs leave out, is in the model's favour, so writing it in
@@ -881,14 +882,16 @@ late:
      - unchanged
 
 The flop leaves 0 on the first edge and stays at 1, so the condition arises
-only at power-up and after a scan load, since the flop is on scan chain 7
-(``u_clkrst.root_enable$_DFF_P_`` in the chain descriptions of 1.3 and 2.0).
+only at power-up and after a scan load, since the flop is on a scan chain
+(chain 7 as ``u_clkrst.root_enable$_DFF_P_`` in the chain descriptions of
+1.3 and 2.0).
 A scan pattern that loads it with 0 also holds the next capture edge of the
 clk_tx domain, which the pattern generator sees in the netlist. A top that
 holds the serializer and the DCO interface in the shared reset, as the
-reset rule above asks, needs no action: both ports are unknown at power-up
-until they go idle, the neighbours read neither before R, and with the
-minimum length of 8 cycles they are idle by A+6, before R. A top that reads
+reset rule above asks, needs no action: both ports are unknown from
+power-up until they go idle either way, a neighbour held in the shared
+reset reads neither, and with the minimum length of 8 cycles they are idle
+by A+6, before R. A top that reads
 ``pa_*`` or ``dco_*`` during a power-up reset, or after a scan test, must
 wait for A+4 and A+6. Release 2.1 holds the root gate open while
 ``tx_rst_n`` is low and meets the table above in every case.
