@@ -271,7 +271,12 @@ released level or limit. The checksums of every release stay as they were.
 * The README became a short hand-off page, and its release sections moved
   here and into the implementation notes.
 
-.. TODO R40
+Run R40, one ``make signoff`` with ``--record`` from a clean clone of
+8269eae with an empty home folder, rebuilt 1.0 to 2.1 to their checksums
+and ended ``SIGNOFF PASS`` for all six (28 checks for 1.0, 2.0 and 2.1, 29
+for 1.1 to 1.3), with every own check, the power-up runs and the model
+check of 2.1 on 2.0's list passing, in 64 min 0 s. The recorded figures
+came out equal to R37's.
 
 Release 2.0
 ===========

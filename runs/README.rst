@@ -704,6 +704,18 @@ the utilization of the core with the macros.
      - 3,092.5 um2, 62.8%
      - no sign-off run; every changed own check passed, and each new case
        failed as it must
+   * - R40
+     - 8269eae
+     - 1.0 to 1.3, 2.0 and 2.1 from a clean clone: GDS, views, sign-off,
+       own checks, recorded
+     - +136.8 ps
+     - 0
+     - +8.0 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,092.5 um2, 62.8%
+     - SIGNOFF PASS (1.0, 1.1, 1.2, 1.3, 2.0 and 2.1), ``make signoff``
+       passed, figures equal to R37's
 
 Records
 =======
@@ -810,8 +822,9 @@ Records
      - *R36 to R38: recorded sign-off and release run of release 2.1*
      - release 2.1 is signed off, 1.0 to 2.0 rebuild to their checksums,
        its layout repeats from a clean clone, and its figures are recorded
-   * - R39
-     - *R39: the 2.1 hand-off read again, power-up erratum, models, clocks*
+   * - R39, R40
+     - *R39 and R40: the 2.1 hand-off read again, power-up erratum, models,
+       clocks*
      - 1.x and 2.0 miss A+3 by one edge when the root gate's enable flop
        powers up at 0; the models' output checks at SS lose the reference
        spread less the derate the arcs leave out; SRAM pins read in their

@@ -1,6 +1,6 @@
-==================================================================
-R39: the 2.1 hand-off read again, power-up erratum, models, clocks
-==================================================================
+============================================================================
+R39 and R40: the 2.1 hand-off read again, power-up erratum, models, clocks
+============================================================================
 
 R39 reads release 2.1 as the top receives it and follows up three figures
 that a top would question. It changes no layout, view, released RTL or
@@ -185,6 +185,35 @@ The 60 ps aim of 1.2's SRAM clock buffers and 2.1's gates was met on the
 SRAM model's reading only. Between 10% and 90% the input store's pins of
 1.2 and 1.3 miss it by 15.8 ps, and 2.1's six pins by 0.2 to 2.0 ps. The
 limit of 100 ps holds everywhere, and no layout changed.
+
+R40: clean make signoff
+=======================
+
+R40 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+8269eae (the head of main then, with every change of R39) with an empty
+home folder, on 8 threads. CI ran beside it for its first 12 minutes. It
+exited 0 after 64 min 0 s.
+
+::
+
+    SIGNOFF PASS polar_tx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS polar_tx_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS polar_tx_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS polar_tx_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS polar_tx_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS polar_tx_low_power: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    model check: PASS, 93 port checks in 6 modes and corners, none over sign-off,
+    33 within 10 ps below it and 60 within their listed limits (build/own_checks_low_power/model_check.txt)
+    power table: 22.393 and 23.121 mW, within 23.5 mW
+
+Each release matched its hand-off checksums (``eco/release_1.0.sha256`` to
+``eco/release_2.1.sha256``). Every clock report passed in the new scale,
+every own check and failing case passed, including the new 55 ps case on
+2.1, the equivalence jobs were EQUIVALENT and the 1.3 twin NOT-EQUIVALENT,
+the full differential simulation passed with 10 seeds, and the power-up
+runs gave the lines above. ``runs/signoff.csv`` and the crossing reports
+came out unchanged, so the recorded figures equal R37's. CI on a clean clone
+of 395a698 passed 26 steps in 11 min 55 s beside R40.
 
 Not done
 ========
