@@ -213,7 +213,8 @@ every own check and failing case passed, including the new 55 ps case on
 the full differential simulation passed with 10 seeds, and the power-up
 runs gave the lines above. ``runs/signoff.csv`` and the crossing reports
 came out unchanged, so the recorded figures equal R37's. CI on a clean clone
-of 395a698 passed 26 steps in 11 min 55 s beside R40.
+of 395a698 passed 26 steps in 11 min 55 s beside R40, and on a clean clone
+of b13726d, alone, in 12 min 4 s.
 
 Not done
 ========
