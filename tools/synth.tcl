@@ -4,6 +4,10 @@ set build_dir [lindex $argv 0]
 set threads [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
 source flow/polar_tx.cfg.tcl
+# A derivative on other memories names its macros in its own settings.
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+    source $::env(SYNTH_SETTINGS)
+}
 set_thread_count $threads
 file mkdir $build_dir/reports
 
