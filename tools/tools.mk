@@ -79,6 +79,12 @@ LP_EQ_DIR = $(LP_BUILD)/eqcheck
 $(LP_EQ_DIR)/pass: $(LP_BUILD)/3_global_place.odb $(LP_BUILD)/1_synth.v $(LP_SRC)/patched tools/eq_netlist.tcl
 	$(call placed_equivalence,$(LP_EQ_DIR),$(LP_BUILD),$(LP_RTL))
 
+# release 3.0: its placed netlist against the 3.0 RTL
+SMALL_EQ_DIR = $(SMALL_BUILD)/eqcheck
+
+$(SMALL_EQ_DIR)/pass: $(SMALL_BUILD)/3_global_place.odb $(SMALL_BUILD)/1_synth.v $(SMALL_SRC)/patched tools/eq_netlist.tcl
+	$(call placed_equivalence,$(SMALL_EQ_DIR),$(SMALL_BUILD),$(SMALL_RTL))
+
 # options of the layout tool's own, read by flow/tool_options.tcl
 export FLOW_TOOL_OPTIONS := tools/layout_options.tcl
 
