@@ -48,9 +48,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The SRAM macros have only a typical view, so they carry 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64 */fakeram_256x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64 */fakeram_256x64}]
+# The SRAM macros have only a typical view, so they carry 10%. The pattern
+# takes the masters of every release.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_* */fakeram*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_* */fakeram*}]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]

@@ -1,5 +1,6 @@
-# Trial of a capture-row arrangement: global routing of the placed layout,
-# its congestion, timing at SS and the wire length of the capture and AXI nets
+# Trial of a macro arrangement: global routing of the placed layout, its
+# congestion, timing at SS and the wire length of the capture, delay-line and
+# AXI nets
 
 set stage_input 4_place.odb
 source flow/setup.tcl
@@ -23,18 +24,27 @@ foreach clock [all_clocks] {
     lappend lines [format "%-10s %10.1f %10.1f" $name $wns $tns]
 }
 
-# capture and AXI nets
-# Capture nets touch a pin of a capture memory. AXI nets are those of the
-# bus ports and the nets beyond their port buffers.
+# capture, delay-line and AXI nets
+# Capture and delay-line nets touch a pin of one of those memories. AXI nets
+# are those of the bus ports and the nets beyond their port buffers.
 set capture_nets {}
+set line_nets {}
 set axi_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} {
         continue
     }
     foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x64"} {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[string match u_cap.*u_macro [$inst getName]]} {
             lappend capture_nets [$net getName]
+            break
+        }
+        if {[string match u_align.*u_macro [$inst getName]]} {
+            lappend line_nets [$net getName]
             break
         }
     }
@@ -56,7 +66,7 @@ foreach net [$block getNets] {
         }
     }
 }
-foreach group {capture axi} {
+foreach group {capture line axi} {
     set file $build_dir/reports/wire_length_$group.txt
     report_wire_length -net [set ${group}_nets] -global_route -file $file
     set total 0.0

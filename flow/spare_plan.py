@@ -174,6 +174,33 @@ def cluster_cells(index, flops, mix, fanout):
     return sorted(cells, key=lambda cell: (-cell[3], -cell[2]))
 
 
+# The point of a domain with the largest share of its own domain among the
+# points within the radius, where a cluster of its own will lead.
+def domain_seed(points, domains, domain, radius=5.0):
+    domains = numpy.asarray(domains)
+    own = numpy.flatnonzero(domains == domain)
+    best, best_share = None, -1.0
+    for start in range(0, own.size, 256):
+        chunk = own[start:start + 256]
+        near = ((points[chunk, None, :] - points[None, :, :]) ** 2).sum(axis=2) <= radius * radius
+        shares = (near & (domains == domain)[None, :]).sum(axis=1) / near.sum(axis=1)
+        if shares.max() > best_share:
+            best_share, best = shares.max(), chunk[shares.argmax()]
+    return best, best_share
+
+
+def leaders(points, domains, centres):
+    domains = numpy.asarray(domains)
+    owner, _ = nearest(points, centres)
+    lead = set()
+    for index in range(len(centres)):
+        cells = numpy.flatnonzero(owner == index)
+        if cells.size:
+            names, counts = numpy.unique(domains[cells], return_counts=True)
+            lead.add(str(names[counts.argmax()]))
+    return lead
+
+
 def plan(points, domains, stretches, mix, centres, targeted, min_flops, fanout, site, row_height):
     owner, _ = nearest(points, centres)
     cluster_domain, served = [], []
@@ -253,9 +280,22 @@ def main():
         sys.exit(f"{last} clusters leave a logic cell {centre_reach:.2f} um from the nearest centre")
     print(f"spare plan: {count} clusters, centres within {centre_reach:.2f} um")
 
+    # A domain that leads in no cluster gets a cluster of its own where its
+    # share is largest, packed first.
+    targeted = set()
+    for domain in ("clk_tx", "clk_half", "clk_qtr", "aclk"):
+        if domain in leaders(points, domains, centres):
+            continue
+        seed, share = domain_seed(points, domains, domain)
+        if seed is None:
+            continue
+        targeted.add(len(centres))
+        centres = numpy.vstack([centres, points[seed]])
+        print(f"spare plan: {domain} leads in no cluster, one more at ({points[seed][0]:.2f}, {points[seed][1]:.2f}) um,"
+              f" {100 * share:.0f}% {domain} within 5 um")
+
     # A cell still out of reach once the clusters are packed gets a cluster
     # of its own, centred on it and packed first.
-    targeted = set()
     while True:
         result = plan(points, domains, stretches, mix, centres, targeted, min_flops, fanout, site, row_height)
         over = numpy.flatnonzero(judged & (result["reach"] > reach))

@@ -21,8 +21,13 @@ foreach flavour $vt_flavours {
     read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
 }
-foreach macro $macro_cells {
-    read_liberty $lib_dir/$macro.lib
+# Each release names its own macros, so the database tells which.
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isBlock]} {
+            read_liberty $lib_dir/[$master getName].lib
+        }
+    }
 }
 
 # slew limits as set
