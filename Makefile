@@ -8,6 +8,9 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VT_FLAVOURS := $(shell sed -n 's/^set vt_flavours {\(.*\)}/\1/p' flow/polar_tx.cfg.tcl)
 MACROS := $(shell sed -n 's/^set macro_cells {\(.*\)}/\1/p' flow/polar_tx.cfg.tcl)
+# Release 3.0's capture memory, whose views the GDS merge and the
+# equivalence jobs read beside those of 1.x
+MACROS += fakeram7_256x34
 OPENROAD := openroad -no_splash -exit
 
 # release 1.1, built as an ECO on the 1.0 layout
@@ -33,6 +36,14 @@ LP_SRC := $(LP_BUILD)/src
 LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL))
 LP_SETTINGS := flow/polar_tx_low_power.cfg.tcl
 
+# release 3.0, the 2.1 function on smaller memories in the 3:2 slot, built
+# from synthesis
+SMALL_BUILD := build/polar_tx_small
+SMALL_SRC := $(SMALL_BUILD)/src
+SMALL_RTL := $(patsubst rtl/%,$(SMALL_SRC)/rtl/%,$(RTL))
+SMALL_SETTINGS := flow/polar_tx_small.cfg.tcl
+SMALL_MACROS := flow/polar_tx_small_macros.tcl
+
 export FLOW_HOME
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS = $(THREADS)
@@ -43,6 +54,7 @@ include scripts/own_checks.mk
 include scripts/metal_checks.mk
 include scripts/diff.mk
 include scripts/power_up.mk
+include scripts/small_diff.mk
 
 # Each stage reruns when the checksum of its inputs changes, whatever the
 # dates of the files.
@@ -60,7 +72,9 @@ FLOW_COMMON := flow/polar_tx.cfg.tcl flow/setup.tcl constraints/polar_tx_func.sd
 	compact-early compact-check-floorplan compact-check-placed compact-check-floorplan-fails \
 	lp-sources lp-synth lp-floorplan lp-global-place lp-place lp-cts lp-route lp-views lp-handoff lp-checksums \
 	lp-equivalence lp-early lp-check-floorplan lp-check-placed lp-check-floorplan-fails lp-own-checks \
-	lp-power-table power-table-fails lp-gate-sizes
+	lp-power-table power-table-fails lp-gate-sizes small-sources small-synth small-floorplan small-global-place \
+	small-place small-cts small-route small-trials small-views small-handoff small-checksums small-equivalence \
+	small-early small-own-checks small-power-table
 
 # Every release's layout and hand-off views: 1.0, then 1.1 and 1.2 as ECOs,
 # and 1.3 as a fix in metal.
@@ -185,7 +199,7 @@ $(1)/final.gds: $(2) scripts/gds_merge.py
 	@grep "^gds_merge:" $(1)/logs/9_gds.log
 
 $(1)/reports/final.png: $(2) scripts/layout_picture.tcl
-	PICTURE_DEF=$(1)/final.def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(1)/final.def PICTURE_PNG=$$@ FLOW_SETTINGS="$(4)" QT_QPA_PLATFORM=offscreen \
 		$$(OPENROAD) scripts/layout_picture.tcl > $(1)/logs/9_picture.log 2>&1
 
 $(1)/handoff/$(TOP).lef: $(2) flow/finish.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(TOP)_$(mode).sdc) $(3)
@@ -828,6 +842,147 @@ power-table-fails:
 lp-early: $(LP_BUILD)/3_global_place.def
 	signoff run signoff/$(TOP)_low_power.toml --early $< --out $(SIGNOFF_OUT)/$(TOP)_low_power_early
 
+# Release 3.0: the 2.1 function on the kit's 64x64 register files and
+# 256x34 capture memories in the 3:2 slot, the 2.1 RTL with a patch of its
+# own to the memory wrappers, a full implementation from synthesis
+SMALL_PATCHES := $(wildcard eco/small/*.patch)
+
+$(SMALL_SRC)/patched.sum: $(LP_SRC)/patched FORCE
+	@mkdir -p $(SMALL_SRC)
+	@$(STAMP) $@ $(LP_SRC)/patched.sum $(SMALL_PATCHES)
+
+$(SMALL_SRC)/patched: $(SMALL_SRC)/patched.sum
+	rm -rf $(SMALL_SRC)/rtl $(SMALL_SRC)/model $(SMALL_SRC)/tb
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb $(SMALL_SRC)/
+	for patch in $(SMALL_PATCHES); do \
+		patch -d $(SMALL_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+small-sources: $(SMALL_SRC)/patched
+
+$(SMALL_BUILD)/1_synth.sum: $(SMALL_SRC)/patched FORCE
+	@$(STAMP) $@ $(SMALL_RTL) $(wildcard rtl/*.vh) tools/synth.tcl $(FLOW_COMMON) $(SMALL_MACROS)
+
+$(SMALL_BUILD)/1_synth.v: $(SMALL_BUILD)/1_synth.sum
+	mkdir -p $(SMALL_BUILD)/logs
+	SYNTH_SETTINGS=$(SMALL_MACROS) $(call synthesize,$(SMALL_BUILD),$(SMALL_RTL)) > $(SMALL_BUILD)/logs/1_synth.log 2>&1 \
+		|| { tail -20 $(SMALL_BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(SMALL_BUILD)/reports/synth.txt
+
+small-synth: $(SMALL_BUILD)/1_synth.v
+
+SMALL_LAYOUT = FLOW_BUILD=$(SMALL_BUILD) FLOW_SETTINGS=$(SMALL_SETTINGS) $(LAYOUT)
+SMALL_COMMON := $(FLOW_COMMON) $(COMPACT_SETTINGS) $(LP_SETTINGS) $(SMALL_MACROS) $(SMALL_SETTINGS)
+
+# $(call small_stage,STAGE,INPUT,SCRIPT,FILES,SUMMARY COMMAND)
+define small_stage
+$(SMALL_BUILD)/$(1).sum: $(SMALL_BUILD)/$(2) FORCE
+	@$$(STAMP) $$@ $$< $(3) $(4) $$(SMALL_COMMON)
+
+$(SMALL_BUILD)/$(1).odb: $(SMALL_BUILD)/$(1).sum
+	$$(SMALL_LAYOUT) $(3) > $(SMALL_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(SMALL_BUILD)/logs/$(1).log; exit 1; }
+	@$(5)
+
+$(SMALL_BUILD)/$(1).def: $(SMALL_BUILD)/$(1).odb ;
+endef
+
+$(eval $(call small_stage,2_floorplan,1_synth.v,flow/small_floorplan.tcl,\
+	flow/small_pins.tcl flow/compact_pdn.tcl flow/scan.tcl,grep -E "^(floorplan|pdn|pins):" $(SMALL_BUILD)/logs/2_floorplan.log))
+$(eval $(call small_stage,3_global_place,2_floorplan.odb,flow/global_place.tcl,flow/scan.tcl,\
+	grep "^scan chain" $(SMALL_BUILD)/logs/3_global_place.log))
+$(eval $(call small_stage,4_place,3_global_place.odb,flow/place.tcl,$(COMPACT_SPARE_FILES),\
+	head -8 $(SMALL_BUILD)/reports/place_timing.txt))
+$(eval $(call small_stage,5_cts,4_place.odb,flow/cts.tcl,flow/balance.tcl flow/clock_nets.tcl \
+	constraints/polar_tx_clock_transition.sdc $(LATE_COMMON),grep "^macro clock gate" $(SMALL_BUILD)/logs/5_cts.log; \
+	head -6 $(SMALL_BUILD)/reports/5_cts_timing.txt))
+$(eval $(call small_stage,7_route,5_cts.odb,flow/route.tcl,$(LATE_COMMON),\
+	head -6 $(SMALL_BUILD)/reports/7_route_timing.txt))
+$(eval $(call small_stage,8_eco,7_route.odb,flow/eco.tcl,flow/tie_stubs.tcl $(LATE_COMMON),\
+	grep "^tie stubs:" $(SMALL_BUILD)/logs/8_eco.log; head -6 $(SMALL_BUILD)/reports/8_eco_timing.txt))
+
+small-floorplan: $(SMALL_BUILD)/2_floorplan.odb
+small-global-place: $(SMALL_BUILD)/3_global_place.odb
+small-place: $(SMALL_BUILD)/4_place.odb
+small-cts: $(SMALL_BUILD)/5_cts.odb
+small-route: $(SMALL_BUILD)/7_route.odb
+
+$(SMALL_BUILD)/final.odb $(SMALL_BUILD)/final.def: $(SMALL_BUILD)/8_eco.odb ;
+$(eval $(call layout_views,$(SMALL_BUILD),$(SMALL_BUILD)/8_eco.odb,$(SPARE_SDC),$(SMALL_SETTINGS)))
+$(SMALL_BUILD)/handoff/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(SMALL_BUILD)/handoff/$(TOP)_$(corner).spef): \
+	$(SMALL_COMMON)
+
+# the trials of the two outlines and the two macro arrangements, each to
+# global routing of the placed layout in a folder of its own
+SMALL_TRIALS := large-east small-east large-middle
+SMALL_TRIAL = build/polar_tx_small_trial
+
+small-trials: $(foreach trial,$(SMALL_TRIALS),$(SMALL_TRIAL)/$(trial)/reports/trial.txt)
+
+$(SMALL_TRIAL)/%/reports/trial.txt: $(SMALL_BUILD)/1_synth.v flow/compact_trial.tcl flow/small_floorplan.tcl \
+		flow/small_pins.tcl flow/compact_pdn.tcl $(SMALL_COMMON) scripts/layout_picture.tcl scripts/congestion_map.py
+	rm -rf $(SMALL_TRIAL)/$*
+	mkdir -p $(SMALL_TRIAL)/$*/logs
+	cp $(SMALL_BUILD)/1_synth.v $(SMALL_TRIAL)/$*/
+	trial=$*; sed -e "s/^set small_outline .*/set small_outline $${trial%-*}/" \
+		-e "s/^set small_arrangement .*/set small_arrangement $${trial#*-}/" \
+		$(SMALL_SETTINGS) > $(SMALL_TRIAL)/$*/settings.tcl
+	echo 'set spare_script ""' >> $(SMALL_TRIAL)/$*/settings.tcl
+	for stage in 2_floorplan:small_floorplan 3_global_place:global_place 4_place:place 6_trial:compact_trial; do \
+		FLOW_BUILD=$(SMALL_TRIAL)/$* FLOW_SETTINGS=$(SMALL_TRIAL)/$*/settings.tcl $(LAYOUT) flow/$${stage#*:}.tcl \
+			> $(SMALL_TRIAL)/$*/logs/$${stage%%:*}.log 2>&1 || { tail -20 $(SMALL_TRIAL)/$*/logs/$${stage%%:*}.log; exit 1; }; \
+	done
+	PICTURE_DEF=$(SMALL_TRIAL)/$*/4_place.def PICTURE_PNG=$(SMALL_TRIAL)/$*/reports/4_place.png \
+		FLOW_SETTINGS=$(SMALL_TRIAL)/$*/settings.tcl QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) scripts/layout_picture.tcl > $(SMALL_TRIAL)/$*/logs/picture.log 2>&1
+	python3 scripts/congestion_map.py $(SMALL_TRIAL)/$*/6_trial.guide $(SMALL_TRIAL)/$*/6_trial.def \
+		$(SMALL_TRIAL)/$*/reports/congestion.png --wires-only --adjustment $(TRIAL_ADJUSTMENT) \
+		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) --summary $(SMALL_TRIAL)/$*/reports/congestion.txt
+	grep -E "^floorplan: (placeable area .* filled|starting|die|clock root)" $(SMALL_TRIAL)/$*/logs/2_floorplan.log
+	@cat $@ $(SMALL_TRIAL)/$*/reports/congestion.txt
+
+# The 3.0 layout must rebuild to the checksums of the one handed off.
+small-checksums: $(SMALL_BUILD)/final.odb $(SMALL_BUILD)/final.def
+	sha256sum --quiet -c eco/release_3.0.sha256
+
+# the chain description and the spare map for the top
+$(SMALL_BUILD)/handoff/$(TOP)_chains.tsv: $(SMALL_BUILD)/final.odb scripts/sim_netlist.tcl
+	mkdir -p $(SMALL_BUILD)/handoff
+	SIM_DB=$< SIM_OUT=$(SMALL_BUILD)/scan SIM_OFF_CHAIN='spare_c*_flop*' $(LAYOUT) scripts/sim_netlist.tcl \
+		> $(SMALL_BUILD)/logs/9_chains.log 2>&1 || { tail -20 $(SMALL_BUILD)/logs/9_chains.log; exit 1; }
+	cp $(SMALL_BUILD)/scan/chains.tsv $@
+
+$(SMALL_BUILD)/handoff/$(TOP)_spares.txt: $(SMALL_BUILD)/final.odb scripts/spare_map.tcl
+	mkdir -p $(SMALL_BUILD)/handoff
+	SPARE_DB=$< SPARE_MAP=$@ $(LAYOUT) scripts/spare_map.tcl > $(SMALL_BUILD)/logs/9_spares.log 2>&1 \
+		|| { tail -20 $(SMALL_BUILD)/logs/9_spares.log; exit 1; }
+	@grep "^spare map:" $(SMALL_BUILD)/logs/9_spares.log
+
+small-views: $(call handoff_views,$(SMALL_BUILD)) $(SMALL_BUILD)/handoff/$(TOP)_chains.tsv \
+	$(SMALL_BUILD)/handoff/$(TOP)_spares.txt
+
+small-handoff: $(SMALL_SRC)/patched small-checksums small-views
+	@ls $(SMALL_BUILD)/handoff
+
+# Power by unit and kind, over the workload and with both delay lines served
+# from memory, each within the specification's 23.5 mW (section Release 3.0).
+small-power-table:
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/$(TOP)_small --phase-from-memory --limit $(LP_POWER_LIMIT) \
+		--rst $(SIGNOFF_OUT)/$(TOP)_small/power_table.rst
+
+# floorplan and scan targets, the SRAM clock pins' drivers against their
+# aim, and the differential simulation against 2.1
+include scripts/small_floorplan_checks.mk
+include scripts/small_checks.mk
+
+# equivalence of the placed netlist with the 3.0 RTL
+small-equivalence: $(SMALL_EQ_DIR)/pass
+
+# early sign-off on the placed DEF
+small-early: $(SMALL_BUILD)/3_global_place.def
+	signoff run signoff/$(TOP)_small.toml --early $< --out $(SIGNOFF_OUT)/$(TOP)_small_early
+
 # sign-off
 # The project's own measurements run after the sign-off command. Each entry
 # of OWN_CHECKS is a make target.
@@ -929,13 +1084,30 @@ lp-own-checks: $(LP_BUILD)/final.odb
 	done; \
 	test $$failed -eq 0
 
+# The project's own checks on the 3.0 layout, each into a folder and report
+# of its own: those of 2.1 with 3.0's settings, RTL and floorplan figures.
+SMALL_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS) \
+	small-check-floorplan small-check-placed small-check-floorplan-fails
+SMALL_OWN := OWN_DB=$(SMALL_BUILD)/final.odb OWN_OUT=build/own_checks_small RESET_RTL="$(SMALL_RTL)" \
+	CROSSING_RST=runs/crossing_report_small.rst MODEL_VIEWS=$(SMALL_BUILD)/handoff \
+	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_small CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
+	SPARE_START= SPARE_SETTINGS=$(SMALL_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_compact.tsv
+
+small-own-checks: $(SMALL_BUILD)/final.odb
+	@failed=0; \
+	for check in $(SMALL_OWN_CHECKS); do \
+		echo "== $$check, 3.0 layout"; \
+		$(MAKE) --no-print-directory $(SMALL_OWN) $$check || { failed=$$((failed + 1)); echo "== $$check failed"; }; \
+	done; \
+	test $$failed -eq 0
+
 # Every release is built again from nothing: 1.0 through its ECO stage to
 # GDS and the hand-off views, the 1.1 ECO on the 1.0 layout, the 1.2 ECO on
-# the 1.1 layout, the 1.3 fix on the 1.2 layout, and 2.0 and 2.1 from
+# the 1.1 layout, the 1.3 fix on the 1.2 layout, and 2.0, 2.1 and 3.0 from
 # synthesis. Each gets the whole sign-off run and the project's own checks,
 # and a failure of any fails the target.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(SMALL_BUILD)
 	$(MAKE) --no-print-directory handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -967,6 +1139,17 @@ signoff:
 	$(MAKE) --no-print-directory power-up-erratum || status=1; \
 	$(MAKE) --no-print-directory lp-own-checks || status=1; \
 	$(MAKE) --no-print-directory lp-gate-sizes || status=1; \
+	$(MAKE) --no-print-directory small-handoff || exit 1; \
+	signoff run signoff/$(TOP)_small.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_small || status=1; \
+	$(MAKE) --no-print-directory small-power-table || status=1; \
+	$(MAKE) --no-print-directory small-equivalence || status=1; \
+	$(MAKE) --no-print-directory -j4 small-diff-full || status=1; \
+	$(MAKE) --no-print-directory small-diff-fails || status=1; \
+	$(MAKE) --no-print-directory small-diff-full-fails || status=1; \
+	$(MAKE) --no-print-directory small-power-up || status=1; \
+	$(MAKE) --no-print-directory small-own-checks || status=1; \
+	$(MAKE) --no-print-directory small-gate-sizes || status=1; \
+	$(MAKE) --no-print-directory gate-sizes-aim-fails || status=1; \
 	exit $$status
 
 slack: $(BUILD)/final.def
@@ -1017,7 +1200,9 @@ picture: $(BUILD)/4_place.def
 CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early change-list-fails \
 	compact-global-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence compact-early \
 	lp-global-place lp-check-floorplan lp-check-floorplan-fails lp-equivalence lp-early lp-diff lp-diff-fails \
-	power-table-fails lp-diff-line lp-diff-line-fails lp-power-up power-up-erratum
+	power-table-fails lp-diff-line lp-diff-line-fails lp-power-up power-up-erratum \
+	small-global-place small-check-floorplan small-check-floorplan-fails small-equivalence small-early small-diff \
+	small-diff-fails
 
 ci:
 	@passed=0; failed=0; \
@@ -1030,5 +1215,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal build/own_checks_compact build/own_checks_low_power $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(SMALL_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal build/own_checks_compact build/own_checks_low_power build/own_checks_small $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
 		$(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(TOP)_slack

@@ -19,6 +19,9 @@ if {$compact} {
     set planned [dict create die_width $die_width die_height $die_height \
         core_width $core_width core_height $core_height]
 }
+# Release 3.0 names its macro arrangement and has rules of its own for the
+# macro places, the rows and the clock root.
+set small [expr {$compact && [info exists small_arrangement]}]
 set def_file $::env(CHECK_DEF)
 # The stage tells what the DEF holds: floorplan, global (cells placed
 # globally, chains stitched) or placed (cells legal).
@@ -225,15 +228,36 @@ proc pin_face {inst} {
 set store {}
 set lines {}
 set captures {}
-foreach inst $macros {
-    switch [[$inst getMaster] getName] {
-        fakeregfile_64x64 { lappend store $inst }
-        fakeregfile_128x64 { lappend lines $inst }
-        fakeram_256x64 { lappend captures $inst }
+if {$small} {
+    # In 3.0 the input store and both delay lines share one master, so the
+    # instance name tells the kinds apart. The lines are kept in the order
+    # amplitude, phase.
+    set others {}
+    foreach name [lsort [lmap inst $macros { $inst getName }]] {
+        switch -glob $name {
+            u_in.* { lappend store [$block findInst $name] }
+            u_align.* { lappend lines [$block findInst $name] }
+            u_cap.* { lappend captures [$block findInst $name] }
+            default { lappend others $name }
+        }
     }
+    set line_names [lmap inst $lines { $inst getName }]
+    set kinds_known [expr {[llength $store] == 1 && [llength $captures] == 4 && ![llength $others]
+        && [llength $lines] == 2 && [string match u_align.u_amp.* [lindex $line_names 0]]
+        && [string match u_align.u_phase.* [lindex $line_names 1]]}]
+    rule macro_count $kinds_known \
+        "[llength $store] input store, delay lines {$line_names}, [llength $captures] capture memories, others {$others}"
+} else {
+    foreach inst $macros {
+        switch [[$inst getMaster] getName] {
+            fakeregfile_64x64 { lappend store $inst }
+            fakeregfile_128x64 { lappend lines $inst }
+            fakeram_256x64 { lappend captures $inst }
+        }
+    }
+    rule macro_count [expr {[llength $store] == 1 && [llength $lines] == 2 && [llength $captures] == 4}] \
+        "[llength $store] input store, [llength $lines] delay lines, [llength $captures] capture memories"
 }
-rule macro_count [expr {[llength $store] == 1 && [llength $lines] == 2 && [llength $captures] == 4}] \
-    "[llength $store] input store, [llength $lines] delay lines, [llength $captures] capture memories"
 
 set legal 1
 set seen {}
@@ -260,59 +284,123 @@ if {$legal} {
     rule macro_legal 1 ""
 }
 
-foreach inst $store {
-    lassign [box_um [$inst getBBox]] llx lly urx ury
-    rule store_place [expr {abs($llx - $core_llx) < 1e-3 && [pin_face $inst] eq "east"}] \
-        "[$inst getName] at x $llx facing [pin_face $inst], not at the west edge facing east"
-}
-
-set line_boxes [lmap inst $lines { box_um [$inst getBBox] }]
-set line_faces [lmap inst $lines { pin_face $inst }]
-set line_middle [expr {([lindex $line_boxes 0 0] + [lindex $line_boxes end 2]) / 2}]
-rule delay_line_place [expr {[lsort -unique $line_faces] eq "west"
-    && abs([lindex $line_boxes 0 1] - [lindex $line_boxes end 1]) < 1e-3
-    && $line_middle >= $core_llx + 2.0 * $core_width / 3}] \
-    "faces $line_faces, lower edges [lindex $line_boxes 0 1] and [lindex $line_boxes end 1], middle at x $line_middle"
-
-set captures [lsort -real -index 1 [lmap inst $captures { list $inst {*}[box_um [$inst getBBox]] }]]
-set faces [lmap entry $captures { pin_face [lindex $entry 0] }]
-if {$compact} {
-    # The floorplan puts every macro on an M4 track, so flush means within
-    # one M4 pitch of the core edge. The row spans the core when its end
-    # halos reach both core edges, leaving no strip of rows at either end.
+if {$small && !$kinds_known} {
+    foreach name {store_place delay_line_place capture_place capture_channel_0 capture_channel_2} {
+        rule $name 0 "not checked, the macros are not known by kind"
+    }
+} elseif {$small} {
+    # Every macro stands on an M4 track, so flush means within one M4 pitch
+    # of the core edge.
     set pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+
+    # input store in the south-west corner
+    set inst [lindex $store 0]
+    lassign [box_um [$inst getBBox]] llx lly urx ury
+    rule store_place [expr {abs($llx - $core_llx) < 1e-3 && abs($lly - $core_lly) <= $pitch + 1e-3
+        && [pin_face $inst] eq "east"}] \
+        [format "%s at (%.3f, %.3f) facing %s, not in the south-west corner facing east" \
+            [$inst getName] $llx $lly [pin_face $inst]]
+
+    # delay lines in the south band
+    # The phase line stands east of the amplitude line with a channel between
+    # them, so that its pins face rows and not the back of the other line.
+    lassign [box_um [[lindex $lines 0] getBBox]] amp_llx amp_lly amp_urx amp_ury
+    lassign [box_um [[lindex $lines 1] getBBox]] phase_llx phase_lly phase_urx phase_ury
+    set line_faces [lmap inst $lines { pin_face $inst }]
+    set line_channel [expr {$phase_llx - $amp_urx}]
+    set line_east_piece [expr {$core_urx - $phase_urx - $macro_halo}]
+    switch $small_arrangement {
+        east {
+            set piece_ok [expr {$line_east_piece >= $min_row_length - 1e-3}]
+            set piece_note [format "%.2f um of rows east of the phase line's halo (at least %.1f)" \
+                $line_east_piece $min_row_length]
+        }
+        middle {
+            set piece_ok 1
+            set piece_note "middle arrangement"
+        }
+        default {
+            set piece_ok 0
+            set piece_note "no rule for the arrangement $small_arrangement"
+        }
+    }
+    rule delay_line_place [expr {$line_faces eq {west west} && abs($amp_lly - $phase_lly) < 1e-3
+        && abs($amp_lly - $core_lly) <= $pitch + 1e-3 && $line_channel >= $capture_channel - 1e-3 && $piece_ok}] \
+        [format "faces %s, lower edges %.3f and %.3f, %.2f um from the amplitude line to the phase line\
+            (at least %.1f), %s" $line_faces $amp_lly $phase_lly $line_channel $capture_channel $piece_note]
+
+    # capture row along the north edge, clear of both ends
+    set captures [lsort -real -index 1 [lmap inst $captures { list $inst {*}[box_um [$inst getBBox]] }]]
+    set faces [lmap entry $captures { pin_face [lindex $entry 0] }]
     set flush 1
     foreach entry $captures {
-        lassign $entry inst llx lly urx ury
-        switch $capture_arrangement {
-            north { set offset [expr {$core_ury - $ury}] }
-            south { set offset [expr {$lly - $core_lly}] }
-            default { error "unknown capture arrangement $capture_arrangement" }
-        }
-        if {abs($offset) > $pitch + 1e-3} {
+        if {abs($core_ury - [lindex $entry 4]) > $pitch + 1e-3} {
             set flush 0
         }
     }
-    set row_start [lindex $captures 0 1]
-    set row_end [lindex $captures end 3]
-    set spans_core [expr {$row_start - $macro_halo <= $core_llx + 1e-3 && $row_end + $macro_halo >= $core_urx - 1e-3}]
-    rule capture_place [expr {$flush && $faces eq {east west east west} && $spans_core}] \
-        "faces $faces, flush with the $capture_arrangement edge $flush, row from x $row_start to $row_end"
+    set row_west_piece [expr {[lindex $captures 0 1] - $macro_halo - $core_llx}]
+    set row_east_piece [expr {$core_urx - [lindex $captures end 3] - $macro_halo}]
+    rule capture_place [expr {$flush && $faces eq {east west east west}
+        && $row_west_piece >= $min_row_length - 1e-3 && $row_east_piece >= $min_row_length - 1e-3}] \
+        [format "faces %s, flush with the north edge %d, %.2f and %.2f um of rows beyond the west and east halos\
+            (at least %.1f)" $faces $flush $row_west_piece $row_east_piece $min_row_length]
 } else {
-    set flush 1
-    foreach entry $captures {
-        if {abs([lindex $entry 4] - $core_ury) > 1e-3} {
-            set flush 0
-        }
+    foreach inst $store {
+        lassign [box_um [$inst getBBox]] llx lly urx ury
+        rule store_place [expr {abs($llx - $core_llx) < 1e-3 && [pin_face $inst] eq "east"}] \
+            "[$inst getName] at x $llx facing [pin_face $inst], not at the west edge facing east"
     }
-    set row_end [lindex $captures end 3]
-    rule capture_place [expr {$flush && $faces eq {east west east west} && $core_urx - $row_end < 1.0}] \
-        "faces $faces, flush with the north edge $flush, row ends at x $row_end"
+
+    set line_boxes [lmap inst $lines { box_um [$inst getBBox] }]
+    set line_faces [lmap inst $lines { pin_face $inst }]
+    set line_middle [expr {([lindex $line_boxes 0 0] + [lindex $line_boxes end 2]) / 2}]
+    rule delay_line_place [expr {[lsort -unique $line_faces] eq "west"
+        && abs([lindex $line_boxes 0 1] - [lindex $line_boxes end 1]) < 1e-3
+        && $line_middle >= $core_llx + 2.0 * $core_width / 3}] \
+        "faces $line_faces, lower edges [lindex $line_boxes 0 1] and [lindex $line_boxes end 1], middle at x $line_middle"
+
+    set captures [lsort -real -index 1 [lmap inst $captures { list $inst {*}[box_um [$inst getBBox]] }]]
+    set faces [lmap entry $captures { pin_face [lindex $entry 0] }]
+    if {$compact} {
+        # The floorplan puts every macro on an M4 track, so flush means within
+        # one M4 pitch of the core edge. The row spans the core when its end
+        # halos reach both core edges, leaving no strip of rows at either end.
+        set pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+        set flush 1
+        foreach entry $captures {
+            lassign $entry inst llx lly urx ury
+            switch $capture_arrangement {
+                north { set offset [expr {$core_ury - $ury}] }
+                south { set offset [expr {$lly - $core_lly}] }
+                default { error "unknown capture arrangement $capture_arrangement" }
+            }
+            if {abs($offset) > $pitch + 1e-3} {
+                set flush 0
+            }
+        }
+        set row_start [lindex $captures 0 1]
+        set row_end [lindex $captures end 3]
+        set spans_core [expr {$row_start - $macro_halo <= $core_llx + 1e-3 && $row_end + $macro_halo >= $core_urx - 1e-3}]
+        rule capture_place [expr {$flush && $faces eq {east west east west} && $spans_core}] \
+            "faces $faces, flush with the $capture_arrangement edge $flush, row from x $row_start to $row_end"
+    } else {
+        set flush 1
+        foreach entry $captures {
+            if {abs([lindex $entry 4] - $core_ury) > 1e-3} {
+                set flush 0
+            }
+        }
+        set row_end [lindex $captures end 3]
+        rule capture_place [expr {$flush && $faces eq {east west east west} && $core_urx - $row_end < 1.0}] \
+            "faces $faces, flush with the north edge $flush, row ends at x $row_end"
+    }
 }
-foreach pair {0 2} {
-    set gap [expr {[lindex $captures [expr {$pair + 1}] 1] - [lindex $captures $pair 3]}]
-    rule capture_channel_$pair [expr {$gap >= $capture_channel - 1e-3}] \
-        [format "%.2f um between the pins of a facing pair, under %.1f" $gap $capture_channel]
+if {!$small || $kinds_known} {
+    foreach pair {0 2} {
+        set gap [expr {[lindex $captures [expr {$pair + 1}] 1] - [lindex $captures $pair 3]}]
+        rule capture_channel_$pair [expr {$gap >= $capture_channel - 1e-3}] \
+            [format "%.2f um between the pins of a facing pair, under %.1f" $gap $capture_channel]
+    }
 }
 
 # macro gaps
@@ -346,6 +434,101 @@ if {$compact} {
     }
     rule macro_gap [expr {![llength $narrow]}] \
         "[join $narrow {, }], under the [format %.1f $min_row_length] um row piece"
+}
+
+# rows over the register files
+# The rows must pass whole over every register file, between its halo and the
+# capture row's halos, as they pass over 2.0's delay lines.
+if {$small} {
+    set rows_at [dict create]
+    set rows_under [dict create]
+    set pieces {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows_at [$box yMin] [llength $pieces]
+        dict lappend rows_under [$box yMax] [llength $pieces]
+        lappend pieces [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    if {$kinds_known} {
+        set capture_low [expr {[tcl::mathfunc::min {*}[lmap entry $captures { lindex $entry 2 }]] - $macro_halo}]
+        set cut {}
+        set counts {}
+        foreach inst [concat $store $lines] {
+            lassign [box_um [$inst getBBox]] llx lly urx ury
+            set left [expr {max($core_llx, $llx - $macro_halo)}]
+            set right [expr {min($core_urx, $urx + $macro_halo)}]
+            set count 0
+            foreach bottom [lsort -integer [dict keys $rows_at]] {
+                set top [lindex $pieces [lindex [dict get $rows_at $bottom] 0] 3]
+                if {[um $bottom] < $ury + $macro_halo - 1e-3 || [um $top] > $capture_low + 1e-3} {
+                    continue
+                }
+                incr count
+                set whole 0
+                foreach index [dict get $rows_at $bottom] {
+                    lassign [lindex $pieces $index] piece_llx piece_lly piece_urx piece_ury
+                    if {[um $piece_llx] <= $left + 1e-3 && [um $piece_urx] >= $right - 1e-3} {
+                        set whole 1
+                    }
+                }
+                if {!$whole} {
+                    lappend cut [format "the row at y %.3f is cut over %s" [um $bottom] [$inst getName]]
+                }
+            }
+            if {!$count} {
+                lappend cut "no row passes between the halos of [$inst getName] and the capture row"
+            }
+            lappend counts $count
+        }
+        puts "NOTE rows between the register files' halos and the capture row's halos: [join $counts {, }]"
+        rule register_file_rows [expr {![llength $cut]}] "[join [lrange $cut 0 2] {; }] ([llength $cut] in all)"
+    } else {
+        rule register_file_rows 0 "not checked, the macros are not known by kind"
+    }
+
+    # standard-cell regions
+    # A flood fill over the row pieces: pieces in neighbouring rows that
+    # overlap, and pieces of one row that touch, belong to one region.
+    set region_of [lrepeat [llength $pieces] -1]
+    set regions {}
+    for {set start 0} {$start < [llength $pieces]} {incr start} {
+        if {[lindex $region_of $start] >= 0} {
+            continue
+        }
+        set region [llength $regions]
+        lset region_of $start $region
+        set queue [list $start]
+        set area 0.0
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            lassign [lindex $pieces $current] llx lly urx ury
+            set area [expr {$area + [um [expr {$urx - $llx}]] * [um [expr {$ury - $lly}]]}]
+            set neighbours {}
+            foreach {table level least} [list $rows_at $ury 1 $rows_under $lly 1 $rows_at $lly 0] {
+                if {![dict exists $table $level]} {
+                    continue
+                }
+                foreach index [dict get $table $level] {
+                    lassign [lindex $pieces $index] other_llx other_lly other_urx other_ury
+                    if {min($urx, $other_urx) - max($llx, $other_llx) >= $least} {
+                        lappend neighbours $index
+                    }
+                }
+            }
+            foreach index $neighbours {
+                if {[lindex $region_of $index] < 0} {
+                    lset region_of $index $region
+                    lappend queue $index
+                }
+            }
+        }
+        lassign [lindex $pieces $start] llx lly
+        lappend regions [list $area [um $llx] [um $lly]]
+    }
+    set regions [lsort -real -decreasing -index 0 $regions]
+    set described [lmap entry $regions { format "%.1f um2 from (%.3f, %.3f)" {*}$entry }]
+    rule cell_area_connected [expr {[llength $regions] == 1}] "[llength $regions] regions of rows: [join $described {, }]"
 }
 
 # keep-outs
@@ -488,7 +671,20 @@ if {![llength $wrong] && $compact} {
     }
     rule serializer_pins [expr {$found == 38 && ![llength $moved]}] \
         "$found pa_* and dco_* pins in the 1.0 layout, [llength $moved] moved, such as [lindex $moved 0]"
-    if {[llength $store] && [llength $captures]} {
+    if {$small} {
+        # The capture row leaves rows at its west end, so the front-end band
+        # may use the whole west edge above the input store.
+        if {$kinds_known && [dict exists $spans fe_*]} {
+            lassign [box_um [[lindex $store 0] getBBox]] llx lly urx ury
+            lassign [span [dict get $spans fe_*]] fe_low fe_high
+            set room_low [expr {$ury + $macro_halo}]
+            rule pins_west [expr {$fe_low >= $room_low - 1e-3 && $fe_high <= $core_ury + 1e-3}] \
+                [format "fe_* from y %.3f to %.3f, the input store's halo and the north core edge leave %.3f to %.3f" \
+                    $fe_low $fe_high $room_low $core_ury]
+        } else {
+            rule pins_west 0 "not checked, no fe_* pins or the macros are not known by kind"
+        }
+    } elseif {[llength $store] && [llength $captures]} {
         lassign [box_um [[lindex $store 0] getBBox]] llx lly urx ury
         set capture_low [tcl::mathfunc::min {*}[lmap entry $captures { lindex $entry 2 }]]
         set capture_high [tcl::mathfunc::max {*}[lmap entry $captures { lindex $entry 4 }]]
@@ -517,6 +713,100 @@ if {![llength $wrong] && $compact} {
 if {![llength $wrong]} {
     set clock_x [lindex [dict get $spans clk_tx] 0]
     rule pins_south [expr {abs($clock_x - $die_width / 2) <= 0.1 * $die_width}] "clk_tx at x $clock_x"
+}
+
+# clock root
+# The clk_tx pin, u_clkrst's box north of it and the straight path between
+# them must cross no macro, halo or pin strip, because a clock wire over a
+# macro spends what is left to the clk_tx insertion cap.
+# Clips the segment against the box shrunk by 1 nm (Liang and Barsky), so a
+# segment that only runs along an edge does not cross.
+proc segment_crosses {segment box} {
+    lassign $segment x1 y1 x2 y2
+    lassign $box llx lly urx ury
+    set deltas [list [expr {$x1 - $x2}] [expr {$x2 - $x1}] [expr {$y1 - $y2}] [expr {$y2 - $y1}]]
+    set rooms [list [expr {$x1 - $llx}] [expr {$urx - $x1}] [expr {$y1 - $lly}] [expr {$ury - $y1}]]
+    set low 0.0
+    set high 1.0
+    foreach delta $deltas room $rooms {
+        set room [expr {$room - 1e-3}]
+        if {$delta == 0} {
+            if {$room < 0} {
+                return 0
+            }
+            continue
+        }
+        set fraction [expr {double($room) / $delta}]
+        if {$delta < 0} {
+            set low [expr {max($low, $fraction)}]
+        } else {
+            set high [expr {min($high, $fraction)}]
+        }
+    }
+    expr {$low <= $high}
+}
+
+if {$small} {
+    set obstacles {}
+    foreach inst $macros {
+        lassign [box_um [$inst getBBox]] llx lly urx ury
+        lappend obstacles [$inst getName] [list $llx $lly $urx $ury]
+        lappend obstacles "the halo of [$inst getName]" [list [expr {$llx - $macro_halo}] [expr {$lly - $macro_halo}] \
+            [expr {$urx + $macro_halo}] [expr {$ury + $macro_halo}]]
+    }
+    # A pin strip is named after the macro whose pin face it touches.
+    foreach box $soft {
+        lassign $box llx lly urx ury
+        set name [format "the soft blockage at (%.3f, %.3f)" $llx $lly]
+        foreach inst $macros {
+            lassign [box_um [$inst getBBox]] macro_llx macro_lly macro_urx macro_ury
+            if {(abs($urx - $macro_llx) < 1e-3 || abs($llx - $macro_urx) < 1e-3)
+                    && min($ury, $macro_ury) - max($lly, $macro_lly) > 1e-3} {
+                set name "the pin strip of [$inst getName]"
+            }
+        }
+        lappend obstacles $name $box
+    }
+
+    set clock_pin [$block findBTerm clk_tx]
+    set region [$block findRegion clock_roots]
+    set problems {}
+    if {$clock_pin eq "NULL" || ![llength [$clock_pin getBPins]] || [$clock_pin getFirstPinPlacementStatus] eq "NONE"} {
+        lappend problems "clk_tx is not placed"
+    }
+    if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+        lappend problems "no clock_roots region of one box"
+    }
+    if {![llength $problems]} {
+        set pin_box [box_um [$clock_pin getBBox]]
+        lassign [pin_centre $clock_pin] pin_x pin_y
+        set root_box [box_um [lindex [$region getBoundaries] 0]]
+        lassign $root_box root_llx root_lly root_urx root_ury
+        set path [list $pin_x $pin_y [expr {min(max($pin_x, $root_llx), $root_urx)}] $root_lly]
+        set crossed [dict create pin {} path {} box {}]
+        foreach {name box} $obstacles {
+            if {[overlaps $pin_box $box]} {
+                dict lappend crossed pin $name
+            }
+            if {[segment_crosses $path $box]} {
+                dict lappend crossed path $name
+            }
+            if {[overlaps $root_box $box]} {
+                dict lappend crossed box $name
+            }
+        }
+        foreach part {pin path box} label {"the pin" "the path" "the clock_roots box"} {
+            if {[llength [dict get $crossed $part]]} {
+                lappend problems "$label crosses [join [dict get $crossed $part] {, }]"
+            }
+        }
+        if {$pin_x < $root_llx - 1e-3 || $pin_x > $root_urx + 1e-3 || $root_lly < [lindex $pin_box 3] - 1e-3} {
+            lappend problems "the clock_roots box is not north of the pin"
+        }
+        puts [format "NOTE clk_tx at x %.3f, clock_roots box from x %.3f to %.3f and y %.3f to %.3f" \
+            $pin_x $root_llx $root_urx $root_lly $root_ury]
+    }
+    rule clock_root [expr {![llength $problems]}] [join $problems {; }]
 }
 
 # routing layers

@@ -464,6 +464,47 @@ foreach kind {buffer gate mux sram register} {
     }
 }
 
+# SRAM clock pins
+# The pins are found from the macros of the layout, not from the walks, so a
+# pin that no tree reaches is still listed, with clock none.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+            lappend sram_pins [list [$inst getName]/[[$iterm getMTerm] getName] $iterm]
+        }
+    }
+}
+lappend lines ""
+lappend lines "SRAM clock pins: transition between 10% and 90%, rise arrival, and late arrival with the OCV derate, ps"
+lappend lines [format "%-8s %-38s %-9s %-46s %-24s %6s %8s %8s" part pin clock driver cell slew arrival late]
+foreach entry [lsort -index 0 $sram_pins] {
+    lassign $entry pin iterm
+    set sta_pin [sta::find_pin $pin]
+    set pin [get_full_name $sta_pin]
+    set clocks [join [lmap clock [get_property $sta_pin clocks] { get_name $clock }] ,]
+    set driver -
+    set driver_cell -
+    foreach net_iterm [[$iterm getNet] getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+            set driver [[$net_iterm getInst] getName]
+            set driver_cell [[[$net_iterm getInst] getMaster] getName]
+        }
+    }
+    set slew [expr {max([pin_transition $sta_pin rise], [pin_transition $sta_pin fall])}]
+    set figures {}
+    foreach value [list [get_property $sta_pin arrival_max_rise] \
+            [expr {[dict exists $late_arrival $pin] ? [dict get $late_arrival $pin] : "-"}]] {
+        lappend figures [expr {[string is double -strict $value] && abs($value) < 1e6 ? [format %.1f $value] : "-"}]
+    }
+    lassign $figures value late
+    lappend lines [format "%-8s %-38s %-9s %-46s %-24s %6.1f %8s %8s" \
+        $name $pin [expr {$clocks eq "" ? "none" : $clocks}] $driver $driver_cell $slew $value $late]
+}
+
 # every sink
 set detail [file rootname $part_file].tsv
 set channel [open $detail w]

@@ -43,3 +43,14 @@ power-up-erratum: $(METAL_SRC)/patched
 		grep "not idle" $(POWER_UP_BUILD)/metal/root_enable_0.log; \
 		echo "power-up-erratum: the 1.3 run failed on more than pa_* at A+3"; exit 1; fi
 	grep "pa_\* not idle after edge A+3:\|^root_enable at power-up" $(POWER_UP_BUILD)/metal/root_enable_0.log
+
+# Release 3.0 keeps 2.1's root gate, so it must pass with the flop at 0 and
+# at 1 on its own memories.
+.PHONY: small-power-up
+
+small-power-up: POWER_UP_MACROS := fakeregfile_64x64.v fakeram7_256x34.v
+small-power-up: $(SMALL_SRC)/patched
+	@rm -rf $(POWER_UP_BUILD)/small
+	@mkdir -p $(POWER_UP_BUILD)/small
+	$(call power_up_pass,$(SMALL_SRC),$(SMALL_RTL),0,$(POWER_UP_BUILD)/small/root_enable_0.log)
+	$(call power_up_pass,$(SMALL_SRC),$(SMALL_RTL),1,$(POWER_UP_BUILD)/small/root_enable_1.log)
