@@ -1091,7 +1091,7 @@ SMALL_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FA
 SMALL_OWN := OWN_DB=$(SMALL_BUILD)/final.odb OWN_OUT=build/own_checks_small RESET_RTL="$(SMALL_RTL)" \
 	CROSSING_RST=runs/crossing_report_small.rst MODEL_VIEWS=$(SMALL_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_small CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
-	SPARE_START= SPARE_SETTINGS=$(SMALL_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_compact.tsv
+	SPARE_START= SPARE_SETTINGS=$(SMALL_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_small.tsv
 
 small-own-checks: $(SMALL_BUILD)/final.odb
 	@failed=0; \

@@ -79,6 +79,22 @@ polar_tx_metal,setup_slack_ns,0.137011
 polar_tx_metal,synth_cells,17823
 polar_tx_metal,timed_endpoints,8346
 polar_tx_metal,wire_length_um,135808
+polar_tx_small,bench_cycles,18417
+polar_tx_small,bench_input_samples_per_9_cycles,2
+polar_tx_small,bench_pa_codes_per_cycle,2
+polar_tx_small,cell_area_um2,3051.4
+polar_tx_small,core_area_um2,8901.96
+polar_tx_small,die_area_um2,9580.81
+polar_tx_small,excepted_endpoints,284
+polar_tx_small,exceptions,19
+polar_tx_small,hold_slack_ns,0.012349
+polar_tx_small,max_delays_ns,11.8084
+polar_tx_small,period_ns,0.9042
+polar_tx_small,power_mw,22.39
+polar_tx_small,setup_slack_ns,0.133509
+polar_tx_small,synth_cells,17933
+polar_tx_small,timed_endpoints,8882
+polar_tx_small,wire_length_um,127800
 polar_tx_spare,bench_cycles,18417
 polar_tx_spare,bench_input_samples_per_9_cycles,2
 polar_tx_spare,bench_pa_codes_per_cycle,2
