@@ -1133,3 +1133,80 @@ No layout, RTL of a released level or limit changed for them.
        count both input-store SRAM pins of 2.1 over it, which the old
        report did not; the 1.0 case under 1.2's limit now also counts the
        phase line's SRAM pins
+
+The plan of release 3.0
+=======================
+
+The plan of release 3.0, the 2.1 function on the kit's 64x64 register files
+and 256x34 capture memories in a 3:2 slot of at most 10,500 um2, was read
+against the requirements before the layout, across operation, mode changes
+and budgets and on the physical side, and found T1 to T5. The records are
+R41 to R45 (*polar_tx runs*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - T1
+     - the plan stood the delay lines side by side with their pins west and
+       named only the channel to the east edge, so the phase line's 208
+       pins faced the amplitude line's back across touching halos, with no
+       rows for their hold buffers or the phase line's two clock gates
+     - serious
+     - 2.0's 19 um channel between the lines and a 14 um row piece between
+       the phase line's halo and the east edge
+       (``flow/small_floorplan.tcl``)
+     - the floorplan check's ``delay_line_place`` and ``macro_gap`` rules,
+       and ``make small-check-floorplan-fails`` with the phase line moved
+       8 um west; the trials at global route (R41)
+   * - T2
+     - ``clk_tx`` at the placeable area's centroid can land under the
+       amplitude line or in its pin strip, so u_clkrst's box would overlap
+       the macro or the clock root would cross it
+     - serious
+     - the pin takes the centroid's x and moves along the south edge to the
+       nearest place where the pin, the root box and the path between them
+       cross no macro, halo or pin strip; on the layout it stayed 0.16 um
+       from the centroid's x, 0.83 um clear of the amplitude line's strip
+     - the floorplan check's ``clock_root`` rule, and
+       ``make small-check-floorplan-fails`` with the pin and its box moved
+       under the amplitude line; insertion at SS and FF in both modes
+       (R43)
+   * - T3
+     - the plan's placeable fill scaled 2.0's overhead to the smaller
+       macros, while the figure depends on how much of each channel the
+       soft blockages take
+     - minor
+     - the fill is read from each outline's floorplan as the floorplan
+       check counts it, both outlines were tried at global route, and the
+       smaller was taken because its overflow and placed timing at SS were
+       no worse than 2.1's; the specification states 54.9% and 62.6% from
+       3.0's first synthesis
+     - the trial record R41 and the floorplan check with 3.0's figures
+   * - T4
+     - the 60 ps aim between 10% and 90% sized only the register-file
+       gates, so the capture memories' pins were held only by the 100 ps
+       limit
+     - minor
+     - every cell that drives an SRAM clock pin is judged against the aim:
+       the register-file gates are ICGx5p33DC (57.6 ps worst) and the
+       capture buffers BUFx8 (48.7 ps worst); the clock report lists all ten
+       pins at SS and FF in both modes
+     - ``make small-gate-sizes`` fails on any SRAM clock pin over 60 ps at
+       SS, and ``make gate-sizes-aim-fails`` needs 2.1's layout to fail on
+       its six register-file pins
+   * - T5
+     - the seeded delay-line fault, the top address bit lost, never touches
+       the phase ring and shows on the amplitude ring only at long delays,
+       so a short run at small delays passes with it
+     - minor
+     - two faults that the short form must find: a capture bit moved to
+       bit 33, and address bit 4 lost, which both rings use; the short
+       form includes delay 127 on both lines
+     - ``make small-diff-fails`` in CI and ``make small-diff-full-fails``
+       in ``make signoff``, each failing on a port mismatch

@@ -616,7 +616,11 @@ on the final layout:
 * on 2.1, the transition and arrival at the register-file clock pins from
   the gate sizes report (``make lp-gate-sizes``), and the power with both
   delay lines served from memory from the power table (``make
-  lp-power-table``, record R36).
+  lp-power-table``, record R36),
+* on 3.0, the ten SRAM clock pins from the clock report's SRAM section, the
+  driver sizes from the gate sizes report (``make small-gate-sizes``), the
+  power table from ``make small-power-table``, and the IR drop at each
+  macro from the sign-off run's voltage map (record R43).
 
 Timing budgets
 ==============
@@ -748,8 +752,13 @@ the short form of the differential simulation of the 2.0 and 2.1 RTL with a
 packing fault that it must find, the comparison of the delay lines alone
 with its pointer fault, the power table on a cut per-instance power
 file, which it must refuse, and the power-up test on the 2.1 RTL and on the
-1.3 RTL, where it must fail as the erratum of the released levels. That
-makes 26 steps. The flow stops on a
+1.3 RTL, where it must fail as the erratum of the released levels. For
+release 3.0 it runs the flow from synthesis through global placement, the
+floorplan and scan check with 3.0's figures and its five failing cases, the
+equivalence check of the placed netlist against the 3.0 RTL, the early
+sign-off on the placed DEF, and the short form of the differential
+simulation of the 2.1 and 3.0 RTL with the two wrapper faults that it must
+find. That makes 33 steps. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, a misplaced
 macro or an unconnected supply pin.
 
@@ -764,18 +773,49 @@ The other targets are:
      - synthesis through detailed placement
    * - ``make``
      - the GDS and views of releases 1.0, 1.1, 1.2 and 1.3 (2.0 with
-       ``make compact-handoff``, 2.1 with ``make lp-handoff``)
+       ``make compact-handoff``, 2.1 with ``make lp-handoff``, 3.0 with
+       ``make small-handoff``)
    * - ``make signoff``
      - a clean build of 1.0 through its ECO stage, GDS and views, the
        sign-off command and the project's own checks, then the same for the
        release 1.1 ECO on that layout, with the equivalence of its netlist,
        for the release 1.2 ECO on the 1.1 layout, for the release 1.3
        fix on the 1.2 layout, with the proof of its reference netlist, and
-       for releases 2.0 and 2.1 from synthesis, with 2.1's equivalence job,
-       differential simulation, power table, power-up test and gate sizes,
-       and the power-up erratum on the 1.3 RTL; each of 1.0 to
-       2.1 must match its hand-off checksums, and it fails if any release
-       fails
+       for releases 2.0, 2.1 and 3.0 from synthesis, with the equivalence
+       jobs, differential simulations, power tables, power-up tests and
+       gate sizes of 2.1 and 3.0, and the power-up erratum on the 1.3 RTL;
+       each of 1.0 to 3.0 must match its hand-off checksums, and it fails
+       if any release fails
+   * - ``make small-handoff``
+     - release 3.0 from synthesis of its RTL, and its GDS, views, chain
+       description and spare map in ``build/polar_tx_small/``, checked
+       against its hand-off checksums
+   * - ``make small-own-checks``
+     - the project's own checks on the 3.0 layout, as for 2.1, with the
+       floorplan and scan check on 3.0's figures and its five failing cases,
+       in ``build/own_checks_small/`` and ``runs/crossing_report_small.rst``
+   * - ``make small-trials``
+     - both outlines of the 3:2 slot and both delay-line arrangements to
+       global route, with their timing, wire lengths, congestion maps and
+       pictures, in ``build/polar_tx_small_trial/``
+   * - ``make small-diff``, ``make small-diff-full``, ``make small-diff-fails``,
+       ``make small-diff-full-fails``
+     - the differential simulation of the 2.1 and 3.0 RTL in its short form
+       (one seed, delay 127 on both lines and one full capture read-back) and
+       its full form (every delay 0 to 127 on both lines, 64 seeds, which
+       ``make -j4`` runs side by side), and the two wrapper faults of
+       ``tests/cases/diff_small_fault`` that each form must find
+   * - ``make small-power-table``
+     - the power of 3.0's sign-off run by unit and kind, with the figure
+       for both delay lines served from memory, each held to 23.5 mW
+   * - ``make small-power-up``
+     - the power-up test on the 3.0 RTL with ``u_clkrst.root_enable`` at 0
+       and at 1, both of which must pass
+   * - ``make small-gate-sizes``, ``make gate-sizes-aim-fails``
+     - the transition at every SRAM clock pin of 3.0 for every gate and
+       buffer size, with every pin as laid out held to 60 ps at SS, and
+       2.1's layout under the same aim, which must fail on its six
+       register-file pins
    * - ``make lp-handoff``
      - release 2.1 from synthesis of its RTL, and its GDS, views, chain
        description and spare map in ``build/polar_tx_low_power/``, checked
@@ -2032,3 +2072,206 @@ layout. After routing, the ECO stage looks for spare inputs that the router
 reached through another spare input's pin on the same tie, which a metal
 fix could not cut apart, and moves the carrying input to its cluster's
 nearest other tie. On the final layout it found none.
+
+Release 3.0 in the 3:2 slot
+===========================
+
+Release 3.0 (level ``polar_tx_small``) is the 2.1 RTL with the patch
+``eco/small/rtl.patch``, laid out from synthesis in a 3:2 slot of at most
+10,500 um2 with 2.1's flow choices. Its settings,
+``flow/polar_tx_small.cfg.tcl``, read 2.1's (which read 2.0's) and then set
+what differs. The macros that synthesis and every stage read are named in
+``flow/polar_tx_small_macros.tcl``. The build is in ``build/polar_tx_small``,
+``make small-handoff`` makes its views, and the targets carry the prefix
+``small-``. Unless a figure names another run, the figures here come from
+run R43 (*polar_tx runs*), on the layout that R44 rebuilt byte for byte.
+
+The patch
+---------
+
+The patch changes the two memory wrappers only. ``mem_capture`` drives a
+fakeram7_256x34 with ``{1'b0, write_data}`` and takes ``rd_out[32:0]``, so
+bit 33 is written 0 and read by nobody. ``mem_delay_line`` drives a
+fakeregfile_64x64 with bits 5 to 0 of its 7-bit word addresses. The rings
+are 43 and 32 words long, so bit 6 is always 0, and synthesis drops its two
+address flops: 17,940 cells and 1,980 registers against 2.1's 17,926 and
+1,982. The project's model of fakeram7_256x34
+(``rtl/macro_models/fakeram7_256x34.v``) replaces the stored word on a
+write and updates its read data only on a read, as the model of
+fakeram_256x64 does. The kit's own Verilog model ORs the written data into
+the word, so it is never simulated.
+
+The SRAM derate in the constraints names its masters by the patterns
+``*/fakeregfile_*`` and ``*/fakeram*``, which find 1.x's three masters in
+1.0 to 2.1 and 3.0's two in 3.0. ``scripts/load_timing.tcl`` and the layout
+picture read the views of the macros that the database holds.
+
+Release 3.0 outline
+-------------------
+
+The slot is 3:2 within 1% and at most 10,500 um2. The core height stays on
+the 2.16 um step, where the rows and the M4 tracks of the macro pins meet,
+and 2.0's margins are kept (2.70 um at the sides, 1.08 um top and bottom).
+Two outlines fit under the slot, and the next step up (126.36 x 84.24 um,
+10,644.6 um2) does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - larger outline
+     - smaller outline
+   * - core
+     - 117.720 x 79.920 um (2,180 sites, 37 steps)
+     - 114.480 x 77.760 um (2,120 sites, 36 steps)
+   * - die
+     - 123.120 x 82.080 um, 10,105.7 um2
+     - 119.880 x 79.920 um, 9,580.8 um2
+   * - starting utilization
+     - 51.98%
+     - 54.94%
+   * - placeable area at the floorplan
+     - 4,800.3 um2 (56.00% filled)
+     - 4,294.1 um2 (62.60% filled)
+
+The starting utilization is the cell area with every flop at its scan
+twin's area (2,688.0 um2 from 3.0's first synthesis) and the macros
+(2,202.5 um2) over the core. The placeable fill is that cell area over the
+rows outside the 6 um pin strips, as the floorplan check counts it. Both
+outlines were tried at global route (record R41). The smaller ended with no
+overflow, as 2.1 does, and placed with no worse timing at SS than 2.1 on any
+clock, so it is the block's outline. The specification states it with a
+starting utilization of 54.9% within a point and a placeable fill of 62.6%
+within two points, at most 70% once placed. Placed, with spares and repair
+buffers, the fill is 67.1%.
+
+Release 3.0 floorplan
+---------------------
+
+``flow/small_floorplan.tcl`` finds the macros by instance name, since the
+input store and both delay lines are now the same master, and derives every
+place from the outline and the masters.
+
+* The capture row stands flush with the north edge: two facing pairs, each
+  an east-facing and a west-facing memory around a 19 um channel that holds
+  their pins, and the pairs back to back. The row (73.9 um, 77.9 um with
+  halos) is centred, which leaves 18.3 um of rows beyond each end halo on
+  the smaller outline.
+* The input store sits in the south-west corner with its pins east. The
+  ``fe_*`` band lies on the west edge above its halo.
+* The delay lines stand in the south band with their pins west toward the
+  CORDIC, 19 um apart, so that the phase line's pins face rows, and the
+  phase line leaves a 14 um row piece to the east edge (14.05 um as placed).
+  The band is 33.74 um tall on the smaller outline, so 12 rows (3.7 um)
+  pass between the lines' halos and the capture row's halos. Those rows stay
+  whole.
+* Each pin face has a 6 um soft blockage in front of it, halo included, as
+  in 2.0.
+
+The trials also placed the delay-line pair centred in the south band
+(``small_arrangement middle``). That placed with 13.2 ps of slack on
+clk_half at SS against 32.0 ps, so the pair stays at the east, next to the
+``pa_*`` and ``dco_*`` pins that its outputs feed.
+
+The pins are placed by ``flow/small_pins.tcl``: ``fe_*`` on the west edge
+above the input store, the AXI band on the north edge from the core's west
+end (its nets cross the west capture pair on M5 and above, since the macros
+block M1 to M4), ``pa_*`` and ``dco_*`` at their 1.x places from the table
+of 2.0's settings, and ``clk_tx``, ``tx_rst_n`` and the test pins on the
+south edge.
+
+Release 3.0 clock root
+----------------------
+
+``clk_tx`` takes the x of the placeable area's centroid, as in 2.0, because
+the three trees' sinks gather there. The placeable area has holes, so the
+centroid can fall on a macro, its halo or a pin strip. The floorplan
+therefore tries the centroid's x, rounded to the 0.384 um pin grid, and then
+places one step west and east in turn, until u_clkrst's box (6.53 x 3.24 um
+at the core's south edge, for its 30 cells at half fill), the pin and the
+path between them cross none of these. On the layout the first place was
+clear: the pin is at x 55.31 um, 0.16 um from the centroid's x, and the
+box's east edge is 0.83 um clear of the amplitude line's pin strip. The
+floorplan check's ``clock_root`` rule holds this, and
+``make small-check-floorplan-fails`` moves the pin and its box under the
+amplitude line, which must fail it.
+
+Release 3.0 SRAM clocks
+-----------------------
+
+3.0 keeps 2.1's clock-tree setting for the gated register-file pins. Each
+cell that drives an SRAM clock pin is sized for at most 60 ps between 10%
+and 90% at SS on the clock report's scale. On 2.1's layout ICGx5p33DC was
+the smallest gate within that aim at every register-file pin (54.6 to
+56.4 ps), so all six register-file gates of 3.0 are ICGx5p33DC. The capture
+memories keep the BUFx8 that 2.0 chose for their buffers. ``make
+small-gate-sizes`` swaps each driver through every size on the routed
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - as laid out, func SS
+     - smallest within 60 ps
+     - largest size
+   * - six register-file pins, gates
+     - ICGx5p33DC, 54.5 to 57.6 ps
+     - ICGx5p33DC (57.6 ps)
+     - ICGx8DC, 41.8 ps
+   * - four capture pins, buffers
+     - BUFx8, 48.3 to 48.7 ps
+     - BUFx6f (58.1 ps)
+     - BUFx24, 27.9 ps
+
+The clock report lists the ten pins in every mode and corner (section
+Release 3.0 of the release notes gives them), and the gate sizes report
+fails on any pin over the aim. Run on 2.1's layout, it fails on 2.1's six
+register-file pins (``make gate-sizes-aim-fails``).
+
+Release 3.0 power grid, spares and scan
+---------------------------------------
+
+The grid is 2.0's layer plan (``flow/compact_pdn.tcl``) on the new core:
+11 M7 strap pairs at 10.368 um, the nearest whole number of pitches to
+10.8 um across 114.48 um.
+
+The spare plan of 2.0 takes each cluster's domain from the logic it serves,
+and on 3.0's first placement clk_tx led in none of the 20 clusters: its 820
+logic cells lie in a strip along the east edge, among clk_half cells. A
+domain that leads nowhere now gets one cluster more, centred on the clk_tx
+cell with the largest share of clk_tx cells within 5 um (100% at
+(115.13, 65.47) um). 1.0 to 2.1 never reach that case, so they keep their
+spares and checksums. The layout has 24 clusters, 514 spares and 74 ties
+(2.7% of 19,117 logic cells), with clk_tx 6, clk_half 13, clk_qtr 9 and aclk
+6 flops, every judged logic cell within 14.40 um of a complete cluster, and
+2.1's tie-stub mending, which found nothing to mend.
+
+Eight chains, one domain each, are stitched by location: aclk 232 flops,
+clk_half 274, 274, 274 and 273, clk_qtr 234 and 233, clk_tx 186. Repair
+after the tree added 1,643 hold buffers (2.1: 1,940).
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - 2.1
+     - 3.0
+   * - ``small_outline``, ``small_outlines``
+     - (2.0's outline)
+     - the smaller of the two
+   * - ``small_arrangement``
+     - (2.0's floorplan)
+     - east
+   * - ``macro_clock_gates``
+     - ICGx5 on both register-file masters
+     - ICGx5p33DC on fakeregfile_64x64
+   * - ``macro_clock_buffers``
+     - BUFx8 on fakeram_256x64
+     - BUFx8 on fakeram7_256x34
+   * - ``pin_table``
+     - 2.0's pins
+     - none: pins from 3.0's bands
+   * - ``macro_cells``
+     - 1.x's three masters
+     - fakeregfile_64x64, fakeram7_256x34

@@ -12,7 +12,10 @@ instances may share ``clk_tx`` and ``tx_rst_n`` with their chain's front
 end, serializer and DCO interface, but each chain needs its own reset
 release rule (see Reset sequence).
 
-Release 2.1 is the block for the next transceiver's 4:3 slot, with the
+Release 3.0 is the block for the present transceiver's cost-reduced
+revision, a 3:2 slot of at most 10,500 um2, with 2.1's function on smaller
+memories (section Release 3.0 below). Release 2.1 is the block for the next
+transceiver's 4:3 slot, with the
 outline, pins and supply pins of release 2.0 and less power (section
 Release 2.1 below). Release 2.0 is the same slot's first block (section
 Release 2.0), and release 1.3.1 stays the release for the present
@@ -40,6 +43,127 @@ recorded in the run records (*polar_tx runs*). Figures marked as estimates
 rest on the typical-only views of the SRAM macros. The ports and registers
 are specified in the interface document (*polar_tx interface*), and the
 layout in the implementation notes (*polar_tx implementation*).
+
+Release 3.0
+===========
+
+Release 3.0 (``polar_tx_small``) is the block of the present transceiver's
+cost-reduced revision, which gives the modulator a 3:2 slot of at most
+10,500 um2. It has the function, registers, ID (0x50540003), ports, clocks,
+modes, port budgets and reset rules of release 2.1, and the top drives it as
+it drives 2.1, cycle for cycle. It is laid out again from synthesis, so its
+outline, pin map, supply pins, views and spare map are its own. The figures
+of this section come from run R43 and were repeated by R44.
+
+The macro change. The delay lines now use the kit's 64 x 64 register file
+(fakeregfile_64x64, 8.36 x 28.0 um), as the input store does, and the four
+capture memories the 256 x 34 SRAM (fakeram7_256x34, 8.93 x 42.0 um), which
+holds one 33-bit pair in bits 32 to 0 of each word. The macros take
+2,202.5 um2 against 3,604.8 um2. Nothing of this reaches the ports: the
+capture read-back over AXI, the delay range of 0 to 127 samples and every
+output are 2.1's, which the differential simulation of the two RTLs shows
+at every port on every clock edge (section Release 3.0 of the release
+notes). The power-up erratum of 1.0 to 1.3.1 and 2.0 (section Reset
+sequence) does not apply to 3.0.
+
+The die is 119.880 x 79.920 um (9,580.8 um2, 3:2) around a core of
+114.480 x 77.760 um, with margins of 2.70 um at the sides and 1.08 um top
+and bottom. Signals stay on M2 to M7, and M8 and M9 belong to the top over
+the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``fe_data[63:0]``, ``fe_valid``
+     - west
+     - M4
+     - y 31.12 to 37.26
+   * - ``dco_fword[23:0]``, ``dco_valid``
+     - east
+     - M4
+     - y 43.79 to 46.38, each pin as in 1.x
+   * - ``pa_code[11:0]``, ``pa_valid``
+     - east
+     - M4
+     - y 21.32 to 22.76, each pin as in 1.x
+   * - ``s_axi_*``
+     - north
+     - M5
+     - x 2.80 to 44.08
+   * - ``aresetn``
+     - north
+     - M5
+     - x 40.43
+   * - ``aclk``
+     - north
+     - M5
+     - x 44.17
+   * - ``tx_rst_n``
+     - south
+     - M5
+     - x 54.35
+   * - ``clk_tx``
+     - south
+     - M5
+     - x 55.31
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - south
+     - M5
+     - x 56.08, 56.17, 63.28
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - x 60.68 to 61.36, 56.27 to 58.09
+
+Every ``pa_*`` and ``dco_*`` pin keeps its 1.x distance from the south-east
+corner, so the abutting PA serializer's pins line up as before. The other
+pins keep their sides. The exact place of each pin is in the abstract. The
+supply pins are M7 straps 0.544 um wide over the full core height (y 1.071
+to 78.849 um), 11 for VDD with centres at x 4.468 to 108.148 um and 11 for
+VSS at x 3.700 to 107.380 um, each at a pitch of 10.368 um. The top should
+strap across them on M8.
+
+IR split. The static IR drop of 3% per rail for the hierarchy is split as in
+2.0 and 2.1: the block takes at most 1.5% and the top the other 1.5%, from
+its supply to the block's M7 pins. The block's own drop with ideal supplies
+at its M7 pins is 0.63% per rail (2.1: 0.58%), within its share. The worst
+point is the amplitude line's register file, 4.4 mV, and the input store
+reads 4.0 mV. The capture memories, each taken to draw 2 mW on half of
+2.1's area, read 1.3 to 1.6 mV (2.1: 1.1 to 1.3 mV). They stay below the
+register files, which draw the same 2 mW on 234 um2 against the capture
+memory's 375 um2. The SRAM figures are estimates, since each macro is taken
+to draw 2 mW.
+
+What changes for the top beyond the outline:
+
+* Every view is new, written from the 3.0 layout by ``make small-handoff``
+  into ``build/polar_tx_small/handoff``, with the GDS in
+  ``build/polar_tx_small/final.gds``: abstract, netlist, SPEF for SS, TT and
+  FF, timing models for each mode and corner, SDC for each mode, chain
+  description and spare map.
+* Power. At TT over the sustained workload the block draws 22.39 mW (2.1:
+  22.39 mW), of which 14.0 mW is the 2 mW per SRAM that the limits assume.
+  With both delay lines served from memory it draws 23.12 mW (2.1:
+  23.12 mW). The new masters have the same timing and power tables as the
+  old ones, so the SRAM figures are the same estimates.
+* Clocks. The insertion caps of 350 and 420 ps hold (clk_tx 303.1 ps,
+  clk_half 323.4 ps, clk_qtr 320.9 ps at SS in func with the late derate).
+  The ten SRAM clock pins rise 296.7 to 314.0 ps after ``clk_tx`` at SS
+  (func, late derate), with 48.3 to 57.6 ps between 10% and 90% of the
+  swing, each under the 60 ps to which their drivers were sized.
+* Timing models. They carry 2.0's 8 ps guard, and the model check found
+  none reading more slack than sign-off. The output checks at SS read up to
+  18.2 ps less slack than sign-off (shift, ``pa_*`` setup), for the cause
+  that section Output checks against sign-off gives.
+* Scan chains. The eight chains keep their ports and domains (aclk 232
+  flops, clk_half 274, 274, 274 and 273, clk_qtr 234 and 233, clk_tx 186);
+  the chain description gives each flop.
+* Spare map. It lists 3.0's own spares (24 clusters, 514 spares and 74
+  ties).
 
 Release 2.1
 ===========
@@ -722,6 +846,15 @@ Record R35 gave 19.3 to 20.3 ps at these checks on the 2.1 layouts C to E.
 The released 2.1 layout does not read so: its model check in R37, and on
 the working build of layout E with the same checksums, reads 10.8 to
 17.97 ps, so 2.1 is held to 2.0's limits again and no view changes.
+
+Release 3.0's models read 5.3 to 18.2 ps less than sign-off at these
+checks at SS. The largest is ``pa_code[6]`` setup in shift at SS (run R43),
+which splits the same way: half the spread at the reference register
+``u_rsmp.history[106]`` costs 26.5 ps (251.8 to 304.8 ps), the derate that
+the arc leaves out gives back 20.2 ps, the guard takes 8.0 ps, and the
+layout tool and the port driver the remaining 3.9 ps. That is 0.2 ps over
+the 18 ps of 2.0's list, so 3.0's model check reads 2.0's list with that one
+check widened to 19 ps.
 
 Port budgets
 ============

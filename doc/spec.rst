@@ -813,3 +813,74 @@ register-file clock pins at their packed access rate.
 
 The testbench, its two patches and its vectors are those of release 1.3.1
 and do not change for this release.
+
+Release 3.0
+===========
+
+Release 3.0 is the 2.1 block on smaller memories for the present
+transceiver's cost-reduced revision, which gives the modulator a 3:2 slot of
+at most 10,500 um2. It is the level ``polar_tx_small``, with the top module
+``polar_tx``, TAPS 5 and ID 0x50540003, and its RTL is the 2.1 RTL with one
+more patch of its own, applied by make to a copy. Function, register map,
+clocks, modes, ports, port budgets, caps, skew limits, the clock transition
+limit, IR drop, the SLVT cap, the spare rules and the power limit of 23.5 mW
+are those of release 2.1, and its ports behave exactly as 2.1's, cycle for
+cycle. The power-up erratum of 1.0 to 1.3.1 and 2.0 does not apply.
+
+Memories. The patch changes the memory wrappers only:
+
+==================  =====================  =====================
+macro               2.1                    3.0
+==================  =====================  =====================
+input store         fakeregfile_64x64      fakeregfile_64x64
+delay lines (2)     fakeregfile_128x64     fakeregfile_64x64
+capture (4)         fakeram_256x64         fakeram7_256x34
+==================  =====================  =====================
+
+Each capture memory holds one 33-bit pair in bits 32 to 0 of a word. Bit 33
+is written 0 and its read bit is left open. The delay lines keep their rings
+of 43 (amplitude) and 32 (phase) words, so their word addresses stay below
+64, and the register files take address bits 5 to 0. The kit's Verilog
+model of fakeram7_256x34 ORs the write data into the stored word, so the
+project's own model, with the ports of the master's LEF and Liberty, is the
+only one simulated.
+
+Outline. The die keeps 2.0's margins and a core height on the 2.16 um step.
+Of the two outlines that fit the slot, the smaller placed and routed
+globally with no overflow and no worse timing at SS than 2.1 (run R41), so
+it is the block's outline. The starting utilization and placeable fill come
+from 3.0's first synthesis:
+
+==========================  =============================================
+Figure                      Requirement
+==========================  =============================================
+Die                         119.880 x 79.920 um, 9,580.8 um2 (at most
+                            10,500 um2), 3:2 within 1%
+Core                        114.480 x 77.760 um
+Margins                     2.70 um at the sides, 1.08 um top and bottom
+Starting utilization        54.9% within one point
+Placeable fill              62.6% within two points at the floorplan, at
+                            most 70% once placed
+==========================  =============================================
+
+Floorplan. The capture row stands flush with the north edge in two facing
+pairs with 19 um channels, with at least a 14 um row piece beyond each end
+halo. The input store sits in the south-west corner with its pins east. The
+delay lines stand side by side in the south band with their pins west, 19 um
+apart, and the phase line leaves a 14 um row piece to the east edge. Two
+halos facing across a horizontal gap, or a halo and the core's edge, either
+touch or leave at least a 14 um row piece, the rows above the register files
+stay whole, and the standard-cell area is one region. The ``pa_*`` and
+``dco_*`` pins keep their 1.x places from the south-east corner, the AXI
+pins stay on the north edge, ``fe_*`` on the west edge above the input
+store, and clock, reset and test on the south edge. ``clk_tx`` takes the x
+of the placeable area's centroid and moves along the south edge to the
+nearest place where the pin, u_clkrst's box north of it and the path between
+them cross no macro, halo or pin strip.
+
+SRAM clocks. The cell that drives each SRAM clock pin (the six register-file
+gates and the four capture memories' buffers) is sized for at most 60 ps
+between 10% and 90% of the swing at SS, as the clock report counts it.
+
+The testbench, its two patches and its vectors are those of release 1.3.1
+and do not change for this release.

@@ -717,6 +717,88 @@ the utilization of the core with the macros.
      - SIGNOFF PASS (1.0, 1.1, 1.2, 1.3, 2.0 and 2.1), ``make signoff``
        passed, figures equal to R37's
 
+Runs of release 3.0
+===================
+
+These runs lay out the 3.0 RTL from synthesis in the 3:2 slot (*polar_tx
+implementation*, section Release 3.0 in the 3:2 slot). R41 to R43 were made
+in the working build. Area is the standard-cell area and the utilization of
+the core with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - verdict
+   * - R41 large-east
+     - b216a22 (``make small-trials``)
+     - trial: placement and global route, no tree or spares
+     - +111.8 ps (clk_tx), +32.0 ps (clk_half), placed
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - not recorded (19,390 cells), 51.98% at the floorplan
+     - not chosen: 525 um2 more die
+   * - R41 small-east
+     - b216a22
+     - as R41 large-east
+     - +102.5 ps (clk_tx), +41.9 ps (clk_half), placed
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - not recorded (19,339 cells), 54.94% at the floorplan
+     - chosen
+   * - R41 large-middle
+     - b216a22
+     - as R41 large-east
+     - +74.6 ps (clk_tx), +13.2 ps (clk_half), placed
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - not recorded (19,343 cells), 51.98% at the floorplan
+     - not chosen: 18.8 ps less slack
+   * - R42 first
+     - working tree before b216a22
+     - placement: the spare plan stopped
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - no cluster led by clk_tx; fixed in the spare plan
+   * - R42
+     - 8cc2869
+     - GDS, views, checksums
+     - +128.4 ps (flow's timer)
+     - 0
+     - +13.4 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,051.4 um2, 59.0%
+     - ``eco/release_3.0.sha256``
+   * - R43
+     - 8cc2869
+     - sign-off with ``--record``, own checks, trace
+     - +133.5 ps
+     - 0
+     - +12.3 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,051.4 um2, 59.0%
+     - SIGNOFF PASS (3.0); every own check passed
+
 Records
 =======
 
@@ -829,3 +911,11 @@ Records
        powers up at 0; the models' output checks at SS lose the reference
        spread less the derate the arcs leave out; SRAM pins read in their
        own 20% to 80%
+   * - R41
+     - *R41: first synthesis of 3.0, both outlines and both arrangements*
+     - the smaller outline and the delay lines toward the east edge
+   * - R42, R43
+     - *R42 and R43: layout, closure and working sign-off of release 3.0*
+     - a spare cluster for a domain that leads nowhere; the layout closes
+       without a change; the model's shift SS ``pa`` setup is 0.2 ps over
+       2.0's list for the traced cause; IR at the capture row
