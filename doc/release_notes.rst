@@ -2,6 +2,312 @@
 polar_tx release notes
 =========================
 
+Release 3.0
+===========
+
+Release 3.0 is the 2.1 function on the kit's 64 x 64 register files and
+256 x 34 capture memories, in the 3:2 slot of the present transceiver's
+cost-reduced revision, as the level ``polar_tx_small``. Its RTL is the 2.1
+RTL with one patch of its own to the memory wrappers, with TAPS 5 and ID
+0x50540003, and the testbench, its patches and its vectors are those of
+1.3.1. It is laid out from synthesis with 2.1's flow choices in a die of
+9,580.8 um2 (2.1: 11,500.6 um2), and draws the same 22.39 mW over the
+sustained workload at TT (run R43). ``make`` still rebuilds 1.0 to 1.3, and
+2.0 and 2.1 to their checksums. The review findings behind it are T1 to T5
+(*polar_tx design review*, section The plan of release 3.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The capture memories are four fakeram7_256x34, each holding one
+       33-bit pair in bits 32 to 0, bit 33 written 0; the delay lines are
+       fakeregfile_64x64 with 6-bit word addresses, their rings still 43 and
+       32 words
+     - 31 bits of every capture word and 85 and 96 of the delay lines'
+       words were never used; the macros take 2,202.5 um2 against 3,604.8
+   * - The project's own model of fakeram7_256x34
+     - the kit's Verilog model ORs the written data into the word
+   * - The smaller of the two outlines that fit the slot, 119.88 x 79.92 um
+       (3:2), with a starting utilization of 54.9% and a placeable fill of
+       62.6% from the first synthesis
+     - T3: it ended global routing with no overflow and placed with no
+       worse timing at SS than 2.1 (R41)
+   * - Capture row flush north and centred, input store in the south-west
+       corner, delay lines side by side in the south band with 19 um
+       between them and a 14 um row piece to the east edge
+     - T1: the phase line's pins must face rows; the east pair placed with
+       more slack than a centred one (R41)
+   * - ``clk_tx`` at the centroid's x, moved along the south edge until the
+       pin, u_clkrst's box and the path between them cross no macro, halo
+       or pin strip
+     - T2: the centroid can fall on the amplitude line or its pin strip
+   * - Every SRAM clock driver sized for 60 ps between 10% and 90% at SS:
+       ICGx5p33DC at the six register-file pins, BUFx8 at the four capture
+       pins; the clock report lists all ten
+     - T4: the aim covered only the register-file gates, and 2.1's read up
+       to 62.0 ps
+   * - A spare cluster of its own for a domain that leads in no cluster
+     - clk_tx led in none of 3.0's first 20 clusters (R42)
+   * - The differential simulation of the 2.1 and 3.0 RTL, with a capture
+       bit moved to bit 33 and address bit 4 lost as its faults
+     - the ports must equal 2.1's; T5: each fault must show in the short
+       form that CI runs
+   * - The model check of 3.0 reads 2.0's list with shift SS ``pa`` setup
+       at 19 ps
+     - its model reads 18.2 ps below sign-off there, 0.2 ps beyond the
+       list, for the traced cause of 2.1's output checks (R43)
+
+The patch is ``eco/small/rtl.patch`` (*polar_tx specification*, section
+Release 3.0). The outline, floorplan, pins, clock root, SRAM clock sizes,
+grid and spares are derived in *polar_tx implementation*, section Release
+3.0 in the 3:2 slot, and the pin map, supply pins and IR split for the top
+are in *polar_tx integration notes*, section Release 3.0.
+
+Layout and sign-off
+-------------------
+
+.. image:: polar_tx_small_layout.png
+   :width: 600
+   :alt: routed layout of polar_tx release 3.0 in run R43
+
+The routed layout of 3.0 in run R43, with the capture row along the north
+edge, the input store in the south-west corner and the two delay lines in
+the south band toward the east (``build/polar_tx_small/reports/final.png``,
+``make small-handoff``).
+
+Run R43 is 3.0's layout built from synthesis in the working build and its
+sign-off run with ``--record``, which ended ``SIGNOFF PASS`` with 28 checks
+passed, and every own check of 2.1 on it. Run R44 is one uninterrupted
+``make signoff`` with ``--record`` from a clean clone of d42a3f8 with an
+empty home folder, on 8 threads, which rebuilt 1.0 to 2.1 to their
+checksums and 3.0 to R43's, byte for byte, and ended ``SIGNOFF PASS`` for
+all seven levels, with every own check, equivalence job, differential
+simulation and fault, power table and power-up run passing, in 75 min 40 s
+(record R44). Its recorded figures equal R43's. The figures below are 3.0's
+from R43 beside 2.1's from R36. The release run R45 runs on the release
+commit and is recorded after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 3.0, R43
+     - release 2.1, R36
+   * - die area, outline
+     - 10,500 um2, 3:2 within 1%
+     - 9,580.8 um2, 119.880 x 79.920 um, 3:2
+     - 11,500.6 um2 (4:3 slot)
+   * - starting utilization, placeable fill
+     - 54.9% within a point, 62.6% within two points, at most 70% placed
+     - 54.94%, 62.71% at the floorplan and 67.14% placed
+     - 58.70%, 52.84% and 56.71%
+   * - power over the workload at TT, with 2 mW per SRAM
+     - 23.5 mW
+     - 22.39 mW; 23.12 mW with both delay lines served from memory
+     - 22.39 mW; 23.12 mW
+   * - setup slack, func, SS / TT / FF
+     - 0 ps or more
+     - +133.5 / +231.8 / +274.4 ps
+     - +136.8 / +241.6 / +281.5 ps
+   * - hold slack, func, SS / TT / FF
+     - 0 ps or more
+     - +37.2 / +22.5 / +14.6 ps
+     - +38.3 / +23.4 / +13.0 ps
+   * - setup and hold slack, shift, SS / TT / FF
+     - 0 ps or more
+     - setup +5.22 / +5.37 / +5.45 ns, hold +37.2 / +19.7 / +12.3 ps
+     - setup +5.24 / +5.38 / +5.46 ns, hold +38.3 / +17.7 / +8.0 ps
+   * - insertion delay with the 5% late derate, SS / FF, func (shift)
+     - 350 ps clk_tx, 420 ps divided
+     - clk_tx 303.1 / 177.1 ps (307.2 / 179.3), clk_half 323.4 / 180.0 ps
+       (327.5 / 182.2), clk_qtr 320.9 / 187.9 ps (325.0 / 190.1)
+     - clk_tx 314.0 / 181.7 ps, clk_half 320.8 / 186.6 ps, clk_qtr 314.1 /
+       180.2 ps
+   * - skew within a domain, SS
+     - 80 ps
+     - clk_tx 7.7, clk_half 31.2, clk_qtr 18.9, aclk 7.4 ps
+     - clk_tx 9.6, clk_half 37.7, clk_qtr 12.5, aclk 8.4 ps
+   * - skew between exchanging ratios, every pair
+     - 80 ps, aim 60 ps
+     - 27.0 ps worst pair (clk_qtr to clk_half, SS)
+     - 31.2 ps worst pair
+   * - clock-path transition at every tree pin, SS and FF, both modes
+     - 10% of the period, at most 100 ps (90 ps on clk_tx)
+     - 71.4 ps worst (``u_align.u_amp.u_memory.u_write_gate.u_icg/CLK``,
+       SS); the ten SRAM clock pins 48.3 to 57.6 ps at SS
+     - 62.0 ps worst (``u_in.u_store.u_macro/wclk``, SS)
+   * - SRAM clock pins, between 10% and 90% at SS
+     - aim 60 ps
+     - register files 54.5 to 57.6 ps, capture 48.3 to 48.7 ps
+     - register files 60.2 to 62.0 ps, capture 48.0 to 48.5 ps
+   * - static IR drop per rail
+     - 1.5% in the block
+     - 0.63% (estimate), worst at the amplitude line
+     - 0.58% (estimate)
+   * - hold buffers
+     - none
+     - 1,643
+     - 1,940
+   * - scan chains
+     - 8, one domain each, balanced
+     - aclk 232, clk_half 274 / 274 / 274 / 273, clk_qtr 234 / 233, clk_tx
+       186; every chain shifted in simulation
+     - aclk 232, clk_half 275 / 275 / 275 / 272, clk_qtr 234 / 233, clk_tx
+       186
+   * - spare cells
+     - about 2%, every logic cell within 15 um of a complete cluster, four
+       flops a domain, inputs on tie stubs of their own
+     - 24 clusters, 514 spares and 74 ties, 2.7%; 14.40 um worst; clk_tx 6,
+       clk_half 13, clk_qtr 9, aclk 6 flops
+     - 26 clusters, 554 spares and 79 ties, 2.9%
+   * - synthesized cells, SLVT share
+     - 40,000, 35%
+     - 17,933, 5.3%
+     - 17,919, 3.8%
+   * - input samples per 9 clk_tx cycles, PA codes per clk_tx cycle
+     - 2.0, 2.0
+     - 2.0, 2.0
+     - 2.0, 2.0
+   * - mutants caught on the 1.3 testbench, all / control
+     - 85% / 70%
+     - 96.7% (29 of 30) / 100%
+     - 96.7% (29 of 30) / 100%
+   * - line and branch coverage of the 1.3 testbench
+     - 90%
+     - 100% and 98.73%
+     - 100% and 98.73%
+   * - differential simulation of the 2.1 and 3.0 RTL, every port on every
+       clock edge
+     - no difference
+     - none, over every delay 0 to 127 on both lines with 64 seeds; both
+       wrapper faults fail it in both forms
+     - (none)
+   * - router markers, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+   * - timing models against sign-off, both modes, SS / TT / FF
+     - never more slack than sign-off (1 ps rounding)
+     - none over sign-off; output checks at SS 5.3 to 18.2 ps below it
+     - none over sign-off; up to 17.97 ps below it
+   * - sign-off verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS`` (R43, R44)
+     - ``SIGNOFF PASS``
+
+The ten SRAM clock pins of 3.0 with the driver of each, from the clock
+report of R43 (transition between 10% and 90%, and the late arrival with
+the OCV derate, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - driver
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - ``u_in.u_store.u_macro/wclk``, ``rclk``
+     - ICGx5p33DC
+     - 54.6 / 314.0, 54.5 / 313.9
+     - 28.2 / 181.7, 28.1 / 181.6
+     - 54.6 / 318.1, 54.5 / 318.0
+     - 28.2 / 183.9, 28.1 / 183.8
+   * - ``u_align.u_amp.u_memory.u_macro/wclk``, ``rclk``
+     - ICGx5p33DC
+     - 56.9 / 301.8, 55.2 / 301.0
+     - 29.8 / 168.2, 28.0 / 167.6
+     - 56.9 / 306.0, 55.2 / 305.1
+     - 29.8 / 170.4, 28.0 / 169.8
+   * - ``u_align.u_phase.u_memory.u_macro/wclk``, ``rclk``
+     - ICGx5p33DC
+     - 57.6 / 296.7, 57.4 / 296.9
+     - 31.1 / 171.0, 30.9 / 171.2
+     - 57.6 / 300.8, 57.4 / 301.0
+     - 31.1 / 173.1, 30.9 / 173.3
+   * - ``u_cap.u_mem0`` to ``u_mem3.u_macro/clk``
+     - BUFx8
+     - 48.3 to 48.7 / 305.2 to 308.2
+     - 25.3 to 25.7 / 173.4 to 176.3
+     - 48.3 to 48.7 / 309.3 to 312.3
+     - 25.3 to 25.7 / 175.6 to 178.5
+
+Power by unit and kind over the workload at TT, in mW (``make
+small-power-table`` on R43, 2.1's from R36 in parentheses where it differs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - 3.0
+     - 2.1
+   * - SRAM clock pins
+     - 1.636
+     - 1.636
+   * - SRAM leakage and other pins
+     - 0.921
+     - 0.920
+   * - assumed 2 mW per SRAM
+     - 14.000
+     - 14.000
+   * - clock tree
+     - 0.769
+     - 0.788
+   * - registers
+     - 2.006
+     - 2.007
+   * - logic
+     - 3.059
+     - 3.042
+   * - total
+     - 22.390
+     - 22.393
+   * - total with both delay lines served from memory
+     - 23.118
+     - 23.121
+
+The kit's tables for the new masters equal those of the old ones, so the
+SRAM rows do not move. The clock tree draws 0.019 mW less on the smaller
+die, and the logic 0.017 mW more.
+
+Where each figure comes from is given in *polar_tx implementation*,
+section Sign-off figures.
+
+Open and weak points of 3.0, each with its cause in the records R41 to
+R44:
+
+* the model check holds 3.0 to 2.0's list except shift SS ``pa`` setup,
+  where the model reads 18.2 ps below sign-off against the list's 18 ps;
+  the trace on ``pa_code[6]`` gives the cause of 2.1's output checks (the
+  reference register's clock spread, counted by sign-off from the late
+  arrival and by a top from the mean, less the OCV derate that the arcs
+  leave out), and 3.0's list widens that one check to 19 ps; it is
+  pessimism, and no view was changed for it,
+* the placeable fill of the smaller outline leaves 2.9 points to the 70%
+  limit once placed (67.1%), against 13 points in 2.1; the flow closed
+  without a change, but a later ECO has less room,
+* the worst clock-path transition is 71.4 ps, at the input of the
+  amplitude line's write gate (2.1: 62.0 ps at an SRAM pin), within the
+  100 ps limit: both amplitude-line gates hang on a trunk net of the tree
+  that a BUFx4 drives with nine loads, since the stage feeds each gate from
+  the net above its nearest leaf buffer,
+* no sign-off mutant survived in the new wrappers (the two drawn there
+  were caught), so none was carried to the differential simulation; the
+  one survivor, the datapath enable with ``tx_on`` stuck at 1, is 1.3's,
+* the differential simulation's capture fault moves pair bit 31, since pair
+  bit 32 (amplitude bit 16) is never 1 and a fault there could not show,
+* the power with both lines from memory is derived as for 2.1, with the
+  phase line's clock-pin power at 3/4 of the amplitude line's,
+* the open points of 2.1 that concern the flow stand for 3.0: u_clkrst at
+  the placeable centroid, the 8 ps model guard, the sign-off RTL comparison
+  leaving 212 of 6,642 compare points to random cycles, no crosstalk
+  analysis, and the SRAM paths, power and IR drop as estimates on
+  typical-only views.
+
 Release 2.1
 ===========
 

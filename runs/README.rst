@@ -798,6 +798,18 @@ the core with the macros.
      - 0, 0
      - 3,051.4 um2, 59.0%
      - SIGNOFF PASS (3.0); every own check passed
+   * - R44
+     - d42a3f8
+     - 1.0 to 1.3, 2.0, 2.1 and 3.0 from a clean clone: GDS, views,
+       sign-off, own checks, recorded
+     - +133.5 ps
+     - 0
+     - +12.3 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,051.4 um2, 59.0%
+     - SIGNOFF PASS (all seven levels), ``make signoff`` passed, figures
+       equal to R43's
 
 Records
 =======
@@ -919,3 +931,7 @@ Records
      - a spare cluster for a domain that leads nowhere; the layout closes
        without a change; the model's shift SS ``pa`` setup is 0.2 ps over
        2.0's list for the traced cause; IR at the capture row
+   * - R44, R45
+     - *R44 and R45: recorded sign-off and release run of release 3.0*
+     - release 3.0 is signed off, 1.0 to 2.1 rebuild to their checksums,
+       its layout repeats from a clean clone, and its figures are recorded
