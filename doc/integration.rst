@@ -1026,15 +1026,15 @@ power-up until they go idle either way, a neighbour held in the shared
 reset reads neither, and with the minimum length of 8 cycles they are idle
 by A+6, before R. A top that reads
 ``pa_*`` or ``dco_*`` during a power-up reset, or after a scan test, must
-wait for A+4 and A+6. Release 2.1 holds the root gate open while
-``tx_rst_n`` is low and meets the table above in every case.
+wait for A+4 and A+6. Releases 2.1 and 3.0 hold the root gate open while
+``tx_rst_n`` is low and meet the table above in every case.
 
 ``make power-up-erratum`` shows the erratum on the 1.3 RTL, the function of
 1.0 to 1.3.1 and 2.0: with the flop at 0 the run fails because ``pa_*`` are
 not idle after A+3 (they are from A+4), and with the flop at 1 it passes.
-``make lp-power-up`` passes on the 2.1 RTL with the flop at 0 and at 1. Both
-are four-state runs of the RTL from power-up, in CI and in ``make
-signoff``. The gate simulations of the released layouts did not show the
+``make lp-power-up`` and ``make small-power-up`` pass on the 2.1 and 3.0
+RTL with the flop at 0 and at 1. These are four-state runs of the RTL from
+power-up, in ``make signoff``, and the 2.1 and 1.3 runs also in CI. The gate simulations of the released layouts did not show the
 erratum, because none of their random start states drew a 0 for that flop.
 
 Scan

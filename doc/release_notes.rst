@@ -86,8 +86,12 @@ checksums and 3.0 to R43's, byte for byte, and ended ``SIGNOFF PASS`` for
 all seven levels, with every own check, equivalence job, differential
 simulation and fault, power table and power-up run passing, in 75 min 40 s
 (record R44). Its recorded figures equal R43's. The figures below are 3.0's
-from R43 beside 2.1's from R36. The release run R45 runs on the release
-commit and is recorded after it.
+from R43 beside 2.1's from R36.
+
+Release 3.0 is commit 729b24f. The release run R45 (the sign-off command
+with the release bars on the 3.0 configuration, in R44's clone brought to
+729b24f) ended ``SIGNOFF PASS`` with 29 checks passed, the record compared
+(18 of 18) and nothing open. The pending lists are empty.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +199,7 @@ commit and is recorded after it.
      - none over sign-off; up to 17.97 ps below it
    * - sign-off verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF PASS`` (R43, R44)
+     - ``SIGNOFF PASS`` (R43, R44; R45 with the release bars)
      - ``SIGNOFF PASS``
 
 The ten SRAM clock pins of 3.0 with the driver of each, from the clock

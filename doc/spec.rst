@@ -172,10 +172,10 @@ instead of A+3, and the clk_half flops and ``dco_*`` on the second clk_half
 pulse after A+2 (A+5 or A+6 instead of A+4 or A+5). R and every edge after
 it are as given above, because the gate passes every edge from A+1 on. The
 register can be at 0 again only after a scan load (it is on a scan chain),
-so a reset applied after a scan test can show the same delay. Release 2.1
-holds the gate open while ``tx_rst_n`` is low (section Release 2.1), and
-``make lp-power-up`` and ``make power-up-erratum`` show both behaviours on
-the RTL.
+so a reset applied after a scan test can show the same delay. Releases 2.1
+and 3.0 hold the gate open while ``tx_rst_n`` is low (section Release 2.1),
+and ``make lp-power-up``, ``make small-power-up`` and ``make
+power-up-erratum`` show both behaviours on the RTL.
 
 Every memory access is a full-period access, so a reset never corrupts a
 memory word. A capture that runs at A keeps writing pairs on clk_half pulses

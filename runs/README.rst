@@ -810,6 +810,16 @@ the core with the macros.
      - 3,051.4 um2, 59.0%
      - SIGNOFF PASS (all seven levels), ``make signoff`` passed, figures
        equal to R43's
+   * - R45
+     - 729b24f
+     - 3.0 with the release bars, on R44's layout
+     - +133.5 ps
+     - 0
+     - +12.3 ps (FF, shift)
+     - 0
+     - 0, 0
+     - 3,051.4 um2, 59.0%
+     - SIGNOFF PASS, release (3.0)
 
 Records
 =======

@@ -7,7 +7,7 @@ clean clone of d42a3f8, with an empty home folder, on 8 threads. It took
 75 min 40 s and exited 0. For its first minutes a trial of the release run
 on R43's layout ran beside it. R45 is the sign-off command with the release
 bars on the 3.0 configuration, in R44's clone brought to the release
-commit, whose later commits change documents only.
+commit 729b24f, which changes documents only.
 
 R44
 ===
@@ -86,8 +86,20 @@ The run took 75 min 40 s, 11 min more than R40's 64 min for 1.0 to 2.1.
 R45
 ===
 
-R45 runs on the release commit, and its verdict is added here by the commit
-that follows it.
+Release 3.0 is commit 729b24f, which adds R44's record and the 3.0 sections
+of the release notes and README to the commit that R44 built. R45 ran
+``signoff run signoff/polar_tx_small.toml --release`` in R44's clone,
+brought to 729b24f, with an empty home folder (7 min 55 s):
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS polar_tx_small: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars found nothing open, the lock matched, and the recorded
+figures were compared, 18 of 18 equal. The pending lists are empty. CI
+(``.ci/run``) passed 33 steps on a clean clone of 729b24f with an empty home
+folder in 11 min 46 s, beside R45.
 
 Not run or not checked
 ======================
