@@ -85,6 +85,12 @@ SMALL_EQ_DIR = $(SMALL_BUILD)/eqcheck
 $(SMALL_EQ_DIR)/pass: $(SMALL_BUILD)/3_global_place.odb $(SMALL_BUILD)/1_synth.v $(SMALL_SRC)/patched tools/eq_netlist.tcl
 	$(call placed_equivalence,$(SMALL_EQ_DIR),$(SMALL_BUILD),$(SMALL_RTL))
 
+# release 3.1: its placed netlist against the 3.0 RTL
+ROWS_EQ_DIR = $(ROWS_BUILD)/eqcheck
+
+$(ROWS_EQ_DIR)/pass: $(ROWS_BUILD)/3_global_place.odb $(ROWS_BUILD)/1_synth.v $(SMALL_SRC)/patched tools/eq_netlist.tcl
+	$(call placed_equivalence,$(ROWS_EQ_DIR),$(ROWS_BUILD),$(SMALL_RTL))
+
 # options of the layout tool's own, read by flow/tool_options.tcl
 export FLOW_TOOL_OPTIONS := tools/layout_options.tcl
 
