@@ -22,9 +22,16 @@ if {$compact} {
 # Release 3.0 names its macro arrangement and has rules of its own for the
 # macro places, the rows and the clock root.
 set small [expr {$compact && [info exists small_arrangement]}]
+# Release 3.1 measures every row piece as the row cut builds it and holds the
+# rows as built. Earlier releases report them.
+if {![info exists row_piece_measure]} {
+    set row_piece_measure macros
+}
+set cut_minimum [expr {$min_row_length + 2 * $site_width}]
 set def_file $::env(CHECK_DEF)
 # The stage tells what the DEF holds: floorplan, global (cells placed
-# globally, chains stitched) or placed (cells legal).
+# globally, chains stitched), placed (cells legal) or routed (the final
+# layout with its clock tree, hold buffers and fillers).
 set stage $::env(CHECK_STAGE)
 set flavour_tags [string map {SLVT SL LVT L RVT R} $vt_flavours]
 
@@ -69,6 +76,16 @@ set core_height [expr {$core_ury - $core_lly}]
 set die_width [expr {$die_urx - $die_llx}]
 set die_height [expr {$die_ury - $die_lly}]
 
+# A piece between two halo edges, or a halo edge and a core edge. With the
+# cut's measure, halo edges are snapped outward to the site grid first.
+proc piece_width {left right} {
+    if {$::row_piece_measure eq "cut"} {
+        set left [expr {$::core_llx + ceil(($left - $::core_llx - 1e-3) / $::site_width) * $::site_width}]
+        set right [expr {$::core_llx + floor(($right - $::core_llx + 1e-3) / $::site_width) * $::site_width}]
+    }
+    return [expr {$right - $left}]
+}
+
 # outline
 if {$compact} {
     lassign $die_aspect long short
@@ -112,7 +129,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
         set cell_area [expr {$cell_area + $area}]
         if {[$inst isPlaced]} {
             lappend cell_boxes [list [$inst getName] [box_um [$inst getBBox]]]
@@ -202,6 +219,12 @@ if {$compact} {
     } elseif {$stage eq "placed"} {
         rule placed_fill [expr {$fill <= 100.0 * $placed_fill_limit}] \
             [format "%.2f%%, over %.1f%%" $fill [expr {100.0 * $placed_fill_limit}]]
+    } elseif {$stage eq "routed"} {
+        if {![info exists routed_fill_limit]} {
+            error "the settings give no routed_fill_limit"
+        }
+        rule routed_fill [expr {$fill <= 100.0 * $routed_fill_limit}] \
+            [format "%.2f%%, over %.1f%%" $fill [expr {100.0 * $routed_fill_limit}]]
     }
 }
 
@@ -319,6 +342,16 @@ if {$small && !$kinds_known} {
             set piece_ok 1
             set piece_note "middle arrangement"
         }
+        rows {
+            set line_east_piece [piece_width [expr {$phase_urx + $macro_halo}] $core_urx]
+            set piece_ok [expr {$line_east_piece >= $cut_minimum - 1e-3}]
+            set piece_note [format "%.3f um of rows east of the phase line's halo edge snapped (at least %.3f)" \
+                $line_east_piece $cut_minimum]
+        }
+        flush {
+            set piece_ok [expr {[piece_width [expr {$phase_urx + $macro_halo}] $core_urx] <= 1e-3}]
+            set piece_note [format "the phase line's halo %.3f um from the east edge (flush)" $line_east_piece]
+        }
         default {
             set piece_ok 0
             set piece_note "no rule for the arrangement $small_arrangement"
@@ -413,11 +446,12 @@ if {$compact} {
         list [$inst getName] [expr {$llx - $macro_halo}] [expr {$lly - $macro_halo}] \
             [expr {$urx + $macro_halo}] [expr {$ury + $macro_halo}]
     }]
+    set least [expr {$row_piece_measure eq "cut" ? $cut_minimum : $min_row_length}]
     set narrow {}
     for {set index 0} {$index < [llength $grown]} {incr index} {
         lassign [lindex $grown $index] name llx lly urx ury
-        foreach edge {west east} gap [list [expr {$llx - $core_llx}] [expr {$core_urx - $urx}]] {
-            if {$gap > 1e-3 && $gap < $min_row_length - 1e-3} {
+        foreach edge {west east} gap [list [piece_width $core_llx $llx] [piece_width $urx $core_urx]] {
+            if {$gap > 1e-3 && $gap < $least - 1e-3} {
                 lappend narrow [format "the halo of %s and the %s core edge %.3f um apart" $name $edge $gap]
             }
         }
@@ -426,14 +460,14 @@ if {$compact} {
             if {min($ury, $other_ury) - max($lly, $other_lly) <= 1e-3} {
                 continue
             }
-            set gap [expr {max($other_llx - $urx, $llx - $other_urx)}]
-            if {$gap > 1e-3 && $gap < $min_row_length - 1e-3} {
+            set gap [expr {$other_llx >= $urx ? [piece_width $urx $other_llx] : [piece_width $other_urx $llx]}]
+            if {$gap > 1e-3 && $gap < $least - 1e-3} {
                 lappend narrow [format "the halos of %s and %s %.3f um apart" $name $other $gap]
             }
         }
     }
     rule macro_gap [expr {![llength $narrow]}] \
-        "[join $narrow {, }], under the [format %.1f $min_row_length] um row piece"
+        "[join $narrow {, }], under the [format %.3f $least] um row piece"
 }
 
 # rows over the register files
@@ -531,6 +565,195 @@ if {$small} {
     rule cell_area_connected [expr {[llength $regions] == 1}] "[llength $regions] regions of rows: [join $described {, }]"
 }
 
+# rows as built
+# Every part of the core outside the macro halos and the hard blockages must
+# hold rows. Each halo is grown by one site and one row before it is taken
+# away, because the cut snaps a halo edge outward to the site grid and drops
+# every row that a halo overlaps in y.
+proc subtract_spans {spans cuts} {
+    foreach cut $cuts {
+        lassign $cut cut_left cut_right
+        set kept {}
+        foreach span $spans {
+            lassign $span left right
+            if {$cut_left > $left + 1e-3} {
+                lappend kept [list $left [expr {min($right, $cut_left)}]]
+            }
+            if {$cut_right < $right - 1e-3} {
+                lappend kept [list [expr {max($left, $cut_right)}] $right]
+            }
+        }
+        set spans $kept
+    }
+    return $spans
+}
+
+set row_boxes [lmap row [$block getRows] { box_um [$row getBBox] }]
+set strip_count [expr {int(floor(($core_height + 1e-3) / $row_height))}]
+set core_spans [list [list $core_llx [expr {$core_llx + floor(($core_width + 1e-3) / $site_width) * $site_width}]]]
+
+# covered spans by strip
+set covered_spans [dict create]
+foreach box $row_boxes {
+    lassign $box llx lly urx ury
+    set first [expr {int(ceil(($lly - $core_lly - 1e-3) / $row_height))}]
+    set last [expr {int(floor(($ury - $core_lly + 1e-3) / $row_height)) - 1}]
+    for {set strip [expr {max($first, 0)}]} {$strip <= min($last, $strip_count - 1)} {incr strip} {
+        dict lappend covered_spans $strip [list $llx $urx]
+    }
+}
+
+# halos and hard blockages
+# A grown halo takes a strip away only where it covers the whole strip, so
+# the allowance stays one row. A hard blockage takes every strip it touches.
+set keep_out_boxes [lmap inst $macros {
+    lassign [box_um [$inst getBBox]] llx lly urx ury
+    list [expr {$llx - $macro_halo - $site_width}] [expr {$lly - $macro_halo - $row_height}] \
+        [expr {$urx + $macro_halo + $site_width}] [expr {$ury + $macro_halo + $row_height}] whole
+}]
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        lappend keep_out_boxes [list {*}[box_um [$blockage getBBox]] touched]
+    }
+}
+
+# dead pieces by strip, stacked into rectangles
+set dead_area 0.0
+set row_area 0.0
+set open_pieces [dict create]
+set dead_pieces {}
+for {set strip 0} {$strip < $strip_count} {incr strip} {
+    set bottom [expr {$core_lly + $strip * $row_height}]
+    set top [expr {$bottom + $row_height}]
+    set cuts {}
+    foreach box $keep_out_boxes {
+        lassign $box llx lly urx ury reach
+        if {$reach eq "whole" ? ($lly <= $bottom + 1e-3 && $ury >= $top - 1e-3)
+                : ($lly < $top - 1e-3 && $ury > $bottom + 1e-3)} {
+            lappend cuts [list $llx $urx]
+        }
+    }
+    set covered {}
+    if {[dict exists $covered_spans $strip]} {
+        set covered [dict get $covered_spans $strip]
+    }
+    foreach span [subtract_spans $core_spans [subtract_spans $core_spans $covered]] {
+        set row_area [expr {$row_area + ([lindex $span 1] - [lindex $span 0]) * $row_height}]
+    }
+    set still_open [dict create]
+    foreach span [subtract_spans [subtract_spans $core_spans $cuts] $covered] {
+        lassign $span left right
+        set dead_area [expr {$dead_area + ($right - $left) * $row_height}]
+        set key [format "%.3f %.3f" $left $right]
+        if {[dict exists $open_pieces $key]} {
+            dict set still_open $key [lreplace [dict get $open_pieces $key] 3 3 $top]
+            dict unset open_pieces $key
+        } else {
+            dict set still_open $key [list $left $bottom $right $top]
+        }
+    }
+    lappend dead_pieces {*}[dict values $open_pieces]
+    set open_pieces $still_open
+}
+lappend dead_pieces {*}[dict values $open_pieces]
+set dead_pieces [lsort -real -decreasing -index 0 [lmap piece $dead_pieces {
+    lassign $piece llx lly urx ury
+    list [expr {($urx - $llx) * ($ury - $lly)}] {*}$piece
+}]]
+set described [lmap piece [lrange $dead_pieces 0 2] {
+    lassign $piece area llx lly urx ury
+    format "%.3f x %.3f um from (%.3f, %.3f) to (%.3f, %.3f)" [expr {$urx - $llx}] [expr {$ury - $lly}] $llx $lly $urx $ury
+}]
+puts [format "NOTE rows cover %.1f um2, and %.1f um2 of the core outside the halos holds none" $row_area $dead_area]
+if {![llength $row_boxes]} {
+    set rows_ok 0
+    set rows_detail "the database holds no rows"
+} else {
+    set rows_ok [expr {![llength $dead_pieces]}]
+    set rows_detail [format "%.1f um2 of the core outside the halos holds no rows: %s (%d in all)" \
+        $dead_area [join $described {, }] [llength $dead_pieces]]
+}
+# Released layouts from before the rule are reported and stay as they are.
+if {$row_piece_measure eq "cut"} {
+    rule rows_built $rows_ok $rows_detail
+} elseif {$rows_ok} {
+    puts "NOTE rows_built holds, reported only for this release"
+} else {
+    puts "NOTE rows_built fails, reported only for this release: $rows_detail"
+}
+
+# row pieces beside the macros
+# Each piece lies between a halo and a core edge, or between two halos that
+# face each other across a gap, unless a third halo fills that gap over the
+# whole y span the two share.
+proc snap_down {x} {
+    expr {$::core_llx + floor(($x - $::core_llx + 1e-3) / $::site_width) * $::site_width}
+}
+proc snap_up {x} {
+    expr {$::core_llx + ceil(($x - $::core_llx - 1e-3) / $::site_width) * $::site_width}
+}
+
+set halos [lmap inst $macros {
+    lassign [box_um [$inst getBBox]] llx lly urx ury
+    list "the halo of [$inst getName]" [expr {$llx - $macro_halo}] [expr {$lly - $macro_halo}] \
+        [expr {$urx + $macro_halo}] [expr {$ury + $macro_halo}]
+}]
+set row_pieces {}
+for {set index 0} {$index < [llength $halos]} {incr index} {
+    lassign [lindex $halos $index] name llx lly urx ury
+    set low [expr {max($lly, $core_lly)}]
+    set high [expr {min($ury, $core_ury)}]
+    lappend row_pieces [list "the west core edge" $core_llx $core_llx $name $llx [snap_down $llx] $low $high]
+    lappend row_pieces [list $name $urx [snap_up $urx] "the east core edge" $core_urx $core_urx $low $high]
+    foreach second [lrange $halos [expr {$index + 1}] end] {
+        lassign $second other other_llx other_lly other_urx other_ury
+        set low [expr {max($lly, $other_lly, $core_lly)}]
+        set high [expr {min($ury, $other_ury, $core_ury)}]
+        if {$other_llx >= $urx} {
+            lappend row_pieces [list $name $urx [snap_up $urx] $other $other_llx [snap_down $other_llx] $low $high]
+        } else {
+            lappend row_pieces [list $other $other_urx [snap_up $other_urx] $name $llx [snap_down $llx] $low $high]
+        }
+    }
+}
+
+set minimum [expr {$min_row_length + 2 * $site_width}]
+set minimum_sites [expr {int(ceil(($minimum - 1e-3) / $site_width))}]
+foreach piece $row_pieces {
+    lassign $piece west left snapped_left east right snapped_right low high
+    if {$right - $left <= 1e-3 || $high - $low <= 1e-3} {
+        continue
+    }
+    set filled 0
+    foreach halo $halos {
+        lassign $halo name llx lly urx ury
+        if {$name ni [list $west $east] && $llx < $right - 1e-3 && $urx > $left + 1e-3
+                && $lly <= $low + 1e-3 && $ury >= $high - 1e-3} {
+            set filled 1
+        }
+    }
+    if {$filled} {
+        continue
+    }
+    set widest 0.0
+    foreach box $row_boxes {
+        lassign $box row_llx row_lly row_urx row_ury
+        if {$row_lly < $high - 1e-3 && $row_ury > $low + 1e-3} {
+            set widest [expr {max($widest, min($row_urx, $right) - max($row_llx, $left))}]
+        }
+    }
+    set built [expr {$widest > 1e-3 ? [format "%.3f um" $widest] : "none"}]
+    set snapped [expr {$snapped_right - $snapped_left}]
+    if {[string match "the halo of*" $west] && [string match "the halo of*" $east]} {
+        set between "the halos of [string range $west 12 end] and [string range $east 12 end]"
+    } else {
+        set between "$west and $east"
+    }
+    puts [format "NOTE row piece between %s: %.3f um on the macros, %.3f um (%d sites) snapped,\
+        minimum %.3f um (%d sites), built %s" $between [expr {$right - $left}] $snapped \
+        [expr {round($snapped / $site_width)}] $minimum $minimum_sites $built]
+}
+
 # keep-outs
 # No row and no cell within the halo of a macro, and a soft blockage in front
 # of every pin face.
@@ -551,7 +774,7 @@ foreach row [$block getRows] {
         }
     }
 }
-if {$stage ne "placed"} {
+if {$stage ni {placed routed}} {
     set cell_boxes {}
 }
 foreach cell $cell_boxes {
@@ -859,6 +1082,22 @@ rule routing_layers [expr {![llength $too_high] && ![llength $high_shapes]
 if {[info exists ::env(CHECK_LAYOUT_REFERENCE)] && $::env(CHECK_LAYOUT_REFERENCE) ne ""} {
     set layout_file $::env(CHECK_LAYOUT_REFERENCE)
     set layout_rules {reference_outline reference_macros reference_pins reference_supply_pins}
+    # A drop-in laid out again in its predecessor's outline keeps the die and
+    # every pin, and may leave its rows and macro places out of the comparison.
+    if {![info exists layout_reference_leaves_out]} {
+        set layout_reference_leaves_out {}
+    }
+    foreach part $layout_reference_leaves_out {
+        if {$part ni {rows macros}} {
+            error "layout_reference_leaves_out names $part, not rows or macros"
+        }
+    }
+    if {"macros" in $layout_reference_leaves_out} {
+        set layout_rules [lsearch -all -inline -not $layout_rules reference_macros]
+    }
+    if {[llength $layout_reference_leaves_out]} {
+        puts "NOTE reference $layout_file: [join $layout_reference_leaves_out { and }] left out by the settings"
+    }
     set mismatches [dict create]
     foreach name $layout_rules {
         dict set mismatches $name {}
@@ -1043,8 +1282,8 @@ if {[info exists ::env(CHECK_LAYOUT_REFERENCE)] && $::env(CHECK_LAYOUT_REFERENCE
     if {![llength $layout_sites]} {
         mismatch reference_outline "the reference holds no rows"
     }
-    if {[llength $checked_sites] != [llength $layout_sites] || $checked_extent ne $layout_extent
-            || [lsort -unique $checked_sites] ne [lsort -unique $layout_sites]} {
+    if {"rows" ni $layout_reference_leaves_out && ([llength $checked_sites] != [llength $layout_sites]
+            || $checked_extent ne $layout_extent || [lsort -unique $checked_sites] ne [lsort -unique $layout_sites])} {
         mismatch reference_outline "[llength $checked_sites] rows of [lsort -unique $checked_sites] over $checked_extent,\
             reference [llength $layout_sites] of [lsort -unique $layout_sites] over $layout_extent"
     }
