@@ -44,6 +44,11 @@ SMALL_RTL := $(patsubst rtl/%,$(SMALL_SRC)/rtl/%,$(RTL))
 SMALL_SETTINGS := flow/polar_tx_small.cfg.tcl
 SMALL_MACROS := flow/polar_tx_small_macros.tcl
 
+# release 3.1, 3.0's netlist in 3.0's outline and pins with rows in the
+# south-east corner
+ROWS_BUILD := build/polar_tx_small_rows
+ROWS_SETTINGS := flow/polar_tx_small_rows.cfg.tcl
+
 export FLOW_HOME
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS = $(THREADS)
@@ -975,6 +980,7 @@ small-power-table:
 # aim, and the differential simulation against 2.1
 include scripts/small_floorplan_checks.mk
 include scripts/small_checks.mk
+include scripts/small_rows.mk
 
 # equivalence of the placed netlist with the 3.0 RTL
 small-equivalence: $(SMALL_EQ_DIR)/pass
@@ -1103,11 +1109,12 @@ small-own-checks: $(SMALL_BUILD)/final.odb
 
 # Every release is built again from nothing: 1.0 through its ECO stage to
 # GDS and the hand-off views, the 1.1 ECO on the 1.0 layout, the 1.2 ECO on
-# the 1.1 layout, the 1.3 fix on the 1.2 layout, and 2.0, 2.1 and 3.0 from
-# synthesis. Each gets the whole sign-off run and the project's own checks,
-# and a failure of any fails the target.
+# the 1.1 layout, the 1.3 fix on the 1.2 layout, 2.0, 2.1 and 3.0 from
+# synthesis, and 3.1 from 3.0's synthesis. Each gets the whole sign-off run
+# and the project's own checks, and a failure of any fails the target. 3.1's
+# RTL is 3.0's, so 3.0's simulations stand for both.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(SMALL_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(SMALL_BUILD) $(ROWS_BUILD)
 	$(MAKE) --no-print-directory handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -1150,6 +1157,12 @@ signoff:
 	$(MAKE) --no-print-directory small-own-checks || status=1; \
 	$(MAKE) --no-print-directory small-gate-sizes || status=1; \
 	$(MAKE) --no-print-directory gate-sizes-aim-fails || status=1; \
+	$(MAKE) --no-print-directory rows-handoff || exit 1; \
+	signoff run signoff/$(TOP)_small_rows.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_small_rows || status=1; \
+	$(MAKE) --no-print-directory rows-power-table || status=1; \
+	$(MAKE) --no-print-directory rows-equivalence || status=1; \
+	$(MAKE) --no-print-directory rows-own-checks || status=1; \
+	$(MAKE) --no-print-directory rows-gate-sizes || status=1; \
 	exit $$status
 
 slack: $(BUILD)/final.def
@@ -1202,7 +1215,7 @@ CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-
 	lp-global-place lp-check-floorplan lp-check-floorplan-fails lp-equivalence lp-early lp-diff lp-diff-fails \
 	power-table-fails lp-diff-line lp-diff-line-fails lp-power-up power-up-erratum \
 	small-global-place small-check-floorplan small-check-floorplan-fails small-equivalence small-early small-diff \
-	small-diff-fails
+	small-diff-fails rows-global-place rows-check-floorplan rows-check-floorplan-fails rows-equivalence rows-early
 
 ci:
 	@passed=0; failed=0; \
@@ -1215,5 +1228,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(SMALL_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal build/own_checks_compact build/own_checks_low_power build/own_checks_small $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(SMALL_BUILD) $(ROWS_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal build/own_checks_compact build/own_checks_low_power build/own_checks_small build/own_checks_small_rows $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
 		$(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(TOP)_slack

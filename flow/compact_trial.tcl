@@ -1,6 +1,6 @@
 # Trial of a macro arrangement: global routing of the placed layout, its
-# congestion, timing at SS and the wire length of the capture, delay-line and
-# AXI nets
+# congestion, timing at SS and the wire length of the capture, delay-line,
+# AXI and east port nets
 
 set stage_input 4_place.odb
 source flow/setup.tcl
@@ -24,12 +24,14 @@ foreach clock [all_clocks] {
     lappend lines [format "%-10s %10.1f %10.1f" $name $wns $tns]
 }
 
-# capture, delay-line and AXI nets
-# Capture and delay-line nets touch a pin of one of those memories. AXI nets
-# are those of the bus ports and the nets beyond their port buffers.
+# capture, delay-line, AXI and east port nets
+# Capture and delay-line nets touch a pin of one of those memories. AXI and
+# east (pa_*, dco_*) nets are those of the ports and the nets beyond their
+# port buffers.
 set capture_nets {}
 set line_nets {}
 set axi_nets {}
+set east_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} {
         continue
@@ -49,15 +51,21 @@ foreach net [$block getNets] {
         }
     }
     foreach bterm [$net getBTerms] {
+        set group ""
         if {[string match s_axi_* [$bterm getName]]} {
-            lappend axi_nets [$net getName]
+            set group axi
+        } elseif {[string match pa_* [$bterm getName]] || [string match dco_* [$bterm getName]]} {
+            set group east
+        }
+        if {$group ne ""} {
+            lappend ${group}_nets [$net getName]
             # and the net beyond the port buffer
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {[string match BUF* [[$inst getMaster] getName]]} {
                     foreach other [$inst getITerms] {
                         if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
-                            lappend axi_nets [[$other getNet] getName]
+                            lappend ${group}_nets [[$other getNet] getName]
                         }
                     }
                 }
@@ -66,7 +74,7 @@ foreach net [$block getNets] {
         }
     }
 }
-foreach group {capture line axi} {
+foreach group {capture line axi east} {
     set file $build_dir/reports/wire_length_$group.txt
     report_wire_length -net [set ${group}_nets] -global_route -file $file
     set total 0.0

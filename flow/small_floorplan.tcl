@@ -111,6 +111,16 @@ lassign [macro_size $store] store_width store_height
 lassign [macro_size [lindex $captures 0]] capture_width capture_height
 lassign [macro_size [lindex $lines 0]] line_width line_height
 set soft_boxes {}
+
+# shortest row piece
+# The row cut snaps each halo edge outward to the site grid and keeps a piece
+# only if it is two sites longer than the minimum row length. Release 3.0
+# measured gaps on the macro coordinates against the minimum alone, which
+# passed a 14.04 um piece that the cut dropped.
+if {![info exists row_piece_measure]} {
+    set row_piece_measure macros
+}
+set cut_minimum [expr {$min_row_length + 2 * $site_width}]
 set channel_rule [snap [expr {max($capture_channel, $min_row_length + 2 * $macro_halo + 1.0)}] $site_width]
 
 # capture row
@@ -146,6 +156,11 @@ lappend soft_boxes [list [expr {$core_llx + $store_width}] $south_y $store_strip
 # a channel between them so that the phase line's pins face rows
 if {$small_arrangement eq "east"} {
     set phase_x [on_site_down [expr {$core_urx - $min_row_length - $macro_halo - $line_width}]]
+} elseif {$small_arrangement eq "rows"} {
+    set piece [expr {ceil($cut_minimum / $site_width - 1e-9) * $site_width}]
+    set phase_x [on_site_down [expr {$core_urx - $piece - $macro_halo - $line_width}]]
+} elseif {$small_arrangement eq "flush"} {
+    set phase_x [on_site_down [expr {$core_urx - $macro_halo - $line_width}]]
 } elseif {$small_arrangement eq "middle"} {
     set span [expr {$pin_channel_depth + 2 * $line_width + $channel_rule + $macro_halo}]
     set left [expr {$store_strip_end + ($core_urx - $store_strip_end - $span) / 2}]
@@ -191,21 +206,29 @@ foreach inst [concat $store $lines $captures] {
 # Two halos side by side, or a halo and the core's edge, either touch or
 # leave a row piece that gets taps, since a narrower gap is a wall that no
 # buffer can cross.
-proc gap_rule {gap what} {
-    if {$gap > 1e-6 && $gap < $::min_row_length - 1e-6} {
-        error [format "%s leave %.2f um" $what $gap]
+proc gap_rule {left right what} {
+    if {$::row_piece_measure eq "cut"} {
+        set left [on_site [expr {$left - 1e-6}]]
+        set right [on_site_down [expr {$right + 1e-6}]]
+        set least $::cut_minimum
+    } else {
+        set least $::min_row_length
+    }
+    set gap [expr {$right - $left}]
+    if {$gap > 1e-6 && $gap < $least - 1e-6} {
+        error [format "%s leave %.3f um, under %.3f um" $what $gap $least]
     }
 }
 foreach first $boxes {
     lassign $first name_a allx ally aurx aury
-    gap_rule [expr {$allx - $macro_halo - $core_llx}] "the halo of $name_a and the west edge"
-    gap_rule [expr {$core_urx - $aurx - $macro_halo}] "the halo of $name_a and the east edge"
+    gap_rule $core_llx [expr {$allx - $macro_halo}] "the halo of $name_a and the west edge"
+    gap_rule [expr {$aurx + $macro_halo}] $core_urx "the halo of $name_a and the east edge"
     foreach second $boxes {
         lassign $second name_b bllx blly burx bury
         if {$allx >= $bllx || $ally >= $bury + 2 * $macro_halo || $blly >= $aury + 2 * $macro_halo} {
             continue
         }
-        gap_rule [expr {$bllx - $aurx - 2 * $macro_halo}] "the halos of $name_a and $name_b"
+        gap_rule [expr {$aurx + $macro_halo}] [expr {$bllx - $macro_halo}] "the halos of $name_a and $name_b"
     }
 }
 
@@ -320,8 +343,24 @@ proc root_clear {x} {
     }
     return 1
 }
+# A drop-in for a released layout takes that layout's box and pin instead,
+# since the centroid moves with the rows.
+if {![info exists clock_root_box]} {
+    set clock_root_box ""
+}
 set centroid_pin_x [snap $centroid_x 0.384]
 set clock_x ""
+if {$clock_root_box ne ""} {
+    lassign $clock_root_box box_llx box_lly box_urx box_ury
+    set clock_x [expr {($box_llx + $box_urx) / 2}]
+    if {abs($box_urx - $box_llx - $clock_root_width) > 1e-3 || abs($box_ury - $box_lly - $clock_root_height) > 1e-3} {
+        error [format "the clock root box is %.3f x %.3f um, the root cells ask for %.3f x %.3f um" \
+            [expr {$box_urx - $box_llx}] [expr {$box_ury - $box_lly}] $clock_root_width $clock_root_height]
+    }
+    if {abs($box_lly - $root_y) > 1e-3 || ![root_clear $clock_x]} {
+        error "the clock root box $clock_root_box meets a macro, a halo or a pin strip"
+    }
+}
 for {set step 0} {$step < 400} {incr step} {
     foreach x [list [expr {$centroid_pin_x - $step * 0.384}] [expr {$centroid_pin_x + $step * 0.384}]] {
         if {$clock_x eq "" && [root_clear $x]} {
@@ -335,8 +374,12 @@ for {set step 0} {$step < 400} {incr step} {
 if {$clock_x eq ""} {
     error "no place on the south edge clears the clock root box"
 }
-set root_box [list [expr {$clock_x - $clock_root_width / 2}] $root_y \
-    [expr {$clock_x + $clock_root_width / 2}] [expr {$root_y + $clock_root_height}]]
+if {$clock_root_box ne ""} {
+    set root_box $clock_root_box
+} else {
+    set root_box [list [expr {$clock_x - $clock_root_width / 2}] $root_y \
+        [expr {$clock_x + $clock_root_width / 2}] [expr {$root_y + $clock_root_height}]]
+}
 set region [odb::dbRegion_create $block clock_roots]
 odb::dbBox_create $region {*}[lmap value $root_box { $block micronsToDbu $value }]
 $region setRegionType INCLUSIVE

@@ -20,6 +20,37 @@ proc pin_band {edge names start end} {
     set_io_pin_constraint -pin_names $names -region $region
 }
 
+# pins of a released layout
+# A drop-in places every signal pin from the released layout's pin table and
+# leaves out the bands below.
+if {$pin_table ne ""} {
+    set table [open $pin_table]
+    set placed {}
+    foreach line [split [read $table] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign [split $line "\t"] name layer x y width height
+        if {[$::block findBTerm $name] eq "NULL"} {
+            error "pin table $pin_table names $name, which the netlist lacks"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        lappend placed $name
+        if {$name eq "clk_tx" && abs($x - $clock_x) > $pin_spacing / 2} {
+            error "clk_tx at x $x in the pin table, more than half a pin pitch from the clock root box's middle at x $clock_x"
+        }
+    }
+    close $table
+    set missing [lmap bterm [$::block getBTerms] {
+        expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $placed ? [continue] : [$bterm getName]}
+    }]
+    if {[llength $missing]} {
+        error "pin table $pin_table lacks [llength $missing] pins, such as [lindex $missing 0]"
+    }
+    puts "pins: [llength $placed] at the places of $pin_table"
+    return
+}
+
 # front end, west, above the input store
 set fe_names [port_names {fe_data* fe_valid}]
 set fe_start [expr {$south_y + $store_height + $macro_halo}]

@@ -1,0 +1,192 @@
+# Release 3.1: 3.0's netlist laid out again in 3.0's outline and pins, with
+# rows in the south-east corner. Included by the Makefile.
+
+ROWS_COMMON := $(SMALL_COMMON) $(ROWS_SETTINGS) flow/polar_tx_small_pins.tsv
+ROWS_LAYOUT = FLOW_BUILD=$(ROWS_BUILD) FLOW_SETTINGS=$(ROWS_SETTINGS) $(LAYOUT)
+
+.PHONY: rows-floorplan rows-global-place rows-place rows-cts rows-route rows-trials rows-views rows-handoff \
+	rows-checksums rows-abstract rows-abstract-fails rows-equivalence rows-early rows-check-floorplan rows-check-placed rows-check-routed \
+	rows-check-floorplan-fails rows-own-checks rows-power-table rows-gate-sizes
+
+# 3.0's synthesis, with the stage netlists that the equivalence job reads
+$(ROWS_BUILD)/1_synth.sum: $(SMALL_BUILD)/1_synth.v FORCE
+	@mkdir -p $(ROWS_BUILD)/logs
+	@$(STAMP) $@ $<
+
+$(ROWS_BUILD)/1_synth.v: $(ROWS_BUILD)/1_synth.sum
+	rm -rf $(ROWS_BUILD)/synth_stages
+	cp -r $(SMALL_BUILD)/synth_stages $(ROWS_BUILD)/
+	cp $(SMALL_BUILD)/1_synth.v $@
+
+# $(call rows_stage,STAGE,INPUT,SCRIPT,FILES,SUMMARY COMMAND)
+define rows_stage
+$(ROWS_BUILD)/$(1).sum: $(ROWS_BUILD)/$(2) FORCE
+	@$$(STAMP) $$@ $$< $(3) $(4) $$(ROWS_COMMON)
+
+$(ROWS_BUILD)/$(1).odb: $(ROWS_BUILD)/$(1).sum
+	$$(ROWS_LAYOUT) $(3) > $(ROWS_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(ROWS_BUILD)/logs/$(1).log; exit 1; }
+	@$(5)
+
+$(ROWS_BUILD)/$(1).def: $(ROWS_BUILD)/$(1).odb ;
+endef
+
+$(eval $(call rows_stage,2_floorplan,1_synth.v,flow/small_floorplan.tcl,\
+	flow/small_pins.tcl flow/compact_pdn.tcl flow/scan.tcl,grep -E "^(floorplan|pdn|pins):" $(ROWS_BUILD)/logs/2_floorplan.log))
+$(eval $(call rows_stage,3_global_place,2_floorplan.odb,flow/global_place.tcl,flow/scan.tcl,\
+	grep "^scan chain" $(ROWS_BUILD)/logs/3_global_place.log))
+$(eval $(call rows_stage,4_place,3_global_place.odb,flow/place.tcl,$(COMPACT_SPARE_FILES),\
+	head -8 $(ROWS_BUILD)/reports/place_timing.txt))
+$(eval $(call rows_stage,5_cts,4_place.odb,flow/cts.tcl,flow/balance.tcl flow/clock_nets.tcl \
+	constraints/polar_tx_clock_transition.sdc $(LATE_COMMON),grep "^macro clock gate" $(ROWS_BUILD)/logs/5_cts.log; \
+	head -6 $(ROWS_BUILD)/reports/5_cts_timing.txt))
+$(eval $(call rows_stage,7_route,5_cts.odb,flow/route.tcl,$(LATE_COMMON),\
+	head -6 $(ROWS_BUILD)/reports/7_route_timing.txt))
+$(eval $(call rows_stage,8_eco,7_route.odb,flow/eco.tcl,flow/tie_stubs.tcl $(LATE_COMMON),\
+	grep "^tie stubs:" $(ROWS_BUILD)/logs/8_eco.log; head -6 $(ROWS_BUILD)/reports/8_eco_timing.txt))
+
+rows-floorplan: $(ROWS_BUILD)/2_floorplan.odb
+rows-global-place: $(ROWS_BUILD)/3_global_place.odb
+rows-place: $(ROWS_BUILD)/4_place.odb
+rows-cts: $(ROWS_BUILD)/5_cts.odb
+rows-route: $(ROWS_BUILD)/7_route.odb
+
+# views for the top
+$(ROWS_BUILD)/final.odb $(ROWS_BUILD)/final.def: $(ROWS_BUILD)/8_eco.odb ;
+$(eval $(call layout_views,$(ROWS_BUILD),$(ROWS_BUILD)/8_eco.odb,$(SPARE_SDC),$(ROWS_SETTINGS)))
+$(ROWS_BUILD)/handoff/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(ROWS_BUILD)/handoff/$(TOP)_$(corner).spef): \
+	$(ROWS_COMMON)
+
+$(ROWS_BUILD)/handoff/$(TOP)_chains.tsv: $(ROWS_BUILD)/final.odb scripts/sim_netlist.tcl
+	mkdir -p $(ROWS_BUILD)/handoff
+	SIM_DB=$< SIM_OUT=$(ROWS_BUILD)/scan SIM_OFF_CHAIN='spare_c*_flop*' $(LAYOUT) scripts/sim_netlist.tcl \
+		> $(ROWS_BUILD)/logs/9_chains.log 2>&1 || { tail -20 $(ROWS_BUILD)/logs/9_chains.log; exit 1; }
+	cp $(ROWS_BUILD)/scan/chains.tsv $@
+
+$(ROWS_BUILD)/handoff/$(TOP)_spares.txt: $(ROWS_BUILD)/final.odb scripts/spare_map.tcl
+	mkdir -p $(ROWS_BUILD)/handoff
+	SPARE_DB=$< SPARE_MAP=$@ $(LAYOUT) scripts/spare_map.tcl > $(ROWS_BUILD)/logs/9_spares.log 2>&1 \
+		|| { tail -20 $(ROWS_BUILD)/logs/9_spares.log; exit 1; }
+	@grep "^spare map:" $(ROWS_BUILD)/logs/9_spares.log
+
+rows-views: $(call handoff_views,$(ROWS_BUILD)) $(ROWS_BUILD)/handoff/$(TOP)_chains.tsv \
+	$(ROWS_BUILD)/handoff/$(TOP)_spares.txt
+
+# The 3.1 layout must rebuild to the checksums of the one handed off, and its
+# abstract must keep 3.0's size and pins.
+rows-checksums: $(ROWS_BUILD)/final.odb $(ROWS_BUILD)/final.def
+	sha256sum --quiet -c eco/release_3.1.sha256
+
+rows-handoff: $(SMALL_SRC)/patched rows-checksums rows-views rows-abstract
+	@ls $(ROWS_BUILD)/handoff
+
+rows-abstract: $(ROWS_BUILD)/handoff/$(TOP).lef $(SMALL_BUILD)/handoff/$(TOP).lef
+	python3 scripts/lef_compare.py $(SMALL_BUILD)/handoff/$(TOP).lef $<
+
+# The comparison must fail on a copy of the 3.1 abstract with clk_tx moved.
+rows-abstract-fails: $(ROWS_BUILD)/handoff/$(TOP).lef $(SMALL_BUILD)/handoff/$(TOP).lef
+	mkdir -p $(ROWS_BUILD)/abstract_pin_moved
+	sed -f tests/cases/lef_pin_moved/move_clock_pin.sed $< > $(ROWS_BUILD)/abstract_pin_moved/$(TOP).lef
+	@if python3 scripts/lef_compare.py $(SMALL_BUILD)/handoff/$(TOP).lef $(ROWS_BUILD)/abstract_pin_moved/$(TOP).lef \
+		> $(ROWS_BUILD)/abstract_pin_moved/compare.log 2>&1; then \
+		echo "the abstract comparison passed clk_tx moved"; exit 1; fi
+	grep "^lef_compare: 1 differences .*: pin clk_tx differs$$" $(ROWS_BUILD)/abstract_pin_moved/compare.log
+
+# arrangement trials of the south band through global routing
+ROWS_TRIALS := rows flush
+ROWS_TRIAL = build/polar_tx_small_rows_trial
+
+rows-trials: $(foreach trial,$(ROWS_TRIALS),$(ROWS_TRIAL)/$(trial)/reports/trial.txt)
+
+$(ROWS_TRIAL)/%/reports/trial.txt: $(ROWS_BUILD)/1_synth.v flow/compact_trial.tcl flow/small_floorplan.tcl \
+		flow/small_pins.tcl flow/compact_pdn.tcl $(ROWS_COMMON) scripts/layout_picture.tcl scripts/congestion_map.py
+	rm -rf $(ROWS_TRIAL)/$*
+	mkdir -p $(ROWS_TRIAL)/$*/logs
+	cp $(ROWS_BUILD)/1_synth.v $(ROWS_TRIAL)/$*/
+	sed -e "s/^set small_arrangement .*/set small_arrangement $*/" $(ROWS_SETTINGS) > $(ROWS_TRIAL)/$*/settings.tcl
+	echo 'set spare_script ""' >> $(ROWS_TRIAL)/$*/settings.tcl
+	for stage in 2_floorplan:small_floorplan 3_global_place:global_place 4_place:place 6_trial:compact_trial; do \
+		FLOW_BUILD=$(ROWS_TRIAL)/$* FLOW_SETTINGS=$(ROWS_TRIAL)/$*/settings.tcl $(LAYOUT) flow/$${stage#*:}.tcl \
+			> $(ROWS_TRIAL)/$*/logs/$${stage%%:*}.log 2>&1 || { tail -20 $(ROWS_TRIAL)/$*/logs/$${stage%%:*}.log; exit 1; }; \
+	done
+	PICTURE_DEF=$(ROWS_TRIAL)/$*/4_place.def PICTURE_PNG=$(ROWS_TRIAL)/$*/reports/4_place.png \
+		FLOW_SETTINGS=$(ROWS_TRIAL)/$*/settings.tcl QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) scripts/layout_picture.tcl > $(ROWS_TRIAL)/$*/logs/picture.log 2>&1
+	python3 scripts/congestion_map.py $(ROWS_TRIAL)/$*/6_trial.guide $(ROWS_TRIAL)/$*/6_trial.def \
+		$(ROWS_TRIAL)/$*/reports/congestion.png --wires-only --adjustment $(TRIAL_ADJUSTMENT) \
+		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) --summary $(ROWS_TRIAL)/$*/reports/congestion.txt
+	grep -E "^floorplan: (placeable area .* filled|starting|die|clock root|.* apart)" $(ROWS_TRIAL)/$*/logs/2_floorplan.log
+	@cat $@ $(ROWS_TRIAL)/$*/reports/congestion.txt
+
+# equivalence of the placed netlist with the 3.0 RTL
+rows-equivalence: $(ROWS_EQ_DIR)/pass
+
+# early sign-off on the placed DEF
+rows-early: $(ROWS_BUILD)/3_global_place.def
+	signoff run signoff/$(TOP)_small_rows.toml --early $< --out $(SIGNOFF_OUT)/$(TOP)_small_rows_early
+
+# Power by unit and kind, over the workload and with both delay lines served
+# from memory, each within the specification's 23.5 mW.
+rows-power-table:
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/$(TOP)_small_rows --phase-from-memory --limit $(LP_POWER_LIMIT) \
+		--rst $(SIGNOFF_OUT)/$(TOP)_small_rows/power_table.rst
+
+# SRAM clock pins against the 60 ps aim on the routed 3.1 layout
+ROWS_OWN_OUT := build/own_checks_small_rows
+
+rows-gate-sizes: $(ROWS_BUILD)/final.odb scripts/gate_sizes.tcl
+	mkdir -p $(ROWS_OWN_OUT)
+	TIMING_DB=$< TIMING_MODE=func TIMING_CORNER=SS FLOW_SETTINGS=$(ROWS_SETTINGS) GATE_SIZES_AIM=$(SRAM_CLOCK_AIM) \
+		GATE_SIZES_REPORT=$(ROWS_OWN_OUT)/gate_sizes.tsv $(LAYOUT) scripts/gate_sizes.tcl \
+		> $(ROWS_OWN_OUT)/gate_sizes.log 2>&1 || { tail -5 $(ROWS_OWN_OUT)/gate_sizes.log; exit 1; }
+	@grep -E "^(gate sizes:|buffer sizes:|PASS )" $(ROWS_OWN_OUT)/gate_sizes.log
+
+# floorplan and scan targets
+# 3.1's own figures and arrangement, the rows as built, and every pin and
+# supply pin against 3.0's floorplan. Rows and macro places differ from 3.0
+# on purpose and are left out of that comparison by the settings.
+ROWS_CHECK = CHECK_SETTINGS=$(ROWS_SETTINGS) CHECK_PIN_REFERENCE=$(BUILD)/2_floorplan.def \
+	CHECK_LAYOUT_REFERENCE=$(SMALL_BUILD)/2_floorplan.def CHECK_OFF_CHAIN='spare_c*_flop*'
+
+rows-check-floorplan: $(ROWS_BUILD)/2_floorplan.def $(ROWS_BUILD)/3_global_place.def $(BUILD)/2_floorplan.def \
+		$(SMALL_BUILD)/2_floorplan.def
+	$(ROWS_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(ROWS_BUILD)/2_floorplan.def $(LAYOUT) scripts/check_floorplan.tcl
+	$(ROWS_CHECK) CHECK_STAGE=global CHECK_DEF=$(ROWS_BUILD)/3_global_place.def $(LAYOUT) scripts/check_floorplan.tcl
+
+rows-check-placed: $(ROWS_BUILD)/4_place.def $(BUILD)/2_floorplan.def $(SMALL_BUILD)/2_floorplan.def
+	$(ROWS_CHECK) CHECK_STAGE=placed CHECK_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl
+
+rows-check-routed: $(ROWS_BUILD)/final.def $(BUILD)/2_floorplan.def $(SMALL_BUILD)/2_floorplan.def
+	$(ROWS_CHECK) CHECK_STAGE=routed CHECK_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl
+
+# failing cases
+# The row rule must fail on 3.0's floorplan, whose corner east of the phase
+# line holds no rows, and the pin comparison on one south pin moved.
+rows-check-floorplan-fails: $(ROWS_BUILD)/2_floorplan.def $(SMALL_BUILD)/2_floorplan.def $(BUILD)/2_floorplan.def
+	mkdir -p $(ROWS_BUILD)/floorplan_rows_lost $(ROWS_BUILD)/floorplan_pin_moved
+	@if $(ROWS_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(SMALL_BUILD)/2_floorplan.def $(LAYOUT) scripts/check_floorplan.tcl \
+		> $(ROWS_BUILD)/floorplan_rows_lost/check.log 2>&1; then \
+		echo "the floorplan check passed 3.0's floorplan with the corner east of the phase line bare"; exit 1; fi
+	grep "^FAIL rows_built: .*117.180" $(ROWS_BUILD)/floorplan_rows_lost/check.log
+	awk -f tests/cases/floorplan_pin_moved_south/move_scan_pin.awk $< > $(ROWS_BUILD)/floorplan_pin_moved/2_floorplan.def
+	@if $(ROWS_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(ROWS_BUILD)/floorplan_pin_moved/2_floorplan.def \
+		$(LAYOUT) scripts/check_floorplan.tcl > $(ROWS_BUILD)/floorplan_pin_moved/check.log 2>&1; then \
+		echo "the floorplan check passed a south pin moved from 3.0's place"; exit 1; fi
+	grep "^FAIL reference_pins: 1 differences.*scan_en" $(ROWS_BUILD)/floorplan_pin_moved/check.log
+
+# own checks on the 3.1 layout, each into a folder and report of its own:
+# those of 3.0 with 3.1's settings, and the fill on the routed layout
+ROWS_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS) \
+	rows-check-floorplan rows-check-placed rows-check-routed rows-check-floorplan-fails rows-abstract-fails
+ROWS_OWN := OWN_DB=$(ROWS_BUILD)/final.odb OWN_OUT=$(ROWS_OWN_OUT) RESET_RTL="$(SMALL_RTL)" \
+	CROSSING_RST=runs/crossing_report_small_rows.rst MODEL_VIEWS=$(ROWS_BUILD)/handoff \
+	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_small_rows CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
+	SPARE_START= SPARE_SETTINGS=$(ROWS_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_small.tsv
+
+rows-own-checks: $(ROWS_BUILD)/final.odb
+	@failed=0; \
+	for check in $(ROWS_OWN_CHECKS); do \
+		echo "== $$check, 3.1 layout"; \
+		$(MAKE) --no-print-directory $(ROWS_OWN) $$check || { failed=$$((failed + 1)); echo "== $$check failed"; }; \
+	done; \
+	test $$failed -eq 0
