@@ -158,6 +158,10 @@ if {$small_arrangement eq "east"} {
     set phase_x [on_site_down [expr {$core_urx - $min_row_length - $macro_halo - $line_width}]]
 } elseif {$small_arrangement eq "rows"} {
     set piece [expr {ceil($cut_minimum / $site_width - 1e-9) * $site_width}]
+    # a trial of the cut may ask for another piece, in sites
+    if {[info exists east_piece_sites]} {
+        set piece [expr {$east_piece_sites * $site_width}]
+    }
     set phase_x [on_site_down [expr {$core_urx - $piece - $macro_halo - $line_width}]]
 } elseif {$small_arrangement eq "flush"} {
     set phase_x [on_site_down [expr {$core_urx - $macro_halo - $line_width}]]

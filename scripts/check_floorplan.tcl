@@ -219,10 +219,9 @@ if {$compact} {
     } elseif {$stage eq "placed"} {
         rule placed_fill [expr {$fill <= 100.0 * $placed_fill_limit}] \
             [format "%.2f%%, over %.1f%%" $fill [expr {100.0 * $placed_fill_limit}]]
+    } elseif {$stage eq "routed" && ![info exists routed_fill_limit]} {
+        puts "NOTE routed fill not held for this release, whose settings give no routed_fill_limit"
     } elseif {$stage eq "routed"} {
-        if {![info exists routed_fill_limit]} {
-            error "the settings give no routed_fill_limit"
-        }
         rule routed_fill [expr {$fill <= 100.0 * $routed_fill_limit}] \
             [format "%.2f%%, over %.1f%%" $fill [expr {100.0 * $routed_fill_limit}]]
     }

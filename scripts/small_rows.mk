@@ -4,9 +4,9 @@
 ROWS_COMMON := $(SMALL_COMMON) $(ROWS_SETTINGS) flow/polar_tx_small_pins.tsv
 ROWS_LAYOUT = FLOW_BUILD=$(ROWS_BUILD) FLOW_SETTINGS=$(ROWS_SETTINGS) $(LAYOUT)
 
-.PHONY: rows-floorplan rows-global-place rows-place rows-cts rows-route rows-trials rows-views rows-handoff \
+.PHONY: rows-floorplan rows-global-place rows-place rows-cts rows-route rows-trials rows-cut-trials rows-views rows-handoff \
 	rows-checksums rows-abstract rows-abstract-fails rows-equivalence rows-early rows-check-floorplan rows-check-placed rows-check-routed \
-	rows-check-floorplan-fails rows-own-checks rows-power-table rows-gate-sizes
+	rows-check-floorplan-fails rows-check-routed-fails rows-released rows-own-checks rows-power-table rows-gate-sizes
 
 # 3.0's synthesis, with the stage netlists that the equivalence job reads
 $(ROWS_BUILD)/1_synth.sum: $(SMALL_BUILD)/1_synth.v FORCE
@@ -118,6 +118,34 @@ $(ROWS_TRIAL)/%/reports/trial.txt: $(ROWS_BUILD)/1_synth.v flow/compact_trial.tc
 	grep -E "^floorplan: (placeable area .* filled|starting|die|clock root|.* apart)" $(ROWS_TRIAL)/$*/logs/2_floorplan.log
 	@cat $@ $(ROWS_TRIAL)/$*/reports/congestion.txt
 
+# The row cut on trial: the phase line placed for a piece of 260 sites to the
+# east edge (3.0's place), 261 and 262. The cut must drop the first two and
+# keep the third, as the rows rule reads them.
+ROWS_CUT_TRIAL = build/polar_tx_small_rows_cut
+ROWS_CUT_SITES := 260 261 262
+
+rows-cut-trials: $(foreach sites,$(ROWS_CUT_SITES),$(ROWS_CUT_TRIAL)/$(sites)/2_floorplan.def)
+	@for sites in $(ROWS_CUT_SITES); do \
+		grep "^floorplan: rows delay lines" $(ROWS_CUT_TRIAL)/$$sites/logs/2_floorplan.log; \
+		grep "^NOTE row piece between the halo of u_align.u_phase.u_memory.u_macro and the east" \
+			$(ROWS_CUT_TRIAL)/$$sites/check.log || exit 1; \
+	done
+	grep -q "^FAIL rows_built" $(ROWS_CUT_TRIAL)/260/check.log
+	grep -q "^FAIL rows_built" $(ROWS_CUT_TRIAL)/261/check.log
+	grep -q "^PASS rows_built" $(ROWS_CUT_TRIAL)/262/check.log
+
+$(ROWS_CUT_TRIAL)/%/2_floorplan.def: $(ROWS_BUILD)/1_synth.v flow/small_floorplan.tcl flow/small_pins.tcl \
+		flow/compact_pdn.tcl $(ROWS_COMMON) scripts/check_floorplan.tcl
+	rm -rf $(ROWS_CUT_TRIAL)/$*
+	mkdir -p $(ROWS_CUT_TRIAL)/$*/logs
+	cp $(ROWS_BUILD)/1_synth.v $(ROWS_CUT_TRIAL)/$*/
+	sed -e "s/^set row_piece_measure .*/set row_piece_measure macros/" $(ROWS_SETTINGS) > $(ROWS_CUT_TRIAL)/$*/settings.tcl
+	echo "set east_piece_sites $*" >> $(ROWS_CUT_TRIAL)/$*/settings.tcl
+	FLOW_BUILD=$(ROWS_CUT_TRIAL)/$* FLOW_SETTINGS=$(ROWS_CUT_TRIAL)/$*/settings.tcl $(LAYOUT) flow/small_floorplan.tcl \
+		> $(ROWS_CUT_TRIAL)/$*/logs/2_floorplan.log 2>&1 || { tail -20 $(ROWS_CUT_TRIAL)/$*/logs/2_floorplan.log; exit 1; }
+	$(ROWS_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$@ $(LAYOUT) scripts/check_floorplan.tcl \
+		> $(ROWS_CUT_TRIAL)/$*/check.log 2>&1 || echo "$* sites: the floorplan check fails, as the rows rule reads it below"
+
 # equivalence of the placed netlist with the 3.0 RTL
 rows-equivalence: $(ROWS_EQ_DIR)/pass
 
@@ -174,10 +202,39 @@ rows-check-floorplan-fails: $(ROWS_BUILD)/2_floorplan.def $(SMALL_BUILD)/2_floor
 		echo "the floorplan check passed a south pin moved from 3.0's place"; exit 1; fi
 	grep "^FAIL reference_pins: 1 differences.*scan_en" $(ROWS_BUILD)/floorplan_pin_moved/check.log
 
+# The routed fill rule must fail on 3.0's routed layout (71.2%).
+rows-check-routed-fails: $(SMALL_BUILD)/final.def $(BUILD)/2_floorplan.def
+	mkdir -p $(ROWS_BUILD)/fill_routed_small
+	@if CHECK_SETTINGS=tests/cases/fill_routed_small/settings.tcl CHECK_PIN_REFERENCE=$(BUILD)/2_floorplan.def \
+		CHECK_OFF_CHAIN='spare_c*_flop*' CHECK_STAGE=routed CHECK_DEF=$< $(LAYOUT) scripts/check_floorplan.tcl \
+		> $(ROWS_BUILD)/fill_routed_small/check.log 2>&1; then \
+		echo "the floorplan check passed 3.0's routed fill"; exit 1; fi
+	grep "^FAIL routed_fill" $(ROWS_BUILD)/fill_routed_small/check.log
+
+# The rows rule on every released layout, reported and not held: each level's
+# dead area and row pieces as the cut built them. 1.1 to 1.3 keep 1.0's rows.
+ROWS_RELEASED_OUT := build/rows_released
+ROWS_RELEASED := 1.0:$(BUILD): 1.1:$(ECO_BUILD): 1.2:$(SPARE_BUILD): 1.3:$(METAL_BUILD): \
+	2.0:$(COMPACT_BUILD):$(COMPACT_SETTINGS) 2.1:$(LP_BUILD):$(LP_SETTINGS) 3.0:$(SMALL_BUILD):$(SMALL_SETTINGS)
+
+rows-released: $(foreach entry,$(ROWS_RELEASED),$(word 2,$(subst :, ,$(entry)))/final.def)
+	rm -rf $(ROWS_RELEASED_OUT)
+	mkdir -p $(ROWS_RELEASED_OUT)
+	@for entry in $(ROWS_RELEASED); do \
+		release=$${entry%%:*}; rest=$${entry#*:}; folder=$${rest%%:*}; settings=$${rest#*:}; \
+		CHECK_SETTINGS=$$settings CHECK_STAGE=routed CHECK_DEF=$$folder/final.def CHECK_OFF_CHAIN='spare_c*_flop*' \
+			$(LAYOUT) scripts/check_floorplan.tcl > $(ROWS_RELEASED_OUT)/$$release.log 2>&1; \
+		grep -E "^NOTE (rows|row piece)" $(ROWS_RELEASED_OUT)/$$release.log > $(ROWS_RELEASED_OUT)/$$release.txt; \
+		grep -q "^NOTE rows cover" $(ROWS_RELEASED_OUT)/$$release.txt \
+			|| { echo "no rows report for $$release in $(ROWS_RELEASED_OUT)/$$release.log"; exit 1; }; \
+		echo "== $$release"; cat $(ROWS_RELEASED_OUT)/$$release.txt; \
+	done
+
 # own checks on the 3.1 layout, each into a folder and report of its own:
 # those of 3.0 with 3.1's settings, and the fill on the routed layout
 ROWS_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS) \
-	rows-check-floorplan rows-check-placed rows-check-routed rows-check-floorplan-fails rows-abstract-fails
+	rows-check-floorplan rows-check-placed rows-check-routed rows-check-floorplan-fails rows-check-routed-fails \
+	rows-abstract-fails
 ROWS_OWN := OWN_DB=$(ROWS_BUILD)/final.odb OWN_OUT=$(ROWS_OWN_OUT) RESET_RTL="$(SMALL_RTL)" \
 	CROSSING_RST=runs/crossing_report_small_rows.rst MODEL_VIEWS=$(ROWS_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_small_rows CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
