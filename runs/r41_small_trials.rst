@@ -137,8 +137,10 @@ Choices
 =======
 
 The east arrangement keeps the delay lines next to the ``pa_*`` and
-``dco_*`` pins that their outputs feed through the resampler and the
-delta-sigma modulator. The middle one pushed those paths across the
+``dco_*`` pins that their outputs feed, through the interpolator and the
+delta-sigma modulator and through the phase path (this sentence first
+named the resampler, which lies before the CORDIC and the delay lines; see
+review row U2). The middle one pushed those paths across the
 pair: its placed clk_half slack fell to 13.2 ps (east: 32.0 ps) and its
 clk_tx slack to 74.6 ps (111.8 ps), so the east arrangement is taken.
 
