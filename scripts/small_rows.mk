@@ -234,7 +234,7 @@ rows-released: $(foreach entry,$(ROWS_RELEASED),$(word 2,$(subst :, ,$(entry)))/
 # those of 3.0 with 3.1's settings, and the fill on the routed layout
 ROWS_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS) \
 	rows-check-floorplan rows-check-placed rows-check-routed rows-check-floorplan-fails rows-check-routed-fails \
-	rows-abstract-fails
+	rows-abstract-fails rows-cut-trials rows-released
 ROWS_OWN := OWN_DB=$(ROWS_BUILD)/final.odb OWN_OUT=$(ROWS_OWN_OUT) RESET_RTL="$(SMALL_RTL)" \
 	CROSSING_RST=runs/crossing_report_small_rows.rst MODEL_VIEWS=$(ROWS_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_small_rows CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
