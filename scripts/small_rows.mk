@@ -4,7 +4,7 @@
 ROWS_COMMON := $(SMALL_COMMON) $(ROWS_SETTINGS) flow/polar_tx_small_pins.tsv
 ROWS_LAYOUT = FLOW_BUILD=$(ROWS_BUILD) FLOW_SETTINGS=$(ROWS_SETTINGS) $(LAYOUT)
 
-.PHONY: rows-floorplan rows-global-place rows-place rows-cts rows-route rows-trials rows-cut-trials rows-views rows-handoff \
+.PHONY: rows-floorplan rows-global-place rows-place rows-cts rows-route rows-trials rows-cut-trials rows-pin-trial rows-views rows-handoff \
 	rows-checksums rows-abstract rows-abstract-fails rows-equivalence rows-early rows-check-floorplan rows-check-placed rows-check-routed \
 	rows-check-floorplan-fails rows-check-routed-fails rows-released rows-own-checks rows-power-table rows-gate-sizes
 
@@ -145,6 +145,28 @@ $(ROWS_CUT_TRIAL)/%/2_floorplan.def: $(ROWS_BUILD)/1_synth.v flow/small_floorpla
 		> $(ROWS_CUT_TRIAL)/$*/logs/2_floorplan.log 2>&1 || { tail -20 $(ROWS_CUT_TRIAL)/$*/logs/2_floorplan.log; exit 1; }
 	$(ROWS_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$@ $(LAYOUT) scripts/check_floorplan.tcl \
 		> $(ROWS_CUT_TRIAL)/$*/check.log 2>&1 || echo "$* sites: the floorplan check fails, as the rows rule reads it below"
+
+# 3.1's floorplan with 3.0's pin rules instead of 3.0's pins: where the
+# centroid would put clk_tx, and how many signal pins would leave 3.0's
+# places.
+ROWS_PIN_TRIAL = build/polar_tx_small_rows_pins
+
+rows-pin-trial: $(ROWS_BUILD)/1_synth.v flow/small_floorplan.tcl flow/small_pins.tcl flow/compact_pdn.tcl \
+		$(ROWS_COMMON) scripts/pin_table.py
+	rm -rf $(ROWS_PIN_TRIAL)
+	mkdir -p $(ROWS_PIN_TRIAL)/logs
+	cp $(ROWS_BUILD)/1_synth.v $(ROWS_PIN_TRIAL)/
+	{ cat $(ROWS_SETTINGS); echo 'set pin_table ""'; echo 'set clock_root_box ""'; } > $(ROWS_PIN_TRIAL)/settings.tcl
+	FLOW_BUILD=$(ROWS_PIN_TRIAL) FLOW_SETTINGS=$(ROWS_PIN_TRIAL)/settings.tcl $(LAYOUT) flow/small_floorplan.tcl \
+		> $(ROWS_PIN_TRIAL)/logs/2_floorplan.log 2>&1 || { tail -20 $(ROWS_PIN_TRIAL)/logs/2_floorplan.log; exit 1; }
+	grep -E "^floorplan: (placeable area .* centroid|.* clock root cells)" $(ROWS_PIN_TRIAL)/logs/2_floorplan.log
+	python3 scripts/pin_table.py $(ROWS_PIN_TRIAL)/2_floorplan.def $(ROWS_PIN_TRIAL)/pins.tsv
+	@grep -v "^#" flow/polar_tx_small_pins.tsv | sort > $(ROWS_PIN_TRIAL)/held.tsv
+	@grep -v "^#" $(ROWS_PIN_TRIAL)/pins.tsv | sort > $(ROWS_PIN_TRIAL)/free.tsv
+	@comm -13 $(ROWS_PIN_TRIAL)/held.tsv $(ROWS_PIN_TRIAL)/free.tsv > $(ROWS_PIN_TRIAL)/moved.tsv
+	@moved=$$(wc -l < $(ROWS_PIN_TRIAL)/moved.tsv); held=$$(wc -l < $(ROWS_PIN_TRIAL)/held.tsv); \
+		ports=$$(cut -f1 $(ROWS_PIN_TRIAL)/moved.tsv | sed 's/\[.*//' | sort | uniq -c | awk '{ printf "%s%s %s", (NR > 1 ? ", " : ""), $$1, $$2 }'); \
+		echo "pin trial: $$moved of $$held signal pins off 3.0's places ($$ports)"
 
 # equivalence of the placed netlist with the 3.0 RTL
 rows-equivalence: $(ROWS_EQ_DIR)/pass
