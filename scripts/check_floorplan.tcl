@@ -370,12 +370,13 @@ if {$small && !$kinds_known} {
             set flush 0
         }
     }
-    set row_west_piece [expr {[lindex $captures 0 1] - $macro_halo - $core_llx}]
-    set row_east_piece [expr {$core_urx - [lindex $captures end 3] - $macro_halo}]
+    set row_west_piece [piece_width $core_llx [expr {[lindex $captures 0 1] - $macro_halo}]]
+    set row_east_piece [piece_width [expr {[lindex $captures end 3] + $macro_halo}] $core_urx]
+    set least [expr {$row_piece_measure eq "cut" ? $cut_minimum : $min_row_length}]
     rule capture_place [expr {$flush && $faces eq {east west east west}
-        && $row_west_piece >= $min_row_length - 1e-3 && $row_east_piece >= $min_row_length - 1e-3}] \
+        && $row_west_piece >= $least - 1e-3 && $row_east_piece >= $least - 1e-3}] \
         [format "faces %s, flush with the north edge %d, %.2f and %.2f um of rows beyond the west and east halos\
-            (at least %.1f)" $faces $flush $row_west_piece $row_east_piece $min_row_length]
+            (at least %.3f)" $faces $flush $row_west_piece $row_east_piece $least]
 } else {
     foreach inst $store {
         lassign [box_um [$inst getBBox]] llx lly urx ury

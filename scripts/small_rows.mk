@@ -6,7 +6,7 @@ ROWS_LAYOUT = FLOW_BUILD=$(ROWS_BUILD) FLOW_SETTINGS=$(ROWS_SETTINGS) $(LAYOUT)
 
 .PHONY: rows-floorplan rows-global-place rows-place rows-cts rows-route rows-trials rows-cut-trials rows-pin-trial rows-views rows-handoff \
 	rows-checksums rows-abstract rows-abstract-fails rows-equivalence rows-early rows-check-floorplan rows-check-placed rows-check-routed \
-	rows-check-floorplan-fails rows-check-routed-fails rows-released rows-own-checks rows-power-table rows-gate-sizes
+	rows-check-floorplan-fails rows-check-floorplan-cases rows-check-routed-fails rows-released rows-own-checks rows-power-table rows-gate-sizes
 
 # 3.0's synthesis, with the stage netlists that the equivalence job reads
 $(ROWS_BUILD)/1_synth.sum: $(SMALL_BUILD)/1_synth.v FORCE
@@ -224,6 +224,33 @@ rows-check-floorplan-fails: $(ROWS_BUILD)/2_floorplan.def $(SMALL_BUILD)/2_floor
 		echo "the floorplan check passed a south pin moved from 3.0's place"; exit 1; fi
 	grep "^FAIL reference_pins: 1 differences.*scan_en" $(ROWS_BUILD)/floorplan_pin_moved/check.log
 
+# 3.0's five floorplan cases on 3.1's floorplan, under 3.1's check: each
+# must fail with every rule that it names.
+# $(call rows_floorplan_fails,FOLDER,SCRIPT,PATTERNS,FAULT)
+define rows_floorplan_fails
+	mkdir -p $(ROWS_BUILD)/$(1)
+	awk -f tests/cases/$(1)/$(2) $< $< > $(ROWS_BUILD)/$(1)/2_floorplan.def
+	@if $(ROWS_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$(ROWS_BUILD)/$(1)/2_floorplan.def \
+		$(LAYOUT) scripts/check_floorplan.tcl > $(ROWS_BUILD)/$(1)/check.log 2>&1; then \
+		echo "the floorplan check passed $(4)"; exit 1; fi
+	@for pattern in $(3); do \
+		grep "^FAIL $$pattern" $(ROWS_BUILD)/$(1)/check.log \
+			|| { echo "no FAIL $$pattern in $(ROWS_BUILD)/$(1)/check.log"; exit 1; }; \
+	done
+endef
+
+rows-check-floorplan-cases: $(ROWS_BUILD)/2_floorplan.def $(SMALL_BUILD)/2_floorplan.def $(BUILD)/2_floorplan.def
+	$(call rows_floorplan_fails,floorplan_clock_pin,move_clock_pin.awk,\
+		'clock_root:.*u_align\.u_amp\.u_memory\.u_macro',clk_tx and its root box under the amplitude line)
+	$(call rows_floorplan_fails,floorplan_small_gap,shift_phase_line.awk,\
+		macro_gap delay_line_place,the phase line within a row piece of the amplitude line)
+	$(call rows_floorplan_fails,floorplan_small_wall,cut_rows.awk,\
+		register_file_rows cell_area_connected rows_built,a wall of cut rows over the amplitude line)
+	$(call rows_floorplan_fails,floorplan_small_capture_row,shift_capture_row.awk,\
+		capture_place,a capture row with no rows left at its east end)
+	$(call rows_floorplan_fails,floorplan_small_store,raise_store.awk,\
+		store_place pins_west,the input store raised out of its corner)
+
 # The routed fill rule must fail on 3.0's routed layout (71.2%).
 rows-check-routed-fails: $(SMALL_BUILD)/final.def $(BUILD)/2_floorplan.def
 	mkdir -p $(ROWS_BUILD)/fill_routed_small
@@ -255,8 +282,8 @@ rows-released: $(foreach entry,$(ROWS_RELEASED),$(word 2,$(subst :, ,$(entry)))/
 # own checks on the 3.1 layout, each into a folder and report of its own:
 # those of 3.0 with 3.1's settings, and the fill on the routed layout
 ROWS_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS) \
-	rows-check-floorplan rows-check-placed rows-check-routed rows-check-floorplan-fails rows-check-routed-fails \
-	rows-abstract-fails rows-cut-trials rows-released
+	rows-check-floorplan rows-check-placed rows-check-routed rows-check-floorplan-fails rows-check-floorplan-cases \
+	rows-check-routed-fails rows-abstract-fails rows-cut-trials rows-released
 ROWS_OWN := OWN_DB=$(ROWS_BUILD)/final.odb OWN_OUT=$(ROWS_OWN_OUT) RESET_RTL="$(SMALL_RTL)" \
 	CROSSING_RST=runs/crossing_report_small_rows.rst MODEL_VIEWS=$(ROWS_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_small_rows CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
