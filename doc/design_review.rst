@@ -1163,7 +1163,8 @@ R41 to R45 (*polar_tx runs*).
        (``flow/small_floorplan.tcl``)
      - the floorplan check's ``delay_line_place`` and ``macro_gap`` rules,
        and ``make small-check-floorplan-fails`` with the phase line moved
-       8 um west; the trials at global route (R41)
+       8 um west; the trials at global route (R41); the east piece was
+       lost in the row cut, which those rules did not see (U1)
    * - T2
      - ``clk_tx`` at the placeable area's centroid can land under the
        amplitude line or in its pin strip, so u_clkrst's box would overlap
@@ -1210,3 +1211,93 @@ R41 to R45 (*polar_tx runs*).
        form includes delay 127 on both lines
      - ``make small-diff-fails`` in CI and ``make small-diff-full-fails``
        in ``make signoff``, each failing on a port mismatch
+
+Review of release 3.0 and the plan of release 3.1
+=================================================
+
+Release 3.0 was read as a handed-off block, from its README, records R41 to
+R45, floorplan and pin scripts, floorplan check and layout picture, and
+found U1 and U2. The plan of release 3.1, which lays 3.0 out again with
+the corner in use, was then worked through by reading and arithmetic and
+found V1 to V4. The records are R46 to R50 (*polar_tx runs*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - U1
+     - the 14 um row piece east of the phase line, the second half of T1's
+       fix, has no rows: about 14 x 30 um of 3.0's core holds no cell, tap
+       or filler, the placeable area reads 4,294 um2 and the fill 67.1%
+       placed and 71.2% routed, while the floorplan check passed the piece
+     - serious
+     - release 3.1 in the same outline, pins and netlist, with every row
+       piece sized as the cut builds it; of two arrangements tried at
+       global route the one with rows in the corner was taken (R47); a rule
+       that reads the rows as built
+     - the ``rows_built`` rule on 3.1, with 3.0's floorplan as its failing
+       case in CI (``make rows-check-floorplan-fails``); the rule reported
+       on every released layout (``make rows-released``, R46); the 3.1
+       layout picture
+   * - U2
+     - R41 said that the delay lines' outputs reach ``pa_*`` and ``dco_*``
+       through the resampler, which lies before the CORDIC and the delay
+       lines
+     - minor
+     - the sentence names the interpolator, the modulator and the phase
+       path
+     - R41 as landed
+   * - V1
+     - the plan named 14 um plus rounding as the piece, but the cut snaps
+       each halo edge outward to the site grid and keeps a piece only if
+       it is at least the minimum row length plus two sites (14.108 um);
+       3.0's piece is 260 sites (14.040 um), and the plan's 261 sites
+       (14.094 um) would be dropped again, while the script's gap rule and
+       the check's ``macro_gap`` and ``delay_line_place`` rules, at 14 um on
+       the macro coordinates, pass both
+     - serious
+     - the phase line at x 92.664 um for 262 sites (14.148 um); the gap
+       rules of the floorplan script and the check measure between snapped
+       halo edges against 14.108 um where a release's settings ask for it
+       (``row_piece_measure cut``), so 1.0 to 3.0 keep their own rules
+     - ``make rows-cut-trials`` builds 260, 261 and 262 sites and needs
+       the first two without rows and the third with them (R46)
+   * - V2
+     - 3.0 takes ``clk_tx`` from the placeable area's centroid and places
+       ``tx_rst_n`` and the ``scan_*`` pins from it; the corner's rows move
+       the centroid from x 55.14 to 60.07 um, and the search puts
+       ``clk_tx`` at 55.68 um; built that way, 141 of the 232 signal pins
+       left 3.0's places, the front-end and AXI bands too, while no rule
+       compared the drop-in's pins with 3.0's
+     - serious
+     - every signal pin from a table of 3.0's floorplan DEF, and the clock
+       root box from the same floorplan; the floorplan check compares the
+       die, every pin and supply pin with 3.0's floorplan DEF, leaving out
+       the rows and macro places by the settings; the abstract's size and
+       pins are compared with 3.0's
+     - ``make rows-check-floorplan-fails`` with ``scan_en`` moved 0.096 um
+       (in CI); ``make rows-abstract-fails`` with ``clk_tx`` moved in a
+       copy of the abstract
+   * - V3
+     - a rows rule with a tolerance of one site would fail every level,
+       because the cut removes a whole row wherever a halo overlaps it in
+       y (0.216 um above the register files' halos, 0.256 um under the
+       capture halos)
+     - minor
+     - the rule allows one site in x and one row in y at each halo edge
+     - the rule passes on 3.1, 2.0 and 2.1 and fails only where a piece was
+       dropped (3.0's corner, and 1.0 to 1.3's piece beside the input store)
+   * - V4
+     - the 70% fill limit was held only on the placed layout, before the
+       clock tree and hold buffers; 3.0's routed layout holds 3,051.4 um2
+       of cells in 4,286.3 um2 of rows, 71.2%
+     - minor
+     - 3.1's floorplan check holds the limit on the routed layout too, and
+       3.0's release notes state its routed fill beside the lost corner
+     - ``make rows-check-routed`` (65.17% on 3.1) and
+       ``make rows-check-routed-fails`` on 3.0's routed layout

@@ -758,7 +758,12 @@ floorplan and scan check with 3.0's figures and its five failing cases, the
 equivalence check of the placed netlist against the 3.0 RTL, the early
 sign-off on the placed DEF, and the short form of the differential
 simulation of the 2.1 and 3.0 RTL with the two wrapper faults that it must
-find. That makes 33 steps. The flow stops on a
+find. For release 3.1 it runs 3.0's synthesis through global placement, the
+floorplan and scan check with 3.1's figures, its rows rule and the
+comparison with 3.0's floorplan, the two failing cases (3.0's floorplan
+without its corner rows, and ``scan_en`` moved), the equivalence check of
+the placed netlist against the 3.0 RTL, and the early sign-off. That makes
+38 steps. The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, a misplaced
 macro or an unconnected supply pin.
 
@@ -774,7 +779,7 @@ The other targets are:
    * - ``make``
      - the GDS and views of releases 1.0, 1.1, 1.2 and 1.3 (2.0 with
        ``make compact-handoff``, 2.1 with ``make lp-handoff``, 3.0 with
-       ``make small-handoff``)
+       ``make small-handoff``, 3.1 with ``make rows-handoff``)
    * - ``make signoff``
      - a clean build of 1.0 through its ECO stage, GDS and views, the
        sign-off command and the project's own checks, then the same for the
@@ -783,9 +788,31 @@ The other targets are:
        fix on the 1.2 layout, with the proof of its reference netlist, and
        for releases 2.0, 2.1 and 3.0 from synthesis, with the equivalence
        jobs, differential simulations, power tables, power-up tests and
-       gate sizes of 2.1 and 3.0, and the power-up erratum on the 1.3 RTL;
-       each of 1.0 to 3.0 must match its hand-off checksums, and it fails
-       if any release fails
+       gate sizes of 2.1 and 3.0, and the power-up erratum on the 1.3 RTL,
+       and for release 3.1 from 3.0's synthesis, with its equivalence job,
+       power table and gate sizes; each of 1.0 to 3.1 must match its
+       hand-off checksums, and it fails if any release fails
+   * - ``make rows-handoff``
+     - release 3.1 from 3.0's synthesis, and its GDS, views, chain
+       description and spare map in ``build/polar_tx_small_rows/``, checked
+       against its hand-off checksums, with its abstract's size and pins
+       compared with 3.0's
+   * - ``make rows-own-checks``
+     - the project's own checks on the 3.1 layout, as for 3.0, with the
+       floorplan and scan check on 3.1's figures, the rows rule, the fill on
+       the routed layout, the comparison with 3.0's floorplan and their
+       failing cases, 3.0's five floorplan cases on 3.1's floorplan, the
+       row cut trial and the rows report on every released layout, in ``build/own_checks_small_rows/`` and
+       ``runs/crossing_report_small_rows.rst``
+   * - ``make rows-trials``, ``make rows-cut-trials``, ``make rows-released``
+     - the two south-band arrangements of 3.1 to global route, in
+       ``build/polar_tx_small_rows_trial/``; the phase line placed for 260,
+       261 and 262 sites of rows to the east edge, of which the cut must
+       drop the first two; the rows rule reported on 1.0 to 3.0, in
+       ``build/rows_released/``
+   * - ``make rows-power-table``, ``make rows-gate-sizes``
+     - 3.1's power by unit and kind, held to 23.5 mW, and its SRAM clock
+       pins for every gate and buffer size, held to 60 ps at SS
    * - ``make small-handoff``
      - release 3.0 from synthesis of its RTL, and its GDS, views, chain
        description and spare map in ``build/polar_tx_small/``, checked
@@ -2275,3 +2302,125 @@ after the tree added 1,643 hold buffers (2.1: 1,940).
    * - ``macro_cells``
      - 1.x's three masters
      - fakeregfile_64x64, fakeram7_256x34
+
+Release 3.1 in the same slot
+============================
+
+Release 3.1 (level ``polar_tx_small_rows``) is 3.0's netlist laid out again
+in 3.0's outline and pins, with rows in the south-east corner that 3.0 lost
+to the row cut (review row U1). Its settings,
+``flow/polar_tx_small_rows.cfg.tcl``, read 3.0's and then set what differs.
+Every shared script keeps 3.0's behaviour when those settings are absent,
+and 1.0 to 3.0 rebuild to their checksums. The build is in
+``build/polar_tx_small_rows``, whose ``1_synth.v`` is a copy of 3.0's,
+``make rows-handoff`` makes its views, and the targets carry the prefix
+``rows-``. Unless a figure names another run, the figures come from run
+R48, on the layout that R49 rebuilt byte for byte.
+
+Row pieces as the cut builds them
+---------------------------------
+
+The row cut moves each halo edge out to the site grid and keeps a piece
+only if it is at least the minimum row length plus two sites, 14.108 um.
+3.0's piece east of the phase line was 260 sites (14.040 um) and was
+dropped. With ``row_piece_measure cut`` the floorplan script measures every
+gap between snapped halo edges and stops on one that is neither 0 nor at
+least 14.108 um, and the floorplan check's ``macro_gap`` and
+``delay_line_place`` rules do the same. The ``rows`` arrangement places the
+phase line for 262 sites (x 92.664 um) and the amplitude line 19.008 um west
+of it (x 65.286 um), two sites west of 3.0's places. Every piece of 3.1 as
+built:
+
+================================================  ===================
+piece                                             built (um, sites)
+================================================  ===================
+phase line's halo to the east edge                14.148 (262)
+amplitude line's halo to the phase line's halo    14.958 (277)
+input store's halo to the amplitude line's halo   50.166 (929)
+west edge to capture memory 0's halo              18.252 (338)
+capture memories 0 and 1, 2 and 3 (channels)      14.958 (277) each
+capture memory 3's halo to the east edge          18.306 (339)
+================================================  ===================
+
+The floorplan check's ``rows_built`` rule reads the rows in the database.
+Outside the macros, each grown by its halo plus one site in x and one row in
+y, and outside any hard blockage, every strip of the core must be covered
+by rows. Whatever is not is dead area, reported as rectangles. The
+allowance of a row in y is needed because the cut takes away a whole row
+that a halo overlaps (0.216 um above the register files' halos, 0.256 um
+under the capture row's). The rule is held where ``row_piece_measure`` is
+``cut``, and on earlier releases it is printed as a note. The check also
+prints each intended row piece with its width on the macros, snapped, the
+cut's minimum and the width as built.
+
+Pins and clock root
+-------------------
+
+``flow/polar_tx_small_pins.tsv`` is generated by ``scripts/pin_table.py``
+from 3.0's floorplan DEF and places every signal pin, as 2.0's table does
+for 2.1. ``clock_root_box`` gives u_clkrst's region from the same DEF (x
+52.029 to 58.563 um, y 1.080 to 4.320 um). The floorplan stops if the box
+differs in size from what the 30 root cells ask for, if it meets a macro, a
+halo or a pin strip, or if ``clk_tx`` in the table is more than half a pin
+pitch from its middle. With rows in the corner the placeable area's
+centroid is at x 60.07 um, inside the amplitude line's pin strip. 3.0's
+rules on 3.1's floorplan put ``clk_tx`` at x 55.68 um and moved 141 of the
+232 signal pins, among them the front-end and AXI bands, whose places the
+band placement also derives (``make rows-pin-trial``, record R46). The floorplan check compares
+the die, every signal pin and both supply pins with 3.0's floorplan DEF,
+and ``layout_reference_leaves_out`` names the rows and macro places, which
+change on purpose. The box stays 0.72 um clear of the amplitude line's pin
+strip (3.0: 0.83 um).
+
+Fill
+----
+
+The placeable area is what the rows cover less the soft blockages, 4,711.1
+um2 (3.0: 4,294.1 um2). The floorplan check reads 57.06% at the floorplan,
+61.36% placed and 65.17% on the routed layout without fillers and taps,
+each held to 70% (``routed_fill_limit`` for the routed layout). 3.0's routed
+layout reads 71.19% and is the routed rule's failing case.
+
+Spares and hold
+---------------
+
+The spare plan counts a cluster to the domain that leads among its row
+points, and the spare stage to the domain of the logic cells nearest its
+packed cells. On 3.1 the plan gave clk_tx two clusters of three flops, and
+the stage counted the one on the north edge above capture memory 3, with a
+single clk_half cell near it, to clk_half, which left clk_tx three flops.
+``spare_plan_min_flops`` is 8 in 3.1 (2.1 and 3.0: 6), which gives each
+clk_tx and aclk cluster four flops, and the rule stays four. The stage
+placed 26 clusters, 558 spares and 78 ties (2.9% of the logic cells).
+Repair after the tree added 1,734 hold buffers (3.0: 1,643).
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - 3.0
+     - 3.1
+   * - ``row_piece_measure``
+     - none (14 um on the macro coordinates)
+     - cut
+   * - ``small_arrangement``
+     - east
+     - rows
+   * - ``placeable_fill``
+     - 0.626
+     - 0.571
+   * - ``routed_fill_limit``
+     - none
+     - 0.70
+   * - ``pin_table``
+     - none: pins from 3.0's bands
+     - 3.0's pins
+   * - ``clock_root_box``
+     - none: from the centroid
+     - 3.0's box
+   * - ``layout_reference_leaves_out``
+     - none
+     - rows and macros
+   * - ``spare_plan_min_flops``
+     - 6
+     - 8

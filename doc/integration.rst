@@ -12,9 +12,10 @@ instances may share ``clk_tx`` and ``tx_rst_n`` with their chain's front
 end, serializer and DCO interface, but each chain needs its own reset
 release rule (see Reset sequence).
 
-Release 3.0 is the block for the present transceiver's cost-reduced
-revision, a 3:2 slot of at most 10,500 um2, with 2.1's function on smaller
-memories (section Release 3.0 below). Release 2.1 is the block for the next
+Release 3.1 is the block for the present transceiver's cost-reduced
+revision, a 3:2 slot of at most 10,500 um2. It replaces release 3.0 there
+with the boundary unchanged (section Release 3.1 below), and 3.0 has 2.1's
+function on smaller memories (section Release 3.0). Release 2.1 is the block for the next
 transceiver's 4:3 slot, with the
 outline, pins and supply pins of release 2.0 and less power (section
 Release 2.1 below). Release 2.0 is the same slot's first block (section
@@ -43,6 +44,43 @@ recorded in the run records (*polar_tx runs*). Figures marked as estimates
 rest on the typical-only views of the SRAM macros. The ports and registers
 are specified in the interface document (*polar_tx interface*), and the
 layout in the implementation notes (*polar_tx implementation*).
+
+Release 3.1
+===========
+
+Release 3.1 (``polar_tx_small_rows``) replaces release 3.0 in the
+cost-reduced revision's slot. It is 3.0's netlist laid out again in 3.0's
+outline, with rows in the south-east corner of the core, which 3.0 left
+empty, so its cells spread over 4,711 um2 of rows instead of 4,294 um2. For
+the top nothing changes at the boundary: the die, the macro masters, every
+signal pin and every supply pin are 3.0's, and the abstract's size and pins
+equal 3.0's (``make rows-abstract``). The function, registers, ID
+(0x50540003), clocks, modes, budgets and reset rules are 3.0's, and the
+section Release 3.0 holds for 3.1 except as below. The figures come from
+run R48 and were repeated by R49.
+
+The top takes new views, written from the 3.1 layout by
+``make rows-handoff`` into ``build/polar_tx_small_rows/handoff``, with the
+GDS in ``build/polar_tx_small_rows/final.gds``: abstract, netlist, SPEF for
+SS, TT and FF, timing models for each mode and corner, SDC for each mode,
+chain description and spare map. The GDS and the timing models must replace
+3.0's. The routing to the block does not change.
+
+* Power. At TT over the sustained workload the block draws 22.37 mW (3.0:
+  22.39 mW), and with both delay lines served from memory 23.10 mW (3.0:
+  23.12 mW).
+* IR drop. 0.62% on VDD and 0.63% on VSS with ideal supplies at the M7
+  pins, worst at the amplitude line's register file (4.4 mV), as in 3.0.
+* Clocks. With the late derate at SS in func, clk_tx reaches 313.7 ps,
+  clk_half 311.5 ps and clk_qtr 325.1 ps, under the caps of 350 and 420 ps.
+  The ten SRAM clock pins rise 294.8 to 319.2 ps after ``clk_tx``, with
+  48.2 to 59.1 ps between 10% and 90% of the swing.
+* Timing models. The output checks at SS read up to 17.4 ps less slack than
+  sign-off (shift, ``dco_*`` setup; 3.0: 18.2 ps), and none reads more.
+* Scan chains. The eight chains keep 3.0's ports, domains and lengths; the
+  chain description gives each flop, whose order is new.
+* Spare map. 26 clusters, 558 spares and 78 ties, with eight spare flops on
+  clk_tx and aclk, twelve on clk_half and ten on clk_qtr.
 
 Release 3.0
 ===========

@@ -2,6 +2,303 @@
 polar_tx release notes
 =========================
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 laid out again in the same 3:2 slot with the
+south-east corner of the core in use, as the level ``polar_tx_small_rows``,
+and replaces 3.0 in the cost-reduced revision with the boundary unchanged.
+Its RTL is 3.0's and its netlist is 3.0's synthesis. The die, the macro
+masters and every signal and supply pin are 3.0's, and the top takes new
+GDS and timing models only. 3.0 planned a 14 um row piece east of the phase
+line, but the row cut dropped it, so about 14 x 30 um of 3.0's core holds no
+cell, tap or filler. ``make`` still rebuilds 1.0 to 1.3, and 2.0 to 3.0 to
+their checksums. The review findings behind it are U1, U2 and V1 to V4
+(*polar_tx design review*, section Review of release 3.0 and the plan of
+release 3.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The delay-line pair two sites west of 3.0's places, so that 262
+       sites (14.148 um) of rows reach the east edge from the phase line's
+       halo
+     - U1, V1: the cut keeps a piece only if it is at least the minimum row
+       length plus two sites (14.108 um), measured between halo edges moved
+       out to the site grid; 3.0's piece was 260 sites (R46)
+   * - The gap rules of the floorplan script and of the floorplan check
+       measure as the cut does, where the settings ask for it
+     - V1: at 14 um on the macro coordinates they passed 3.0's piece
+   * - A rows rule in the floorplan check: outside the macros with their
+       halos the rows must cover the core, within a site and a row of each
+       halo edge, and every intended piece is reported as built
+     - U1, V3: nothing read the rows that the database holds
+   * - Every signal pin from a table of 3.0's floorplan, the clock root box
+       from the same floorplan, and the die, pins and supply pins compared
+       with 3.0's floorplan; the abstract's size and pins compared with 3.0's
+     - V2: the corner's rows move the placeable area's centroid 4.9 um
+       east, and 3.0's pin rules on 3.1's floorplan moved 141 of the 232
+       signal pins, ``clk_tx`` among them (R46)
+   * - The 70% fill limit held on the routed layout too
+     - V4: 3.0 is at 71.2% once routed
+   * - The rows arrangement of the south band, not the pair flush with the
+       east edge
+     - a quarter of the first-route overflow, 3.4 mm less wire and a cooler
+       worst gcell, with placed slack within 11 ps (R47)
+   * - Eight spare flops planned a domain (3.0: six), the rule still four
+     - a clk_tx cluster on the north edge was counted to clk_half by the
+       cells near it, which left clk_tx three flops (R48)
+
+The floorplan, pins, clock root, fill and spares are derived in *polar_tx
+implementation*, section Release 3.1 in the same slot, and what changes for
+the top is in *polar_tx integration notes*, section Release 3.1.
+
+Layout and sign-off
+-------------------
+
+.. image:: polar_tx_small_rows_layout.png
+   :width: 600
+   :alt: routed layout of polar_tx release 3.1 in run R48
+
+The routed layout of 3.1 in run R48, with rows and cells in the south-east
+corner east of the phase line (``build/polar_tx_small_rows/reports/final.png``,
+``make rows-handoff``).
+
+Run R48 is 3.1's layout built from 3.0's synthesis in the working build,
+with its sign-off run and every own check of 3.0 on it. Run R49 is one
+uninterrupted ``make signoff`` with ``--record`` from a clean clone of
+01dcd84 with an empty home folder, on 8 threads, which rebuilt 1.0 to 3.0 to
+their checksums and 3.1 to R48's, byte for byte, and ended ``SIGNOFF PASS``
+for all eight levels, with every own check, equivalence job, differential
+simulation and fault, power table and power-up run passing, in 78 min 23 s
+(record R49). Its recorded figures of 3.1 equal R48's, and those of the
+other levels did not change. The figures below are 3.1's from R48 beside
+3.0's from R43.
+
+Release 3.1 is the commit that adds R49's record and these notes to
+01dcd84, and its release run is R50 (*R49 and R50: recorded sign-off and
+release run of release 3.1*). The pending lists are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 3.1, R48
+     - release 3.0, R43
+   * - die area, outline
+     - 3.0's, 9,580 to 9,582 um2
+     - 9,580.8 um2, 119.880 x 79.920 um, pins and supply pins as 3.0
+     - 9,580.8 um2
+   * - starting utilization, placeable fill
+     - 54.9% within a point, 57.1% within two points, at most 70% placed
+       and routed
+     - 54.94%, 57.06% at the floorplan, 61.36% placed, 65.17% routed, in
+       4,711.1 um2 of rows
+     - 54.94%, 62.71% at the floorplan, 67.14% placed, 71.19% routed, in
+       4,294.1 um2 of rows
+   * - core outside the halos without rows
+     - none
+     - none
+     - 423.2 um2 (14.0 x 30.2 um east of the phase line)
+   * - power over the workload at TT, with 2 mW per SRAM
+     - 23.5 mW
+     - 22.37 mW; 23.10 mW with both delay lines served from memory
+     - 22.39 mW; 23.12 mW
+   * - setup slack, func, SS / TT / FF
+     - 0 ps or more
+     - +150.4 / +227.0 / +270.4 ps
+     - +133.5 / +231.8 / +274.4 ps
+   * - hold slack, func, SS / TT / FF
+     - 0 ps or more
+     - +28.7 / +21.9 / +12.9 ps
+     - +37.2 / +22.5 / +14.6 ps
+   * - setup and hold slack, shift, SS / TT / FF
+     - 0 ps or more
+     - setup +5.20 / +5.35 / +5.43 ns, hold +28.7 / +20.7 / +12.9 ps
+     - setup +5.22 / +5.37 / +5.45 ns, hold +37.2 / +19.7 / +12.3 ps
+   * - insertion delay with the 5% late derate, SS / FF, func (shift)
+     - 350 ps clk_tx, 420 ps divided
+     - clk_tx 313.7 / 177.8 ps (315.7 / 178.7), clk_half 311.5 / 179.7 ps
+       (313.5 / 180.5), clk_qtr 325.1 / 187.9 ps (327.1 / 188.8)
+     - clk_tx 303.1 / 177.1 ps, clk_half 323.4 / 180.0 ps, clk_qtr 320.9 /
+       187.9 ps
+   * - skew within a domain, SS
+     - 80 ps
+     - clk_tx 12.7, clk_half 21.2, clk_qtr 30.5, aclk 2.9 ps
+     - clk_tx 7.7, clk_half 31.2, clk_qtr 18.9, aclk 7.4 ps
+   * - skew between exchanging ratios, every pair
+     - 80 ps, aim 60 ps
+     - 20.3 ps worst pair (clk_qtr to clk_half, SS)
+     - 27.0 ps worst pair
+   * - clock-path transition at every tree pin, SS and FF, both modes
+     - 10% of the period, at most 100 ps (90 ps on clk_tx)
+     - 61.6 ps worst (``u_align.u_amp.u_memory.u_write_gate.u_icg/CLK``, SS)
+     - 71.4 ps worst, at the same pin
+   * - SRAM clock pins, between 10% and 90% at SS
+     - aim 60 ps
+     - register files 54.1 to 59.1 ps, capture 48.2 to 48.5 ps
+     - register files 54.5 to 57.6 ps, capture 48.3 to 48.7 ps
+   * - static IR drop per rail
+     - 1.5% in the block
+     - 0.62% VDD, 0.63% VSS (estimate), worst at the amplitude line
+     - 0.63% (estimate)
+   * - hold buffers
+     - none
+     - 1,734
+     - 1,643
+   * - scan chains
+     - 8, one domain each, balanced
+     - aclk 232, clk_half 274 / 274 / 274 / 273, clk_qtr 234 / 233, clk_tx
+       186; every chain shifted in simulation
+     - the same lengths
+   * - spare cells
+     - about 2%, every logic cell within 15 um of a complete cluster, four
+       flops a domain, inputs on tie stubs of their own
+     - 26 clusters, 558 spares and 78 ties, 2.9%; 14.32 um worst; clk_tx 8,
+       clk_half 12, clk_qtr 10, aclk 8 flops
+     - 24 clusters, 514 spares and 74 ties, 2.7%
+   * - synthesized cells, SLVT share
+     - 40,000, 35%
+     - 17,933 (3.0's netlist), 5.8%
+     - 17,933, 5.3%
+   * - mutants caught on the 1.3 testbench, all / control; line and branch
+       coverage
+     - 85% / 70%; 90%
+     - 96.7% (29 of 30) / 100%; 100% and 98.73%
+     - the same
+   * - equivalence of the placed netlist with the 3.0 RTL
+     - equivalent
+     - equivalent
+     - equivalent
+   * - router markers, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+   * - timing models against sign-off, both modes, SS / TT / FF
+     - never more slack than sign-off; 3.0's list
+     - none over sign-off; output checks at SS up to 17.4 ps below it, all
+       within 2.0's 18 ps
+     - none over sign-off; up to 18.2 ps below it
+   * - sign-off verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS`` (R49)
+     - ``SIGNOFF PASS``
+
+The ten SRAM clock pins of 3.1 with the driver of each, from the clock
+report of R48 (transition between 10% and 90%, and the late arrival with
+the OCV derate, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - driver
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - ``u_in.u_store.u_macro/wclk``, ``rclk``
+     - ICGx5p33DC
+     - 54.4 / 319.2, 54.1 / 319.1
+     - 28.0 / 183.3, 27.7 / 183.3
+     - 54.4 / 321.2, 54.1 / 321.1
+     - 28.0 / 184.2, 27.7 / 184.2
+   * - ``u_align.u_amp.u_memory.u_macro/wclk``, ``rclk``
+     - ICGx5p33DC
+     - 59.1 / 295.6, 57.6 / 294.8
+     - 32.5 / 166.0, 30.9 / 165.4
+     - 59.1 / 297.6, 57.6 / 296.8
+     - 32.5 / 166.8, 30.9 / 166.3
+   * - ``u_align.u_phase.u_memory.u_macro/wclk``, ``rclk``
+     - ICGx5p33DC
+     - 57.5 / 300.6, 58.5 / 301.4
+     - 31.2 / 174.3, 31.9 / 174.8
+     - 57.5 / 302.6, 58.5 / 303.4
+     - 31.2 / 175.1, 31.9 / 175.7
+   * - ``u_cap.u_mem0`` to ``u_mem3.u_macro/clk``
+     - BUFx8
+     - 48.2 to 48.5 / 307.0 to 309.9
+     - 25.3 to 25.7 / 176.8 to 179.7
+     - 48.2 to 48.5 / 309.0 to 311.9
+     - 25.3 to 25.7 / 177.6 to 180.5
+
+Power by unit and kind over the workload at TT, in mW (``make
+rows-power-table`` on R48, 3.0's from R43):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - 3.1
+     - 3.0
+   * - SRAM clock pins
+     - 1.636
+     - 1.636
+   * - SRAM leakage and other pins
+     - 0.920
+     - 0.921
+   * - assumed 2 mW per SRAM
+     - 14.000
+     - 14.000
+   * - clock tree
+     - 0.759
+     - 0.769
+   * - registers
+     - 2.004
+     - 2.006
+   * - logic
+     - 3.051
+     - 3.059
+   * - total
+     - 22.370
+     - 22.390
+   * - total with both delay lines served from memory
+     - 23.098
+     - 23.118
+
+The clock tree draws 0.010 mW less and the logic 0.008 mW less. Within the
+logic the hold buffers draw 0.012 mW more (1,734 against 1,643) and the
+repair buffers 0.031 mW less, though there are 55 more of them (1,608
+against 1,553).
+
+Rows of the released layouts
+----------------------------
+
+The rows rule was run on every released layout (``make rows-released``,
+run R46), where it is reported and not held. The released layouts are not
+changed:
+
+* 1.0, 1.1, 1.2 and 1.3 have 231.6 um2 without rows, 13.6 x 17.0 um
+  between the input store's halo and capture memory 0's halo, where the
+  floorplan left 13.66 um (253 sites), under the cut's minimum; 1.0's
+  floorplan expected such pieces to be dropped,
+* 2.0 and 2.1 have rows wherever the rule asks for them,
+* 3.0 has 423.2 um2 without rows, 14.0 x 30.2 um east of the phase line
+  (section Release 3.0).
+
+Open and weak points of 3.1, each with its cause in the records R46 to
+R48:
+
+* the amplitude line's write clock pin reads 59.1 ps at SS, 0.9 ps inside
+  the 60 ps aim (3.0: 56.9 ps at that pin); its gate stands above the
+  halo, beside its leaf buffer, and not in the pin strip as in 3.0, so its
+  wire to the pin is longer; it was left as laid out,
+* repair added 1,734 hold buffers, 91 more than 3.0, and func hold at SS
+  is +28.7 ps against 3.0's +37.2 ps; every hold figure is positive,
+* eight spare flops are planned a domain to keep four on clk_tx, since the
+  plan and the stage count a cluster's domain in different ways; the
+  spares take 2.9% of the logic cells against about 2%,
+* the flush arrangement placed with 10.7 ps more slack on clk_tx and was
+  not taken for its congestion; no third arrangement was tried,
+* the open points of 3.0 that concern the flow stand for 3.1: the 8 ps
+  model guard, the sign-off RTL comparison leaving compare points to random
+  cycles, no crosstalk analysis, the SRAM paths, power and IR drop as
+  estimates on typical-only views, and the power with both lines from
+  memory derived as for 2.1.
+
 Release 3.0
 ===========
 
@@ -292,8 +589,16 @@ R44:
   leave out), and 3.0's list widens that one check to 19 ps; it is
   pessimism, and no view was changed for it,
 * the placeable fill of the smaller outline leaves 2.9 points to the 70%
-  limit once placed (67.1%), against 13 points in 2.1; the flow closed
-  without a change, but a later ECO has less room,
+  limit once placed (67.1%), against 13 points in 2.1, and the routed
+  layout holds 71.2% of its rows (3,051.4 um2 of cells in 4,286.3 um2),
+  over the limit that 3.1 holds once routed; the cause is the lost corner
+  below, and a later ECO has little room,
+* the row piece east of the phase line has no rows: the row cut dropped
+  it, since at 260 sites (14.040 um) it was under the cut's minimum of
+  14.108 um, and 423.2 um2 of the core (14.0 x 30.2 um) holds no cell, tap
+  or filler; the floorplan check measured the piece on the macro
+  coordinates and passed it (review row U1, record R46); release 3.1 uses
+  the corner,
 * the worst clock-path transition is 71.4 ps, at the input of the
   amplitude line's write gate (2.1: 62.0 ps at an SRAM pin), within the
   100 ps limit: both amplitude-line gates hang on a trunk net of the tree

@@ -884,3 +884,43 @@ between 10% and 90% of the swing at SS, as the clock report counts it.
 
 The testbench, its two patches and its vectors are those of release 1.3.1
 and do not change for this release.
+
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 laid out again in the same 3:2 slot, with the
+south-east corner of the core in use, and replaces 3.0 in the cost-reduced
+revision. It is the level ``polar_tx_small_rows``, with the top module
+``polar_tx``. Its RTL is 3.0's, made by the same patch, and its netlist is
+3.0's synthesis, so function, registers, ID 0x50540003, clocks, modes,
+ports, budgets, caps, limits and the power limit of 23.5 mW are 3.0's.
+
+Boundary. The block is a drop-in for 3.0: the die (119.880 x 79.920 um),
+the core (114.480 x 77.760 um), the macro masters and every signal and
+supply pin stay where 3.0 has them, and so does ``clk_tx`` with u_clkrst's
+clock root box (x 52.029 to 58.563 um, y 1.080 to 4.320 um). The pins are
+placed from 3.0's floorplan and are not derived again from the placeable
+area, whose centroid moves about 5 um east with the corner's rows.
+
+Floorplan. Every row piece that the floorplan intends is at least the
+minimum row length plus two sites (14.108 um), measured between halo edges
+moved out to the site grid, since the row cut drops any shorter piece. The
+delay-line pair keeps 3.0's arrangement, two sites further west, so that
+262 sites (14.148 um) of rows reach the east edge from the phase line's
+halo (phase line at x 92.664 um, amplitude line at 65.286 um). That
+arrangement was taken over one with the pair flush with the east edge,
+which placed with a little more slack but routed with more overflow and
+longer wires (run R47). Outside the macros with their halos the rows cover
+the core, within one site and one row of each halo edge.
+
+==========================  =============================================
+Figure                      Requirement
+==========================  =============================================
+Die                         3.0's, 9,580.8 um2
+Starting utilization        54.9% within one point
+Placeable fill              57.1% within two points at the floorplan,
+                            read from the rows as built
+Fill                        at most 70% once placed and once routed
+==========================  =============================================
+
+The testbench, its patches and its vectors are those of release 3.0.

@@ -821,6 +821,94 @@ the core with the macros.
      - 3,051.4 um2, 59.0%
      - SIGNOFF PASS, release (3.0)
 
+Runs of release 3.1
+===================
+
+These runs lay out 3.0's synthesis again in 3.0's outline and pins with rows
+in the south-east corner (*polar_tx implementation*, section Release 3.1 in
+the same slot). R46 to R48 were made in the working build. Area is the
+standard-cell area and the utilization of the core with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - verdict
+   * - R46
+     - 1ee2e93 (``make rows-cut-trials``, ``make rows-released``), 566cb70
+       (``make rows-pin-trial``)
+     - floorplans with the phase line at 260, 261 and 262 sites; the rows
+       rule on 1.0 to 3.0
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - 260 and 261 sites lose their rows, 262 keeps them; 1.0 to 1.3 and
+       3.0 have dead area
+   * - R47 rows
+     - 8c96b26 (``make rows-trials``)
+     - trial: placement and global route, no tree or spares
+     - +131.4 ps (clk_tx), +55.1 ps (clk_half), placed
+     - 0
+     - not timed
+     - 0 (827)
+     - not routed
+     - not recorded, 54.94% at the floorplan
+     - chosen
+   * - R47 flush
+     - 8c96b26
+     - as R47 rows
+     - +142.1 ps (clk_tx), +56.7 ps (clk_half), placed
+     - 0
+     - not timed
+     - 0 (3,430)
+     - not routed
+     - not recorded, 54.94% at the floorplan
+     - not chosen: congestion, wire
+   * - R48 first
+     - working tree before 8c96b26
+     - placement: the spare stage stopped
+     - not timed
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - clk_tx kept three spare flops; eight planned a domain
+   * - R48
+     - 8c96b26
+     - GDS, views, sign-off without ``--record``, own checks
+     - +150.4 ps
+     - 0
+     - +12.9 ps (FF)
+     - 0 (1,005)
+     - 0, 0
+     - 3,070.2 um2, 59.9%
+     - every item passed but ``record``, which had no 3.1 row; every own
+       check passed; ``eco/release_3.1.sha256``
+   * - R49
+     - 01dcd84
+     - 1.0 to 1.3, 2.0 to 3.0 and 3.1 from a clean clone: GDS, views,
+       sign-off, own checks, recorded
+     - +150.4 ps
+     - 0
+     - +12.9 ps (FF)
+     - 0 (1,005)
+     - 0, 0
+     - 3,070.2 um2, 59.9%
+     - SIGNOFF PASS (all eight levels), ``make signoff`` passed, 3.1's
+       figures equal to R48's
+
 Records
 =======
 
@@ -944,4 +1032,14 @@ Records
    * - R44, R45
      - *R44 and R45: recorded sign-off and release run of release 3.0*
      - release 3.0 is signed off, 1.0 to 2.1 rebuild to their checksums,
+       its layout repeats from a clean clone, and its figures are recorded
+   * - R46 to R48
+     - *R46 to R48: the lost corner of 3.0, the 3.1 trials and the 3.1
+       layout*
+     - the cut drops a piece under the minimum row length plus two sites;
+       1.0 to 1.3 and 3.0 have dead area; the rows arrangement; eight spare
+       flops planned a domain; 3.1 closes without another change
+   * - R49, R50
+     - *R49 and R50: recorded sign-off and release run of release 3.1*
+     - release 3.1 is signed off, 1.0 to 3.0 rebuild to their checksums,
        its layout repeats from a clean clone, and its figures are recorded

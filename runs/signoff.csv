@@ -95,6 +95,22 @@ polar_tx_small,setup_slack_ns,0.133509
 polar_tx_small,synth_cells,17933
 polar_tx_small,timed_endpoints,8882
 polar_tx_small,wire_length_um,127800
+polar_tx_small_rows,bench_cycles,18417
+polar_tx_small_rows,bench_input_samples_per_9_cycles,2
+polar_tx_small_rows,bench_pa_codes_per_cycle,2
+polar_tx_small_rows,cell_area_um2,3070.24
+polar_tx_small_rows,core_area_um2,8901.96
+polar_tx_small_rows,die_area_um2,9580.81
+polar_tx_small_rows,excepted_endpoints,284
+polar_tx_small_rows,exceptions,19
+polar_tx_small_rows,hold_slack_ns,0.012933
+polar_tx_small_rows,max_delays_ns,11.8084
+polar_tx_small_rows,period_ns,0.9042
+polar_tx_small_rows,power_mw,22.3699
+polar_tx_small_rows,setup_slack_ns,0.150355
+polar_tx_small_rows,synth_cells,17933
+polar_tx_small_rows,timed_endpoints,8882
+polar_tx_small_rows,wire_length_um,126008
 polar_tx_spare,bench_cycles,18417
 polar_tx_spare,bench_input_samples_per_9_cycles,2
 polar_tx_spare,bench_pa_codes_per_cycle,2
