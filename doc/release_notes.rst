@@ -77,9 +77,10 @@ simulation and fault, power table and power-up run passing, in 78 min 23 s
 other levels did not change. The figures below are 3.1's from R48 beside
 3.0's from R43.
 
-Release 3.1 is the commit that adds R49's record and these notes to
-01dcd84, and its release run is R50 (*R49 and R50: recorded sign-off and
-release run of release 3.1*). The pending lists are empty.
+Release 3.1 is commit 947c9eb. The release run R50 (the sign-off command
+with the release bars on the 3.1 configuration, in R49's clone brought to
+947c9eb) ended ``SIGNOFF PASS`` with 29 checks passed, the record compared
+(18 of 18) and nothing open. The pending lists are empty.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,7 @@ release run of release 3.1*). The pending lists are empty.
      - none over sign-off; up to 18.2 ps below it
    * - sign-off verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF PASS`` (R49)
+     - ``SIGNOFF PASS`` (R49; R50 with the release bars)
      - ``SIGNOFF PASS``
 
 The ten SRAM clock pins of 3.1 with the driver of each, from the clock

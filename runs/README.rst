@@ -908,6 +908,16 @@ standard-cell area and the utilization of the core with the macros.
      - 3,070.2 um2, 59.9%
      - SIGNOFF PASS (all eight levels), ``make signoff`` passed, 3.1's
        figures equal to R48's
+   * - R50
+     - 947c9eb
+     - 3.1 with the release bars, on R49's layout
+     - +150.4 ps
+     - 0
+     - +12.9 ps (FF)
+     - 0 (1,005)
+     - 0, 0
+     - 3,070.2 um2, 59.9%
+     - SIGNOFF PASS, release (3.1)
 
 Records
 =======

@@ -103,6 +103,25 @@ them 3.1's flow through global placement, its floorplan check, the rows
 rule's failing case on 3.0's floorplan and the moved ``scan_en``, the
 equivalence of its placed netlist and its early sign-off.
 
+R50
+===
+
+Release 3.1 is commit 947c9eb, which adds R49's record, 3.1's rows of
+``runs/signoff.csv`` and the 3.1 sections of the documents to the commit
+that R49 built. R50 ran ``signoff run signoff/polar_tx_small_rows.toml
+--release`` in R49's clone, brought to 947c9eb, with an empty home folder
+(7 min 54 s):
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS polar_tx_small_rows: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars found nothing open, the lock matched, and the recorded
+figures were compared, 18 of 18 equal. The pending lists are empty. CI
+(``.ci/run``) passed 38 steps on a clean clone of 947c9eb with an empty home
+folder in 13 min 34 s, for its first 8 minutes beside R50.
+
 Not run or not checked
 ======================
 
