@@ -84,7 +84,8 @@ port is driven by BUFx2_ASAP7_75t_R and loaded with 5 fF.
      - 
      - north
      - 
-     - 552.96 MHz bus clock, asynchronous to clk_tx
+     - 552.96 MHz bus clock, asynchronous to clk_tx. No slower clock is
+       supported.
    * - ``aresetn``
      - in
      - 1
@@ -284,9 +285,12 @@ Fields
   old value of one with a new value of the other. Words of the phase path
   already at the port, and any word while ``dco_valid`` is 0, are not
   affected, because ``dco_fword`` is 0 whenever ``dco_valid`` is 0.
-* TX_ACTIVE is the transmit enable in use on the clk_half side.
+* TX_ACTIVE is the transmit enable in use on the clk_half side. It has a
+  synchronizer of its own and can read the old enable for up to two aclk
+  cycles after SYNC_BUSY reads 0.
 * CAP_BUSY is 1 from the start of a capture until its last pair is
-  written. CAP_DONE is 1 once a capture has completed, until the next start.
+  written. CAP_DONE is 1 once a capture has completed, until the next start
+  or a transmit reset.
   A capture that runs when transmission is turned off, by TX_EN or by either
   reset, ends there with CAP_BUSY and CAP_DONE both 0. A start while
   transmission is off waits for the first aligned pairs after it is turned
@@ -307,9 +311,11 @@ depends on the phase of aclk against clk_tx. Seen from the ports, every
 ``dco_fword`` word up to the write response (BVALID) of the write that
 started the transfer uses the old settings, every word after a read of
 STATUS that returns SYNC_BUSY at 0 uses the new ones, and the settings
-change on exactly one word in between. Inside the block, the shadows load
-on clk_half edge L and the first word with the new PHASE_GAIN and
-FREQ_OFFSET leaves on clk_half edge L+4, four clk_half cycles later.
+change on exactly one word in between. Codes on ``pa_code`` follow
+ENV_GAIN, AMP_DELAY and TX_EN, and ``dco_fword`` follows PHASE_DELAY and
+TX_EN, by the same rule. Inside the block, the shadows load on clk_half
+edge L and the first word with the new PHASE_GAIN and FREQ_OFFSET leaves on
+clk_half edge L+4, four clk_half cycles later.
 
 Writes that arrive while a transfer is in flight travel together in the
 next transfer. A write to an idle link starts a transfer of its own, so two
@@ -383,7 +389,8 @@ that carries itself and every write that waited.
 
 A capture start or flag clear that waits when either reset begins, or that
 is written while TX_IN_RESET is 1, is dropped, under the hold or not, as in
-release 1.1. The settings registers keep their values through a
+release 1.1. A dropped start leaves CAP_BUSY at 0 and CAP_DONE at 0 or at its
+value from before the start. The settings registers keep their values through a
 transmit reset and are sent again, but these events are not, so a held
 sequence cut by a transmit reset must write them again.
 
@@ -430,6 +437,8 @@ Responses
      - SLVERR, nothing changes
    * - read of CAP_AMP while a capture runs or starts
      - SLVERR, read data 0, CAP_INDEX and the kept phase unchanged
+   * - read of CAP_AMP while TX_IN_RESET is 1
+     - SLVERR, read data 0
    * - read of CAP_CTRL
      - OKAY, data 0
 

@@ -252,7 +252,8 @@ Input store and schedule (u_in)
 
 Words sampled with ``fe_valid`` high are written into the 64-word store in
 order. A word that finds the store full (64 words written and not read) is
-dropped and sets the sticky ``OVERFLOW`` flag.
+dropped, even when a slot reads the oldest word in that cycle, and sets the
+sticky ``OVERFLOW`` flag.
 
 A frame counter f counts clk_qtr cycles 0 to 8 from the first cycle after the
 datapath leaves reset or clear. The resampler takes one new word in each of
@@ -264,9 +265,11 @@ The reader starts stopped. A stopped reader starts in a slot with f = 0 if at
 least two words are stored, and takes the oldest one. A running reader takes
 the oldest stored word in each of its slots. If no word is stored, the slot
 takes a word of zeros, sets the sticky ``UNDERFLOW`` flag and stops the
-reader, which then waits for two words and a frame start again. A word
-sampled at the port on clk_qtr edge E is written on edge E+1 and counts as
-stored for a slot that starts on edge E+1 or later. The slot's read happens
+reader, which then waits for two words and a frame start again. Until then
+each read slot takes a word of zeros, and only the slot that found the store
+empty sets UNDERFLOW. A word sampled at the port on clk_qtr edge E is
+written on edge E+1 and counts as stored for a slot that starts on edge E+1
+or later. The slot's read happens
 one edge after the slot starts, so the reader never reads an entry in the
 cycle it is written. The resampler history is not cleared by an underflow:
 the zero words enter it like data, and after a restart its outputs mix the
@@ -287,7 +290,7 @@ the first sample after the reader starts. For I and Q alike::
 
 Samples before the first one are 0. Outputs 2m and 2m+1 are produced in the
 same clk_qtr cycle m as one 64-bit pair {Q[2m+1], I[2m+1], Q[2m], I[2m]}, and
-are valid from the first frame after the reader starts. The valid flag then
+are valid from the frame in which the reader starts. The valid flag then
 stays high until the next datapath clear, through any underflow.
 
 CORDIC (u_cordic)
