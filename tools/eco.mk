@@ -118,3 +118,33 @@ $(METAL_EQ_TWIN)/fails: $(METAL_BUILD)/1_reference.v $(METAL_SRC)/patched $(META
 	$(call run_equivalence,$(METAL_EQ_TWIN)); status=$$?; tail -2 run.log; \
 		if [ $$status -ne 1 ]; then echo "the swapped reference ended with $$status, not as different"; exit 1; fi
 	touch $@
+
+# the 1.3.2 reference: the 1.3 reference with the 1.3.2 cones against the
+# 1.3.2 RTL, with the stages of the 1.0, 1.1, 1.3 and 1.3.2 syntheses
+METAL_STATUS_EQ_DIR = $(METAL_STATUS_BUILD)/eqcheck
+METAL_STATUS_EQ_STAGES = 1.3.2:$(METAL_STATUS_SYNTH)/synth_stages $(METAL_EQ_STAGES)
+METAL_STATUS_EQ_INPUTS = $(METAL_STATUS_BUILD)/1_reference.v $(METAL_STATUS_SRC)/patched $(METAL_STATUS_SYNTH)/1_synth.v \
+	$(METAL_SYNTH)/1_synth.v $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v
+
+$(METAL_STATUS_EQ_DIR)/pass: $(METAL_STATUS_EQ_INPUTS)
+	$(call eco_equivalence,$(METAL_STATUS_EQ_DIR),$(METAL_STATUS_BUILD)/1_reference.v,$(METAL_STATUS_RTL),\
+		$(METAL_STATUS_EQ_STAGES))
+	$(call run_equivalence,$(METAL_STATUS_EQ_DIR)); status=$$?; tail -2 run.log; exit $$status
+	touch $@
+
+# Its twin: the reference with two inputs swapped on one new cell of the
+# capture state must be found different (exit 1).
+METAL_STATUS_EQ_TWIN = $(METAL_STATUS_BUILD)/eqcheck_twin
+METAL_STATUS_TWIN_SWAP := eco132__36867_ A1 B
+
+$(METAL_STATUS_EQ_TWIN)/fails: $(METAL_STATUS_EQ_INPUTS) scripts/swap_pins.py
+	mkdir -p $(METAL_STATUS_BUILD)/twin
+	python3 scripts/swap_pins.py $(METAL_STATUS_BUILD)/1_reference.v $(word 1,$(METAL_STATUS_TWIN_SWAP)) \
+		$(METAL_STATUS_BUILD)/twin/1_reference_swapped.v $(wordlist 2,3,$(METAL_STATUS_TWIN_SWAP))
+	$(call eco_equivalence,$(METAL_STATUS_EQ_TWIN),$(METAL_STATUS_BUILD)/twin/1_reference_swapped.v,$(METAL_STATUS_RTL),\
+		$(METAL_STATUS_EQ_STAGES))
+	$(call run_equivalence,$(METAL_STATUS_EQ_TWIN)); status=$$?; tail -2 run.log; \
+		if [ $$status -ne 1 ]; then echo "the swapped reference ended with $$status, not as different"; exit 1; fi
+	touch $@
+
+metal-status-equivalence: $(METAL_STATUS_EQ_DIR)/pass $(METAL_STATUS_EQ_TWIN)/fails

@@ -18,13 +18,20 @@ verdict = report.get("verdict")
 comparison = report.get("comparison", {})
 diagnosis = report.get("diagnosis", {})
 
+# A clock gate's enable is compared at its latch (data) and at its gating
+# input (input), and both stand for the gate's ENA pin.
 points = sorted({item["golden"] for item in comparison.get("differences", [])})
 lines = []
 for point in points:
     register, kind = point.rsplit(":", 1)
-    if kind != "data":
+    if register.endswith(".u_icg") and kind in ("data", "input"):
+        line = f"{register} ENA\n"
+    elif kind == "data":
+        line = f"{register} D\n"
+    else:
         sys.exit(f"{report_path}: difference at {point}, which is not a register's data pin")
-    lines.append(f"{register} D\n")
+    if line not in lines:
+        lines.append(line)
 
 faults = []
 if verdict not in ("EQUIVALENT", "NOT-EQUIVALENT"):
@@ -43,11 +50,11 @@ if found != len(points):
 
 with open(found_path, "w") as out:
     state = "complete" if not faults else "incomplete: " + "; ".join(faults)
-    out.write(f"# {len(points)} registers differ; {state}\n")
+    out.write(f"# {len(lines)} registers differ; {state}\n")
     out.writelines(lines)
 
 if faults:
     sys.exit(f"{report_path}: no change list written: " + "; ".join(faults))
 with open(list_path, "w") as out:
     out.writelines(lines)
-print(f"change list: {len(points)} registers, nothing truncated or undecided")
+print(f"change list: {len(lines)} registers, nothing truncated or undecided")

@@ -73,7 +73,7 @@ $(COMPACT_EQ_DIR)/pass: $(COMPACT_BUILD)/3_global_place.odb $(COMPACT_BUILD)/1_s
 		tools/eq_netlist.tcl
 	$(call placed_equivalence,$(COMPACT_EQ_DIR),$(COMPACT_BUILD),$(METAL_RTL))
 
-# release 2.1: its placed netlist against the 2.1 RTL
+# release 2.2: its placed netlist against the 2.2 RTL
 LP_EQ_DIR = $(LP_BUILD)/eqcheck
 
 $(LP_EQ_DIR)/pass: $(LP_BUILD)/3_global_place.odb $(LP_BUILD)/1_synth.v $(LP_SRC)/patched tools/eq_netlist.tcl
@@ -85,11 +85,11 @@ SMALL_EQ_DIR = $(SMALL_BUILD)/eqcheck
 $(SMALL_EQ_DIR)/pass: $(SMALL_BUILD)/3_global_place.odb $(SMALL_BUILD)/1_synth.v $(SMALL_SRC)/patched tools/eq_netlist.tcl
 	$(call placed_equivalence,$(SMALL_EQ_DIR),$(SMALL_BUILD),$(SMALL_RTL))
 
-# release 3.1: its placed netlist against the 3.0 RTL
+# release 3.2: its placed netlist against the 3.2 RTL
 ROWS_EQ_DIR = $(ROWS_BUILD)/eqcheck
 
-$(ROWS_EQ_DIR)/pass: $(ROWS_BUILD)/3_global_place.odb $(ROWS_BUILD)/1_synth.v $(SMALL_SRC)/patched tools/eq_netlist.tcl
-	$(call placed_equivalence,$(ROWS_EQ_DIR),$(ROWS_BUILD),$(SMALL_RTL))
+$(ROWS_EQ_DIR)/pass: $(ROWS_BUILD)/3_global_place.odb $(ROWS_BUILD)/1_synth.v $(ROWS_SRC)/patched tools/eq_netlist.tcl
+	$(call placed_equivalence,$(ROWS_EQ_DIR),$(ROWS_BUILD),$(ROWS_RTL))
 
 # options of the layout tool's own, read by flow/tool_options.tcl
 export FLOW_TOOL_OPTIONS := tools/layout_options.tcl
