@@ -26,14 +26,26 @@ METAL_SRC := $(METAL_BUILD)/src
 METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
 METAL_SYNTH := $(METAL_BUILD)/synth
 
+# release 1.3.2, the capture and status mends made in metal on the 1.3 layout
+METAL_STATUS_BUILD := build/polar_tx_metal_status
+METAL_STATUS_SRC := $(METAL_STATUS_BUILD)/src
+METAL_STATUS_RTL := $(patsubst rtl/%,$(METAL_STATUS_SRC)/rtl/%,$(RTL))
+METAL_STATUS_SYNTH := $(METAL_STATUS_BUILD)/synth
+
+# the capture and status mends that 1.3.2, 2.2 and 3.2 take
+STATUS_PATCHES := $(wildcard eco/status/*.patch)
+
 # release 2.0, the 1.3 function in the 4:3 slot, built from synthesis
 COMPACT_BUILD := build/polar_tx_compact
 COMPACT_SETTINGS := flow/polar_tx_compact.cfg.tcl
 
-# release 2.1, power recovery in the 2.0 slot, built from synthesis
+# release 2.2, power recovery in the 2.0 slot with the capture and status
+# mends, built from synthesis, and the 2.1 sources that 3.0 starts from
 LP_BUILD := build/polar_tx_low_power
 LP_SRC := $(LP_BUILD)/src
 LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL))
+LP21_SRC := $(LP_BUILD)/src_2.1
+LP21_RTL := $(patsubst rtl/%,$(LP21_SRC)/rtl/%,$(RTL))
 LP_SETTINGS := flow/polar_tx_low_power.cfg.tcl
 
 # release 3.0, the 2.1 function on smaller memories in the 3:2 slot, built
@@ -44,9 +56,11 @@ SMALL_RTL := $(patsubst rtl/%,$(SMALL_SRC)/rtl/%,$(RTL))
 SMALL_SETTINGS := flow/polar_tx_small.cfg.tcl
 SMALL_MACROS := flow/polar_tx_small_macros.tcl
 
-# release 3.1, 3.0's netlist in 3.0's outline and pins with rows in the
-# south-east corner
+# release 3.2, the 3.0 RTL with the capture and status mends, in 3.0's
+# outline and pins with rows in the south-east corner
 ROWS_BUILD := build/polar_tx_small_rows
+ROWS_SRC := $(ROWS_BUILD)/src
+ROWS_RTL := $(patsubst rtl/%,$(ROWS_SRC)/rtl/%,$(RTL))
 ROWS_SETTINGS := flow/polar_tx_small_rows.cfg.tcl
 
 export FLOW_HOME
@@ -60,6 +74,7 @@ include scripts/metal_checks.mk
 include scripts/diff.mk
 include scripts/power_up.mk
 include scripts/small_diff.mk
+include scripts/status_tests.mk
 
 # Each stage reruns when the checksum of its inputs changes, whatever the
 # dates of the files.
@@ -561,10 +576,12 @@ metal-handoff: $(METAL_SRC)/patched $(METAL_BUILD)/1_reference.v metal-checksums
 		$(METAL_BUILD)/handoff/$(TOP)_chains.tsv $(METAL_BUILD)/reports/spares_used.png
 	@ls $(METAL_BUILD)/handoff
 
-# the 1.3 testbench on the patched RTL, with its coverage and mutants
-metal-bench: $(METAL_SRC)/patched
+# the 1.3 testbench on the 1.3.2 RTL, with its coverage and mutants
+metal-bench: $(METAL_STATUS_SRC)/patched
 	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants \
 		--out $(SIGNOFF_OUT)/$(TOP)_metal_bench
+
+include scripts/metal_status.mk
 
 # Release 2.0: the 1.3 function in the 4:3 slot, a full implementation from
 # synthesis of the 1.3 RTL with the flow of 1.0 and settings of its own
@@ -699,19 +716,32 @@ $(COMPACT_TRIAL)/%/reports/trial.txt: $(COMPACT_BUILD)/1_synth.v flow/compact_tr
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) --summary $(COMPACT_TRIAL)/$*/reports/congestion.txt
 	@cat $@ $(COMPACT_TRIAL)/$*/reports/congestion.txt
 
-# Release 2.1: power recovery in the 2.0 slot, the 1.3 RTL with a patch of
+# Release 2.2: power recovery in the 2.0 slot, the 1.3 RTL with a patch of
 # its own (packed delay lines and a clock gate for each register-file clock
-# pin), a full implementation from synthesis with 2.0's outline and flow
+# pin), which made 2.1, and the capture and status mends of eco/status, a full
+# implementation from synthesis with 2.0's outline and flow
 LP_PATCHES := $(wildcard eco/low_power/*.patch)
 
-$(LP_SRC)/patched.sum: $(METAL_SRC)/patched FORCE
-	@mkdir -p $(LP_SRC)
+$(LP21_SRC)/patched.sum: $(METAL_SRC)/patched FORCE
+	@mkdir -p $(LP21_SRC)
 	@$(STAMP) $@ $(METAL_SRC)/patched.sum $(LP_PATCHES)
+
+$(LP21_SRC)/patched: $(LP21_SRC)/patched.sum
+	rm -rf $(LP21_SRC)/rtl $(LP21_SRC)/model $(LP21_SRC)/tb
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb $(LP21_SRC)/
+	for patch in $(LP_PATCHES); do \
+		patch -d $(LP21_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(LP_SRC)/patched.sum: $(LP21_SRC)/patched FORCE
+	@mkdir -p $(LP_SRC)
+	@$(STAMP) $@ $(LP21_SRC)/patched.sum $(STATUS_PATCHES)
 
 $(LP_SRC)/patched: $(LP_SRC)/patched.sum
 	rm -rf $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb
-	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb $(LP_SRC)/
-	for patch in $(LP_PATCHES); do \
+	cp -r $(LP21_SRC)/rtl $(LP21_SRC)/model $(LP21_SRC)/tb $(LP_SRC)/
+	for patch in $(STATUS_PATCHES); do \
 		patch -d $(LP_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
@@ -794,7 +824,7 @@ lp-check-floorplan-fails: $(LP_BUILD)/2_floorplan.def $(BUILD)/2_floorplan.def $
 	grep "^FAIL reference_pins" $(LP_BUILD)/floorplan_pin_moved/check.log
 
 lp-checksums: $(LP_BUILD)/final.odb $(LP_BUILD)/final.def
-	sha256sum --quiet -c eco/release_2.1.sha256
+	sha256sum --quiet -c eco/release_2.2.sha256
 
 # the chain description and the spare map for the top
 $(LP_BUILD)/handoff/$(TOP)_chains.tsv: $(LP_BUILD)/final.odb scripts/sim_netlist.tcl
@@ -815,7 +845,7 @@ lp-views: $(call handoff_views,$(LP_BUILD)) $(LP_BUILD)/handoff/$(TOP)_chains.ts
 lp-handoff: $(LP_SRC)/patched lp-checksums lp-views
 	@ls $(LP_BUILD)/handoff
 
-# equivalence of the placed netlist with the 2.1 RTL
+# equivalence of the placed netlist with the 2.2 RTL
 lp-equivalence: $(LP_EQ_DIR)/pass
 
 # Transition at each register-file clock pin with its gate at every ICG
@@ -852,13 +882,13 @@ lp-early: $(LP_BUILD)/3_global_place.def
 # own to the memory wrappers, a full implementation from synthesis
 SMALL_PATCHES := $(wildcard eco/small/*.patch)
 
-$(SMALL_SRC)/patched.sum: $(LP_SRC)/patched FORCE
+$(SMALL_SRC)/patched.sum: $(LP21_SRC)/patched FORCE
 	@mkdir -p $(SMALL_SRC)
-	@$(STAMP) $@ $(LP_SRC)/patched.sum $(SMALL_PATCHES)
+	@$(STAMP) $@ $(LP21_SRC)/patched.sum $(SMALL_PATCHES)
 
 $(SMALL_SRC)/patched: $(SMALL_SRC)/patched.sum
 	rm -rf $(SMALL_SRC)/rtl $(SMALL_SRC)/model $(SMALL_SRC)/tb
-	cp -r $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb $(SMALL_SRC)/
+	cp -r $(LP21_SRC)/rtl $(LP21_SRC)/model $(LP21_SRC)/tb $(SMALL_SRC)/
 	for patch in $(SMALL_PATCHES); do \
 		patch -d $(SMALL_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -1039,18 +1069,19 @@ spare-own-checks: $(SPARE_BUILD)/final.odb
 	done; \
 	test $$failed -eq 0
 
-# The project's own checks on the 1.3 layout, each into a folder and report
-# of its own: those of 1.2, the spare-cell report in its fix mode and the
-# GDS comparison with 1.2, with their twins.
+# The project's own checks on the 1.3.2 layout, each into a folder and report
+# of its own: those of 1.2, the spare-cell report in its fix mode against the
+# spare ties of 1.2 and the GDS comparison with 1.3, with their twins.
 METAL_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(METAL_CHECK_TARGETS) $(METAL_CHECK_FAILS)
-METAL_OWN := OWN_DB=$(METAL_BUILD)/final.odb OWN_OUT=build/own_checks_metal RESET_RTL="$(METAL_RTL)" \
-	CROSSING_RST=runs/crossing_report_metal.rst MODEL_VIEWS=$(METAL_BUILD)/handoff \
-	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_metal CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*'
+METAL_OWN := OWN_DB=$(METAL_STATUS_BUILD)/final.odb OWN_OUT=build/own_checks_metal RESET_RTL="$(METAL_STATUS_RTL)" \
+	CROSSING_RST=runs/crossing_report_metal.rst MODEL_VIEWS=$(METAL_STATUS_BUILD)/handoff \
+	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_metal CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
+	GDS_FIX_BUILD=$(METAL_STATUS_BUILD) GDS_START_BUILD=$(METAL_BUILD) SPARE_FIX_DB=$(METAL_STATUS_BUILD)/final.odb
 
-metal-own-checks: $(METAL_BUILD)/final.odb
+metal-own-checks: $(METAL_STATUS_BUILD)/final.odb
 	@failed=0; \
 	for check in $(METAL_OWN_CHECKS); do \
-		echo "== $$check, 1.3 layout"; \
+		echo "== $$check, 1.3.2 layout"; \
 		$(MAKE) --no-print-directory $(METAL_OWN) $$check || { failed=$$((failed + 1)); echo "== $$check failed"; }; \
 	done; \
 	test $$failed -eq 0
@@ -1109,12 +1140,13 @@ small-own-checks: $(SMALL_BUILD)/final.odb
 
 # Every release is built again from nothing: 1.0 through its ECO stage to
 # GDS and the hand-off views, the 1.1 ECO on the 1.0 layout, the 1.2 ECO on
-# the 1.1 layout, the 1.3 fix on the 1.2 layout, 2.0, 2.1 and 3.0 from
-# synthesis, and 3.1 from 3.0's synthesis. Each gets the whole sign-off run
-# and the project's own checks, and a failure of any fails the target. 3.1's
-# RTL is 3.0's, so 3.0's simulations stand for both.
+# the 1.1 layout, the 1.3 fix on the 1.2 layout and the 1.3.2 fix on the 1.3
+# layout, and 2.0, 2.2, 3.0 and 3.2 from synthesis. Each level gets the whole
+# sign-off run and the project's own checks, and a failure of any fails the
+# target. 1.3 is checked against its checksums as the base of 1.3.2.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(SMALL_BUILD) $(ROWS_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(METAL_STATUS_BUILD) $(COMPACT_BUILD) $(LP_BUILD) \
+		$(SMALL_BUILD) $(ROWS_BUILD) $(STATUS_BUILD)
 	$(MAKE) --no-print-directory handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -1125,10 +1157,14 @@ signoff:
 	$(MAKE) --no-print-directory spare-handoff || exit 1; \
 	signoff run signoff/$(TOP)_spare.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_spare || status=1; \
 	$(MAKE) --no-print-directory spare-own-checks || status=1; \
-	$(MAKE) --no-print-directory metal-handoff || exit 1; \
+	$(MAKE) --no-print-directory metal-checksums metal-reference $(METAL_BUILD)/final.gds || exit 1; \
+	$(MAKE) --no-print-directory metal-status-handoff || exit 1; \
 	signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_metal || status=1; \
 	$(MAKE) --no-print-directory metal-equivalence || status=1; \
+	$(MAKE) --no-print-directory metal-status-equivalence || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	$(MAKE) --no-print-directory status-tests || status=1; \
+	$(MAKE) --no-print-directory status-tests-fail || status=1; \
 	$(MAKE) --no-print-directory compact-handoff || exit 1; \
 	signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_compact || status=1; \
 	$(MAKE) --no-print-directory compact-equivalence || status=1; \
@@ -1210,7 +1246,7 @@ picture: $(BUILD)/4_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/reports/4_place.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) scripts/layout_picture.tcl
 
-CI_STEPS := bench eco-bench metal-bench ci-flow check-floorplan check-floorplan-fails equivalence early change-list-fails \
+CI_STEPS := bench eco-bench metal-bench status-tests status-tests-fail ci-flow check-floorplan check-floorplan-fails equivalence early change-list-fails \
 	compact-global-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence compact-early \
 	lp-global-place lp-check-floorplan lp-check-floorplan-fails lp-equivalence lp-early lp-diff lp-diff-fails \
 	power-table-fails lp-diff-line lp-diff-line-fails lp-power-up power-up-erratum \
@@ -1228,5 +1264,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(SMALL_BUILD) $(ROWS_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal build/own_checks_compact build/own_checks_low_power build/own_checks_small build/own_checks_small_rows $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
+	rm -rf $(BUILD) $(ECO_BUILD) $(SPARE_BUILD) $(METAL_BUILD) $(METAL_STATUS_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(SMALL_BUILD) $(ROWS_BUILD) $(STATUS_BUILD) build/own_checks build/own_checks_eco build/own_checks_spare build/own_checks_metal build/own_checks_compact build/own_checks_low_power build/own_checks_small build/own_checks_small_rows $(SIGNOFF_OUT)/$(TOP)_early $(SIGNOFF_OUT)/$(TOP)_bench \
 		$(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(TOP)_slack

@@ -1,14 +1,16 @@
-# Clock sinks of the 1.3 layout against release 1.2
+# Clock sinks of a fix in metal against the release it starts from
 #
 # tclsh flow/metal_clock_compare.tcl RELEASE_DIR METAL_DIR PARTS REPORT
 #
 # Both folders hold the clock report's sink tables (PART.tsv) of the same
-# parts. The fix adds no sink and moves no cell, so every 1.2 sink must be
-# there with its arrival, late and early arrival within the tolerance of the
-# 1.3 settings, and no sink may be new.
+# parts, and RELEASE_DIR is named release_N after its release. The fix adds
+# no sink and moves no cell, so every sink of release N must be there with
+# its arrival, late and early arrival within the tolerance of the 1.3
+# settings, and no sink may be new.
 
 lassign $argv release_dir metal_dir parts report
 source flow/polar_tx_metal.cfg.tcl
+set release [string map {release_ ""} [file tail $release_dir]]
 
 proc read_sinks {file} {
     if {![file exists $file]} {
@@ -59,7 +61,7 @@ foreach part [split $parts ,] {
         set status FAIL
         incr misses
     }
-    lappend lines [format "%s %s: %d sinks of 1.2, %d lost, %d new, largest change %.2f ps (limit %.1f)%s" $status $part \
+    lappend lines [format "%s %s: %d sinks of $release, %d lost, %d new, largest change %.2f ps (limit %.1f)%s" $status $part \
         [dict size $old] [llength $lost] [llength $added] $worst $metal_clock_tolerance \
         [expr {$worst_pin eq "" ? "" : " at $worst_pin"}]]
     foreach pin $lost {
@@ -72,8 +74,8 @@ foreach part [split $parts ,] {
 
 set summary [expr {$misses ? "FAIL, $misses parts with sinks moved, lost or added" : "PASS"}]
 set channel [open $report w]
-puts $channel "clock sinks against 1.2: $summary"
+puts $channel "clock sinks against $release: $summary"
 puts $channel [join $lines \n]
 close $channel
-puts "clock sinks against 1.2: $summary ($report)"
+puts "clock sinks against $release: $summary ($report)"
 exit [expr {$misses ? 1 : 0}]

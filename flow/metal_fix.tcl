@@ -1,7 +1,12 @@
-# Release 1.3 fix on the 1.2 routed layout: spare cells connected in metal
-# and vias alone, with every other wire held
+# A fix in metal on a routed layout: spare cells connected in metal and vias
+# alone, with every other wire held. Release 1.3 on the 1.2 layout by
+# default, another release by its settings.
 
-source flow/polar_tx_metal.cfg.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/polar_tx_metal.cfg.tcl
+}
 set stage_input $metal_start
 source flow/setup.tcl
 set ::clock_tree_built 1

@@ -1,31 +1,31 @@
-# Release 1.3: transfer hold, built as a metal-only fix on the spares of
-# the 1.2 layout.
+# Release 1.3.2: the capture and status mends and the clk_tx root gate held
+# open in reset, built as a metal-only fix on the spares of the 1.3 layout,
+# which was the transfer hold in metal on the 1.2 layout.
 include = "signoff/polar_tx_metal.limits.toml"
-design = "eco/metal/design.json"
+design = "eco/metal_status/design.json"
 
 [files]
-synth = "build/polar_tx_metal/1_reference.v"
-def = "build/polar_tx_metal/final.def"
-gds = "build/polar_tx_metal/final.gds"
+synth = "build/polar_tx_metal_status/1_reference.v"
+def = "build/polar_tx_metal_status/final.def"
+gds = "build/polar_tx_metal_status/final.gds"
 
-# The change against the handed-off 1.2 layout: metal and vias from V1 to
+# The change against the handed-off 1.3 layout: metal and vias from V1 to
 # M7 only.
 [frozen]
-start = "build/polar_tx_spare/final.def"
+start = "build/polar_tx_metal/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M1", "V7", "M8", "V8", "M9"]
 except = [
-  "_00028_", "_01696_", "_01697_", "_01739_",
-  "_02625_", "_02662_", "_05383_", "_05385_",
-  "_21248_", "_21251_", "_21309_", "_21314_",
-  "eco11__02750_", "eco11__02765_", "eco11__05450_", "metal_clear0_sent_n",
-  "metal_clear1_sent_n", "metal_hold", "metal_hold_n", "metal_hold_next",
-  "metal_read0_old", "metal_read1_old", "metal_stale_kept", "metal_stale_n",
-  "metal_stale_next", "metal_start_n_old", "metal_start_old", "metal_start_sent_n",
-  "net1836", "net445", "spare_c03_tie1_net", "spare_c03_tie2_net",
-  "spare_c03_tie3_net", "spare_c21_tie1_net", "spare_c21_tie2_net", "spare_c21_tie3_net",
+  "_01746_", "_01752_", "_01757_", "_01799_",
+  "_02600_", "_02699_", "_21350_", "_21373_",
+  "_21403_", "net11", "net140", "net1856",
+  "spare_c14_tie1_net", "spare_c14_tie2_net", "spare_c14_tie3_net", "spare_c21_tie1_net",
+  "spare_c21_tie2_net", "spare_c21_tie3_net", "spare_c25_tie1_net", "spare_c25_tie2_net",
+  "spare_c25_tie3_net", "status_busy_kept", "status_busy_next", "status_busy_or_done",
+  "status_busy_or_done_next_n", "status_cap_busy_n", "status_clear_sync", "status_done_next",
+  "status_root_enable", "status_tx_active", "status_tx_active_next", "status_tx_reset",
 ]
-reason = "the nets of the fix that take new V1 vias onto the cells' M1 pins, which the check files as M1 changes: those of the patch table and the tie nets that its spare inputs leave; the router lays no M1 wire (three nets of the patch, _21315_, eco11__02716_ and net38, gain branches without a new V1 via and are not listed, since a name that matches no change fails)"
+reason = "the nets of the 1.3.2 fix that take new V1 vias onto the cells' M1 pins, which the check files as M1 changes: those of the patch table and the tie nets that its spare inputs leave; the router lays no M1 wire (seven nets of the patch, _01736_, _02728_, _03123_, _21334_, _21374_, net1136 and net146, show no M1 change to the check and are not listed, since a name that matches no change fails)"
 
 [[mode]]
 name = "func"
@@ -39,15 +39,15 @@ sdc = ["constraints/polar_tx_shift.sdc", "constraints/polar_tx_clock_transition.
 # is simulated and compared by the project's own model.
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/polar_tx_metal/src/rtl/macro_models/fakeregfile_64x64.v"]
+model = ["build/polar_tx_metal_status/src/rtl/macro_models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/polar_tx_metal/src/rtl/macro_models/fakeregfile_128x64.v"]
+model = ["build/polar_tx_metal_status/src/rtl/macro_models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/polar_tx_metal/src/rtl/macro_models/fakeram_256x64.v"]
+model = ["build/polar_tx_metal_status/src/rtl/macro_models/fakeram_256x64.v"]
 
 # The transmit reset is synchronous to clk_tx at the pin.
 [[timing.port]]
@@ -129,11 +129,16 @@ scheme = "qualified"
 from = ["u_cap.rd_data*", "u_cap.rd_err*"]
 reason = "read data and error flag are held from the acknowledge until the next request"
 
-# status flags into aclk
+# status into aclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkrst.rst_half*", "u_clkrst.tx_active*", "u_cap.busy*", "u_cap.done*", "u_in.overflow*", "u_in.underflow*"]
-reason = "level status flags of the clk_tx group, each through its own two-flop synchronizer"
+from = ["u_clkrst.rst_half*", "u_clkrst.tx_active*", "spare_c25_flop1", "u_cap.done*"]
+reason = "two state codes of the clk_tx group, rst_half with tx_active and busy_or_done (the spare flop spare_c25_flop1) with done, each bit through its own two-flop synchronizer; every change of state changes one bit, a second change follows at least one clk_half cycle later, and each wire is bounded to one aclk period, so the bits arrive in order and every read decodes to a state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in.overflow*", "u_in.underflow*"]
+reason = "sticky flags of the input store, each through its own two-flop synchronizer"
 
 # scan chain ends
 [[crossing]]
@@ -202,8 +207,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 39 nets of the patch table, and none beside them, since every other
-# net is held through the route.
+# The 39 nets of the 1.3.2 patch table, and none beside them, since every
+# other net is held through the route.
 [[goal]]
 figure = "nets_rerouted"
 max = 39
