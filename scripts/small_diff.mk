@@ -3,7 +3,7 @@
 SMALL_DIFF_BUILD := build/diff_small
 SMALL_DIFF_BENCH := tests/diff/small_diff_tb.sv
 SMALL_DIFF_TOP := small_diff_tb
-SMALL_DIFF_MODELS = $(addprefix $(LP_SRC)/rtl/macro_models/,fakeregfile_128x64.v fakeram_256x64.v) \
+SMALL_DIFF_MODELS = $(addprefix $(LP21_SRC)/rtl/macro_models/,fakeregfile_128x64.v fakeram_256x64.v) \
 	$(addprefix $(SMALL_SRC)/rtl/macro_models/,fakeregfile_64x64.v fakeram7_256x34.v) \
 	tb/cells/ICGx2_ASAP7_75t_R.v
 SMALL_DIFF_SEED ?= 1
@@ -33,8 +33,8 @@ define small_diff_sources
 endef
 
 # $(call small_diff_simulate,FOLDER,SEED,FORM): the log in FOLDER/FORM_SEED.log
-small_diff_simulate = $(SIMULATION) $(SIM_THREADS) $(SIM_INCLUDE) $(1)/rtl $(SIM_INCLUDE) $(LP_SRC)/rtl \
-	$(LP_RTL) $(SMALL_DIFF_MODELS) $(addprefix $(1)/rtl/,$(notdir $(SMALL_RTL))) $(SMALL_DIFF_BENCH) \
+small_diff_simulate = $(SIMULATION) $(SIM_THREADS) $(SIM_INCLUDE) $(1)/rtl $(SIM_INCLUDE) $(LP21_SRC)/rtl \
+	$(LP21_RTL) $(SMALL_DIFF_MODELS) $(addprefix $(1)/rtl/,$(notdir $(SMALL_RTL))) $(SMALL_DIFF_BENCH) \
 	$(SIM_TOP) $(SMALL_DIFF_TOP) +seed=$(2) +form=$(3) > $(1)/$(3)_$(2).log 2>&1
 
 # A run passes only on its own pass line, so a run that stops early fails.
@@ -69,12 +69,12 @@ define small_diff_fault
 endef
 
 # short form, for CI
-small-diff: $(LP_SRC)/patched $(SMALL_SRC)/patched
+small-diff: $(LP21_SRC)/patched $(SMALL_SRC)/patched
 	$(call small_diff_sources,$(SMALL_DIFF_BUILD)/short)
 	$(call small_diff_check,$(SMALL_DIFF_BUILD)/short,$(SMALL_DIFF_SEED),short)
 
 # full form: every delay on both lines, one run for each seed
-small-diff-full-sources: $(LP_SRC)/patched $(SMALL_SRC)/patched
+small-diff-full-sources: $(LP21_SRC)/patched $(SMALL_SRC)/patched
 	$(call small_diff_sources,$(SMALL_DIFF_BUILD)/full)
 
 SMALL_DIFF_FULL_RUNS := $(addprefix small-diff-full-seed-,$(SMALL_DIFF_FULL_SEEDS))
@@ -87,10 +87,10 @@ small-diff-full: $(SMALL_DIFF_FULL_RUNS)
 	@echo "small-diff-full: seeds $(SMALL_DIFF_FULL_SEEDS) passed"
 
 # Both forms must fail on the 3.0 RTL with each fault applied.
-small-diff-fails: $(LP_SRC)/patched $(SMALL_SRC)/patched
+small-diff-fails: $(LP21_SRC)/patched $(SMALL_SRC)/patched
 	@test -n "$(SMALL_DIFF_FAULTS)" || { echo "small-diff-fails: no fault patch found"; exit 1; }
 	$(foreach fault,$(SMALL_DIFF_FAULTS),$(call small_diff_fault,$(SMALL_DIFF_BUILD)/fault_$(basename $(notdir $(fault))),$(fault),short))
 
-small-diff-full-fails: $(LP_SRC)/patched $(SMALL_SRC)/patched
+small-diff-full-fails: $(LP21_SRC)/patched $(SMALL_SRC)/patched
 	@test -n "$(SMALL_DIFF_FAULTS)" || { echo "small-diff-full-fails: no fault patch found"; exit 1; }
 	$(foreach fault,$(SMALL_DIFF_FAULTS),$(call small_diff_fault,$(SMALL_DIFF_BUILD)/full_fault_$(basename $(notdir $(fault))),$(fault),full))

@@ -1,22 +1,40 @@
-# Release 3.1: 3.0's netlist laid out again in 3.0's outline and pins, with
-# rows in the south-east corner. Included by the Makefile.
+# Release 3.2: the 3.0 RTL with the capture and status mends, laid out in
+# 3.0's outline and pins with rows in the south-east corner, as 3.1 laid out
+# 3.0's netlist. Included by the Makefile.
 
 ROWS_COMMON := $(SMALL_COMMON) $(ROWS_SETTINGS) flow/polar_tx_small_pins.tsv
 ROWS_LAYOUT = FLOW_BUILD=$(ROWS_BUILD) FLOW_SETTINGS=$(ROWS_SETTINGS) $(LAYOUT)
 
-.PHONY: rows-floorplan rows-global-place rows-place rows-cts rows-route rows-trials rows-cut-trials rows-pin-trial rows-views rows-handoff \
+.PHONY: rows-sources rows-synth rows-floorplan rows-global-place rows-place rows-cts rows-route rows-trials rows-cut-trials rows-pin-trial rows-views rows-handoff \
 	rows-checksums rows-abstract rows-abstract-fails rows-equivalence rows-early rows-check-floorplan rows-check-placed rows-check-routed \
 	rows-check-floorplan-fails rows-check-floorplan-cases rows-check-routed-fails rows-released rows-own-checks rows-power-table rows-gate-sizes
 
-# 3.0's synthesis, with the stage netlists that the equivalence job reads
-$(ROWS_BUILD)/1_synth.sum: $(SMALL_BUILD)/1_synth.v FORCE
+# sources: the 3.0 sources with the mends of eco/status
+$(ROWS_SRC)/patched.sum: $(SMALL_SRC)/patched FORCE
+	@mkdir -p $(ROWS_SRC)
+	@$(STAMP) $@ $(SMALL_SRC)/patched.sum $(STATUS_PATCHES)
+
+$(ROWS_SRC)/patched: $(ROWS_SRC)/patched.sum
+	rm -rf $(ROWS_SRC)/rtl $(ROWS_SRC)/model $(ROWS_SRC)/tb
+	cp -r $(SMALL_SRC)/rtl $(SMALL_SRC)/model $(SMALL_SRC)/tb $(ROWS_SRC)/
+	for patch in $(STATUS_PATCHES); do \
+		patch -d $(ROWS_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+rows-sources: $(ROWS_SRC)/patched
+
+# synthesis with 3.0's memory settings
+$(ROWS_BUILD)/1_synth.sum: $(ROWS_SRC)/patched FORCE
 	@mkdir -p $(ROWS_BUILD)/logs
-	@$(STAMP) $@ $<
+	@$(STAMP) $@ $(ROWS_RTL) $(wildcard rtl/*.vh) tools/synth.tcl $(FLOW_COMMON) $(SMALL_MACROS)
 
 $(ROWS_BUILD)/1_synth.v: $(ROWS_BUILD)/1_synth.sum
-	rm -rf $(ROWS_BUILD)/synth_stages
-	cp -r $(SMALL_BUILD)/synth_stages $(ROWS_BUILD)/
-	cp $(SMALL_BUILD)/1_synth.v $@
+	SYNTH_SETTINGS=$(SMALL_MACROS) $(call synthesize,$(ROWS_BUILD),$(ROWS_RTL)) > $(ROWS_BUILD)/logs/1_synth.log 2>&1 \
+		|| { tail -20 $(ROWS_BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(ROWS_BUILD)/reports/synth.txt
+
+rows-synth: $(ROWS_BUILD)/1_synth.v
 
 # $(call rows_stage,STAGE,INPUT,SCRIPT,FILES,SUMMARY COMMAND)
 define rows_stage
@@ -72,18 +90,18 @@ $(ROWS_BUILD)/handoff/$(TOP)_spares.txt: $(ROWS_BUILD)/final.odb scripts/spare_m
 rows-views: $(call handoff_views,$(ROWS_BUILD)) $(ROWS_BUILD)/handoff/$(TOP)_chains.tsv \
 	$(ROWS_BUILD)/handoff/$(TOP)_spares.txt
 
-# The 3.1 layout must rebuild to the checksums of the one handed off, and its
+# The 3.2 layout must rebuild to the checksums of the one handed off, and its
 # abstract must keep 3.0's size and pins.
 rows-checksums: $(ROWS_BUILD)/final.odb $(ROWS_BUILD)/final.def
-	sha256sum --quiet -c eco/release_3.1.sha256
+	sha256sum --quiet -c eco/release_3.2.sha256
 
-rows-handoff: $(SMALL_SRC)/patched rows-checksums rows-views rows-abstract
+rows-handoff: $(ROWS_SRC)/patched rows-checksums rows-views rows-abstract
 	@ls $(ROWS_BUILD)/handoff
 
 rows-abstract: $(ROWS_BUILD)/handoff/$(TOP).lef $(SMALL_BUILD)/handoff/$(TOP).lef
 	python3 scripts/lef_compare.py $(SMALL_BUILD)/handoff/$(TOP).lef $<
 
-# The comparison must fail on a copy of the 3.1 abstract with clk_tx moved.
+# The comparison must fail on a copy of the 3.2 abstract with clk_tx moved.
 rows-abstract-fails: $(ROWS_BUILD)/handoff/$(TOP).lef $(SMALL_BUILD)/handoff/$(TOP).lef
 	mkdir -p $(ROWS_BUILD)/abstract_pin_moved
 	sed -f tests/cases/lef_pin_moved/move_clock_pin.sed $< > $(ROWS_BUILD)/abstract_pin_moved/$(TOP).lef
@@ -146,7 +164,7 @@ $(ROWS_CUT_TRIAL)/%/2_floorplan.def: $(ROWS_BUILD)/1_synth.v flow/small_floorpla
 	$(ROWS_CHECK) CHECK_STAGE=floorplan CHECK_DEF=$@ $(LAYOUT) scripts/check_floorplan.tcl \
 		> $(ROWS_CUT_TRIAL)/$*/check.log 2>&1 || echo "$* sites: the floorplan check fails, as the rows rule reads it below"
 
-# 3.1's floorplan with 3.0's pin rules instead of 3.0's pins: where the
+# the rows floorplan with 3.0's pin rules instead of 3.0's pins: where the
 # centroid would put clk_tx, and how many signal pins would leave 3.0's
 # places.
 ROWS_PIN_TRIAL = build/polar_tx_small_rows_pins
@@ -168,7 +186,7 @@ rows-pin-trial: $(ROWS_BUILD)/1_synth.v flow/small_floorplan.tcl flow/small_pins
 		ports=$$(cut -f1 $(ROWS_PIN_TRIAL)/moved.tsv | sed 's/\[.*//' | sort | uniq -c | awk '{ printf "%s%s %s", (NR > 1 ? ", " : ""), $$1, $$2 }'); \
 		echo "pin trial: $$moved of $$held signal pins off 3.0's places ($$ports)"
 
-# equivalence of the placed netlist with the 3.0 RTL
+# equivalence of the placed netlist with the 3.2 RTL
 rows-equivalence: $(ROWS_EQ_DIR)/pass
 
 # early sign-off on the placed DEF
@@ -181,7 +199,7 @@ rows-power-table:
 	python3 scripts/power_table.py $(SIGNOFF_OUT)/$(TOP)_small_rows --phase-from-memory --limit $(LP_POWER_LIMIT) \
 		--rst $(SIGNOFF_OUT)/$(TOP)_small_rows/power_table.rst
 
-# SRAM clock pins against the 60 ps aim on the routed 3.1 layout
+# SRAM clock pins against the 60 ps aim on the routed 3.2 layout
 ROWS_OWN_OUT := build/own_checks_small_rows
 
 rows-gate-sizes: $(ROWS_BUILD)/final.odb scripts/gate_sizes.tcl
@@ -192,7 +210,7 @@ rows-gate-sizes: $(ROWS_BUILD)/final.odb scripts/gate_sizes.tcl
 	@grep -E "^(gate sizes:|buffer sizes:|PASS )" $(ROWS_OWN_OUT)/gate_sizes.log
 
 # floorplan and scan targets
-# 3.1's own figures and arrangement, the rows as built, and every pin and
+# 3.2's own figures and arrangement, the rows as built, and every pin and
 # supply pin against 3.0's floorplan. Rows and macro places differ from 3.0
 # on purpose and are left out of that comparison by the settings.
 ROWS_CHECK = CHECK_SETTINGS=$(ROWS_SETTINGS) CHECK_PIN_REFERENCE=$(BUILD)/2_floorplan.def \
@@ -224,7 +242,7 @@ rows-check-floorplan-fails: $(ROWS_BUILD)/2_floorplan.def $(SMALL_BUILD)/2_floor
 		echo "the floorplan check passed a south pin moved from 3.0's place"; exit 1; fi
 	grep "^FAIL reference_pins: 1 differences.*scan_en" $(ROWS_BUILD)/floorplan_pin_moved/check.log
 
-# 3.0's five floorplan cases on 3.1's floorplan, under 3.1's check: each
+# 3.0's five floorplan cases on the rows floorplan, under its check: each
 # must fail with every rule that it names.
 # $(call rows_floorplan_fails,FOLDER,SCRIPT,PATTERNS,FAULT)
 define rows_floorplan_fails
@@ -264,7 +282,7 @@ rows-check-routed-fails: $(SMALL_BUILD)/final.def $(BUILD)/2_floorplan.def
 # dead area and row pieces as the cut built them. 1.1 to 1.3 keep 1.0's rows.
 ROWS_RELEASED_OUT := build/rows_released
 ROWS_RELEASED := 1.0:$(BUILD): 1.1:$(ECO_BUILD): 1.2:$(SPARE_BUILD): 1.3:$(METAL_BUILD): \
-	2.0:$(COMPACT_BUILD):$(COMPACT_SETTINGS) 2.1:$(LP_BUILD):$(LP_SETTINGS) 3.0:$(SMALL_BUILD):$(SMALL_SETTINGS)
+	2.0:$(COMPACT_BUILD):$(COMPACT_SETTINGS) 2.2:$(LP_BUILD):$(LP_SETTINGS) 3.0:$(SMALL_BUILD):$(SMALL_SETTINGS)
 
 rows-released: $(foreach entry,$(ROWS_RELEASED),$(word 2,$(subst :, ,$(entry)))/final.def)
 	rm -rf $(ROWS_RELEASED_OUT)
@@ -279,12 +297,12 @@ rows-released: $(foreach entry,$(ROWS_RELEASED),$(word 2,$(subst :, ,$(entry)))/
 		echo "== $$release"; cat $(ROWS_RELEASED_OUT)/$$release.txt; \
 	done
 
-# own checks on the 3.1 layout, each into a folder and report of its own:
-# those of 3.0 with 3.1's settings, and the fill on the routed layout
+# own checks on the 3.2 layout, each into a folder and report of its own:
+# those of 3.0 with 3.2's settings, and the fill on the routed layout
 ROWS_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAILS) \
 	rows-check-floorplan rows-check-placed rows-check-routed rows-check-floorplan-fails rows-check-floorplan-cases \
 	rows-check-routed-fails rows-abstract-fails rows-cut-trials rows-released
-ROWS_OWN := OWN_DB=$(ROWS_BUILD)/final.odb OWN_OUT=$(ROWS_OWN_OUT) RESET_RTL="$(SMALL_RTL)" \
+ROWS_OWN := OWN_DB=$(ROWS_BUILD)/final.odb OWN_OUT=$(ROWS_OWN_OUT) RESET_RTL="$(ROWS_RTL)" \
 	CROSSING_RST=runs/crossing_report_small_rows.rst MODEL_VIEWS=$(ROWS_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_small_rows CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
 	SPARE_START= SPARE_SETTINGS=$(ROWS_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_small.tsv
@@ -292,7 +310,7 @@ ROWS_OWN := OWN_DB=$(ROWS_BUILD)/final.odb OWN_OUT=$(ROWS_OWN_OUT) RESET_RTL="$(
 rows-own-checks: $(ROWS_BUILD)/final.odb
 	@failed=0; \
 	for check in $(ROWS_OWN_CHECKS); do \
-		echo "== $$check, 3.1 layout"; \
+		echo "== $$check, 3.2 layout"; \
 		$(MAKE) --no-print-directory $(ROWS_OWN) $$check || { failed=$$((failed + 1)); echo "== $$check failed"; }; \
 	done; \
 	test $$failed -eq 0

@@ -1,5 +1,6 @@
-# Release 2.1: power recovery in the 2.0 slot, the 1.3 function with packed
-# delay lines and gated register-file clocks, implemented from synthesis.
+# Release 2.2: power recovery in the 2.0 slot, the 1.3 function with packed
+# delay lines and gated register-file clocks and the capture and status
+# mends, implemented from synthesis.
 include = "signoff/polar_tx_low_power.limits.toml"
 design = "eco/low_power/design.json"
 
@@ -110,11 +111,16 @@ scheme = "qualified"
 from = ["u_cap.rd_data*", "u_cap.rd_err*"]
 reason = "read data and error flag are held from the acknowledge until the next request"
 
-# status flags into aclk
+# status into aclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkrst.rst_half*", "u_clkrst.tx_active*", "u_cap.busy*", "u_cap.done*", "u_in.overflow*", "u_in.underflow*"]
-reason = "level status flags of the clk_tx group, each through its own two-flop synchronizer"
+from = ["u_clkrst.rst_half*", "u_clkrst.tx_active*", "u_cap.busy_or_done*", "u_cap.done*"]
+reason = "two state codes of the clk_tx group, rst_half with tx_active and busy_or_done with done, each bit through its own two-flop synchronizer; every change of state changes one bit, a second change follows at least one clk_half cycle later, and each wire is bounded to one aclk period, so the bits arrive in order and every read decodes to a state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in.overflow*", "u_in.underflow*"]
+reason = "sticky flags of the input store, each through its own two-flop synchronizer"
 
 # scan chain ends
 [[crossing]]

@@ -1,7 +1,7 @@
-# Release 3.1: release 3.0 laid out again in its outline and pins, with rows in
-# the south-east corner, from 3.0's synthesis.
+# Release 3.2: the 3.0 RTL with the capture and status mends, laid out in
+# 3.0's outline and pins with rows in the south-east corner.
 include = "signoff/polar_tx_small_rows.limits.toml"
-design = "eco/small/design.json"
+design = "eco/status/design_small_rows.json"
 
 [files]
 synth = "build/polar_tx_small_rows/1_synth.v"
@@ -107,11 +107,16 @@ scheme = "qualified"
 from = ["u_cap.rd_data*", "u_cap.rd_err*"]
 reason = "read data and error flag are held from the acknowledge until the next request"
 
-# status flags into aclk
+# status into aclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkrst.rst_half*", "u_clkrst.tx_active*", "u_cap.busy*", "u_cap.done*", "u_in.overflow*", "u_in.underflow*"]
-reason = "level status flags of the clk_tx group, each through its own two-flop synchronizer"
+from = ["u_clkrst.rst_half*", "u_clkrst.tx_active*", "u_cap.busy_or_done*", "u_cap.done*"]
+reason = "two state codes of the clk_tx group, rst_half with tx_active and busy_or_done with done, each bit through its own two-flop synchronizer; every change of state changes one bit, a second change follows at least one clk_half cycle later, and each wire is bounded to one aclk period, so the bits arrive in order and every read decodes to a state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in.overflow*", "u_in.underflow*"]
+reason = "sticky flags of the input store, each through its own two-flop synchronizer"
 
 # scan chain ends
 [[crossing]]
