@@ -285,6 +285,8 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # legalize the spares alone
+# A release can close the halos and pin strips to the legalizer too, since a
+# spare pushed out of a crowded stretch can otherwise land in one.
 set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -292,7 +294,17 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set fences {}
+if {[info exists spare_legalize_closed] && $spare_legalize_closed} {
+    foreach box $closed {
+        lassign $box x1 y1 x2 y2
+        lappend fences [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    }
+}
 detailed_placement
+foreach fence $fences {
+    odb::dbBlockage_destroy $fence
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -30,3 +30,7 @@ set layout_reference_leaves_out {rows macros}
 # its single nearby cell, which leaves clk_tx three flops. Asking for eight
 # gives each clk_tx and aclk cluster four; the rule stays four.
 set spare_plan_min_flops 8
+# The cluster between clk_tx's root box and the amplitude line's pin strip
+# was pushed into the strip by the legalizer on the 3.2 netlist, so the
+# legalizer sees the halos and strips as closed.
+set spare_legalize_closed 1

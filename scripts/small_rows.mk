@@ -305,7 +305,7 @@ ROWS_OWN_CHECKS := $(OWN_CHECK_TARGETS) $(SPARE_CHECK_TARGETS) $(SPARE_CHECK_FAI
 ROWS_OWN := OWN_DB=$(ROWS_BUILD)/final.odb OWN_OUT=$(ROWS_OWN_OUT) RESET_RTL="$(ROWS_RTL)" \
 	CROSSING_RST=runs/crossing_report_small_rows.rst MODEL_VIEWS=$(ROWS_BUILD)/handoff \
 	MODEL_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_small_rows CLOCK_EXTRA_SDC=$(SPARE_SDC) SIM_OFF_CHAIN='spare_c*_flop*' \
-	SPARE_START= SPARE_SETTINGS=$(ROWS_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_small.tsv
+	SPARE_START= SPARE_SETTINGS=$(ROWS_SETTINGS) MODEL_EXPECTED=scripts/model_check_expected_small_rows.tsv
 
 rows-own-checks: $(ROWS_BUILD)/final.odb
 	@failed=0; \
