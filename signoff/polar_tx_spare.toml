@@ -126,7 +126,7 @@ reason = "read data and error flag are held from the acknowledge until the next 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clkrst.rst_half*", "u_clkrst.tx_active*", "u_cap.busy*", "u_cap.done*", "u_in.overflow*", "u_in.underflow*"]
-reason = "level status flags of the clk_tx group, each through its own two-flop synchronizer"
+reason = "level status flags of the clk_tx group, each through its own two-flop synchronizer; busy with done, and rst_half with tx_active, change on one clk_half edge and cross as independent flags, so a read at that change can show a state between the two, a fault that releases 1.3.2, 2.2 and 3.2 mend and that this released level keeps"
 
 # scan chain ends
 [[crossing]]
