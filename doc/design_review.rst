@@ -1301,3 +1301,53 @@ found V1 to V4. The records are R46 to R50 (*polar_tx runs*).
        3.0's release notes state its routed fill beside the lost corner
      - ``make rows-check-routed`` (65.17% on 3.1) and
        ``make rows-check-routed-fails`` on 3.0's routed layout
+
+Review of the capture and status logic of releases 1.3.1, 2.1 and 3.1
+=====================================================================
+
+The register file's view of the capture and reset state in the three slot
+releases was checked against the interface and the integration notes, in
+simulation at the ports and with skewed wires at the register file, which
+found W1 to W3. The fixes are releases 1.3.2, 2.2 and 3.2, and the records
+R51 to R53 (*polar_tx runs*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - W1
+     - a capture start that waits for transmission with TX_EN at 0
+       survives a bus reset, because only the datapath clear's rising edge
+       ends a capture and the clear is already high; CAP_BUSY stays 1,
+       CAP_AMP answers SLVERR, and a capture runs once TX_EN is set
+     - serious
+     - a busy capture also ends when the synchronized link clear arrives
+       under the datapath clear (F1.8's fix covered a capture with
+       transmission on)
+     - ``capture_reset_tb`` at the ports, failing on the RTL before
+       (``make status-tests``, ``make status-tests-fail``, in CI)
+   * - W2
+     - CAP_BUSY and CAP_DONE cross to aclk as two independent flags that
+       change on one clk_half edge at the last pair, so a read can show
+       both 0 or both 1; ``rst_half`` and ``tx_active`` do the same at
+       transmit-reset entry, and the crossing reasons called them
+       independent level flags
+     - serious
+     - both pairs cross as codes in which one bit changes at a time, a
+       clk_half cycle apart, and STATUS decodes them; the crossing reasons
+       of 1.3.2, 2.2 and 3.2 say so
+     - ``status_code_tb`` with the wires 60 ps apart around every aclk
+       phase, failing on the RTL before
+   * - W3
+     - 1.3.1 keeps the power-up erratum: with ``root_enable`` at 0 at
+       power-up, ``pa_*`` are live on A+3 and ``dco_*`` up to A+6; a listed
+       erratum is still a fault of the delivered release
+     - minor
+     - 1.3.2 holds the clk_tx root gate open while ``tx_rst_n`` is low, as
+       2.1 does
+     - the power-up test with ``root_enable`` at 0 on the 1.3.2 RTL

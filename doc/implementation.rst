@@ -511,12 +511,12 @@ Layout pictures
 Every release's views target draws its final DEF into ``reports/final.png``
 of its build folder. ``scripts/layout_picture.tcl`` reads the kit's LEFs
 and the DEF into OpenROAD and saves the image without the supply nets, with
-``QT_QPA_PLATFORM=offscreen``. For release 1.3, ``make metal`` also draws
-the 1.3 GDS with ``scripts/spare_picture.py``, which reads the spare map
-and marks the spares that the fix uses. It writes the whole die to
-``reports/spares_used.png`` and the region around the used spares to
-``reports/spares_used_zoom.png``. The pictures of the release notes are
-copies of these files:
+``QT_QPA_PLATFORM=offscreen``. For releases 1.3 and 1.3.2, ``make metal``
+and ``make metal-status`` also draw the GDS with ``scripts/spare_picture.py``,
+which reads the spare map and marks the spares that the fix uses. It writes
+the whole die to ``reports/spares_used.png`` and the region around the used
+spares to ``reports/spares_used_zoom.png``. The pictures of the release
+notes are copies of these files:
 
 .. list-table::
    :header-rows: 1
@@ -536,6 +536,18 @@ copies of these files:
    * - ``doc/polar_tx_low_power_layout.png``
      - 2.1, R36
      - ``build/polar_tx_low_power/reports/final.png``
+   * - ``doc/polar_tx_1_3_2_spares_used.png``
+     - 1.3.2, R51
+     - ``build/polar_tx_metal_status/reports/spares_used.png``
+   * - ``doc/polar_tx_1_3_2_spares_zoom.png``
+     - 1.3.2, R51
+     - ``build/polar_tx_metal_status/reports/spares_used_zoom.png``
+   * - ``doc/polar_tx_2_2_layout.png``
+     - 2.2, R51
+     - ``build/polar_tx_low_power/reports/final.png``
+   * - ``doc/polar_tx_3_2_layout.png``
+     - 3.2, R51
+     - ``build/polar_tx_small_rows/reports/final.png``
 
 Hand-off views
 ==============
@@ -762,8 +774,12 @@ find. For release 3.1 it runs 3.0's synthesis through global placement, the
 floorplan and scan check with 3.1's figures, its rows rule and the
 comparison with 3.0's floorplan, the two failing cases (3.0's floorplan
 without its corner rows, and ``scan_en`` moved), the equivalence check of
-the placed netlist against the 3.0 RTL, and the early sign-off. That makes
-38 steps. The flow stops on a
+the placed netlist against the 3.0 RTL, and the early sign-off. 2.1's and
+3.1's steps now run on 2.2 and 3.2, 3.1's on 3.2's synthesis of its own
+RTL, the release 1.3 testbench on the 1.3.2 RTL, and the three status tests
+pass on the 1.3.2, 2.2 and 3.2 RTL and fail on 1.3.1's, 2.1's and 3.1's
+(``make status-tests``, ``make status-tests-fail``). That makes 40 steps.
+The flow stops on a
 constraint that matches nothing, an unconstrained endpoint, a misplaced
 macro or an unconnected supply pin.
 
@@ -777,28 +793,31 @@ The other targets are:
    * - ``make place``
      - synthesis through detailed placement
    * - ``make``
-     - the GDS and views of releases 1.0, 1.1, 1.2 and 1.3 (2.0 with
-       ``make compact-handoff``, 2.1 with ``make lp-handoff``, 3.0 with
-       ``make small-handoff``, 3.1 with ``make rows-handoff``)
+     - the GDS and views of releases 1.0, 1.1, 1.2 and 1.3 (1.3.2 with
+       ``make metal-status-handoff``, 2.0 with ``make compact-handoff``, 2.2
+       with ``make lp-handoff``, 3.0 with ``make small-handoff``, 3.2 with
+       ``make rows-handoff``)
    * - ``make signoff``
      - a clean build of 1.0 through its ECO stage, GDS and views, the
        sign-off command and the project's own checks, then the same for the
        release 1.1 ECO on that layout, with the equivalence of its netlist,
-       for the release 1.2 ECO on the 1.1 layout, for the release 1.3
-       fix on the 1.2 layout, with the proof of its reference netlist, and
-       for releases 2.0, 2.1 and 3.0 from synthesis, with the equivalence
+       for the release 1.2 ECO on the 1.1 layout, the release 1.3 fix on the
+       1.2 layout as the base, checked against its checksums with the proof
+       of its reference netlist, and the release 1.3.2 fix on the 1.3
+       layout, with the proof of its reference, and the status tests, and
+       for releases 2.0, 2.2 and 3.0 from synthesis, with the equivalence
        jobs, differential simulations, power tables, power-up tests and
-       gate sizes of 2.1 and 3.0, and the power-up erratum on the 1.3 RTL,
-       and for release 3.1 from 3.0's synthesis, with its equivalence job,
-       power table and gate sizes; each of 1.0 to 3.1 must match its
-       hand-off checksums, and it fails if any release fails
+       gate sizes of 2.2 and 3.0, and the power-up erratum on the 1.3 RTL,
+       and for release 3.2 from synthesis, with its equivalence job, power
+       table and gate sizes; each release must match its hand-off
+       checksums, and it fails if any level fails
    * - ``make rows-handoff``
-     - release 3.1 from 3.0's synthesis, and its GDS, views, chain
+     - release 3.2 from synthesis of its RTL, and its GDS, views, chain
        description and spare map in ``build/polar_tx_small_rows/``, checked
        against its hand-off checksums, with its abstract's size and pins
        compared with 3.0's
    * - ``make rows-own-checks``
-     - the project's own checks on the 3.1 layout, as for 3.0, with the
+     - the project's own checks on the 3.2 layout, as for 3.0, with the
        floorplan and scan check on 3.1's figures, the rows rule, the fill on
        the routed layout, the comparison with 3.0's floorplan and their
        failing cases, 3.0's five floorplan cases on 3.1's floorplan, the
@@ -844,11 +863,11 @@ The other targets are:
        2.1's layout under the same aim, which must fail on its six
        register-file pins
    * - ``make lp-handoff``
-     - release 2.1 from synthesis of its RTL, and its GDS, views, chain
+     - release 2.2 from synthesis of its RTL, and its GDS, views, chain
        description and spare map in ``build/polar_tx_low_power/``, checked
        against its hand-off checksums
    * - ``make lp-own-checks``
-     - the project's own checks on the 2.1 layout, as for 2.0, with the
+     - the project's own checks on the 2.2 layout, as for 2.0, with the
        floorplan compared with 2.0's and its moved-pin case, and the clock
        report under a 55 ps limit that must count the input store's SRAM
        clock pins over it, in
@@ -888,16 +907,30 @@ The other targets are:
      - the two capture-row arrangements of 2.0 to global route, with their
        timing, wire lengths, congestion maps and pictures, in
        ``build/polar_tx_compact_trial/``
+   * - ``make metal-status-handoff``
+     - the release 1.3.2 fix on the 1.3 layout, and release 1.3.2's GDS,
+       views, chain description, spare map and pictures in
+       ``build/polar_tx_metal_status/``
+   * - ``make metal-status-changes``, ``make metal-status-reference``,
+       ``make metal-status-equivalence``
+     - 1.3.2's change list against the committed one, its reference netlist
+       (``build/polar_tx_metal_status/1_reference.v``), and the proof of the
+       reference against the 1.3.2 RTL with its twin
+   * - ``make status-tests``, ``make status-tests-fail``
+     - the capture reset, status code and power-up tests on the 1.3.2, 2.2
+       and 3.2 RTL, and the first two failing on their own misses on the
+       1.3.1, 2.1 and 3.1 RTL, in ``build/status_tests/``
    * - ``make metal-handoff``
      - the release 1.3 fix on the 1.2 layout, and release 1.3's GDS, views,
        chain description, spare map and pictures in ``build/polar_tx_metal/``
    * - ``make metal-bench``
-     - the release 1.3 testbench on its patched RTL, with coverage and
+     - the release 1.3 testbench on the 1.3.2 RTL, with coverage and
        mutants, through the sign-off command
    * - ``make metal-own-checks``
-     - the project's own checks on the 1.3 layout, with the GDS comparison
-       against 1.2, the spare-cell report's fix mode and their twins, in
-       ``build/own_checks_metal/`` and ``runs/crossing_report_metal.rst``
+     - the project's own checks on the 1.3.2 layout, with the GDS
+       comparison against 1.3, the spare-cell report's fix mode against 1.2's
+       ties and their twins, in ``build/own_checks_metal/`` and
+       ``runs/crossing_report_metal.rst``
    * - ``make metal-reference``
      - the 1.3 reference netlist: the 1.3 RTL synthesized with the 1.1 build
        choices, and the cones of the committed change list put into the 1.1
@@ -2424,3 +2457,121 @@ Repair after the tree added 1,734 hold buffers (3.0: 1,643).
    * - ``spare_plan_min_flops``
      - 6
      - 8
+
+Release 1.3.2 in metal
+======================
+
+Release 1.3.2 (*polar_tx specification*, section Releases 1.3.2, 2.2 and
+3.2) is the second fix made by the procedure of section Metal-only changes
+on 1.2, on the 1.3 layout. ``make metal-status-handoff`` builds it in
+``build/polar_tx_metal_status/`` from a copy of the 1.3 database, checked
+against ``eco/release_1.3.sha256``. Its sources are the 1.3 sources with the
+patches of ``eco/status/`` and ``eco/metal_status/``. Figures are from run
+R51.
+
+The patch
+---------
+
+The table (``eco/metal_status/netlist_patch.tsv``) was written by hand from
+the 1.3 netlist around u_cap, u_regs and u_clkrst. It needs one register and
+ten gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - reused 1.3 nets
+   * - busy's next state, kept only while busy, stop and the synchronized
+       link clear are not all 1
+     - ``spare_c25_inv``, ``spare_c25_nand3``, ``spare_c25_oa21`` (an AND2)
+     - ``_21334_`` (busy's old next state), ``net1136`` (busy), ``net146``
+       (stop), ``_01757_`` (the clear's complement)
+   * - ``busy_or_done`` on the ungated clk_half, from NOR2 of the next states
+       of busy and done, its QN true, on the scan chain between busy and
+       ``stop_seen``
+     - ``spare_c25_flop1``, ``spare_c25_nor2``
+     - ``_21403_`` (done's next state), ``_01752_`` (busy's QN) and
+       ``net11`` (scan enable); ``stop_seen``'s SI moved
+   * - done holds for a cycle of the reset while ``busy_or_done`` clears
+     - ``spare_c25_ao32``
+     - ``_03123_`` (``rst_half``), ``_21374_`` (done)
+   * - the busy synchronizer takes ``busy_or_done``; CAP_BUSY reads
+       ``busy_or_done`` and not done
+     - ``spare_c25_ao21`` (A1 and A2 joined)
+     - ``_01746_`` and ``_02728_``; pin A of ``_21957_`` moved
+   * - TX_ACTIVE reads ``tx_active`` and not the reset
+     - ``spare_c21_oa21`` (A1 and A2 joined)
+     - ``_02699_``, ``_01736_``; pins A2 and A3 of ``eco11__22047_`` moved
+   * - ``tx_active`` holds for a clk_half edge when a reset stops
+       transmission
+     - ``spare_c21_ao332``
+     - ``_21350_`` (``datapath_run``), ``_21373_``, ``_01799_``, ``net140``
+   * - the clk_tx root gate's enable: ``root_enable`` or not ``tx_rst_n``
+     - ``spare_c14_inv``, ``spare_c14_ao21`` (A1 and A2 joined)
+     - ``_02600_`` redriven, its inverter on a new net; ``net1856``
+       (``tx_rst_n`` from the input buffer)
+
+``busy_or_done`` is written in the RTL as a register of the next states of
+busy and done, and the clear's cut as a term after the if chain, so that
+each new next state is a gate on top of one that the 1.3 netlist already
+computes. The equivalence of the fixed layout with the reference then needs
+no invariant. A net that loses its last load keeps no wire, which the stage
+refuses, so the two inverters whose outputs lost their loads feed the new
+cells. ``tx_rst_n`` is taken ahead of its two hold buffers: behind them the
+root gate's setup read -27.9 ps at SS in the stage's timing, ahead of them
++39.6 ps, and sign-off reads +49.6 ps. The gate's hold is unaffected, since
+``tx_rst_n``'s budget counts from a leaf of the clk_tx tree and the gate
+sits at its root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R51
+   * - spares used
+     - 11: cluster 25 (flop, INV, NAND3, OA21, NOR2, AO32, AO21), cluster
+       21 (OA21, AO332) and cluster 14 (INV, AO21); 1.3 used 13 in clusters
+       3 and 21
+   * - nets of the patch
+     - 39: 11 new, 28 routed again (9 of them tie nets), 11 with branches added
+   * - nets held, nets moved outside the patch
+     - 25,613, 0
+   * - router markers, antenna faults, M1 wire
+     - 0, 0, 0
+   * - clock sinks against 1.3, largest change
+     - 1,927 sinks, none lost or new; 0.50 ps at SS, 0.30 ps at FF
+   * - frozen comparison with 1.3
+     - base layers, M1 and V7 to M9 unchanged but the 32 nets that take new
+       V1 vias onto cell pins, listed in the sign-off configuration
+
+Reference netlist
+-----------------
+
+The reference is made as 1.3's was, one level up: the 1.3.2 RTL is
+synthesized with 1.1's build choices, the change list against the 1.3
+synthesis has seven endpoints (busy, done, ``tx_active``, the root gate's
+ENA, ``s_axi_rdata[1]`` and ``[2]`` and the busy synchronizer's first
+stage) and one new register, and ``flow/eco_patch.py`` copies their cones
+into the 1.3 reference under the prefix ``eco132_``
+(``eco/metal_status/changes_1.3.2.txt``, ``make metal-status-changes``).
+``make metal-status-equivalence`` proves the reference equal to the 1.3.2
+RTL, and its twin, with A1 and B of one new AO21 swapped, must be found
+different. Sign-off then proves the layout equal to the reference.
+
+Releases 2.2 and 3.2
+====================
+
+Releases 2.2 and 3.2 are laid out again from synthesis with the flows and
+settings of 2.1 and 3.1: 2.2 from the 2.1 sources with ``eco/status``, and
+3.2 from the 3.0 sources with ``eco/status`` and 3.0's memory settings,
+where 3.1 took 3.0's netlist. The 2.1 sources that 3.0 starts from are built
+apart, in ``build/polar_tx_low_power/src_2.1/``. Figures are from run R51.
+
+On the 3.2 netlist the spare plan put a cluster between clk_tx's clock root
+box and the amplitude line's pin strip, and the spare legalization pushed
+17 of its cells into the strip, which the spare report refuses. The spare
+stage can now close the halos and pin strips to the legalizer with
+placement blockages that it removes afterwards
+(``spare_legalize_closed``), which 3.2 sets. The earlier levels leave it
+unset and rebuild to their checksums.

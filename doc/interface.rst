@@ -295,6 +295,12 @@ Fields
   reset, ends there with CAP_BUSY and CAP_DONE both 0. A start while
   transmission is off waits for the first aligned pairs after it is turned
   on.
+* Every read of STATUS shows one state of the capture and one of the
+  transmit side. CAP_BUSY and CAP_DONE read (1, 0) up to a capture's last
+  pair and (0, 1) after it, and TX_ACTIVE reads 0 once TX_IN_RESET reads 1.
+  Each pair crosses to aclk as a code in which one bit changes at a time,
+  so a read taken while a change crosses shows the state before or after
+  it.
 * OVERFLOW and UNDERFLOW are sticky flags of the input store. Writing 1 to
   either in STATUS clears that flag through the settings transfer. A flag
   set in the cycle of its clear stays set. A clear written under SYNC_HOLD
@@ -522,10 +528,14 @@ for up to two aclk cycles.
 AXI slave drops any transfer. The slave's outputs go to 0 on the third aclk
 edge after ``aresetn`` is first low, because the reset passes through the
 two-flop synchronizer, and no transfer is accepted until 15 aclk cycles after
-the synchronized reset is released. The clk_half side sees the bus reset through a
-synchronizer and returns its shadows to their reset values, so transmission
-stops and the datapath is cleared. When the reset ends, the register file is
-sent to the clk_half side again.
+the synchronized reset is released. The clk_half side sees the bus reset
+through a synchronizer and returns its shadows to their reset values, so
+transmission stops and the datapath is cleared. A capture start that waits
+for transmission is dropped, whether or not transmission was on, so CAP_BUSY
+reads 0 once the full transfer after the reset has arrived and no capture
+runs when transmission is turned on again. CAP_DONE then reads as section
+Transfer hold gives for a dropped start. When the reset ends, the register
+file is sent to the clk_half side again.
 
 Latencies
 =========

@@ -172,10 +172,11 @@ instead of A+3, and the clk_half flops and ``dco_*`` on the second clk_half
 pulse after A+2 (A+5 or A+6 instead of A+4 or A+5). R and every edge after
 it are as given above, because the gate passes every edge from A+1 on. The
 register can be at 0 again only after a scan load (it is on a scan chain),
-so a reset applied after a scan test can show the same delay. Releases 2.1
-and 3.0 hold the gate open while ``tx_rst_n`` is low (section Release 2.1),
-and ``make lp-power-up``, ``make small-power-up`` and ``make
-power-up-erratum`` show both behaviours on the RTL.
+so a reset applied after a scan test can show the same delay. Releases
+1.3.2, 2.1 and later, and 3.0 and later hold the gate open while
+``tx_rst_n`` is low (section Release 2.1), and ``make lp-power-up``,
+``make small-power-up``, ``make status-tests`` and ``make power-up-erratum``
+show both behaviours on the RTL.
 
 Every memory access is a full-period access, so a reset never corrupts a
 memory word. A capture that runs at A keeps writing pairs on clk_half pulses
@@ -927,3 +928,34 @@ Fill                        at most 70% once placed and once routed
 ==========================  =============================================
 
 The testbench, its patches and its vectors are those of release 3.0.
+
+Releases 1.3.2, 2.2 and 3.2
+===========================
+
+Releases 1.3.2, 2.2 and 3.2 replace 1.3.1, 2.1 and 3.1 in their slots, as
+the same levels (``polar_tx_metal``, ``polar_tx_low_power`` and
+``polar_tx_small_rows``) with the same boundary, clocks, modes, budgets and
+limits. Each mends two faults of its predecessor's RTL, and 1.3.2 a third.
+
+* A capture start that waits for transmission now ends when the link clear
+  arrives under the datapath clear, so a bus reset drops it as a transmit
+  reset does. Before, only the clear's rising edge ended a capture, and
+  with TX_EN already 0 the start survived the bus reset and ran once
+  transmission was turned on.
+* The capture state crosses to aclk as ``busy_or_done`` and ``done``
+  instead of ``busy`` and ``done``, and STATUS decodes CAP_BUSY as
+  ``busy_or_done`` and not ``done``. ``done`` clears one clk_half cycle
+  after ``busy_or_done`` in a transmit reset, and ``tx_active`` falls one
+  clk_half edge after ``rst_half`` rises, while TX_ACTIVE reads 0 once
+  TX_IN_RESET reads 1. Each state change then changes one synchronized bit
+  (*polar_tx interface*, section Fields).
+* 1.3.2 holds the clk_tx root gate open while ``tx_rst_n`` is low, as 2.1
+  does, so the power-up erratum of 1.0 to 1.3.1 and 2.0 does not apply.
+
+The RTL changes are patches in ``eco/status/`` (all three) and
+``eco/metal_status/`` (1.3.2 alone). 1.3.2 is made in metal and via layers
+on the spare cells of the 1.3 layout, and 2.2 and 3.2 are laid out again
+from synthesis with the settings of 2.1 and 3.1 (*polar_tx implementation*,
+sections Release 1.3.2 in metal and Releases 2.2 and 3.2). The testbench,
+its patches and its vectors do not change, and three directed tests beside
+the reset simulation cover the faults (``make status-tests``).
