@@ -478,7 +478,10 @@ among them. aclk is asynchronous to that group and crosses only at u_regs:
   held by aclk and the read data and error flag held by clk_half. The request
   synchronizer in u_cap runs on the ungated clk_half.
 * Status: the transmit state, capture state, sticky flags and each side's
-  reset state return through two-flop synchronizers.
+  reset state return through two-flop synchronizers, one a bit. The capture
+  state (``busy_or_done``, ``done``) and the transmit state with its reset
+  (``tx_active``, ``rst_half``) are sent so that one bit changes at a time
+  (section Releases 1.3.2, 2.2 and 3.2).
 
 Settings transfer
 -----------------
