@@ -12,15 +12,17 @@ instances may share ``clk_tx`` and ``tx_rst_n`` with their chain's front
 end, serializer and DCO interface, but each chain needs its own reset
 release rule (see Reset sequence).
 
-Release 3.1 is the block for the present transceiver's cost-reduced
-revision, a 3:2 slot of at most 10,500 um2. It replaces release 3.0 there
-with the boundary unchanged (section Release 3.1 below), and 3.0 has 2.1's
-function on smaller memories (section Release 3.0). Release 2.1 is the block for the next
-transceiver's 4:3 slot, with the
-outline, pins and supply pins of release 2.0 and less power (section
-Release 2.1 below). Release 2.0 is the same slot's first block (section
-Release 2.0), and release 1.3.1 stays the release for the present
-one. For the top, release 1.3.1 is release 1.3: the
+The top takes releases 1.3.2, 3.2 and 2.2 in the present transceiver's 3:2
+slot, its cost-reduced revision's 3:2 slot of at most 10,500 um2 and the
+next transceiver's 4:3 slot. They are 1.3.1, 3.1 and 2.1 with the capture
+and status mends of section Releases 1.3.2, 2.2 and 3.2 below, and the
+sections of their predecessors hold for them except as that section says.
+Release 3.1 replaced release 3.0 in the cost-reduced slot with the boundary
+unchanged (section Release 3.1 below), and 3.0 has 2.1's function on
+smaller memories (section Release 3.0). Release 2.1 has the outline, pins
+and supply pins of release 2.0 and less power (section Release 2.1 below).
+Release 2.0 is the 4:3 slot's first block (section Release 2.0). For the
+top, release 1.3.1 is release 1.3: the
 same GDS content, views, spare map and ID, with the DEF and database
 rebuilt to 1.3's checksums. Only the build and the sign-off record change,
 and the top takes nothing new. Release 1.3 adds the transfer hold (CTRL[1],
@@ -44,6 +46,47 @@ recorded in the run records (*polar_tx runs*). Figures marked as estimates
 rest on the typical-only views of the SRAM macros. The ports and registers
 are specified in the interface document (*polar_tx interface*), and the
 layout in the implementation notes (*polar_tx implementation*).
+
+Releases 1.3.2, 2.2 and 3.2
+===========================
+
+For the top, each of these releases is its predecessor with new views: the
+die, macro masters, pins, pin order, supply pins, clocks, modes, port
+budgets, ID (0x50540003) and reset rules do not change, and firmware needs
+no change. Two behaviours change at the register file (*polar_tx
+interface*, sections Fields and Resets): a bus reset drops a capture start
+that waits for transmission, and every STATUS read shows one state of the
+capture and one of the transmit side. 1.3.2 also meets the reset table of
+section Reset sequence from power-up, since it holds the clk_tx root gate
+open while ``tx_rst_n`` is low. The figures come from run R51 and were
+repeated by R52.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release, views
+     - what changes for the top
+   * - 1.3.2, ``make metal-status-handoff`` into
+       ``build/polar_tx_metal_status/handoff/``, GDS
+       ``build/polar_tx_metal_status/final.gds``
+     - the masks V1 to M7 only, against 1.3.1; no cell added, removed,
+       resized or moved. Scan chain 1 (``scan_out[1]``, clk_half) is one
+       flop longer, 252, with ``busy_or_done`` (``spare_c25_flop1``) between
+       busy and ``stop_seen``, whose inversion leaves the chain not
+       inverting, so that chain's patterns must be renewed from the chain
+       description. The spare map
+       marks the 24 spares that 1.3 and 1.3.2 use. Setup slack at SS is
+       +49.6 ps, on ``tx_rst_n`` into the root gate, whose input budget is
+       unchanged
+   * - 2.2, ``make lp-handoff`` into ``build/polar_tx_low_power/handoff/``
+     - a new layout in 2.1's outline and pins: GDS, netlist, SPEF, timing
+       models, chain description (same ports, domains and lengths as 2.1
+       within one flop) and spare map are new. 22.43 mW at TT over the
+       workload (2.1: 22.39 mW)
+   * - 3.2, ``make rows-handoff`` into ``build/polar_tx_small_rows/handoff/``
+     - a new layout in 3.1's outline and pins, with the abstract's size and
+       pins compared with 3.0's: GDS, netlist, SPEF, timing models, chain
+       description and spare map are new. 22.44 mW (3.1: 22.37 mW)
 
 Release 3.1
 ===========
@@ -379,8 +422,8 @@ wires (every sink within 0.5 ps of 1.2), the boundary constraints and the
 clock-path transition limit of 1.2.
 
 The power-up erratum of section Reset sequence applies to 1.3 and 1.3.1, as
-to every release before 2.1: with ``u_clkrst.root_enable`` at 0 at
-power-up, a reset applied from power-up makes ``pa_*`` idle on A+4 and
+to every release before 2.1 but 1.3.2: with ``u_clkrst.root_enable`` at 0
+at power-up, a reset applied from power-up makes ``pa_*`` idle on A+4 and
 ``dco_*`` on A+5 or A+6, one edge later than specified.
 
 Release 1.2
@@ -1020,7 +1063,11 @@ neighbours with it, since otherwise the divided phase moves under the
 neighbours. After either reset the register file is sent to the transmit
 side again, and transmission resumes once ``STATUS.SYNC_BUSY`` falls. A
 capture that runs when either reset arrives ends with CAP_BUSY and CAP_DONE
-at 0, and the memories keep every pair written until then.
+at 0, and the memories keep every pair written until then. A capture start
+that still waits for transmission is dropped by either reset, with TX_EN at
+1 or at 0, so no capture runs when transmission is turned on again; in the
+releases before 1.3.2, 2.2 and 3.2 a bus reset with TX_EN at 0 kept it
+(*polar_tx release notes*).
 
 In a four-state simulation of the netlist the divided flops are unknown
 until their first pulse after power-up, so ``dco_*`` are unknown until R+5
@@ -1064,14 +1111,15 @@ power-up until they go idle either way, a neighbour held in the shared
 reset reads neither, and with the minimum length of 8 cycles they are idle
 by A+6, before R. A top that reads
 ``pa_*`` or ``dco_*`` during a power-up reset, or after a scan test, must
-wait for A+4 and A+6. Releases 2.1 and 3.0 hold the root gate open while
-``tx_rst_n`` is low and meet the table above in every case.
+wait for A+4 and A+6. Releases 1.3.2, 2.1 and later, and 3.0 and later hold
+the root gate open while ``tx_rst_n`` is low and meet the table above in
+every case.
 
 ``make power-up-erratum`` shows the erratum on the 1.3 RTL, the function of
 1.0 to 1.3.1 and 2.0: with the flop at 0 the run fails because ``pa_*`` are
 not idle after A+3 (they are from A+4), and with the flop at 1 it passes.
-``make lp-power-up`` and ``make small-power-up`` pass on the 2.1 and 3.0
-RTL with the flop at 0 and at 1. These are four-state runs of the RTL from
+``make lp-power-up``, ``make small-power-up`` and ``make status-tests``
+pass on the 2.2, 3.0 and 1.3.2 RTL with the flop at 0 and at 1. These are four-state runs of the RTL from
 power-up, in ``make signoff``, and the 2.1 and 1.3 runs also in CI. The gate simulations of the released layouts did not show the
 erratum, because none of their random start states drew a 0 for that flop.
 

@@ -2,6 +2,203 @@
 polar_tx release notes
 =========================
 
+Releases 1.3.2, 2.2 and 3.2
+===========================
+
+Releases 1.3.2, 2.2 and 3.2 replace 1.3.1, 2.1 and 3.1 in the present,
+next and cost-reduced slots, as the same levels (``polar_tx_metal``,
+``polar_tx_low_power`` and ``polar_tx_small_rows``) with the same boundary,
+pins, ID (0x50540003), clocks, modes and limits. Each mends two faults that
+every release before it has, and 1.3.2 a third (*polar_tx specification*,
+section Releases 1.3.2, 2.2 and 3.2). 1.3.2 is made in metal on the spare
+cells of the 1.3 layout, so the present revision changes V1 to M7 only, and
+2.2 and 3.2 are laid out again from synthesis. ``make`` still rebuilds 1.0
+to 1.3, and 1.3 is rebuilt to its checksums as the base of 1.3.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault, in the releases before
+     - mend
+     - test (``make status-tests``, and ``make status-tests-fail`` on the
+       RTL before)
+   * - A capture start that waits for transmission survived a bus reset:
+       CAP_BUSY stayed 1, CAP_AMP answered SLVERR, and a capture ran once
+       TX_EN was set, with no start written since the reset
+     - a link clear under the datapath clear ends a waiting capture
+     - ``tests/reset/capture_reset_tb.sv``, at the ports: STATUS 0x04 after
+       the bus reset and 0x0A later before the mend, CAP_BUSY 0, OKAY and
+       no capture after it
+   * - CAP_BUSY and CAP_DONE crossed to aclk as two independent flags, so a
+       read at the last pair could show both 0 (0x06, 0x02, 0x0A) or both
+       1; TX_ACTIVE and TX_IN_RESET likewise at transmit-reset entry
+     - both pairs cross as codes in which one bit changes at a time
+     - ``tests/reset/status_code_tb.sv``, the register file with the status
+       wires 60 ps apart around every aclk phase: reads of 0x02, 0x0E, 0x4A
+       and 0x08 before the mend, none after it
+   * - 1.0 to 1.3.1 and 2.0: with ``u_clkrst.root_enable`` at 0 at
+       power-up, a reset from power-up left ``pa_*`` live on A+3 and
+       ``dco_*`` up to A+6 (the power-up erratum)
+     - 1.3.2 holds the clk_tx root gate open while ``tx_rst_n`` is low
+     - ``tests/reset/power_up_tb.sv`` with ``root_enable`` at 0 and 1 on the
+       1.3.2 RTL; ``make power-up-erratum`` still shows the erratum on the
+       1.3 RTL
+
+Layout and sign-off
+-------------------
+
+.. image:: polar_tx_3_2_layout.png
+   :width: 400
+   :alt: routed layout of polar_tx release 3.2 in run R51
+
+The routed layout of 3.2 in run R51
+(``build/polar_tx_small_rows/reports/final.png``, ``make rows-handoff``).
+2.2's is ``doc/polar_tx_2_2_layout.png``, and the
+spares that 1.3.2 and 1.3 use are marked in
+``doc/polar_tx_1_3_2_spares_used.png`` and
+``doc/polar_tx_1_3_2_spares_zoom.png``.
+
+The three layouts were made in run R51 and rebuilt byte for byte by R52,
+one ``make signoff`` with ``--record`` from a clean clone
+(*polar_tx runs*, record R51 to R53). The figures below are R51's, with the
+predecessor's in parentheses (1.3.1 from R26, 2.1 from R36, 3.1 from R48).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.3.2 (1.3.1)
+     - 2.2 (2.1)
+     - 3.2 (3.1)
+   * - setup slack, func, SS / TT / FF
+     - 0 ps or more
+     - +49.6 / +163.8 / +228.5 ps (+137.0 / +274.0 / +310.3)
+     - +114.2 / +224.5 / +269.5 ps (+136.8 / +241.6 / +281.5)
+     - +139.5 / +221.3 / +265.4 ps (+150.4 / +227.0 / +270.4)
+   * - hold slack, func, SS / TT / FF
+     - 0 ps or more
+     - +32.0 / +18.1 / +10.2 ps (+32.1 / +18.2 / +10.2)
+     - +39.6 / +23.7 / +14.3 ps (+38.3 / +23.4 / +13.0)
+     - +38.5 / +24.0 / +13.2 ps (+28.7 / +21.9 / +12.9)
+   * - setup and hold slack, shift, SS / TT / FF
+     - 0 ps or more
+     - setup +5.08 / +5.29 / +5.40 ns, hold as func
+     - setup +5.23 / +5.38 / +5.46 ns, hold +39.1 / +23.2 / +14.3 ps
+     - setup +5.21 / +5.36 / +5.44 ns, hold as func
+   * - power over the workload at TT, with 2 mW per SRAM
+     - 23.5 mW (2.2, 3.2)
+     - 27.93 mW, no target (27.93)
+     - 22.43 mW, 23.16 mW with both delay lines from memory (22.39, 23.12)
+     - 22.44 mW, 23.17 mW (22.37, 23.10)
+   * - static IR drop
+     - 3% (1.3.2), 1.5% in the block
+     - 1.09% (estimate, as 1.3.1)
+     - 0.58% (estimate)
+     - 0.63% (estimate)
+   * - insertion with the 5% late derate, func SS / FF
+     - 350 ps clk_tx, 420 ps divided
+     - clk_tx 344.1 / 194.5, clk_half 405.3 / 231.5, clk_qtr 360.3 /
+       211.0 ps, as 1.3.1
+     - clk_tx 315.5 / 182.6, clk_half 343.8 / 198.1, clk_qtr 341.8 /
+       196.5 ps
+     - clk_tx 334.7 / 188.9, clk_half 348.6 / 199.2, clk_qtr 337.3 /
+       195.2 ps
+   * - skew within a domain, SS; between ratios, worst pair
+     - 80 ps; 80 ps, aim 60 ps
+     - clk_tx 3.8, clk_half 62.5, clk_qtr 18.8, aclk 17.0 ps; 5.1 ps
+     - clk_tx 10.2, clk_half 33.3, clk_qtr 29.1, aclk 16.6 ps; 20.1 ps
+       (clk_qtr to clk_half)
+     - clk_tx 10.8, clk_half 35.1, clk_qtr 23.9, aclk 6.7 ps; 21.4 ps
+       (clk_tx to clk_qtr)
+   * - clock-path transition, worst tree pin; SRAM clock pins, SS
+     - 10% of the period, at most 100 ps (90 ps on clk_tx); aim 60 ps
+     - 81.6 ps (``clkbuf_0_clk_tx/A``); 49.3 to 75.8 ps, as 1.3.1
+     - 61.8 ps; 48.2 to 61.8 ps (input store 61.4 and 61.8 ps)
+     - 78.6 ps (a clock root buffer's input); 48.2 to 59.6 ps
+   * - clock sinks against the predecessor
+     - 1 ps (1.3.2)
+     - 1,927 sinks, none lost or new, 0.50 ps at most
+     - new tree
+     - new tree
+   * - cells changed, nets of the fix
+     - none, V1 to M7 only (1.3.2)
+     - 0 added, removed, resized or moved; 39 nets, 11 spares (24 of 571
+       used with 1.3's)
+     - 17,984 synthesized, 1,813 hold buffers (1,940)
+     - 17,918 synthesized, 1,803 hold buffers (1,734)
+   * - scan chains
+     - 8, one domain each, balanced
+     - clk_half chain 1 one flop longer (252): ``busy_or_done`` between
+       busy and ``stop_seen``
+     - aclk 232, clk_half 275 / 275 / 275 / 273, clk_qtr 234 / 233, clk_tx
+       186
+     - aclk 232, clk_half 274 / 274 / 274 / 274, clk_qtr 234 / 233, clk_tx
+       186
+   * - spare cells
+     - about 2%, 15 um
+     - 571 (2.7%), 24 used
+     - 28 clusters, 595 spares and 84 ties (3.1%), 14.37 um worst
+     - 27 clusters, 579 spares and 82 ties (3.0%), 14.25 um worst
+   * - fill (3.2)
+     - at most 70% placed and routed
+     - not applicable
+     - not applicable
+     - 57.10% at the floorplan, 61.36% placed, 65.21% routed
+   * - equivalence
+     - equivalent
+     - reference EQUIVALENT to the 1.3.2 RTL (full proof); layout against
+       the reference in sign-off
+     - placed netlist equivalent to the 2.2 RTL
+     - placed netlist equivalent to the 3.2 RTL
+   * - mutants on the locked testbench, all / control; coverage
+     - 85% / 70%; 90%
+     - 90% / 100%; 100% / 98.97% (1.3.1: 98.95%)
+     - 96.7% / 100%; 100% / 98.75%
+     - 96.7% / 100%; 100% / 98.75%
+   * - timing models against sign-off
+     - never more slack than sign-off
+     - none over; within the 1.x list
+     - none over; within 2.0's list
+     - none over; output checks at SS up to 18.9 ps below, within 3.2's
+       list (3.0's with three entries at 19 ps)
+   * - router markers, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+
+1.3.2's setup slack at SS falls from +137.0 to +49.6 ps on one path, from
+``tx_rst_n`` into the clk_tx root gate's enable, which the gate now reads.
+``tx_rst_n``'s budget counts from a leaf of the clk_tx tree and the gate
+sits at its root, so the path has about 150 ps less time than a register
+path. It is taken from the input buffer ahead of its two hold buffers; behind
+them it failed by 27.9 ps (*polar_tx implementation*, section Release 1.3.2
+in metal). 2.2's and 3.2's figures differ from 2.1's and 3.1's by the
+placement of a new synthesis, whose netlists differ from their
+predecessors' by 65 cells more (2.2) and 15 fewer (3.2).
+
+What stays open:
+
+* 2.2's input-store clock pins read 61.4 and 61.8 ps at SS and 1.3.2's up to
+  75.8 ps, over the 60 ps aim and within the 100 ps limit, as in 2.1 and
+  1.3.1; 3.2's ten pins are within the aim.
+* 3.2's models read up to 18.9 ps less slack than sign-off at three output
+  checks at SS, 0.2 to 0.9 ps over the 18 ps band, which 3.2's list allows;
+  those three were not traced path by path.
+* The status test is a zero-delay simulation with the wires 60 ps apart. It
+  does not model a first stage that resolves late, and it does not try a
+  skew near the one aclk period that the constraints allow, on which the
+  order of the two bits rests.
+* The spare legalization of 3.2 needed blockages over the halos and pin
+  strips (*polar_tx implementation*, section Releases 2.2 and 3.2); the
+  spare plan itself still places a cluster next to a pin strip.
+* After a completed capture a bus reset leaves CAP_DONE at 1, as the
+  interface gives, while STATUS's reset value in the register table is 0.
+* The earlier open points stand: SRAM estimates on typical-only views, no
+  crosstalk analysis, compare points left to random cycles in the
+  arithmetic units, the spares over 2%.
+
 Release 3.1
 ===========
 

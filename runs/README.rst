@@ -919,6 +919,72 @@ standard-cell area and the utilization of the core with the macros.
      - 3,070.2 um2, 59.9%
      - SIGNOFF PASS, release (3.1)
 
+Runs of releases 1.3.2, 2.2 and 3.2
+===================================
+
+These runs mend the capture and status logic of the three slot releases
+(*polar_tx specification*, section Releases 1.3.2, 2.2 and 3.2). R51 was
+made in the working build, and its layouts are recorded at b614fcc. Area is
+the standard-cell area and the utilization of the core with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - verdict
+   * - R51 1.3.2
+     - working tree, recorded at b614fcc
+     - the fix in metal on 1.3, views, sign-off without ``--record``, own
+       checks
+     - +49.6 ps
+     - 0
+     - +10.2 ps (FF)
+     - not rerouted (held)
+     - 0, 0
+     - 3,026.6 um2, 59.0%
+     - every item passed but ``record``; ``eco/release_1.3.2.sha256``
+   * - R51 2.2
+     - working tree, recorded at b614fcc
+     - GDS, views, sign-off without ``--record``, own checks
+     - +114.2 ps
+     - 0
+     - +14.3 ps (FF)
+     - 1 (896)
+     - 0, 0
+     - 3,089.0 um2, 62.8%
+     - every item passed but ``record``; ``eco/release_2.2.sha256``
+   * - R51 3.2
+     - working tree, recorded at b614fcc
+     - GDS, views, sign-off without ``--record``, own checks
+     - +139.5 ps
+     - 0
+     - +13.2 ps (FF)
+     - 4 (1,426)
+     - 0, 0
+     - 3,072.1 um2, 60.0%
+     - every item passed but ``record``; ``eco/release_3.2.sha256``, after
+       the spare legalization kept out of the pin strips
+   * - R52
+     - b614fcc
+     - every release from a clean clone: GDS, views, sign-off, own checks,
+       recorded
+     - as R51
+     - 0
+     - as R51
+     - as R51
+     - 0, 0
+     - as R51
+     - SIGNOFF PASS (all eight levels), ``make signoff`` passed in 109 min
+       16 s, every checksum matched, the three levels' figures recorded
+
 Records
 =======
 
@@ -1053,3 +1119,10 @@ Records
      - *R49 and R50: recorded sign-off and release run of release 3.1*
      - release 3.1 is signed off, 1.0 to 3.0 rebuild to their checksums,
        its layout repeats from a clean clone, and its figures are recorded
+   * - R51 to R53
+     - *R51 to R53: the capture and status mends in releases 1.3.2, 2.2,
+       3.2*
+     - a bus reset drops a waiting capture start, STATUS crosses as codes,
+       1.3.2 meets its power-up edges; 1.3.2 in metal with its root gate's
+       enable taken ahead of the hold buffers; 3.2's spares kept out of the
+       pin strips

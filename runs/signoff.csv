@@ -50,19 +50,19 @@ polar_tx_eco,wire_length_um,134447
 polar_tx_low_power,bench_cycles,18417
 polar_tx_low_power,bench_input_samples_per_9_cycles,2
 polar_tx_low_power,bench_pa_codes_per_cycle,2
-polar_tx_low_power,cell_area_um2,3092.52
+polar_tx_low_power,cell_area_um2,3089.04
 polar_tx_low_power,core_area_um2,10743.2
 polar_tx_low_power,die_area_um2,11500.6
 polar_tx_low_power,excepted_endpoints,284
 polar_tx_low_power,exceptions,19
-polar_tx_low_power,hold_slack_ns,0.007966
+polar_tx_low_power,hold_slack_ns,0.014327
 polar_tx_low_power,max_delays_ns,11.8084
 polar_tx_low_power,period_ns,0.9042
-polar_tx_low_power,power_mw,22.3929
-polar_tx_low_power,setup_slack_ns,0.136801
-polar_tx_low_power,synth_cells,17919
-polar_tx_low_power,timed_endpoints,8898
-polar_tx_low_power,wire_length_um,122400
+polar_tx_low_power,power_mw,22.428
+polar_tx_low_power,setup_slack_ns,0.114199
+polar_tx_low_power,synth_cells,17984
+polar_tx_low_power,timed_endpoints,8902
+polar_tx_low_power,wire_length_um,122505
 polar_tx_metal,bench_cycles,18417
 polar_tx_metal,bench_input_samples_per_9_cycles,2
 polar_tx_metal,bench_pa_codes_per_cycle,2
@@ -71,14 +71,14 @@ polar_tx_metal,core_area_um2,11328.1
 polar_tx_metal,die_area_um2,13692.6
 polar_tx_metal,excepted_endpoints,284
 polar_tx_metal,exceptions,19
-polar_tx_metal,hold_slack_ns,0.010244
+polar_tx_metal,hold_slack_ns,0.010177
 polar_tx_metal,max_delays_ns,11.8084
 polar_tx_metal,period_ns,0.9042
-polar_tx_metal,power_mw,27.9298
-polar_tx_metal,setup_slack_ns,0.137011
-polar_tx_metal,synth_cells,17823
-polar_tx_metal,timed_endpoints,8346
-polar_tx_metal,wire_length_um,135808
+polar_tx_metal,power_mw,27.9302
+polar_tx_metal,setup_slack_ns,0.04962
+polar_tx_metal,synth_cells,17863
+polar_tx_metal,timed_endpoints,8350
+polar_tx_metal,wire_length_um,136006
 polar_tx_small,bench_cycles,18417
 polar_tx_small,bench_input_samples_per_9_cycles,2
 polar_tx_small,bench_pa_codes_per_cycle,2
@@ -98,19 +98,19 @@ polar_tx_small,wire_length_um,127800
 polar_tx_small_rows,bench_cycles,18417
 polar_tx_small_rows,bench_input_samples_per_9_cycles,2
 polar_tx_small_rows,bench_pa_codes_per_cycle,2
-polar_tx_small_rows,cell_area_um2,3070.24
+polar_tx_small_rows,cell_area_um2,3072.14
 polar_tx_small_rows,core_area_um2,8901.96
 polar_tx_small_rows,die_area_um2,9580.81
 polar_tx_small_rows,excepted_endpoints,284
 polar_tx_small_rows,exceptions,19
-polar_tx_small_rows,hold_slack_ns,0.012933
+polar_tx_small_rows,hold_slack_ns,0.013161
 polar_tx_small_rows,max_delays_ns,11.8084
 polar_tx_small_rows,period_ns,0.9042
-polar_tx_small_rows,power_mw,22.3699
-polar_tx_small_rows,setup_slack_ns,0.150355
-polar_tx_small_rows,synth_cells,17933
-polar_tx_small_rows,timed_endpoints,8882
-polar_tx_small_rows,wire_length_um,126008
+polar_tx_small_rows,power_mw,22.4389
+polar_tx_small_rows,setup_slack_ns,0.139496
+polar_tx_small_rows,synth_cells,17918
+polar_tx_small_rows,timed_endpoints,8886
+polar_tx_small_rows,wire_length_um,130020
 polar_tx_spare,bench_cycles,18417
 polar_tx_spare,bench_input_samples_per_9_cycles,2
 polar_tx_spare,bench_pa_codes_per_cycle,2
