@@ -59,8 +59,12 @@ spares that 1.3.2 and 1.3 use are marked in
 ``doc/polar_tx_1_3_2_spares_zoom.png``.
 
 The three layouts were made in run R51 and rebuilt byte for byte by R52,
-one ``make signoff`` with ``--record`` from a clean clone
-(*polar_tx runs*, record R51 to R53). The figures below are R51's, with the
+one ``make signoff`` with ``--record`` from a clean clone of b614fcc that
+passed as a whole in 109 min 16 s (*polar_tx runs*, record R51 to R53). The
+releases are commit c43c01b. The release runs R53 on c43c01b ended ``SIGNOFF
+PASS`` for the three levels with the record compared and nothing open (2.2
+on its second run, after the first lost its coverage build to a memory
+kill), and the pending lists are empty. The figures below are R51's, with the
 predecessor's in parentheses (1.3.1 from R26, 2.1 from R36, 3.1 from R48).
 
 .. list-table::

@@ -984,6 +984,29 @@ the standard-cell area and the utilization of the core with the macros.
      - as R51
      - SIGNOFF PASS (all eight levels), ``make signoff`` passed in 109 min
        16 s, every checksum matched, the three levels' figures recorded
+   * - R53 first 2.2
+     - c43c01b
+     - 2.2 with the release bars, beside 1.3.2's, 3.2's and CI
+     - as R51
+     - 0
+     - as R51
+     - as R51
+     - 0, 0
+     - as R51
+     - SIGNOFF FAIL on coverage: the compiler of the coverage build was
+       killed for memory
+   * - R53
+     - c43c01b
+     - 1.3.2, 3.2 and 2.2 (run again alone) with the release bars, on
+       R52's layouts
+     - as R51
+     - 0
+     - as R51
+     - as R51
+     - 0, 0
+     - as R51
+     - SIGNOFF PASS, release (1.3.2 30 passed, 3.2 29, 2.2 29), record 18 of
+       18 each
 
 Records
 =======

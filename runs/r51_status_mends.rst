@@ -192,7 +192,31 @@ R53: release runs
 =================
 
 R53 runs the sign-off command with the release bars on the three
-configurations, in R52's clone brought to the release commit.
+configurations, in R52's clone brought to the release commit c43c01b, which
+adds R52's record, ``runs/signoff.csv`` and documents only. CI ran beside
+it on a clean clone of c43c01b: 40 passed, 0 failed, in 28 min 26 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - time
+   * - 1.3.2 (``polar_tx_metal``)
+     - ``SIGNOFF PASS``, 30 passed, record 18 of 18, nothing open
+     - 19 min 0 s
+   * - 3.2 (``polar_tx_small_rows``)
+     - ``SIGNOFF PASS``, 29 passed, record 18 of 18, nothing open
+     - 18 min 42 s
+   * - 2.2 (``polar_tx_low_power``), first run
+     - ``SIGNOFF FAIL``: coverage ended with an error, the compiler of its
+       line-coverage build killed for memory while the three release runs
+       and CI ran side by side (``c++: fatal error: Killed signal terminated
+       program cc1plus``)
+     - 19 min 11 s
+   * - 2.2, run again alone
+     - ``SIGNOFF PASS``, 29 passed, record 18 of 18, nothing open
+     - 9 min 42 s
 
 What was not checked
 ====================
