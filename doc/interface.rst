@@ -227,7 +227,7 @@ until the next one, and are 0 after a bus reset.
    * - 0x018
      - STATUS
      - RO, W1C
-     - 0
+     - 0x01 (SYNC_BUSY), and a bus reset keeps CAP_DONE
      - [0] SYNC_BUSY, [1] TX_ACTIVE, [2] CAP_BUSY, [3] CAP_DONE,
        [4] OVERFLOW, [5] UNDERFLOW, [6] TX_IN_RESET
    * - 0x01C

@@ -197,8 +197,6 @@ What stays open:
 * The spare legalization of 3.2 needed blockages over the halos and pin
   strips (*polar_tx implementation*, section Releases 2.2 and 3.2); the
   spare plan itself still places a cluster next to a pin strip.
-* After a completed capture a bus reset leaves CAP_DONE at 1, as the
-  interface gives, while STATUS's reset value in the register table is 0.
 * The earlier open points stand: SRAM estimates on typical-only views, no
   crosstalk analysis, compare points left to random cycles in the
   arithmetic units, the spares over 2%.
